@@ -1,0 +1,41 @@
+# outline
+set die_aspect 1.5
+set target_utilization 0.62
+# 20 um rounded up to the site width (x) and the row height (y)
+set core_margin_x 20.16
+set core_margin_y 22.68
+set keepout_size 300.0
+# standard-cell area in um2 that the outline is derived from; empty while it is measured on the
+# synthesized netlist, fixed here at RTL freeze
+set frozen_cell_area ""
+
+# macros
+set macro_spacing 40.0
+set macro_halo 20.0
+
+# pins
+set pin_layer_east_west Metal3
+set pin_layer_south Metal4
+set pin_gap 20.0
+
+# power grid
+set rail_width 0.44
+set stripe_width 3.2
+set stripe_pitch 50.4
+set macro_strap_width 1.6
+set macro_strap_pitch 15.12
+
+# placement
+set thread_count 8
+set sram_clock_lead 1.0
+set place_density 0.70
+set dont_use_cells {sg13g2_slgcp_1 sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*
+  sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
+
+# routing; the adjustments stay out of placement, whose spreading would read them too
+set signal_layers Metal2-Metal5
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# scan
+set core_chains 15
+set fabric_chains 1
