@@ -105,7 +105,7 @@ module cpt_input
   logic                            dump_period_first;
   logic                            dump_power_frame;
   logic                            dump_wave;
-  logic [15:0]                     dump_epoch_q;
+  logic [15:0]                     current_epoch;
   logic [15:0]                     epoch_count;
 
   logic                            beat_first;
@@ -139,8 +139,8 @@ module cpt_input
     end
   end
 
-  // ready is a register, so it must hold back a beat that could be a channel's first one a cycle ahead, while the
-  // carrier queue is full
+  // corr_ready is a register, so a beat that may start a channel at the next edge or the one after needs carrier
+  // credit now
   assign need_credit = (next_beat == 4'd0) | (corr_ready & (next_beat == LAST_BEAT));
 
   assign accept = corr_valid & corr_ready;
@@ -219,7 +219,7 @@ module cpt_input
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       epoch_count <= '0;
-      dump_epoch_q <= '0;
+      current_epoch <= '0;
       period_count <= '0;
       dump_period_first <= 1'b0;
       dump_power_frame <= 1'b0;
@@ -229,7 +229,7 @@ module cpt_input
       wave_request_taken <= in_dump_start & wave_request;
       if (in_dump_start) begin
         epoch_count <= epoch_count + 16'd1;
-        dump_epoch_q <= epoch_count;
+        current_epoch <= epoch_count;
         dump_period_first <= period_first_now;
         dump_power_frame <= power_frame_now;
         dump_wave <= wave_request;
@@ -309,7 +309,7 @@ module cpt_input
       if (in_last) begin
         closing_power <= dump_power_frame;
         closing_wave <= dump_wave;
-        closing_epoch <= dump_epoch_q;
+        closing_epoch <= current_epoch;
       end
       lanes_own_memories <= next_active | in_last | (|closing[CLOSING-2:0]);
       power_frame_ready <= closing[CLOSING-1] & closing_power;

@@ -34,8 +34,8 @@ module cpt_lane (
   localparam int POWERED = 3;
   localparam int SUMMED = 4;
 
-  // the power memory samples a read at the edge that ends stage 0 and shows the word in stage 3, beside the power
-  localparam int READ = 0;
+  // a read sampled by the power memory at the end of stage 1 shows its word in stage 3, beside the power
+  localparam int READ = 1;
 
   logic               lane_clk;
   logic               active;
@@ -123,13 +123,12 @@ module cpt_lane (
 
   assign total = {1'b0, pow_rd_data} + {16'd0, power};
 
+  // a carry out saturates the sum
   always_ff @(posedge lane_clk) begin
     if (period_first[POWERED]) begin
       pow_wr_data <= {15'd0, power};
-    end else if (total[32]) begin
-      pow_wr_data <= '1;
     end else begin
-      pow_wr_data <= total[31:0];
+      pow_wr_data <= total[31:0] | {32{total[32]}};
     end
   end
 

@@ -308,7 +308,7 @@ module cpt_loop_filter
   end
 
   always_ff @(posedge clk) begin
-    if (unw_valid) begin
+    if (rst_n && unw_valid) begin
       same_channel : assert (unw_channel == held_channel);
     end
   end
@@ -364,7 +364,7 @@ module cpt_loop_filter
   end
 
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (rst_n && push) begin
       queue_room : assert (queue_fill != 2'(QUEUE_DEPTH) || pop);
     end
   end
@@ -386,7 +386,7 @@ module cpt_loop_filter
   end
 
   always_ff @(posedge clk) begin
-    if (chan_start) begin
+    if (rst_n && chan_start) begin
       reservation_limit : assert (reserved < 3'd4 || transfer);
     end
   end

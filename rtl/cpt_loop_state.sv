@@ -162,13 +162,13 @@ module cpt_loop_state
   end
 
   always_ff @(posedge clk) begin
-    if (w0_write && w1_write) begin
+    if (rst_n && w0_write && w1_write) begin
       one_writer : assert (w0_channel != pending_channel);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (commit_req) begin
+    if (rst_n && commit_req) begin
       no_second_commit : assert (!commit_pending);
     end
   end

@@ -161,7 +161,7 @@ module cpt_phase_buffer
   end
 
   always_ff @(posedge clk) begin
-    if (last_beat) begin
+    if (rst_n && last_beat) begin
       window_idle : assert (!window_active);
     end
   end
