@@ -39,6 +39,12 @@ loop-state commit continue. An AHB transfer that was in progress when the fabric
 master; its access either takes effect whole in the core domain or not at all. The first transfer after the fabric
 reset is held with wait states until the core half has finished any access that it was still doing.
 
+Each reset reaches its domain through the two-stage synchronizer, so a domain leaves reset at the second rising edge of
+its clock after the reset pin is released, and the reset ends there. The first cycle after the reset is the one that
+follows that edge. The AHB master must not start a transfer to the tracker before it: ``hreadyout`` stays high until
+then, and a transfer whose address phase is sampled at the third rising edge of ``clk_fabric`` after the release, or
+later, is served normally.
+
 No valid/ready port accepts or offers a transfer while its domain is in reset or before its synchronized reset has been
 released: ``corr_ready``, ``dir_ready``, ``car_valid`` and ``dl_valid`` are low from the assertion of ``rst_core_n``
 until at least the second rising edge of ``clk_core`` after its release. A transfer is accepted in the first cycle in
@@ -282,8 +288,9 @@ Each lag (I, Q) is counter-rotated by theta, with s = sin, c = cos from the tabl
 
   Q' = (Q x c - I x s + 4096) >>> 13
 
-The sum of the two products is rounded half up once. I' and Q' are 17-bit signed and never overflow (I = Q = 30000 at
-45 degrees gives 42,426). The CORDIC and the power take all 17 bits. The waveform memory stores sat_16(I') and
+The sum of the two products is rounded half up once. I' and Q' are 17-bit signed and never overflow. A full-scale lag
+can exceed 16 bits after rotation: I = Q = 30000 at 45 degrees is 42,426 in exact arithmetic and 42,422 with this
+table. The CORDIC and the power take all 17 bits. The waveform memory stores sat_16(I') and
 sat_16(Q').
 
 CORDIC phase
@@ -541,7 +548,8 @@ new frame.
      - rotated lags n = 2b in bits 31 to 0 and 2b + 1 in bits 63 to 32 (numbered as the power words), each as
        sat_16(I') in the upper and sat_16(Q') in the lower 16 bits
 
-When more than one frame is pending, record frames go first, then power, then waveform. A power frame carries the epoch
+When more than one frame is pending, record frames go first, then power, then waveform. At most one power frame and
+one waveform frame are pending: a newer one replaces an older one of its type that has not started. A power frame carries the epoch
 of its period's last dump, a waveform frame the epoch of the requested dump.
 
 A power or waveform frame is made from memories that the next dump takes back. From the acceptance of the next
