@@ -67,6 +67,7 @@
       "+test=loop",
       "+test=backpressure",
       "+test=aiding",
+      "+test=slip",
       "+test=config",
       "+test=commit",
       "+test=ring",

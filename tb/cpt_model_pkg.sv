@@ -185,6 +185,8 @@ package cpt_model_pkg;
     int step [8];
     bit [63:0] record;
     bit [63:0] used_direct;
+    int predicted;
+    int near;
   } update_t;
 
   function automatic void compute_update(int channel, int lag_i [LAGS], int lag_q [LAGS],
@@ -233,6 +235,8 @@ package cpt_model_pkg;
     r.used_direct = used_direct;
     r.tag = tag_in;
     r.step = step_in;
+    r.predicted = 0;
+    r.near = 0;
 
     if (!cfg.enable) begin
       r.state = start;
@@ -263,6 +267,8 @@ package cpt_model_pkg;
         diff = wrap16(m - d);
         if (diff < 0) diff = -diff;
         slip_k = diff > int'(cfg.slip_threshold);
+        r.predicted++;
+        if (diff - int'(cfg.slip_threshold) <= 8 && int'(cfg.slip_threshold) - diff < 8) r.near++;
       end
       step = slip_k ? d : m;
       running = running + 30'($signed(step));
@@ -418,11 +424,17 @@ package cpt_model_pkg;
     int verbose;
     int resolved_total;
     int ambiguous_total;
+    int predicted_total;
+    int near_total;
+    int slip_total;
     string last_choice;
 
     function new();
       verbose = 0;
       errors = 0;
+      predicted_total = 0;
+      near_total = 0;
+      slip_total = 0;
       core_reset();
     endfunction
 
@@ -852,6 +864,9 @@ package cpt_model_pkg;
         if (r.state.integrator == 24'h7FFFFF || r.state.frequency == 24'h7FFFFF) saturated_high[c]++;
         if (r.state.integrator == 24'h800000 || r.state.frequency == 24'h800000) saturated_low[c]++;
       end
+      predicted_total += r.predicted;
+      near_total += r.near;
+      slip_total += $countones(r.record[43:36]);
       state[c] = r.state;
       if (found_commit == 2) state[c] = words_state(commit_value[c]);
       if (found_commit != 0) commit_valid[c] = 0;

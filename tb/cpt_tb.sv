@@ -234,6 +234,7 @@ module cpt_tb;
   // core-side monitor
 
   int rel_edges;
+  bit core_bypass;
   bit core_seen_reset;
   bit core_abort;
   channel_obs_t chan_q [$];
@@ -407,16 +408,19 @@ module cpt_tb;
     cyc++;
     if (!rst_core_n) begin
       rel_edges = 0;
+      core_bypass = (scan_mode === 1'b1);
     end else if (core_seen_reset) begin
       rel_edges++;
     end
 
+    // with scan_mode at 1 the reset pin reaches the domain directly, so the registered ports follow one edge later
     if (core_seen_reset) begin
-      if (!rst_core_n || rel_edges <= 2) begin
+      if (!rst_core_n || rel_edges <= (core_bypass ? 1 : 2)) begin
         if (corr_ready !== 1'b0 || dir_ready !== 1'b0 || car_valid !== 1'b0 || dl_valid !== 1'b0)
           fail($sformatf("port active at edge %0d after the core reset: corr_ready=%b dir_ready=%b car_valid=%b dl_valid=%b", rel_edges, corr_ready, dir_ready, car_valid, dl_valid));
       end else begin
         if (rel_edges >= 4 && dir_ready !== 1'b1) fail("dir_ready low while the core is out of reset");
+        if (core_bypass && dir_ready !== 1'b1) fail($sformatf("dir_ready low at edge %0d after a core reset in test mode", rel_edges));
         if ($isunknown({corr_ready, car_valid, dl_valid})) fail("control output unknown after reset");
         if (corr_ready === 1'b1 && model.enable_surely_off()) fail("corr_ready high while CTRL.ENABLE is 0");
       end
@@ -511,7 +515,10 @@ module cpt_tb;
       start_count++;
       last_start_channel = ch;
       model.channel_started(ch);
-      if (aid_mode[ch] == 1) schedule_aiding(cyc + 11 + aid_offset[ch] - 1, ch, aiding_value(ch, cur_scene));
+      if (aid_mode[ch] == 1) begin
+        if (aid_skip[ch] > 0) aid_skip[ch]--;
+        else schedule_aiding(cyc + 11 + aid_offset[ch] - 1, ch, aiding_value(ch, cur_scene));
+      end
       if (aid_mode[ch] == 3) begin
         schedule_aiding(cyc + 2, ch, aiding_value(ch, cur_scene + 50));
         schedule_aiding(cyc + 6, ch, aiding_value(ch, cur_scene));
@@ -738,11 +745,13 @@ module cpt_tb;
   endtask
 
   // AHB-Lite master, one transfer at a time
+  localparam int TRANSFER_WAITS = 500;
   bit fabric_abort;
 
   task automatic ahb_transfer(bit write, bit [11:0] addr, bit [31:0] wdata, bit [2:0] size, bit immediate,
                               output bit [31:0] rdata, output bit err, output bit lost,
                               output longint t_lo, output longint t_hi);
+    int waits;
     lost = 0;
     err = 0;
     rdata = 0;
@@ -755,6 +764,7 @@ module cpt_tb;
     ahb_hsize = size;
     ahb_hburst = 3'b000;
     ahb_hprot = 4'b0011;
+    waits = 0;
     forever begin
       @(negedge clk_fabric);
       if (fabric_abort) begin
@@ -762,6 +772,7 @@ module cpt_tb;
         break;
       end
       if (fabric_ready === 1'b1) break;
+      waits++;
     end
     ahb_hsel = 1'b0;
     ahb_htrans = 2'b00;
@@ -774,6 +785,12 @@ module cpt_tb;
           break;
         end
         if (fabric_ready === 1'b1) break;
+        // every transfer is short, so a long stall is a hang
+        if (++waits > TRANSFER_WAITS) begin
+          fail($sformatf("%s of %03h not answered after %0d wait states", write ? "write" : "read", addr, TRANSFER_WAITS));
+          lost = 1;
+          break;
+        end
       end
     end
     rdata = fabric_rdata;
@@ -962,13 +979,30 @@ module cpt_tb;
 
   // resets
 
-  task automatic core_reset_pulse(int cycles);
+  task automatic core_reset_assert();
     #(core_period * 0.37);
     rst_core_n = 1'b0;
-    repeat (cycles) @(posedge clk_core);
+  endtask
+
+  task automatic core_reset_release();
     @(negedge clk_core);
     rst_core_n = 1'b1;
     core_abort = 0;
+  endtask
+
+  task automatic core_reset_pulse(int cycles);
+    core_reset_assert();
+    repeat (cycles) @(posedge clk_core);
+    core_reset_release();
+  endtask
+
+  task automatic fabric_reset_pulse(int cycles);
+    @(posedge clk_fabric);
+    #(fabric_period * 0.3);
+    rst_fabric_n = 1'b0;
+    repeat (cycles) @(posedge clk_fabric);
+    @(negedge clk_fabric);
+    rst_fabric_n = 1'b1;
   endtask
 
   task automatic wait_core_ready();
@@ -1216,12 +1250,19 @@ module cpt_tb;
     aid_mode[20] = 0;
     aid_mode[7] = 0;
     send_dump(100);
+
+    // one epoch without aiding on every channel, then aiding again
+    for (int c = 0; c < CHANNELS; c++) aid_skip[c] = 1;
+    send_dump(100);
+    send_dump(100);
+    send_dump(100);
     wait_quiet();
   endtask
 
   // configuration writes between back-to-back dumps; a channel disabled during its update
   task automatic run_config();
     bit [31:0] data;
+    loop_state_t s;
     start_up(32'hFFFF_FFFF, 8'd0);
 
     // registers, errors and unlisted addresses
@@ -1313,6 +1354,49 @@ module cpt_tb;
     check_reg(A_CHAN_ENABLE);
     check_reg(A_THRESHOLD);
     check_reg(A_LOOP_GAIN);
+
+    // disabled channels keep and report committed states with complementary cycle counts
+    for (int c = 12; c < 14; c++) begin
+      s = '{default: 0};
+      s.residual = (c == 12) ? 16'hA5C3 : 16'h5A3C;
+      s.frequency = (c == 12) ? 24'h00_2AAA : 24'hFF_D555;
+      s.integrator = (c == 12) ? 24'h00_1555 : 24'hFF_EAAA;
+      s.cycles = (c == 12) ? 14'h2AAA : 14'h1555;
+      s.lock = (c == 12);
+      s.slip = (c == 13);
+      commit_state(c, s);
+      wait_commit_done();
+      check_state(c);
+    end
+    reg_write(A_CHAN_ENABLE, 32'hFFFF_CFFF);
+    send_dump(150);
+    send_dump(150);
+    wait_carriers();
+    check_state(12);
+    check_state(13);
+    reg_write(A_CHAN_ENABLE, 32'hFFFF_FFFF);
+    send_dump(150);
+    wait_quiet();
+    check_state(12);
+    check_state(13);
+  endtask
+
+  // slip decisions near small thresholds that change every dump, over windows that stay in place
+  task automatic run_slip();
+    int thresholds [16] = '{0, 1, 3, 6, 8, 9, 12, 16, 24, 33, 48, 64, 100, 128, 200, 300};
+    sc_drift = 0;
+    for (int c = 0; c < CHANNELS; c += 4) sc_gradient[c] = 0;
+    start_up(32'hFFFF_FFFF, 8'd0);
+    for (int n = 0; n < 16; n++) begin
+      reg_write(A_THRESHOLD, {16'h0600, 16'(thresholds[n])});
+      send_dump(60);
+    end
+    wait_quiet();
+    note($sformatf("%0d predicted steps, %0d slips, %0d steps within 8 of the threshold", model.predicted_total,
+                   model.slip_total, model.near_total));
+    if (model.predicted_total < 2000 || model.slip_total < 300 || model.near_total < 200)
+      fail($sformatf("too few slip decisions: %0d predicted, %0d slips, %0d near the threshold", model.predicted_total,
+                     model.slip_total, model.near_total));
   endtask
 
   // software commits over a channel's whole in-flight window, and a commit to a stopped channel
@@ -1487,6 +1571,39 @@ module cpt_tb;
     start_up(32'hFFFF_FFFF, 8'd0);
     send_dump(50);
     send_dump(50);
+    wait_quiet();
+
+    // transfers while the core is held in reset, once the reset has crossed into the fabric domain
+    core_reset_assert();
+    repeat (4) @(posedge clk_fabric);
+    for (int k = 0; k < 3; k++) begin
+      ahb_raw(k == 1, (k == 0) ? A_ID : A_LOOP_GAIN, 32'h0102_0304, 3'd2, 1'b0, data, err);
+      if (!err) fail($sformatf("transfer %0d answered OKAY while the core is in reset", k));
+    end
+    repeat (2) @(posedge clk_fabric);
+    core_reset_release();
+    wait_core_ready();
+    check_reg(A_LOOP_GAIN);
+
+    // test mode: both reset pins pass straight through the synchronizers
+    scan_mode = 1'b1;
+    core_reset_assert();
+    wait_core(5);
+    core_reset_release();
+    wait_core(8);
+    if (!core_bypass || dir_ready !== 1'b1) fail("dir_ready not high after a core reset in test mode");
+    wait_core_ready();
+    reg_write(A_LOOP_GAIN, {16'd6000, 16'd7000});
+    fabric_reset_pulse(3);
+    @(negedge clk_fabric);
+    reg_write(A_THRESHOLD, {16'h0500, 16'h0A00}, 0, 1);
+    check_reg(A_THRESHOLD);
+    fabric_reset_pulse(3);
+    @(negedge clk_fabric);
+    reg_read(A_LOOP_GAIN, data, 0, 1);
+    scan_mode = 1'b0;
+    start_up(32'hFFFF_FFFF, 8'd0);
+    send_dump(50);
   endtask
 
   // fabric reset in mid-traffic during a register write, then an access in the first cycle after it
@@ -1608,6 +1725,7 @@ module cpt_tb;
     start_count = 0;
     last_start_channel = -1;
     core_seen_reset = 0;
+    core_bypass = 0;
     fabric_seen_reset = 0;
     core_abort = 0;
     fabric_abort = 0;
@@ -1701,6 +1819,7 @@ module cpt_tb;
       "loop": run_loop();
       "backpressure": run_backpressure();
       "aiding": run_aiding();
+      "slip": run_slip();
       "config": run_config();
       "commit": run_commit();
       "ring": run_ring();

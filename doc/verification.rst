@@ -1,0 +1,156 @@
+============
+Verification
+============
+
+Testbench and model
+===================
+
+The top-level testbench ``cpt_tb`` (``tb/cpt_tb.sv``) drives every port of ``cpt`` and checks every output against
+the reference model in ``tb/cpt_model_pkg.sv``. The model is written from the interface specification alone. It
+computes the sine and cosine table, the rotation, the CORDIC phase, the lag power, the peak, the unwrap with its memory
+words and history bits, the carrier loop, the aiding table, the loop-state commits and captures, the power and waveform
+memories, the record ring and every downlink frame. ``model/cpt_model.py`` repeats the lane arithmetic and the loop,
+and was used to check the table, rotation, CORDIC and power of the SystemVerilog model on 3,000 vectors, full scale
+included.
+
+The correlator bank is modelled closed loop. Each channel has a reflected carrier with its own phase and frequency
+offset from a direct carrier. The bank restarts its oscillator at each epoch and runs it at the frequency that the
+tracker last returned for the channel, so the lag phases of the next dump are the reflected phase minus half an
+epoch of the frequency difference. The lags carry a peak at a chosen lag, a phase slope across the lags, small noise,
+and in some channels full-scale values, equal powers at two lags or phase jumps that cause slips. The direct tracker
+sends each channel's aiding in the window after the channel's carrier, with a small phase dither so that fresh and
+propagated aiding give different carriers.
+
+Order-free events are checked as the specification allows. Where a register write, a loop-state commit or an aiding
+transfer lands within the window in which its order against a channel is free, the model tries each permitted order
+and keeps the one that gives the returned carrier. A configuration write that was seen to land stays landed for every
+later channel.
+
+Checks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - Carrier
+     - every carrier equals the model's, one per channel per dump, in channel order
+   * - Carrier latency
+     - at most 25 edges from the edge that accepts a channel's last beat to its carrier transfer, wherever
+       ``car_ready`` was high since four channels before
+   * - Held channels
+     - at most four channels between first beat and carrier transfer
+   * - Downlink
+     - frames parse (header, payload, trailer), never interleave, and start only after their dump has ended; record
+       frames leave in ring order before a power or waveform frame where they were surely pending; every beat equals
+       the model's, and a truncated frame has its valid beats first, zeros after, and at least the beats sent before
+       the next dump started
+   * - Registers
+     - every read equals the model's value wherever it does not race a dump's first beat; wrong ``hsize`` gives ERROR
+       and no change
+   * - Valid and ready
+     - ``car_valid`` and ``dl_valid`` are held with their data until taken
+   * - Resets
+     - ``corr_ready``, ``dir_ready``, ``car_valid`` and ``dl_valid`` are low during the core reset, between edges too,
+       and at the first two edges after its release; ``dir_ready`` is high from the fourth edge; ``hreadyout`` is high
+       during the fabric reset; control outputs are never unknown after reset; every AHB transfer while the core is
+       held in reset gets ERROR
+   * - Test-mode resets
+     - with ``scan_mode`` at 1 the ports are low at the first edge after the core reset's release and ``dir_ready`` is
+       high from the second; a transfer sampled at the second ``clk_fabric`` edge after a fabric reset is served
+   * - Slip decisions
+     - the ``slip`` run makes at least 2,000 predicted steps, 300 slips and 200 steps whose distance from the
+       prediction is within 8 of the threshold
+   * - Enable
+     - ``corr_ready`` is low while ``CTRL.ENABLE`` is surely 0
+   * - Watchdog
+     - each run ends within 120,000 core cycles, a held channel gets its carrier within 3,000, and an AHB transfer
+       ends within 500 wait states
+
+Runs
+====
+
+Each run is selected by ``+test=NAME``. All eleven take under three seconds together in Verilator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Traffic
+     - Covers
+   * - ``workload``
+     - 12 back-to-back dumps, every sink ready, aiding each epoch, power periods of four dumps
+     - ``FIGURE epoch_cycles``, ``FIGURE lanes``, ``FIGURE carrier_latency``, truncated power frames, activity for
+       power
+   * - ``power``
+     - power periods of two dumps, then one, and two waveform requests, with room for every frame
+     - power accumulation and complete power and waveform frames
+   * - ``loop``
+     - 18 dumps with constant phase offsets, constant frequency offsets on seeded channels, integrator and frequency
+       at both limits, full-scale lags, equal-power peaks, peaks at both ends and phase jumps
+     - residual phase wrapping at least three times on every frequency channel, error under 400 and lock after
+       settling on a phase offset, saturation, slips, waveform frames
+   * - ``backpressure``
+     - random ``car_ready``, ``dl_ready`` and input gaps; ``car_ready`` low for 60 and 14 cycles; ``dl_ready`` low
+       across the next dump's first beat while a power frame is sent
+     - carriers in order and once, input stall, truncated power and waveform frames with their trailers
+   * - ``aiding``
+     - aiding swept from 4 cycles before to 26 cycles after a channel's last beat, on two channels in opposite
+       directions; aiding missing for an epoch on three channels, then on all 32 at once; two transfers between
+       updates
+     - aiding before, in and after the update's read, propagation and the ``AIDED`` bit on every channel, the later
+       transfer winning
+   * - ``slip``
+     - 16 dumps with peaks held in place, ``SLIP_THRESHOLD`` changed before each dump through 0 to 300 (0, 1, 3, 6,
+       8, 9, 12, 16, 24, 33, 48, 64, 100, 128, 200, 300), a quarter of the channels without a phase slope
+     - slip decisions on either side of the threshold with a valid prediction, the slip mask, the cycle count after
+       predicted steps, the unwrap memory's stored steps
+   * - ``config``
+     - back-to-back dumps with gain, enable and threshold writes while channel 31 is in flight; a channel disabled
+       during its update and re-enabled with a phase jump; ``CTRL.ENABLE`` dropped mid-dump; states with cycle counts
+       0x2AAA and 0x1555 committed to channels 12 and 13, which are then disabled for two dumps and re-enabled
+     - configuration sampled at the first beat, history cleared by a disabled first beat, register access rules,
+       unlisted addresses, ``DUMP_ACTIVE``, a disabled channel's record and capture keeping every bit of its state
+   * - ``commit``
+     - a commit to channel 5 at 12 offsets across its in-flight window; a commit to channel 9 while the bank stops in
+       the middle of the channel
+     - commit before or after the update and never mixed, state read back by capture, ``COMMIT_PENDING``, ERROR on a
+       second commit or a staging write while one is pending, the bus kept free
+   * - ``ring``
+     - 17 dumps with ``dl_ready`` low, one frame let through, one more dump, then all frames
+     - 16 stored epochs, the 17th dropped and counted in ``DROPPED``, the freed slot taken by the next epoch with its
+       own epoch number
+   * - ``core_reset``
+     - a core reset during a dump and frame, aiding, a first beat and an AHB read from the first cycle after it; a
+       second reset with carriers held back; reads and a write while the core is held in reset; with ``scan_mode`` at
+       1 and ``scan_en`` at 0, a core reset, then two fabric resets, each followed by a transfer sampled at the
+       second ``clk_fabric`` edge after the release
+     - ports quiet in and after reset, ERROR during and until the core is out of reset with no write taking effect,
+       downlink resynchronized on ``dl_first``, tracking from a cleared state, reset synchronizers bypassed in test
+       mode
+   * - ``fabric_reset``
+     - a fabric reset during a register write in mid-traffic with a read in the first cycle after it; a fabric reset
+       with a commit waiting on a stopped channel, then a write in the first cycle after it
+     - abandoned write done whole or not at all, first transfer after the reset served, tracking and the pending
+       commit unaffected
+
+The plain-flow figures from ``workload`` are 384 epoch cycles, 4 lanes and a carrier latency of 18.
+
+Not covered
+===========
+
+Scan shift is covered by its own simulation, not by this testbench. The exact cycle of the update's aiding read, of a
+commit's landing and of a configuration write's landing are not visible at the ports, so they are checked only to
+the windows that the specification gives. A power frame pending while an older one is still unsent is not exercised,
+because the specification does not give its outcome.
+
+Three mutants of the sign-off draw change nothing that the ports can show, and survive:
+
+- The write clock of one power macro inverted. The write lands half a cycle early with the same address and data, and
+  no word is read within two cycles of its write.
+- The unwrap unit's second delay stage held valid. Between windows the stage repeats the first lag of the last
+  window, whose memory word already holds the no-step tag that it writes again.
+- The bridge's payload address loaded in every fabric cycle. The slave changes the address only in a new address
+  phase, after the core half has taken the payload, or in a fabric reset, where the abandoned write turns into a
+  write to ``ID`` and is ignored, which the specification allows.
