@@ -39,7 +39,8 @@ link_design $top
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 read_sdc -read_dir /opt/signoff constraints/cpt_func.sdc
 
-synthesize
+# inner stages guide the equivalence check of the routed netlist
+synthesize -stages [file dirname $netlist]/stages
 report_results
 report_cell_usage
 write_netlist -flat -paths $netlist
