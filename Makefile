@@ -14,8 +14,11 @@ RTL_INCLUDES := $(call design_list,inc)
 FLOW_COMMON := flow/settings.tcl flow/libraries.tcl constraints/cpt_func.sdc
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/keepout.tcl flow/pins.tcl flow/scan_swap.tcl flow/power_grid.tcl
 PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl
+CTS_SCRIPTS := flow/cts.tcl flow/report.tcl $(LAYOUT_HOOKS)
+ROUTE_SCRIPTS := flow/route.tcl flow/report.tcl flow/route_checks.tcl flow/shift_check.tcl constraints/cpt_shift.sdc \
+  $(LAYOUT_HOOKS)
 
-.PHONY: all synth floorplan place check-floorplan check-floorplan-cases clean FORCE
+.PHONY: all synth floorplan place cts route gds views equivalence check-floorplan check-floorplan-cases check-flow check-flow-cases clean FORCE
 all: place check-floorplan
 
 # A stage's stamp holds the hashes of its inputs and is rewritten only when they change, so a
@@ -50,6 +53,46 @@ $(BUILD)/place/place.def: $(BUILD)/place/place.stamp
 $(BUILD)/place.png: $(BUILD)/place/place.def flow/picture.tcl
 	LAYOUT_DEF=$< LAYOUT_PICTURE=$@ $(PICTURE) flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
 
+# clock trees with the SRAM clock lead, timing repair at both corners
+cts: $(BUILD)/cts/cts.def
+$(BUILD)/cts/cts.stamp: $(BUILD)/place/place.def $(FLOW_COMMON) $(CTS_SCRIPTS) FORCE
+	$(call stamp)
+$(BUILD)/cts/cts.def: $(BUILD)/cts/cts.stamp
+	BUILD_DIR=$(BUILD) $(LAYOUT) flow/cts.tcl 2>&1 | tee $(@D)/cts.log
+
+# global and detailed routing, fill, final database and netlist
+route: $(BUILD)/final/final.def $(BUILD)/route.png
+$(BUILD)/route/route.stamp: $(BUILD)/cts/cts.def $(FLOW_COMMON) $(ROUTE_SCRIPTS) FORCE
+	$(call stamp)
+$(BUILD)/final/final.def: $(BUILD)/route/route.stamp
+	@mkdir -p $(@D)
+	rm -f $(BUILD)/route/*.txt $(BUILD)/route/*.rpt
+	BUILD_DIR=$(BUILD) $(LAYOUT) flow/route.tcl 2>&1 | tee $(BUILD)/route/route.log
+	BUILD_DIR=$(BUILD) $(LAYOUT) flow/shift_check.tcl 2>&1 | tee $(BUILD)/route/shift_check.log
+	{ cat $(BUILD)/cts/timing.txt; tail -q -n +2 $(addprefix $(BUILD)/route/,timing_global.txt timing_global_repaired.txt \
+	  timing.txt timing_shift.txt); } > $(BUILD)/timing_by_stage.txt
+$(BUILD)/route.png: $(BUILD)/final/final.def flow/picture.tcl
+	LAYOUT_DEF=$< LAYOUT_PICTURE=$@ $(PICTURE) flow/picture.tcl > $(BUILD)/route/picture.log 2>&1
+
+# GDS of the routed layout, with the kit's cell and SRAM layouts
+gds: $(BUILD)/final/final.gds
+$(BUILD)/final/gds.stamp: $(BUILD)/final/final.def flow/stream.py FORCE
+	$(call stamp)
+$(BUILD)/final/final.gds: $(BUILD)/final/gds.stamp
+	$(STREAM) -rd def_file=$(BUILD)/final/final.def -rd gds_file=$@ -r flow/stream.py 2>&1 | tee $(BUILD)/final/stream.log
+	grep -q '^stream: wrote' $(BUILD)/final/stream.log
+
+# hand-off views: abstract with the keep-out, timing models at both corners, netlist, parasitics, constraints
+views: $(BUILD)/views/cpt.lef $(BUILD)/views/cpt_slow.lib $(BUILD)/views/cpt_fast.lib
+$(BUILD)/views/views.stamp: $(BUILD)/final/final.def flow/views.tcl constraints/cpt_func.sdc constraints/cpt_shift.sdc FORCE
+	$(call stamp)
+$(BUILD)/views/cpt_%.lib: $(BUILD)/views/views.stamp
+	BUILD_DIR=$(BUILD) VIEW_CORNER=$* $(LAYOUT) flow/views.tcl 2>&1 | tee $(@D)/views_$*.log
+	cp $(BUILD)/final/final.v $(@D)/cpt.v
+	cp constraints/cpt_func.sdc constraints/cpt_shift.sdc $(@D)/
+$(BUILD)/views/cpt.lef: $(BUILD)/views/cpt_slow.lib $(BUILD)/floorplan/outline.tcl scripts/mark_keepout.py
+	python3 scripts/mark_keepout.py --outline $(BUILD)/floorplan/outline.tcl $(@D)/cpt.abstract.lef > $@
+
 # floorplan and scan targets on the placed layout, and the cases that must fail them
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --outline $(BUILD)/floorplan/outline.tcl --settings flow/settings.tcl --chains
 
@@ -66,7 +109,94 @@ check-floorplan-cases: $(BUILD)/place/place.def
 	  fi; \
 	done
 
+# flow gates on the routed run, and the cases that must fail them
+CHECK_FLOW = python3 scripts/check_flow.py --pending signoff/pending
+
+check-flow: $(BUILD)/final/final.def
+	$(CHECK_FLOW) --reports $(BUILD)/route
+
+check-flow-cases:
+	@mkdir -p $(BUILD)/route
+	@for case in tests/cases/flow_*/; do \
+	  if $(CHECK_FLOW) --reports $$case > $(BUILD)/route/case.log 2>&1; then \
+	    echo "$$case: passed the flow check, but must fail it"; exit 1; \
+	  else \
+	    echo "$$case: fails as it must"; grep FAIL $(BUILD)/route/case.log; \
+	  fi; \
+	done
+
+# the routed, scan-stitched netlist against the RTL
+equivalence: $(BUILD)/equivalence/proved
+$(BUILD)/equivalence.stamp: $(BUILD)/final/final.def $(RTL_FILES) tools/equivalence.sh tools/equivalence.yaml.in FORCE
+	$(call stamp)
+$(BUILD)/equivalence/proved: $(BUILD)/equivalence.stamp
+	$(EQUIVALENCE) $(BUILD)/final/final.v $(BUILD)/synth/stages $(BUILD)/equivalence $(RTL_FILES) 2>&1 | tee $(BUILD)/equivalence.log
+	touch $@
+
 clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# own checks: control outputs after reset, scan shift through every chain, register-file report
+CHECKS := build/checks
+SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v RM_IHPSG13_1P_512x64_c2_bm_bist.v RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+  RM_IHPSG13_2P_256x32_c2_bm_bist.v)
+CELL_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v)
+
+.PHONY: check-xreset check-xreset-cases check-scan check-scan-cases report-regfile
+
+# four-state RTL simulation: no control output unknown after either reset; $(1) folder, $(2) RTL
+XRESET = $(SIMULATE) $(1)/xreset.log xreset_tb -DFUNCTIONAL $(SRAM_MODELS) tb/models/sg13g2_slgcp_1.v $(2) tests/xreset_tb.sv
+
+check-xreset:
+	$(call XRESET,$(CHECKS)/xreset,$(RTL_FILES))
+	grep '^XRESET PASS' $(CHECKS)/xreset/xreset.log
+
+check-xreset-cases:
+	@for case in tests/cases/xreset_*.sed; do \
+	  rm -rf $(CHECKS)/xreset/case; \
+	  for file in $(RTL_FILES); do mkdir -p $(CHECKS)/xreset/case/$$(dirname $$file); sed -f $$case $$file > $(CHECKS)/xreset/case/$$file; done; \
+	  if $(call XRESET,$(CHECKS)/xreset/case,$(addprefix $(CHECKS)/xreset/case/,$(RTL_FILES))) > /dev/null; then \
+	    echo "$$case: passed the reset check, but must fail it"; exit 1; \
+	  elif grep -q 'XRESET FAIL' $(CHECKS)/xreset/case/xreset.log; then \
+	    echo "$$case: fails as it must"; grep -E 'XRESET FAIL| is [xz]$$' $(CHECKS)/xreset/case/xreset.log | tail -n 3; \
+	  else \
+	    echo "$$case: the simulation did not run"; exit 1; \
+	  fi; \
+	done
+
+# scan shift on the routed netlist, or else on the placed one; chain lengths from the stitch report
+SCAN_NETLIST := $(firstword $(wildcard $(BUILD)/final/final.v) $(CHECKS)/scan/place.v)
+SCAN = $(SIMULATE) $(1)/scan.log scan_tb -DFUNCTIONAL $(CELL_MODELS) $(SRAM_MODELS) $(2) tests/scan_tb.sv \
+  $$(sed -nE 's/^scan chain ([0-9]+): .*, ([0-9]+) registers,.*/+chain\1=\2/p' $(BUILD)/place/place.log)
+
+$(CHECKS)/scan/place.v: $(BUILD)/place/place.def flow/netlist.tcl
+	@mkdir -p $(@D)
+	LAYOUT_DB=$(BUILD)/place/place.odb NETLIST=$@ $(LAYOUT) flow/netlist.tcl > $(@D)/netlist.log 2>&1
+
+check-scan: $(SCAN_NETLIST)
+	$(call SCAN,$(CHECKS)/scan,$<)
+	grep '^SCAN PASS' $(CHECKS)/scan/scan.log
+
+check-scan-cases: $(SCAN_NETLIST)
+	@for case in tests/cases/scan_*.sed; do \
+	  mkdir -p $(CHECKS)/scan/case; \
+	  sed -f $$case $< > $(CHECKS)/scan/case/netlist.v; \
+	  if $(call SCAN,$(CHECKS)/scan/case,$(CHECKS)/scan/case/netlist.v) > /dev/null; then \
+	    echo "$$case: passed the scan check, but must fail it"; exit 1; \
+	  elif grep -q 'SCAN FAIL' $(CHECKS)/scan/case/scan.log; then \
+	    echo "$$case: fails as it must"; grep -E 'SCAN FAIL|^chain .* [1-9][0-9]* of' $(CHECKS)/scan/case/scan.log; \
+	  else \
+	    echo "$$case: the simulation did not run"; exit 1; \
+	  fi; \
+	done
+
+# register file: placed area and read-path slack at both corners, on the latest layout
+REGFILE_DB := $(firstword $(wildcard $(BUILD)/final/final.odb $(BUILD)/cts/cts.odb) $(BUILD)/place/place.odb)
+
+report-regfile: $(REGFILE_DB) flow/regfile.tcl
+	@mkdir -p $(BUILD)/reports $(CHECKS)/regfile
+	LAYOUT_DB=$< REPORT=$(BUILD)/reports/regfile.txt $(LAYOUT) flow/regfile.tcl > $(CHECKS)/regfile/regfile.log 2>&1
+	cat $(BUILD)/reports/regfile.txt

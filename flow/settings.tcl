@@ -32,9 +32,22 @@ set place_density 0.70
 set dont_use_cells {sg13g2_slgcp_1 sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*
   sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
 
+# clock tree; the IHP libraries allow a fanout of 8, clock nets included
+set cts_cluster_size 8
+set cts_buffer_distance 400.0
+set cts_max_skew 0.15
+set sram_clock_buffer sg13g2_buf_8
+set sram_tap_inverter sg13g2_inv_8
+set sram_lead_tolerance 0.08
+set hold_margin 0.05
+
 # routing; the adjustments stay out of placement, whose spreading would read them too
 set signal_layers Metal2-Metal5
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_ratio_margin 30
+set route_start_slack -0.2
+# no decap cells: they break the kit's rule M1.b
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # scan
 set core_chains 15
