@@ -113,7 +113,7 @@ dict for {inst iterms} $sram_clock_pins {
   set middle [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
   set y [expr {$y < $middle ? [microns [$box yMin]] - $macro_halo - 2.0 : [microns [$box yMax]] + $macro_halo + 2.0}]
   set name [string map {. _} [$inst getName]]
-  set buffer [odb::dbInst_create $block [$db findMaster $sram_clock_buffer] ${name}_clock_lead]
+  set buffer [odb::dbInst_create $block [$db findMaster $sram_clock_buffer] ${name}_clock_buffer]
   $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block ${name}_clock_lead]

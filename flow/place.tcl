@@ -30,6 +30,34 @@ global_placement -density $place_density
 source flow/scan_stitch.tcl
 global_placement -incremental -density $place_density -timing_driven
 
+# every SRAM read port feeds its register at the pin edge: the macro's data comes late in the cycle,
+# so the flop stands just outside the halo in front of the pin it samples
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set read_registers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    if {[$pin yMin] < $middle} {
+      set y [expr {[$box yMin] - round(($macro_halo + 6.0) * $dbu)}]
+    } else {
+      set y [expr {[$box yMax] + round(($macro_halo + 2.0) * $dbu)}]
+    }
+    foreach sink [[$iterm getNet] getITerms] {
+      set cell [$sink getInst]
+      if {$cell eq $inst || ![$sink isInputSignal] || ![[$cell getMaster] isSequential]} continue
+      $cell setLocation $x $y
+      incr read_registers
+    }
+  }
+}
+puts "SRAM read registers moved to their pins: $read_registers"
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
