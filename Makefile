@@ -200,3 +200,32 @@ report-regfile: $(REGFILE_DB) flow/regfile.tcl
 	@mkdir -p $(BUILD)/reports $(CHECKS)/regfile
 	LAYOUT_DB=$< REPORT=$(BUILD)/reports/regfile.txt $(LAYOUT) flow/regfile.tcl > $(CHECKS)/regfile/regfile.log 2>&1
 	cat $(BUILD)/reports/regfile.txt
+
+# testbench in the team simulator, every run of design.json
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_FILES = -DFUNCTIONAL $(SRAM_MODELS) tb/models/sg13g2_slgcp_1.v $(RTL_FILES) tb/cpt_model_pkg.sv tb/cpt_tb.sv
+
+bench:
+	@status=0; for run in $(BENCH_RUNS); do \
+	  $(SIMULATE) build/bench/sim/$$run.log cpt_tb $(BENCH_FILES) +test=$$run +period_ns=7.6368 > /dev/null; \
+	  result=$$(grep -E '^BENCH (PASS|FAIL)' build/bench/sim/$$run.log | tail -n 1); \
+	  printf '%-14s %s\n' $$run "$${result:-no result}"; \
+	  [ "$$result" = "BENCH PASS" ] || status=1; \
+	done; exit $$status
+
+# what CI runs on every landing
+SIGNOFF_RUN = signoff run signoff/cpt.toml -j 8
+
+ci:
+	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out build/signoff-ci
+	$(MAKE) route gds equivalence check-flow check-flow-cases check-floorplan check-floorplan-cases
+	$(SIGNOFF_RUN) --early $(BUILD)/place/place.def --out build/signoff-early
+	$(MAKE) check-xreset check-xreset-cases check-scan check-scan-cases report-regfile
+
+# everything from an empty build folder, then the whole sign-off and the own checks
+signoff:
+	rm -rf $(BUILD) build/checks build/signoff
+	$(MAKE) route gds views equivalence check-flow check-floorplan check-xreset check-scan report-regfile
+	$(SIGNOFF_RUN)
+
+.PHONY: bench ci signoff

@@ -49,5 +49,27 @@ from = ["rst_core_n", "rst_fabric_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, released through two-flop synchronizers in their own domains"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.request", "u_bridge.acknowledge", "u_bridge.core_alive"]
+reason = "the bridge's four-phase request and acknowledge levels and the core-alive flag, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.payload_addr", "u_bridge.payload_write", "u_bridge.payload_wdata"]
+to = ["u_bridge.reg_addr", "u_bridge.reg_write", "u_bridge.reg_wdata"]
+reason = "request payload held stable by the fabric half while the request level is high; the core half captures it only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.response_rdata", "u_bridge.response_error"]
+to = ["u_ahb.ahb_hrdata", "u_ahb.ahb_hreadyout", "u_ahb.ahb_hresp", "u_ahb.state"]
+reason = "response held stable by the core half while the acknowledge level is high; the fabric half takes it only once the synchronized acknowledge is seen"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hburst", "ahb_hprot", "ahb_hmastlock"]
+reason = "transfers are word-aligned 32-bit accesses; AHB-Lite lets a slave ignore the burst type, protection, lock and the SEQ/NONSEQ distinction, and this one serves a burst as single transfers"
+
 [decks]
 extra_rules = false
