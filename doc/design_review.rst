@@ -1,0 +1,136 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and who read only the requirements and
+the plan. Each finding gives a failing case worked through the plan. A second set of cases (C1 to C6) was raised later
+by reading the plan and the requirements; each of them was turned into a bench case or a rule of the specification.
+The table keeps the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - R1
+     - A steady frequency offset drives a saturating residual phase to 0xFFFF within a few hundred epochs, after which
+       the returned carrier steps back every epoch and the loop loses lock.
+     - serious
+     - The residual phase wraps modulo 2^16; only the integrator and the frequency saturate.
+     - bench run ``test=r1_wrap``; model cases at both saturation limits
+   * - R2
+     - The carrier phase was both returned to the correlator bank and removed by the lanes, so a 0.1 cycle offset
+       settled at 0.05 cycle with twice the loop gain.
+     - serious
+     - The lanes counter-rotate by the aided phase (residual phase plus the upper half of the direct phase used at the
+       last update). The correlator bank applies only the returned frequency and restarts its phase each epoch.
+     - bench run ``test=r2_phase``, closed loop against the model
+   * - R3
+     - A power frame stalled by ``dl_ready`` until the next dump went out with an unflagged header, and the receiver
+       took filler for data.
+     - serious
+     - Every frame ends with a trailer (flags, valid beat count) under ``dl_last``; the header's length counts it.
+     - bench run ``test=r3_truncate``
+   * - R4
+     - Aiding that arrived in the middle of a dump counted for this epoch on some channels and for the next on
+       others, without a flag.
+     - serious
+     - Aiding that arrives between two updates of a channel is used at the second; a missing one is propagated and
+       flagged in the record.
+     - bench run ``test=r4_aiding`` (before, in and after the update cycle, and missing for one epoch)
+   * - R5
+     - A core reset in the middle of a record frame left no trailer, and the receiver counted the next header as
+       payload.
+     - serious
+     - ``dl_first`` marks every header, a core reset ends a frame at once, and the receiver resynchronizes on
+       ``dl_first``.
+     - bench run ``test=core_reset`` with a downlink checker that resynchronizes only on ``dl_first``
+   * - R6
+     - ``u_unwrap`` standing upright and ``u_records`` facing west would turn their Metal4 supply bars parallel to the
+       Metal5 straps and leave them unconnected.
+     - serious
+     - No macro is turned by 90 degrees; ``u_records`` and ``u_unwrap`` stand back to back on the east edge.
+     - floorplan check (macro orientation); sign-off checks grid and macros
+   * - R7
+     - I = Q = 30000 rotated by 45 degrees gives 42,426, which overflows 16 bits.
+     - minor
+     - The rotated lag is 17 bits to the CORDIC and the power; the waveform memory keeps a saturated 16-bit copy.
+     - bench run ``test=workload`` (full-scale lags); model arithmetic cases
+   * - R8
+     - A quarter-wave table indexed by the whole phase would need 16,384 entries.
+     - minor
+     - 256 entries indexed by the upper 10 bits of the aided phase, the same in the model.
+     - cell count by module at the first synthesis (runs/)
+   * - R9
+     - The carrier latency was counted one cycle short.
+     - minor
+     - ``FIGURE carrier_latency`` is the transfer edge minus E0.
+     - every bench run asserts the 25-cycle limit; the workload prints the figure
+   * - R10
+     - With back-to-back dumps, channel 31 of one dump was still being unwrapped when the next dump's first beat came,
+       and saw the next epoch's configuration.
+     - minor
+     - Configuration, epoch number and enable are sampled at each channel's first beat and travel with it.
+     - bench run ``test=r10_config``
+   * - R11
+     - A software write of the loop state between a channel's R0 read and its update produced a state that matched
+       neither order.
+     - minor
+     - A software commit waits while its channel is in flight (first beat to W0).
+     - bench run ``test=r11_commit``; assertion in the register file that W0 and W1 never write one entry in one cycle
+   * - R12
+     - The 512-word macros give read data 6.62 ns after their clock (6.95 ns with OCV) against 7.41 ns of period after
+       uncertainty, and need up to 1.0 ns of input hold.
+     - minor
+     - The clock tree drives the SRAM clock pins about 1 ns early; every read port feeds a register at the pin edge.
+     - placed and routed timing at both corners, with the SRAM clock arrivals in the run record
+   * - R13
+     - The register file, aiding table, phase buffer and loop units filled about 69% of the hub.
+     - minor
+     - The aiding table and the unwrap unit move south of ``u_unwrap``, the loop filter to the hub's east side.
+     - placement density map in the first placed run's record
+   * - R14
+     - ``u_records`` faced the back of ``u_unwrap`` across a closed pocket.
+     - minor
+     - Moot after the fix to R6.
+     - none needed
+   * - C1
+     - After a dropped epoch the ring addressed by epoch number put epoch 17 into slot 1, over the unread epoch 1,
+       under the wrong epoch number.
+     - serious
+     - The ring has its own write and read pointers, and each slot keeps its epoch number.
+     - bench run ``test=ring``
+   * - C2
+     - A carrier not taken within 12 cycles had nowhere to wait, so either it or the next channel's carrier was lost.
+     - serious
+     - Up to four carriers are held; a channel's first beat is accepted only when a carrier place can be reserved for
+       it. The correlator bank must take carriers during its dump.
+     - bench run ``test=backpressure``
+   * - C3
+     - A loop-state write held for an in-flight channel could wait for the correlator without limit and block the bus.
+     - serious
+     - R0 is read only after the channel's first beat is accepted. A commit completes on the bus at once and waits
+       in the register file, shown by ``STATUS.COMMIT_PENDING``.
+     - bench run ``test=r11_commit`` (correlator stopped in the middle of a channel)
+   * - C4
+     - With a running oscillator in the correlator bank the direct phase advance was removed twice.
+     - serious
+     - The specification requires the bank to restart its carrier at phase zero each epoch, to use only the returned
+       frequency and to ignore ``car_data[31:0]``.
+     - the bench's correlator model follows that rule (``test=r2_phase``)
+   * - C5
+     - Disabling a channel during its update left stale unwrap history that counted after a later re-enable.
+     - serious
+     - The history bit changes only from the channel's pipeline: set after an enabled update, cleared when a first beat
+       samples the enable at 0.
+     - bench run ``test=disable``
+   * - C6
+     - A fabric reset during a held access could let the core's old acknowledge complete a new request.
+     - serious
+     - Four-phase handshake; the payload registers are not cleared by the fabric reset, and after that reset the
+       fabric half waits for the acknowledge to fall before a new request.
+     - bench run ``test=fabric_reset``

@@ -1,0 +1,329 @@
+=========
+cpt plan
+=========
+
+The coherent phase tracker ``cpt`` is the carrier-phase tracker of the reflected channels in the spaceborne GNSS-R
+altimetry receiver. It is one flat hard macro in IHP SG13G2, placed between the correlator bank to the west and the
+payload data handler to the east. Each 1 ms epoch it takes a dump of 32 channels of 48 complex lags, rotates and
+measures every lag in four lanes, closes an aided second-order carrier loop for each channel, and returns the next
+carrier. Ports, registers, frames and the arithmetic are specified in the interface specification
+(doc/interface.rst). This document gives the implementation: pipeline, units, memories, floorplan, clocking and the
+budgets that size them.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup / hold uncertainty
+     - Domain
+   * - ``clk_core``
+     - 7.6368 ns (130.944 MHz, eight times the 16.368 MHz front-end sample rate)
+     - 0.23 / 0.05 ns
+     - everything except the AHB side
+   * - ``clk_fabric``
+     - 20 ns (50 MHz)
+     - 0.40 / 0.05 ns
+     - AHB-Lite slave and the fabric half of the bridge
+
+The two clocks are asynchronous. The only crossing is the AHB bridge: a four-phase request and acknowledge, each level
+through a two-flop synchronizer, with the address, write data and read data held stable in registers while the level
+that qualifies them crosses. A core-alive flag crosses the same way, so that the fabric side can answer ERROR while the
+core is in reset. The bridge's data paths are bounded by a maximum delay of one core period and carry no hold check,
+because the qualifying level arrives at least two destination cycles later.
+
+Mode ``func`` holds ``scan_en`` and ``scan_mode`` at 0. In mode ``shift`` both are 1 and both clocks run at 40 ns. The
+reset synchronizers pass their reset pin through when ``scan_mode`` is 1, so the tester controls every reset.
+
+Data flow and pipeline
+======================
+
+The input sequencer (``cpt_input``) registers each beat next to the west pins and hands slot s to lane s. When a
+channel's first beat is accepted, the sequencer samples the channel's configuration, reserves a carrier queue entry,
+and marks the channel in flight. For each beat it reads the residual phase of the channel on read port R0 of the
+loop-state register file and the upper half of the direct phase that the channel's last update used, adds them, and
+looks up sine and cosine. Each lane (``cpt_lane``) counter-rotates its lag (``cpt_rotator``), computes the lag power
+(``cpt_power``) and the CORDIC phase (``cpt_cordic``, two iterations per stage), adds the power into its power memory
+and writes the saturated rotated lag into a waveform memory.
+
+The peak unit (``cpt_peak``) keeps a running maximum over the four powers of each beat. The phase buffer
+(``cpt_phase_buffer``) holds two channels of 48 phases, so that one channel is unwrapped while the next one fills. As
+soon as the channel's last phase is in, the peak phase goes to the loop filter (``cpt_loop_filter``), which computes
+the update and the returned carrier; the unwrap (``cpt_unwrap``) then runs over the eight-lag window, one lag per cycle,
+and the merged loop-state write (W0) and the record follow.
+
+The pipeline edges are counted from E0, the edge that accepts a channel's last beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Step
+   * - E0
+     - last beat in the input register next to the west pins
+   * - E1
+     - residual phase (R0) and used direct phase registered; for a first beat, read in the cycle of its acceptance
+   * - E2
+     - aided phase summed, sine and cosine looked up; lags registered at the lanes
+   * - E3, E4
+     - rotation products, then the rounded 17-bit rotated lag
+   * - E5
+     - lag power (power stream to the peak unit); power memory read for the accumulation
+   * - E5 to E11
+     - CORDIC in seven stages (iterations 12 to 14 share the last, since iteration 15 adds nothing to the phase and
+       iteration 14 needs only the sign of y); phase of the last beat at E11
+   * - E12
+     - peak phase registered (taken from the stream when the peak is in the last beat)
+   * - E13
+     - gain partial products, R1 read, lock compare
+   * - E14
+     - proportional term and saturated integrator; aiding entry read and fresh bit cleared in the cycle before
+   * - E15
+     - saturated frequency and wrapped residual phase; used direct carrier registered
+   * - E16
+     - aided carrier sum
+   * - E17
+     - carrier register at the west edge, ``car_valid`` high
+   * - E18
+     - carrier transferred with ``car_ready`` high
+   * - E16 to E23
+     - unwrap recurrence, one lag per cycle
+   * - E24, E25
+     - merged W0 write and record registered, then written; the channel leaves flight
+
+The carrier latency is therefore 18 cycles, seven inside the 25-cycle limit; the testbench's workload run measures 18.
+The next channel's update starts 12 cycles later, so the units never overlap. Up to four channels are held between
+their first beat and their carrier's transfer: a channel's first beat comes 11 cycles before its E0, and its carrier
+leaves at E18, so at the full rate of one channel every 12 cycles three are held and the fourth place absorbs a short
+stall of ``car_ready``. The input accepts a first beat only when a place is free.
+
+The carrier deadline is 25 cycles from E0, because the correlator bank reloads each carrier a fixed time after its
+dump. The unwrap is not on this path: the carrier needs only the peak phase. The slip-checked unwrap step is a
+single-cycle recurrence. Every term that does not depend on the previous step (the lag phase minus the prediction,
+the prediction's validity, the sign extension) is computed one stage ahead, and both outcomes of the select are formed
+in parallel, so that the loop is one compare, one select and one add within a cycle. It carries no timing exception.
+
+Units
+=====
+
+.. list-table:: Cells by unit at the first synthesis (runs/synth-1.rst)
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Plan estimate
+     - Measured
+   * - Input sequencer and sine and cosine generator
+     - cpt_input, cpt_sincos
+     - 4,000
+     - 3,528
+   * - Lanes, four copies
+     - cpt_lane, cpt_rotator, cpt_cordic, cpt_power
+     - 48,000
+     - 36,095
+   * - Peak unit
+     - cpt_peak
+     - 1,000
+     - 387
+   * - Phase buffer
+     - cpt_phase_buffer
+     - 4,000
+     - 4,976
+   * - Unwrap unit
+     - cpt_unwrap
+     - 3,000
+     - 2,184
+   * - Loop filter and carrier queue
+     - cpt_loop_filter
+     - 5,000
+     - 10,249
+   * - Loop-state register file
+     - cpt_loop_state
+     - 13,000
+     - 12,060
+   * - Aiding table
+     - cpt_aiding
+     - 5,000
+     - 11,242
+   * - Record writer and ring
+     - cpt_records
+     - 1,500
+     - 1,125
+   * - Downlink formatter
+     - cpt_downlink
+     - 3,000
+     - 3,257
+   * - AHB slave, bridge and registers
+     - cpt_ahb, cpt_bridge, cpt_regs
+     - 4,000
+     - 1,471
+   * - Wrappers, clock gates, synchronizers
+     -
+     - 1,000
+     - 991
+   * - Block
+     -
+     - 92,000 (specification: about 115,000)
+     - 88,808
+
+LANES is four, the maximum that the input beat allows; the measured size leaves it there. The RTL is written for four
+lanes only.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Use
+   * - ``u_wave0``, ``u_wave1``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - rotated lags of slots 0-1 and 2-3, word 12c + k, written during the dump, read by a waveform frame between dumps
+   * - ``u_pow0`` to ``u_pow3``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - accumulated power of slot s, word 12c + k; port A reads, port B writes two cycles later
+   * - ``u_unwrap``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - step and tag of lag l of channel c at word 8c + (l mod 8)
+   * - ``u_records``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - records of 16 epochs, word 32 x slot + c
+
+Every macro sits behind a wrapper that ties the BIST inputs off, ties ``A_DLY`` and ``B_DLY`` to 1, and registers the
+read data in flops at the macro's pin edge with no logic in between.
+
+SRAM read budget. The 512-word macros give read data 6.62 ns after the clock at the slow corner (datasheet), 6.95 ns
+with the 5% derate. The core period less the setup uncertainty leaves 7.4068 ns, so a register at the pins has about
+0.35 ns for its setup time and the wire. The clock tree therefore drives every SRAM clock pin about 1 ns ahead of the
+registers at the slow corner, which moves the read margin to about 1.3 ns. The macros' inputs have several nanoseconds
+of setup slack and up to 1.0 ns of input hold at the slow corner; the same offset meets that hold without delay cells.
+
+Loop-state register file
+========================
+
+``cpt_loop_state`` holds 32 entries of 80 bits in resettable flops whose clocks are gated by their write enables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - User
+   * - R0
+     - input sequencer, residual phase of the channel of each beat
+   * - R1
+     - loop filter
+   * - R2
+     - unwrap unit
+   * - R3
+     - software read-back into the capture register beside the file
+   * - W0
+     - merged update of the loop filter and the unwrap, once per channel and epoch
+   * - W1
+     - software commit of a whole entry from the three staging registers
+
+Each read port is a 32-to-1 multiplexer of the fields that its user needs, followed by the write-through bypass: a read
+of an entry in the cycle of a write to it returns the written value. None of the read paths has a timing exception. A
+software commit waits while its channel is in flight (from the acceptance of its first beat to its W0 cycle), so W0
+and W1 never write one entry in one cycle and an update never mixes the states before and after a commit. The commit
+completes on the bus at once and shows as ``STATUS.COMMIT_PENDING``, so a correlator that stops in the middle of a
+channel cannot block the bus.
+
+Floorplan
+=========
+
+The outline is 3:2 with a 300 x 300 um keep-out at the northeast corner for the SoC's process and total-dose monitor.
+The keep-out holds no cell, pin, routing or grid, and the LEF marks it with an OVERLAP shape. Utilization is
+(standard-cell area + macro area) / (core area - keep-out area), 62% at the start of placement, and the outline is
+fixed from the measured cell area at RTL freeze.
+
+With the synthesized cell area A_c = 1,395,905 um2 and the macro area A_m = 1,149,174 um2, the core less the keep-out
+is (A_c + A_m) / 0.62 = 4.105 mm2 and the core 4.195 mm2. At 3:2 that is a core of about 2508 x 1672 um; with the
+20 um margin snapped to the site width (0.48 um) and row height (3.78 um) the die is 2559.36 x 1708.56 um and the
+utilization 61.9%. Scan flops, the clock tree and repair take the placed design to about 70%. The outline is smaller
+than the plan's first estimate (2880 x 1920 um at 2.1 mm2 of cells), and the north row of macros ends 3.2 um short of
+the keep-out; below about 1.39 mm2 of cells it would run into it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Place
+     - Orientation
+   * - ``u_pow0``, ``u_pow1``, ``u_wave0``
+     - north row from the west, 40 um apart
+     - pins facing south
+   * - ``u_pow2``, ``u_pow3``, ``u_wave1``
+     - south row from the west, 40 um apart
+     - pins facing north
+   * - ``u_records``, ``u_unwrap``
+     - back to back against the east edge at mid-height, below the keep-out, ``u_records`` above
+     - ``u_records`` pins facing north, ``u_unwrap`` pins facing south
+
+No macro is turned by 90 degrees, so each keeps its Metal4 supply bars vertical under the horizontal Metal5 straps. The
+four lanes are horizontal strips in the west half between the macro rows. Lane s is entered from the west edge at its
+own height by its 32-bit slot, so no west-bus bit crosses a macro pin channel. The hub between ``u_wave0`` and
+``u_wave1`` holds the sine and cosine generator and the peak unit on its west side, the phase buffer and the register
+file at its centre and the loop filter on its east side. The east region north of ``u_records`` holds the record
+writer, the downlink formatter and the AHB side. The region south of ``u_unwrap`` holds the unwrap unit and the aiding
+table.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+   * - ``corr_*``
+     - west, slot s at the height of lane s
+   * - ``car_*``
+     - west, middle
+   * - ``dir_*``
+     - south, east of ``u_wave1``
+   * - ``dl_*``, ``ahb_*``, ``clk_fabric``, ``rst_fabric_n``
+     - east, between ``u_records`` and the keep-out
+   * - ``clk_core``, ``rst_core_n``
+     - south, near the die centre
+   * - ``scan_*``
+     - south, east of ``u_wave1``
+
+Power grid
+==========
+
+Metal1 rails follow the rows. TopMetal1 stripes run vertically over the whole core and are the block's supply pins;
+they reach the rails through via stacks. Over each macro, Metal5 straps run horizontally, cross the macro's vertical
+Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and join the TopMetal1 stripes above. Over the standard cells
+there are no Metal5 straps: they would run parallel to the Metal1 rails and join nothing that the stripes do not
+already join, and the grid generator could not repair the channels they left. Signals use Metal1 to Metal5, and nothing is drawn on TopMetal2, which belongs to the top level.
+The static IR drop limit of 2.5% per rail is the whole chip's for this block's cells; the SoC's own grid above
+TopMetal1 takes its share on top, so the integration notes give the block's measured drop for the top level's budget.
+
+Clock tree
+==========
+
+``clk_core`` enters at the south edge near the die centre; ``clk_fabric`` enters on the east edge beside the AHB
+pins. The core tree drives the SRAM clock pins about 1 ns ahead of the registers at the slow corner, and keeps the
+registers at the ports within the sign-off's window of the mean arrival, since port budgets count from the mean
+arrival. Clock gates are the kit's scan-enabled latch gates (``sg13g2_slgcp_1``) with their test input on
+``scan_en``; the lanes, the register-file entries and the aiding-table entries are clock gated.
+
+Scan
+====
+
+Every flop is on a scan chain. Chains stay within one clock domain: 15 in the core domain and one in the fabric domain,
+balanced and stitched by placement. No chain ends on a synchronizer's first stage.
+
+Constraints
+===========
+
+The SDC files are ``constraints/cpt_func.sdc`` and ``constraints/cpt_shift.sdc``, arranged by clock and by interface.
+Every input, clocks included, is driven by ``sg13g2_buf_4`` and every output drives 10 fF. Port delays count from the
+mean clock arrival at the registers: 3.1 ns at the correlator and carrier ports, 3.8 ns at the direct tracker, 4.2 ns
+at the downlink and 9.0 ns at the AHB ports, with a minimum of 0. Derates are 5% early and late on cells and nets.
+The reset pins are asynchronous inputs bounded by one period of their own clock (40 ns in mode ``shift``, where
+``scan_mode`` hands them straight to the registers), with no hold check. The bridge's payload and response paths are
+bounded by one core period with no hold check, for the reason given in `Clocks, resets and modes`_. In mode ``shift``
+every port has a budget of 0 to 10 ns, a quarter of the 40 ns period.

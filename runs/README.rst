@@ -1,0 +1,57 @@
+====
+Runs
+====
+
+Every run here is at full size (four lanes, eight SRAM macros). Slack is in ns, at the slow corner (1.08 V, 125 C) for
+setup and the fast corner (1.32 V, -40 C) for hold, with 5% derates and the specification's uncertainty; TNS was 0 in
+every run. Figures up to sign-off come from the flow's own timer with its own extraction, so they differ a little from
+the sign-off command's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS setup
+     - TNS
+     - Worst hold
+     - Overflow
+     - Router DRC
+     - Cell area (um2)
+     - Record
+   * - synth-1
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 1,395,905 (88,808 cells)
+     - `synth-1.rst`
+   * - place-1
+     - placement
+     - +0.60
+     - 0
+     - +0.41 (ideal clocks)
+     -
+     -
+     - 1,652,376
+     - `place-1.rst`
+   * - route-1
+     - detailed route, GDS
+     - +0.477
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 1,708,669
+     - `route-1.rst`
+   * - route-2
+     - detailed route, GDS
+     - +0.646
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 1,716,103
+     - `route-2.rst`
