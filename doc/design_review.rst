@@ -21,27 +21,27 @@ The table keeps the result.
        the returned carrier steps back every epoch and the loop loses lock.
      - serious
      - The residual phase wraps modulo 2^16; only the integrator and the frequency saturate.
-     - bench run ``test=r1_wrap``; model cases at both saturation limits
+     - bench run ``test=loop`` (frequency offsets wrap the residual phase at least three times; integrator and frequency driven to both limits)
    * - R2
      - The carrier phase was both returned to the correlator bank and removed by the lanes, so a 0.1 cycle offset
        settled at 0.05 cycle with twice the loop gain.
      - serious
      - The lanes counter-rotate by the aided phase (residual phase plus the upper half of the direct phase used at the
        last update). The correlator bank applies only the returned frequency and restarts its phase each epoch.
-     - bench run ``test=r2_phase``, closed loop against the model
+     - bench run ``test=loop``, closed loop against the model: a constant phase offset settles to an error under 400 and locks
    * - R3
      - A power frame stalled by ``dl_ready`` until the next dump went out with an unflagged header, and the receiver
        took filler for data.
      - serious
      - Every frame ends with a trailer (flags, valid beat count) under ``dl_last``; the header's length counts it.
-     - bench run ``test=r3_truncate``
+     - bench run ``test=backpressure`` (``car_ready`` low for 60 cycles) (``dl_ready`` low across the next dump's first beat)
    * - R4
      - Aiding that arrived in the middle of a dump counted for this epoch on some channels and for the next on
        others, without a flag.
      - serious
      - Aiding that arrives between two updates of a channel is used at the second; a missing one is propagated and
        flagged in the record.
-     - bench run ``test=r4_aiding`` (before, in and after the update cycle, and missing for one epoch)
+     - bench run ``test=aiding`` (before, in and after the update's read, and missing for one epoch)
    * - R5
      - A core reset in the middle of a record frame left no trailer, and the receiver counted the next header as
        payload.
@@ -59,12 +59,12 @@ The table keeps the result.
      - I = Q = 30000 rotated by 45 degrees gives 42,426, which overflows 16 bits.
      - minor
      - The rotated lag is 17 bits to the CORDIC and the power; the waveform memory keeps a saturated 16-bit copy.
-     - bench run ``test=workload`` (full-scale lags); model arithmetic cases
+     - bench run ``test=loop`` (full-scale lags); the lane arithmetic checked against the Python model
    * - R8
      - A quarter-wave table indexed by the whole phase would need 16,384 entries.
      - minor
      - 256 entries indexed by the upper 10 bits of the aided phase, the same in the model.
-     - cell count by module at the first synthesis (runs/)
+     - cell count by module at the first synthesis (runs/synth-1.rst): the generator is 3,528 cells with the sequencer
    * - R9
      - The carrier latency was counted one cycle short.
      - minor
@@ -75,24 +75,24 @@ The table keeps the result.
        and saw the next epoch's configuration.
      - minor
      - Configuration, epoch number and enable are sampled at each channel's first beat and travel with it.
-     - bench run ``test=r10_config``
+     - bench run ``test=config``
    * - R11
      - A software write of the loop state between a channel's R0 read and its update produced a state that matched
        neither order.
      - minor
      - A software commit waits while its channel is in flight (first beat to W0).
-     - bench run ``test=r11_commit``; assertion in the register file that W0 and W1 never write one entry in one cycle
+     - bench run ``test=commit``; assertion in the register file that W0 and W1 never write one entry in one cycle
    * - R12
      - The 512-word macros give read data 6.62 ns after their clock (6.95 ns with OCV) against 7.41 ns of period after
        uncertainty, and need up to 1.0 ns of input hold.
      - minor
      - The clock tree drives the SRAM clock pins about 1 ns early; every read port feeds a register at the pin edge.
-     - placed and routed timing at both corners, with the SRAM clock arrivals in the run record
+     - routed timing at both corners, with the SRAM clock arrivals in runs/route-1.rst and runs/route-2.rst
    * - R13
      - The register file, aiding table, phase buffer and loop units filled about 69% of the hub.
      - minor
      - The aiding table and the unwrap unit move south of ``u_unwrap``, the loop filter to the hub's east side.
-     - placement density map in the first placed run's record
+     - the placement picture in runs/place-1.rst; the hub is not crowded, since the cells came to 1.40 mm2 instead of 2.1
    * - R14
      - ``u_records`` faced the back of ``u_unwrap`` across a closed pocket.
      - minor
@@ -109,25 +109,25 @@ The table keeps the result.
      - serious
      - Up to four carriers are held; a channel's first beat is accepted only when a carrier place can be reserved for
        it. The correlator bank must take carriers during its dump.
-     - bench run ``test=backpressure``
+     - bench run ``test=backpressure`` (``car_ready`` low for 60 cycles)
    * - C3
      - A loop-state write held for an in-flight channel could wait for the correlator without limit and block the bus.
      - serious
      - R0 is read only after the channel's first beat is accepted. A commit completes on the bus at once and waits
        in the register file, shown by ``STATUS.COMMIT_PENDING``.
-     - bench run ``test=r11_commit`` (correlator stopped in the middle of a channel)
+     - bench run ``test=commit`` (correlator stopped in the middle of a channel)
    * - C4
      - With a running oscillator in the correlator bank the direct phase advance was removed twice.
      - serious
      - The specification requires the bank to restart its carrier at phase zero each epoch, to use only the returned
        frequency and to ignore ``car_data[31:0]``.
-     - the bench's correlator model follows that rule (``test=r2_phase``)
+     - the bench's correlator model follows that rule (``test=loop``)
    * - C5
      - Disabling a channel during its update left stale unwrap history that counted after a later re-enable.
      - serious
      - The history bit changes only from the channel's pipeline: set after an enabled update, cleared when a first beat
        samples the enable at 0.
-     - bench run ``test=disable``
+     - bench run ``test=config`` (a channel disabled during its update and re-enabled later)
    * - C6
      - A fabric reset during a held access could let the core's old acknowledge complete a new request.
      - serious

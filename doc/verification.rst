@@ -142,8 +142,8 @@ Not covered
 
 Scan shift is covered by its own simulation, not by this testbench. The exact cycle of the update's aiding read, of a
 commit's landing and of a configuration write's landing are not visible at the ports, so they are checked only to
-the windows that the specification gives. A power frame pending while an older one is still unsent is not exercised,
-because the specification does not give its outcome.
+the windows that the specification gives. A power frame that becomes pending while an older one is still unsent is not exercised; the specification gives its
+outcome (the newer frame replaces the older one), but no run reaches it yet.
 
 Three mutants of the sign-off draw change nothing that the ports can show, and survive:
 

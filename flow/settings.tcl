@@ -5,9 +5,9 @@ set target_utilization 0.62
 set core_margin_x 20.16
 set core_margin_y 22.68
 set keepout_size 300.0
-# standard-cell area in um2 that the outline is derived from; empty while it is measured on the
-# synthesized netlist, fixed here at RTL freeze
-set frozen_cell_area ""
+# standard-cell area in um2 that the outline is derived from, fixed at RTL freeze from the synthesized
+# netlist of commit 7db1b59 (runs/synth-1.rst)
+set frozen_cell_area 1395905.0
 
 # macros
 set macro_spacing 40.0

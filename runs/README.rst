@@ -55,3 +55,12 @@ the sign-off command's.
      - 0
      - 1,716,103
      - `route-2.rst`
+   * - signoff-1
+     - sign-off, SIGNOFF PASS
+     - +0.595
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 1,716,103
+     - `signoff-1.rst`
