@@ -9,25 +9,30 @@ are reached over AHB-Lite.
 
 ![Routed layout](runs/layout.png)
 
-**Status: not signed off.** The RTL passes its testbench, the layout is routed with no router violation and positive
-slack in the flow's own timing, and the routed netlist is proved equal to the RTL. The items still open are listed in
-`signoff/pending` and below.
+**Status: signed off.** The whole sign-off run on the routed layout ended `SIGNOFF PASS` (runs/signoff-1.rst), and the
+project's own checks pass. The RTL is frozen (see below).
 
 ## Targets and results
 
+Figures from the sign-off run signoff-1 (layout of commit fb355ed, configuration of commit 5ef624b) unless the last
+column names another run.
+
 | Target | Specification | Measured | From |
 | --- | --- | --- | --- |
-| Core clock | 130.944 MHz (7.6368 ns) | see the sign-off record | runs/ |
-| Lane cycles per dump | at most 1,536 (384 cycles at 4 lanes) | 1,536 (epoch_cycles 384, lanes 4) | bench run `test=workload` |
-| Carrier latency | at most 25 cycles | 18 cycles | bench run `test=workload` |
-| Setup slack, slow corner | not negative | see the run table | runs/README.rst |
-| Hold slack, fast corner | not negative | see the run table | runs/README.rst |
-| Synthesized cells | about 115,000 planned | 88,808 | first synthesis, runs/README.rst |
-| Utilization at placement start | 62% | 61.9% | floorplan, runs/README.rst |
-| Outline | 3:2, 300 x 300 um keep-out at the northeast corner | 2559.36 x 1708.56 um | floorplan |
-| Static IR drop | at most 2.5% per rail | see the sign-off record | runs/ |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 29 of 30, 18 of 20 | sign-off mutants check |
-| Coverage | 90% of lines and branches | passed | sign-off coverage check |
+| Core clock, slow corner (1.08 V, 125 C), OCV 5% | 7.6368 ns, setup uncertainty 0.23 ns | setup slack +0.595 ns | signoff-1 |
+| Fabric clock | 20 ns, setup uncertainty 0.40 ns | met (slack check passed in both modes) | signoff-1 |
+| Hold, fast corner (1.32 V, -40 C) | not negative, uncertainty 0.05 ns | +0.080 ns | signoff-1 |
+| Scan shift | 25 MHz | setup +5.84 ns, hold +0.080 ns; 16 chains shift their full length | signoff-1, `make check-scan` |
+| Port budgets | 3.1 / 3.8 / 4.2 / 9.0 ns | met; port skew 0.199 ns | signoff-1 |
+| Lane cycles per dump | at most 1,536 (384 cycles at 4 lanes) | 1,536 (epoch_cycles 384, lanes 4) | bench run `workload` |
+| Carrier latency | at most 25 cycles | 18 cycles | bench run `workload` |
+| Static IR drop | at most 2.5% per rail | 0.059% (block alone, ideal supply at its TopMetal1 pins) | signoff-1 |
+| Outline | 3:2, 300 x 300 um keep-out at the northeast corner | 2559.36 x 1708.56 um | floorplan, runs/place-1.rst |
+| Utilization at placement start | 62% | 61.9% | runs/place-1.rst |
+| Routing layers | signals Metal1 to Metal5, nothing on TopMetal2 | met | signoff-1 routing check |
+| Cells | about 115,000 (estimate) | 88,808 synthesized, 101,810 placed | runs/synth-1.rst, signoff-1 |
+| Register file | area and worst read-path slack at both corners | 244,441 um2; setup +3.81 / +5.96 ns, hold +0.575 / +0.202 ns (slow / fast) | `make report-regfile` on route-1 |
+| Power | | 126.5 mW on the workload run | signoff-1 |
 
 ## Layout of the repository
 
@@ -35,19 +40,19 @@ slack in the flow's own timing, and the routed netlist is proved equal to the RT
 | --- | --- |
 | `rtl/` | SystemVerilog RTL, one module per file; `cpt.sv` is the top |
 | `tb/` | self-checking top-level testbench and bit-exact reference model |
-| `model/` | arithmetic of the lanes and the loop in Python, used to check the SystemVerilog model |
+| `model/` | lane arithmetic and loop in Python, used to check the SystemVerilog model |
 | `constraints/` | SDC of the modes `func` and `shift` |
 | `flow/` | floorplan, pins, power grid, scan, placement, clock tree, routing, streaming and view scripts |
 | `scripts/` | floorplan and flow checks |
-| `tests/` | own testbenches for the reset and scan checks, and the bad inputs that each own check must fail on |
+| `tests/` | testbenches of the reset and scan checks, and the bad inputs that each own check must fail on |
 | `tools/` | the tool layer: synthesis script, make include, tool versions and which tool runs each step |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `doc/` | plan, interface specification, design review, verification, integration notes |
-| `runs/` | run table, run records and the layout picture |
+| `runs/` | run table, run records, sign-off figures and the layout pictures |
 
 ## Building and testing
 
-Tools needed: the installed `signoff` command (the sign-off), the synthesis, place-and-route, simulation and
+Tools needed: the installed `signoff` command (the project's sign-off), the synthesis, place-and-route, simulation and
 equivalence tools listed in `tools/README.rst`, Verilator, OpenROAD, KLayout, Python 3, make and the IHP SG13G2 kit in
 `$PDK_ROOT`. `build/` holds every result and can be deleted at any time.
 
@@ -55,23 +60,35 @@ The test command, run by CI on a clean checkout:
 
     make ci
 
-It runs the sign-off command on the function checks (lock, design, bench, coverage, mutants), the flow at full size
-through detailed routing with its checks, the equivalence proof of the routed netlist, the sign-off's early check on
-the placed layout, the floorplan check, and the reset and scan simulations.
+It runs the sign-off command's function checks (lock, design, bench, coverage, mutants), the flow at full size
+through detailed routing with its checks (`check-flow` fails on router violations, unconstrained endpoints, unmatched
+constraints, illegal macros, unconnected supplies, unrouted nets or negative slack not in `signoff/pending`), the
+equivalence proof of the routed netlist against the RTL, the sign-off's early check on the placed layout, the
+floorplan and scan target check, and the reset and scan shift simulations. Each own check is also run on a kept bad
+input and must fail there.
 
-Other targets: `make bench` (the testbench), `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
-`make gds`, `make views` (GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC for integration),
-`make equivalence`, `make report-regfile` and `make signoff` (everything from a clean checkout, then the whole
-sign-off run and the own checks).
+Other targets: `make bench` (the testbench in the simulator), `make synth`, `floorplan`, `place`, `cts`, `route`,
+`gds`, `views` (GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC for integration, see
+doc/integration.rst), `equivalence`, `report-regfile`, and `make signoff`, which deletes the flow's results, rebuilds
+everything to GDS and views, runs the own checks and then the whole sign-off.
+
+## RTL freeze
+
+The RTL is frozen at commit 7db1b59. The synthesized cell area at freeze, 1,395,905 um2, is fixed in
+`flow/settings.tcl`, and with the 1,149,174 um2 of macros at 62% it gives the die of 2559.36 x 1708.56 um with the
+300 x 300 um keep-out. Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Closed and open
 
-Figures above come from commit `HEAD` of this branch unless a run record names another.
+Closed: the full-size RTL and testbench, with every case of the design review covered (doc/design_review.rst);
+synthesis, scan, floorplan, grid, placement, clock tree, routing, GDS and views; the whole sign-off (SIGNOFF PASS).
 
-Closed:
-- full-size RTL and testbench, with every design-review case covered (doc/design_review.rst)
-- synthesis, floorplan, placement, scan stitching, clock tree, routing and GDS at full size
-
-Open: see `signoff/pending`.
-
-Flat timing across a hierarchy does not apply: the block is one flat level.
+Open, none of them a sign-off failure (`signoff/pending` is empty):
+- The sign-off ran the kit's main DRC rules, not its extra rules or density; a release run includes the extra rules
+  only below 10,000 cells.
+- The IR figure assumes an ideal supply at every TopMetal1 pin of the block; the top level's drop adds to it.
+- Three mutants survive with no port-visible effect (doc/verification.rst); one power-frame case (a newer power frame
+  replacing an unsent older one) is specified but not yet exercised by the bench.
+- The equivalence proof takes the RTL's unknown values as free, because two array reads in the RTL can index past
+  the end in states that the logic never reaches.
+- Flat timing across a hierarchy does not apply: the block is one flat level.
