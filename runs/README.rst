@@ -64,3 +64,12 @@ the sign-off command's.
      - 0
      - 1,716,103
      - `signoff-1.rst`
+   * - signoff-2
+     - clean rebuild, sign-off, SIGNOFF PASS
+     - +0.595
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 1,716,103
+     - `signoff-2.rst`

@@ -9,13 +9,14 @@ are reached over AHB-Lite.
 
 ![Routed layout](runs/layout.png)
 
-**Status: signed off.** The whole sign-off run on the routed layout ended `SIGNOFF PASS` (runs/signoff-1.rst), and the
-project's own checks pass. The RTL is frozen (see below).
+**Status: signed off.** The whole sign-off run on the routed layout ended `SIGNOFF PASS` (runs/signoff-1.rst), and so
+did the same run on a clean rebuild from a fresh clone of commit 5c971f0 (runs/signoff-2.rst), with the project's own
+checks passing. The RTL is frozen (see below).
 
 ## Targets and results
 
-Figures from the sign-off run signoff-1 (layout of commit fb355ed, configuration of commit 5ef624b) unless the last
-column names another run.
+Figures from the sign-off run signoff-1 (layout of commit fb355ed, configuration of commit 5ef624b), repeated exactly
+by the clean rebuild signoff-2 (commit 5c971f0), unless the last column names another run.
 
 | Target | Specification | Measured | From |
 | --- | --- | --- | --- |
