@@ -99,7 +99,10 @@ set_input_delay {*}$core_outside 0.0 $core_scan_inputs
 set_input_delay {*}$fabric_outside 0.0 [get_ports {scan_in[15]}]
 set_output_delay {*}$core_outside 0.0 $core_scan_outputs
 set_output_delay {*}$fabric_outside 0.0 [get_ports {scan_out[15]}]
-# scan data only moves in shift, where its own constraints time it
+# scan data only moves in shift, where its own constraints time it. With scan_en held at 0 no
+# scan_in bit reaches a register's data; the equivalence proof of the routed netlist against the
+# RTL, which has no scan path, holds scan_en at 0 and shows it
 set_false_path -from [get_ports {scan_in[*]}]
-# scan_out only shows the last register of each chain, which nothing samples outside shift
+# scan_out only shows the last register of each chain, which nothing samples outside shift: the
+# interface specification leaves scan_out undefined in func
 set_false_path -to [get_ports {scan_out[*]}]
