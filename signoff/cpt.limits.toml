@@ -77,3 +77,9 @@ max = 1536
 [[goal]]
 figure = "bench_carrier_latency"
 max = 25
+
+# outline at 62% starting utilization, fixed at RTL freeze: 2559.36 x 1708.56 um
+[[goal]]
+figure = "die_area_um2"
+min = 4372000
+max = 4373000
