@@ -109,6 +109,7 @@ module cpt_downlink (
   logic [QUEUE_BITS-1:0] queue_count;
   logic [2:0] write_index;
   logic [2:0] read_index;
+  logic [2:0] read_entry;
   logic [QUEUE_DEPTH-1:0][65:0] queue;
   logic pop;
 
@@ -361,6 +362,16 @@ module cpt_downlink (
   // output queue
   assign pop = (queue_count != '0) & (!dl_valid | dl_ready);
 
+  // read_index wraps at QUEUE_DEPTH - 1, so the bound changes no reachable read; it gives the codes past
+  // the end a defined entry, so that the RTL has no unknown value for an equivalence proof to take as free
+  assign read_entry = (read_index < 3'(QUEUE_DEPTH)) ? read_index : 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n && pop) begin
+      queue_read_in_range : assert (read_index < 3'(QUEUE_DEPTH));
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reserved <= '0;
@@ -394,7 +405,7 @@ module cpt_downlink (
       dl_data <= '0;
     end else if (pop) begin
       dl_valid <= 1'b1;
-      {dl_first, dl_last, dl_data} <= queue[read_index];
+      {dl_first, dl_last, dl_data} <= queue[read_entry];
     end else if (dl_ready) begin
       dl_valid <= 1'b0;
     end

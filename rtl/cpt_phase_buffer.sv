@@ -123,6 +123,7 @@ module cpt_phase_buffer
   logic       read_half;
   logic [2:0] read_step;
   logic [5:0] read_lag;
+  logic [5:0] read_index;
   logic [5:0] read_peak;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -152,6 +153,11 @@ module cpt_phase_buffer
   assign read_lag = (last_beat ? stored_start[half] : window_first) + 6'(read_step);
   assign read_peak = last_beat ? current_peak : window_peak;
 
+  // The window ends at lag LAGS - 1 at most (window_start <= LAGS - 8, read_step <= 7), so the bound
+  // changes no reachable read; it gives the lags past the end a defined entry, so that the RTL has no
+  // unknown value for an equivalence proof to take as free.
+  assign read_index = (read_lag < 6'(LAGS)) ? read_lag : 6'd0;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       win_valid <= 1'b0;
@@ -164,13 +170,16 @@ module cpt_phase_buffer
     if (rst_n && last_beat) begin
       window_idle : assert (!window_active);
     end
+    if (rst_n && (last_beat || window_active)) begin
+      window_in_range : assert (read_lag < 6'(LAGS));
+    end
   end
 
   always_ff @(posedge clk) begin
     win_channel <= last_beat ? ph_channel : window_channel;
     win_index <= read_step;
     win_lag <= read_lag;
-    win_phase <= phase[read_half][read_lag];
+    win_phase <= phase[read_half][read_index];
     win_peak <= read_lag == read_peak;
   end
 
