@@ -37,6 +37,7 @@ set sram_pin_names [lmap iterm [concat {*}[dict values $sram_clock_pins]] { stri
 # register trees
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -distance_between_buffers $cts_buffer_distance \
+  -buf_list $cts_cells \
   {*}[clock_tree_options]
 estimate_parasitics -placement
 

@@ -35,6 +35,8 @@ set dont_use_cells {sg13g2_slgcp_1 sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 s
 # clock tree; the IHP libraries allow a fanout of 8, clock nets included
 set cts_cluster_size 8
 set cts_buffer_distance 400.0
+# inverters only: a tree of the buffer family came out a third slower (2.55 against 1.69 ns at slow)
+set cts_cells {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
 set cts_max_skew 0.15
 set sram_clock_buffer sg13g2_buf_8
 set sram_tap_inverter sg13g2_inv_8
