@@ -72,7 +72,8 @@
       "+test=commit",
       "+test=ring",
       "+test=core_reset",
-      "+test=fabric_reset"
+      "+test=fabric_reset",
+      "+test=ahb_pipeline"
     ]
   },
   "spec": "doc/interface.rst",

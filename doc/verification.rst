@@ -21,6 +21,11 @@ and in some channels full-scale values, equal powers at two lags or phase jumps 
 sends each channel's aiding in the window after the channel's carrier, with a small phase dither so that fresh and
 propagated aiding give different carriers.
 
+The AHB master drives one transfer at a time, except in the ``ahb_pipeline`` run, where it puts the next address phase
+on the bus during the current data phase and holds it through the wait states, as an AHB-Lite master does. A second
+slave is modelled on the same bus: ``ahb_hready`` follows ``ahb_hreadyout`` except in the data phase of a transfer to
+the other slave, where the bench makes that slave's wait states.
+
 Order-free events are checked as the specification allows. Where a register write, a loop-state commit or an aiding
 transfer lands within the window in which its order against a channel is free, the model tries each permitted order
 and keeps the one that gives the returned carrier. A configuration write that was seen to land stays landed for every
@@ -49,6 +54,13 @@ Checks
    * - Registers
      - every read equals the model's value wherever it does not race a dump's first beat; wrong ``hsize`` gives ERROR
        and no change
+   * - AHB responses
+     - an ERROR takes two cycles (``hreadyout`` low with ``hresp`` high, then both high); ``hresp`` stays low in the
+       wait states of an OKAY transfer; ``hreadyout`` is high and ``hresp`` low whenever no transfer of the tracker
+       is in its data phase, including the data phase of a transfer to another slave
+   * - Pipelined bus
+     - the ``ahb_pipeline`` run holds an address phase through at least 200 wait states, 10 of them behind another
+       slave, changes at least 20 idle address phases in wait states and turns at least 5 of them into a transfer
    * - Valid and ready
      - ``car_valid`` and ``dl_valid`` are held with their data until taken
    * - Resets
@@ -71,7 +83,7 @@ Checks
 Runs
 ====
 
-Each run is selected by ``+test=NAME``. All eleven take under three seconds together in Verilator.
+Each run is selected by ``+test=NAME``. All twelve take under three seconds together in Verilator.
 
 .. list-table::
    :header-rows: 1
@@ -134,6 +146,14 @@ Each run is selected by ``+test=NAME``. All eleven take under three seconds toge
        with a commit waiting on a stopped channel, then a write in the first cycle after it
      - abandoned write done whole or not at all, first transfer after the reset served, tracking and the pending
        commit unaffected
+   * - ``ahb_pipeline``
+     - back-to-back writes and reads of neighbouring registers, loop-state staging, commit and capture, wrong sizes,
+       INCR4 and undefined-length bursts, idle cycles whose address, direction, size and write data are unrelated
+       (select high or low), transfers to another slave with up to three wait states; then drawn traffic of this
+       kind through three dumps, with gain, threshold and enable writes
+     - next address phase held through the wait states of the tracker and of another slave, idle phases changed and
+       turned into transfers in wait states, every read and register effect against the model, two-cycle ERROR
+       responses between good transfers, configuration changed under running channels
 
 The plain-flow figures from ``workload`` are 384 epoch cycles, 4 lanes and a carrier latency of 18.
 
@@ -142,15 +162,35 @@ Not covered
 
 Scan shift is covered by its own simulation, not by this testbench. The exact cycle of the update's aiding read, of a
 commit's landing and of a configuration write's landing are not visible at the ports, so they are checked only to
-the windows that the specification gives. A power frame that becomes pending while an older one is still unsent is not exercised; the specification gives its
-outcome (the newer frame replaces the older one), but no run reaches it yet.
+the windows that the specification gives. A power frame that becomes pending while an older one is still unsent is
+not exercised; the specification gives its outcome (the newer frame replaces the older one), but no run reaches it
+yet.
 
-Three mutants of the sign-off draw change nothing that the ports can show, and survive:
+Surviving mutants
+-----------------
 
-- The write clock of one power macro inverted. The write lands half a cycle early with the same address and data, and
-  no word is read within two cycles of its write.
-- The unwrap unit's second delay stage held valid. Between windows the stage repeats the first lag of the last
-  window, whose memory word already holds the no-step tag that it writes again.
-- The bridge's payload address loaded in every fabric cycle. The slave changes the address only in a new address
-  phase, after the core half has taken the payload, or in a fabric reset, where the abandoned write turns into a
-  write to ``ID`` and is ignored, which the specification allows.
+Three mutants of the sign-off draw change nothing that the ports can show, and survive. Each was applied to a copy of
+the RTL outside the repository, and all twelve runs passed on it in Verilator.
+
+The bridge's payload address loaded in every fabric cycle
+  The register loads the slave's request address, not ``ahb_haddr``. The slave takes an address only in an address
+  phase sampled with ``ahb_hready`` high while it is idle, and it is idle only after the core half has copied the
+  payload, or when the core half will never copy it (a transfer ended with ERROR while the core is in reset). A
+  pipelined address phase held in wait states therefore never reaches the register while a request stands: a probe
+  on the mutated copy counted no change of the payload address under a standing request in any run,
+  ``ahb_pipeline`` included. The only difference comes from a fabric reset, which clears the slave's address. When
+  the reset falls after the edge that raises a request and a fabric edge passes before the core half copies the
+  payload, the mutated bridge copies address 0, and the abandoned write becomes a write to ``ID``, which is ignored.
+  That sequence comes closest. The reset of the ``fabric_reset`` run, moved over eight phases of the two clocks and
+  ten offsets, turned the abandoned ``LOOP_GAIN`` write from done into not done at 22 of the 80 points, and the
+  bench passed at all of them, because the specification allows either outcome. The ``ahb_pipeline`` run does catch
+  a slave that takes an address phase without ``ahb_hready``: a copy with that change failed it with 36 errors and
+  passed every other run.
+
+The write clock of power macro u_pow2 inverted
+  The write lands half a cycle early with the same address and data, and no word is read within two cycles of its
+  write.
+
+The unwrap unit's second delay stage held valid
+  Between windows the stage repeats the first lag of the last window, whose memory word already holds the no-step
+  tag that it writes again.

@@ -513,8 +513,9 @@ package cpt_model_pkg;
       return writes.size() - 1;
     endfunction
 
+    // transfers complete in order, so the oldest open write to the address is the one that ended
     function void write_done(bit [11:0] addr, bit [31:0] data, longint t_hi);
-      for (int k = writes.size() - 1; k >= 0; k--) begin
+      for (int k = 0; k < writes.size(); k++) begin
         if (writes[k].addr == addr && writes[k].t_hi < 0) begin
           writes[k].t_hi = t_hi;
           break;
@@ -524,7 +525,7 @@ package cpt_model_pkg;
     endfunction
 
     function void write_cancel(bit [11:0] addr);
-      for (int k = writes.size() - 1; k >= 0; k--) begin
+      for (int k = 0; k < writes.size(); k++) begin
         if (writes[k].addr == addr && writes[k].t_hi < 0) begin
           writes.delete(k);
           return;

@@ -90,8 +90,10 @@ module cpt_tb;
     .scan_out(scan_out)
   );
 
-  // single slave, so the bus ready is the slave's own
-  assign ahb_hready = ahb_hreadyout;
+  // the bus ready is the tracker's own except in the data phase of a transfer to another slave
+  logic other_data;
+  logic other_ready;
+  assign ahb_hready = other_data ? other_ready : ahb_hreadyout;
 
   cpt_model model;
   longint cyc;
@@ -622,10 +624,12 @@ module cpt_tb;
   // fabric-side checks
   bit fabric_seen_reset;
   logic fabric_ready;
+  logic fabric_slave_ready;
   logic fabric_resp;
   logic [31:0] fabric_rdata;
   always @(posedge clk_fabric) begin
-    fabric_ready = ahb_hreadyout;
+    fabric_ready = ahb_hready;
+    fabric_slave_ready = ahb_hreadyout;
     fabric_resp = ahb_hresp;
     fabric_rdata = ahb_hrdata;
     if (fabric_seen_reset && !rst_fabric_n && ahb_hreadyout !== 1'b1) fail("hreadyout low during the fabric reset");
@@ -906,6 +910,238 @@ module cpt_tb;
       fail($sformatf("read of %03h gave %08h, expected %08h (checked bits %08h)", addr, data, expected, known));
   endtask
 
+  // AHB-Lite master that puts the next address phase on the bus during the current data phase
+  typedef struct {
+    int idle;
+    bit other;
+    int other_waits;
+    bit write;
+    bit [11:0] addr;
+    bit [31:0] data;
+    bit [2:0] size;
+    bit [1:0] trans;
+    bit [2:0] burst;
+    bit expect_error;
+    longint t_lo;
+  } pipe_op_t;
+  pipe_op_t pipe_ops [$];
+  bit pipe_start;
+  int pipe_transfers;
+  int pipe_held;
+  int pipe_switched;
+  int pipe_idle_changed;
+  int pipe_other;
+  int pipe_other_held;
+  int pipe_errors;
+
+  function automatic void pipe_add(bit write, bit [11:0] addr, bit [31:0] data = 0, int idle = 0, bit expect_error = 0,
+                                   bit [2:0] size = 3'd2, bit [1:0] trans = 2'b10, bit [2:0] burst = 3'b000);
+    pipe_op_t op;
+    op.idle = idle;
+    op.other = 0;
+    op.other_waits = 0;
+    op.write = write;
+    op.addr = addr;
+    op.data = data;
+    op.size = size;
+    op.trans = trans;
+    op.burst = burst;
+    op.expect_error = expect_error;
+    op.t_lo = -1;
+    pipe_ops.push_back(op);
+  endfunction
+
+  // a transfer to another slave on the same bus, with its own wait states
+  function automatic void pipe_add_other(int waits, int idle = 0);
+    pipe_add(0, 12'h0, 0, idle);
+    pipe_ops[$].other = 1;
+    pipe_ops[$].other_waits = waits;
+  endfunction
+
+  task automatic pipe_run();
+    pipe_start = 1;
+    wait (pipe_start == 0);
+    pipe_ops.delete();
+  endtask
+
+  initial begin
+    pipe_start = 0;
+    forever begin
+      wait (pipe_start == 1);
+      pipe_body();
+      pipe_start = 0;
+    end
+  end
+
+  // no transfer: address, direction and size carry unrelated values, with or without the select
+  function automatic void pipe_junk();
+    ahb_hsel = 1'($urandom);
+    ahb_htrans = 2'b00;
+    ahb_haddr = 12'($urandom);
+    ahb_hwrite = 1'($urandom);
+    ahb_hsize = 3'($urandom);
+    ahb_hburst = 3'($urandom);
+  endfunction
+
+  function automatic void pipe_address(int k);
+    pipe_op_t op;
+    op = pipe_ops[k];
+    pipe_ops[k].t_lo = cyc;
+    if (op.other) begin
+      ahb_hsel = 1'b0;
+      ahb_htrans = 2'b10;
+      ahb_haddr = 12'($urandom);
+      ahb_hwrite = 1'($urandom);
+      ahb_hsize = 3'($urandom);
+      ahb_hburst = 3'b000;
+      return;
+    end
+    ahb_hsel = 1'b1;
+    ahb_htrans = op.trans;
+    ahb_haddr = op.addr;
+    ahb_hwrite = op.write;
+    ahb_hsize = op.size;
+    ahb_hburst = op.burst;
+    ahb_hprot = 4'b0011;
+    if (op.write && !op.expect_error) begin
+      void'(model.write_start(op.addr, op.data, cyc));
+      if (op.addr == A_LS_COMMIT) model.commit_start(int'(op.data[4:0]), cyc);
+      if (op.addr == A_WAVE_REQUEST) model.wave_write_open = 1;
+    end
+  endfunction
+
+  function automatic void pipe_complete(int k, bit two_cycle_error);
+    pipe_op_t op;
+    bit err;
+    bit [31:0] expected;
+    bit [31:0] known;
+    op = pipe_ops[k];
+    if (op.other) begin
+      pipe_other++;
+      return;
+    end
+    err = fabric_resp;
+    pipe_transfers++;
+    if (err) pipe_errors++;
+    if (err && !two_cycle_error) fail($sformatf("ERROR response to %03h without its first cycle (hreadyout low, hresp high)", op.addr));
+    if (!err && two_cycle_error) fail($sformatf("OKAY response to %03h after hresp high in a wait state", op.addr));
+    if (err != op.expect_error)
+      fail($sformatf("pipelined %s of %03h: response %s, expected %s", op.write ? "write" : "read", op.addr,
+                     err ? "ERROR" : "OKAY", op.expect_error ? "ERROR" : "OKAY"));
+    if (op.write) begin
+      if (op.addr == A_WAVE_REQUEST) model.wave_write_open = 0;
+      if (op.expect_error) return;
+      if (err) begin
+        model.write_cancel(op.addr);
+        if (op.addr == A_LS_COMMIT) model.commit_valid[op.data[4:0]] = 0;
+        return;
+      end
+      model.write_done(op.addr, op.data, cyc);
+      case (op.addr)
+        A_LS_WORD0: model.staging_write(0, op.data);
+        A_LS_WORD1: model.staging_write(1, op.data);
+        A_LS_WORD2: model.staging_write(2, op.data);
+        A_LS_COMMIT: model.commit_done(int'(op.data[4:0]), cyc);
+        A_LS_CAPTURE: model.capture_now(int'(op.data[4:0]), cyc);
+        default: ;
+      endcase
+    end else if (!err) begin
+      if ($isunknown(fabric_rdata)) fail($sformatf("unknown read data from %03h", op.addr));
+      model.expect_read(op.addr, op.t_lo, expected, known);
+      if (((fabric_rdata ^ expected) & known) != 0)
+        fail($sformatf("pipelined read of %03h (address phase from cycle %0d) gave %08h, expected %08h (checked bits %08h)",
+                       op.addr, op.t_lo, fabric_rdata, expected, known));
+    end
+  endfunction
+
+  // one step per falling edge of clk_fabric, with HREADY as sampled at the rising edge before it
+  task automatic pipe_body();
+    int next;
+    int addr_op;
+    bit addr_busy;
+    int data_op;
+    int idle_left;
+    int other_left;
+    int waits;
+    bit error_first;
+    next = 0;
+    addr_op = -1;
+    addr_busy = 0;
+    data_op = -1;
+    waits = 0;
+    error_first = 0;
+    other_left = 0;
+    idle_left = (pipe_ops.size() > 0) ? pipe_ops[0].idle : 0;
+    @(negedge clk_fabric);
+    forever begin
+      // the tracker has no data phase while another slave has one
+      if (data_op >= 0 && pipe_ops[data_op].other && (fabric_slave_ready !== 1'b1 || fabric_resp !== 1'b0))
+        fail("hreadyout low or hresp high in the data phase of a transfer to another slave");
+      if (fabric_ready === 1'b1) begin
+        if (data_op >= 0) pipe_complete(data_op, error_first);
+        else if (fabric_resp !== 1'b0) fail("ERROR response with no transfer in its data phase");
+        data_op = addr_busy ? addr_op : -1;
+        addr_op = -1;
+        addr_busy = 0;
+        waits = 0;
+        error_first = 0;
+        other_data = (data_op >= 0 && pipe_ops[data_op].other);
+        if (other_data) begin
+          other_left = pipe_ops[data_op].other_waits;
+          other_ready = (other_left == 0);
+        end
+        ahb_hwdata = (data_op >= 0 && pipe_ops[data_op].write) ? pipe_ops[data_op].data : $urandom;
+        if (next >= pipe_ops.size() && data_op < 0) break;
+        if (next < pipe_ops.size() && idle_left == 0) begin
+          pipe_address(next);
+          addr_op = next;
+          addr_busy = 1;
+          next++;
+          idle_left = (next < pipe_ops.size()) ? pipe_ops[next].idle : 0;
+        end else begin
+          if (idle_left > 0) idle_left--;
+          pipe_junk();
+        end
+      end else begin
+        if (data_op < 0) begin
+          fail("hreadyout low with no transfer in its data phase");
+          break;
+        end
+        if (++waits > TRANSFER_WAITS) begin
+          fail($sformatf("pipelined transfer of %03h not answered after %0d wait states", pipe_ops[data_op].addr, TRANSFER_WAITS));
+          break;
+        end
+        error_first = (fabric_resp === 1'b1);
+        if (pipe_ops[data_op].other) begin
+          other_left--;
+          other_ready = (other_left == 0);
+        end
+
+        // a waited transfer keeps its address phase and write data, a waited idle phase may change or turn into a transfer
+        if (!pipe_ops[data_op].write) ahb_hwdata = $urandom;
+        if (addr_busy) begin
+          pipe_held++;
+          if (pipe_ops[data_op].other && !pipe_ops[addr_op].other) pipe_other_held++;
+        end else if (next < pipe_ops.size() && idle_left == 0) begin
+          pipe_address(next);
+          addr_op = next;
+          addr_busy = 1;
+          next++;
+          idle_left = (next < pipe_ops.size()) ? pipe_ops[next].idle : 0;
+          pipe_switched++;
+        end else begin
+          if (idle_left > 0) idle_left--;
+          pipe_junk();
+          pipe_idle_changed++;
+        end
+      end
+      @(negedge clk_fabric);
+    end
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    other_data = 1'b0;
+  endtask
+
   task automatic check_reg(bit [11:0] addr);
     bit [31:0] data;
     reg_read(addr, data);
@@ -1085,6 +1321,7 @@ module cpt_tb;
     wait_quiet();
     if (frames_checked[2] != 4 || frames_checked[3] != 2 || frames_truncated != 0)
       fail($sformatf("%0d power and %0d waveform frames, %0d truncated; expected 4, 2 and none", frames_checked[2], frames_checked[3], frames_truncated));
+
   endtask
 
   // constant phase offset settles to zero error, constant frequency offset wraps the residual phase
@@ -1686,6 +1923,145 @@ module cpt_tb;
     send_dump(100);
   endtask
 
+  // register traffic drawn for a pipelined run during dumps
+  function automatic void pipe_random(int n, int count);
+    bit [11:0] reads [12] = '{A_ID, A_CTRL, A_STATUS, A_CHAN_ENABLE, A_LOOP_GAIN, A_THRESHOLD, A_POWER_EPOCHS, A_EPOCH,
+                              A_DROPPED, A_LS_WORD0, A_LS_WORD2, 12'h02C};
+    for (int k = 0; k < count; k++) begin
+      int idle;
+      bit pick;
+      idle = (hash(n, k, 42) % 3 == 0) ? 1 + hash(n, k, 43) % 3 : 0;
+      pick = hash(n, k, 44) % 2;
+      case (hash(n, k, 41) % 16)
+        0, 1: pipe_add(1, A_LOOP_GAIN, pick ? {16'd8192, 16'd8192} : {16'd12000, 16'd4096}, idle);
+        2: pipe_add(1, A_THRESHOLD, pick ? {16'h0600, 16'h0C00} : {16'h0800, 16'h0400}, idle);
+        3: pipe_add(1, A_CHAN_ENABLE, pick ? 32'hFFFF_FFFF : 32'hFFFF_FFF7, idle);
+        4: pipe_add(1, 12'(A_LS_WORD0 + 4 * (hash(n, k, 45) % 3)), 32'(hash(n, k, 46)), idle);
+        5: pipe_add(1, 12'(12'h100 + 4 * (hash(n, k, 45) % 8)), 32'(hash(n, k, 46)), idle);
+        6, 7: pipe_add_other(hash(n, k, 45) % 4, idle);
+        default: pipe_add(0, reads[hash(n, k, 45) % 12], 0, idle);
+      endcase
+    end
+  endfunction
+
+  // pipelined transfers: the next address phase waits on the bus, idle phases carry unrelated values
+  task automatic run_ahb_pipeline();
+    loop_state_t s;
+    bit [95:0] w;
+    bit dumps_sent;
+    int n;
+    start_up(32'hFFFF_FFFF, 8'd0);
+
+    // neighbouring registers written back to back, each read back behind the next transfer
+    pipe_add(1, A_LOOP_GAIN, 32'h1357_9BDF);
+    pipe_add_other(3);
+    pipe_add(1, A_THRESHOLD, 32'h2468_ACE0);
+    pipe_add(1, A_CHAN_ENABLE, 32'h5A5A_A5A5);
+    pipe_add_other(1);
+    pipe_add(0, A_LOOP_GAIN);
+    pipe_add_other(0);
+    pipe_add(0, A_THRESHOLD);
+    pipe_add(0, A_CHAN_ENABLE);
+    pipe_add(0, A_ID);
+    pipe_add(1, A_POWER_EPOCHS, 32'hFFFF_FF03);
+    pipe_add(0, A_POWER_EPOCHS);
+    pipe_add(1, 12'h028, 32'hFFFF_FFFF);
+    pipe_add(0, 12'h028);
+    pipe_add(0, A_CTRL);
+    s = '{default: 0};
+    s.residual = 16'hC3A5;
+    s.frequency = 24'h01_2345;
+    s.integrator = 24'h00_6789;
+    s.cycles = 14'h1ABC;
+    s.lock = 1;
+    w = state_words(s);
+    pipe_add(1, A_LS_WORD0, w[31:0]);
+    pipe_add(0, A_LS_WORD0);
+    pipe_add(1, A_LS_WORD1, w[63:32]);
+    pipe_add_other(2);
+    pipe_add(1, A_LS_WORD2, w[95:64]);
+    pipe_add(0, A_LS_WORD2);
+    pipe_add(1, A_LS_COMMIT, 32'd6);
+    pipe_add(0, A_STATUS);
+    pipe_run();
+    wait_commit_done();
+
+    // idle cycles between transfers, wrong sizes answered with ERROR behind and ahead of good transfers
+    pipe_add(1, A_LS_CAPTURE, 32'd6, 2);
+    pipe_add(0, A_LS_WORD0);
+    pipe_add(0, A_LS_WORD1, 0, 1);
+    pipe_add(0, A_LS_WORD2);
+    pipe_add(1, A_LOOP_GAIN, 32'hDEAD_BEEF, 0, 1, 3'd1);
+    pipe_add(0, A_LOOP_GAIN);
+    pipe_add(0, A_ID, 0, 0, 1, 3'd0);
+    pipe_add(1, A_THRESHOLD, {16'h0600, 16'h0C00}, 3);
+    pipe_add(1, A_LOOP_GAIN, {16'd8192, 16'd8192});
+    pipe_add(0, A_THRESHOLD, 0, 1);
+    pipe_add(0, A_EPOCH);
+    pipe_add(0, A_DROPPED, 0, 2);
+    pipe_add(1, A_WAVE_REQUEST, 32'h1);
+    pipe_add(0, A_WAVE_REQUEST);
+    pipe_add(1, A_LS_CAPTURE, 32'd0, 1);
+    pipe_add(0, A_LS_WORD0);
+    pipe_add(1, A_LS_WORD0, 32'hFFFF_FFFF, 0, 1, 3'd3);
+    pipe_add(0, A_LS_WORD1);
+    pipe_add(0, 12'hFFC, 0, 4);
+    pipe_run();
+
+    // an INCR4 write burst and read burst over the configuration, then an undefined-length read burst
+    pipe_add(1, A_CHAN_ENABLE, 32'hFFFF_FFFF, 1, 0, 3'd2, 2'b10, 3'b011);
+    pipe_add(1, A_LOOP_GAIN, {16'd8192, 16'd8192}, 0, 0, 3'd2, 2'b11, 3'b011);
+    pipe_add(1, A_THRESHOLD, {16'h0600, 16'h0C00}, 0, 0, 3'd2, 2'b11, 3'b011);
+    pipe_add(1, A_POWER_EPOCHS, 32'd1, 0, 0, 3'd2, 2'b11, 3'b011);
+    pipe_add(0, A_CHAN_ENABLE, 0, 0, 0, 3'd2, 2'b10, 3'b011);
+    pipe_add(0, A_LOOP_GAIN, 0, 0, 0, 3'd2, 2'b11, 3'b011);
+    pipe_add(0, A_THRESHOLD, 0, 0, 0, 3'd2, 2'b11, 3'b011);
+    pipe_add(0, A_POWER_EPOCHS, 0, 0, 0, 3'd2, 2'b11, 3'b011);
+    pipe_add(0, A_ID, 0, 2, 0, 3'd2, 2'b10, 3'b001);
+    pipe_add(0, A_CTRL, 0, 0, 0, 3'd2, 2'b11, 3'b001);
+    pipe_add(0, A_STATUS, 0, 0, 0, 3'd2, 2'b11, 3'b001);
+    pipe_run();
+
+    // traffic through three dumps, gains, thresholds and one enable bit changing under the channels
+    dumps_sent = 0;
+    fork
+      begin
+        send_dump(0);
+        send_dump(200);
+        send_dump(0);
+        dumps_sent = 1;
+      end
+      begin
+        n = 0;
+        while (!dumps_sent) begin
+          pipe_random(n, 10);
+          pipe_run();
+          n++;
+        end
+      end
+    join
+    wait_quiet();
+
+    pipe_add(0, A_CHAN_ENABLE);
+    pipe_add(0, A_LOOP_GAIN);
+    pipe_add(0, A_THRESHOLD, 0, 1);
+    pipe_add(0, A_EPOCH);
+    pipe_add(1, A_LS_CAPTURE, 32'd6);
+    pipe_add(0, A_LS_WORD0);
+    pipe_add(0, A_LS_WORD1);
+    pipe_add(0, A_LS_WORD2);
+    pipe_add(1, A_LS_CAPTURE, 32'd3, 2);
+    pipe_add(0, A_LS_WORD0);
+    pipe_add(0, A_LS_WORD1);
+    pipe_add(0, A_LS_WORD2);
+    pipe_run();
+
+    note($sformatf("%0d pipelined transfers (%0d ERROR), %0d cycles of an address phase held in wait states (%0d behind another slave), %0d idle phases changed in wait states, %0d turned into a transfer, %0d transfers to another slave",
+                   pipe_transfers, pipe_errors, pipe_held, pipe_other_held, pipe_idle_changed, pipe_switched, pipe_other));
+    if (pipe_held < 200 || pipe_other_held < 10 || pipe_idle_changed < 20 || pipe_switched < 5 || pipe_errors != 3)
+      fail("pipelined traffic did not reach every case");
+  endtask
+
   initial begin
     int limit_cycles;
     model = new();
@@ -1720,6 +2096,7 @@ module cpt_tb;
     dl_frame = null;
     last_car_transfer = 0;
     fabric_ready = 1'b1;
+    fabric_slave_ready = 1'b1;
     fabric_resp = 1'b0;
     fabric_rdata = '0;
     start_count = 0;
@@ -1755,6 +2132,15 @@ module cpt_tb;
     end
     for (int k = 0; k < 4; k++) frames_checked[k] = 0;
     frames_truncated = 0;
+    pipe_transfers = 0;
+    pipe_held = 0;
+    pipe_switched = 0;
+    pipe_idle_changed = 0;
+    pipe_other = 0;
+    pipe_other_held = 0;
+    other_data = 1'b0;
+    other_ready = 1'b1;
+    pipe_errors = 0;
     scene_init();
 
     corr_valid = 1'b0;
@@ -1825,6 +2211,7 @@ module cpt_tb;
       "ring": run_ring();
       "core_reset": run_core_reset();
       "fabric_reset": run_fabric_reset();
+      "ahb_pipeline": run_ahb_pipeline();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_test();

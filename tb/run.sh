@@ -6,7 +6,7 @@ set -e
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=$root/build/bench
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-tests=${*:-"workload power loop backpressure aiding slip config commit ring core_reset fabric_reset"}
+tests=${*:-"workload power loop backpressure aiding slip config commit ring core_reset fabric_reset ahb_pipeline"}
 
 mkdir -p "$out"
 rtl=$(python3 -c "import json; print(' '.join('$root/' + f for f in json.load(open('$root/design.json'))['files']))")
