@@ -50,7 +50,8 @@ Checks
      - frames parse (header, payload, trailer), never interleave, and start only after their dump has ended; record
        frames leave in ring order before a power or waveform frame where they were surely pending; every beat equals
        the model's, and a truncated frame has its valid beats first, zeros after, and at least the beats sent before
-       the next dump started
+       the next dump started; a power or waveform frame that a newer one replaced never starts after the newer one is
+       surely pending (from the last carrier of its dump)
    * - Registers
      - every read equals the model's value wherever it does not race a dump's first beat; wrong ``hsize`` gives ERROR
        and no change
@@ -96,8 +97,11 @@ Each run is selected by ``+test=NAME``. All twelve take under three seconds toge
      - ``FIGURE epoch_cycles``, ``FIGURE lanes``, ``FIGURE carrier_latency``, truncated power frames, activity for
        power
    * - ``power``
-     - power periods of two dumps, then one, and two waveform requests, with room for every frame
-     - power accumulation and complete power and waveform frames
+     - power periods of two dumps, then one, and two waveform requests, with room for every frame; then a record
+       frame held by ``dl_ready`` while two periods of one dump end behind it, each dump with a waveform request
+     - power accumulation and complete power and waveform frames; the newer power and waveform frames replacing the
+       unsent older ones, whose epoch never appears, and sent complete with the header, payload and trailer of
+       their own dump
    * - ``loop``
      - 18 dumps with constant phase offsets, constant frequency offsets on seeded channels, integrator and frequency
        at both limits, full-scale lags, equal-power peaks, peaks at both ends and phase jumps
@@ -162,9 +166,7 @@ Not covered
 
 Scan shift is covered by its own simulation, not by this testbench. The exact cycle of the update's aiding read, of a
 commit's landing and of a configuration write's landing are not visible at the ports, so they are checked only to
-the windows that the specification gives. A power frame that becomes pending while an older one is still unsent is
-not exercised; the specification gives its outcome (the newer frame replaces the older one), but no run reaches it
-yet.
+the windows that the specification gives.
 
 Surviving mutants
 -----------------

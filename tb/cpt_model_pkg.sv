@@ -342,6 +342,8 @@ package cpt_model_pkg;
     longint t_ready;
     longint t_sure;
     longint t_trunc;
+    longint t_replaced;
+    bit started;
     // a record may have a second valid form where a configuration write landed in an order-free window
     function bit accepts(int beat, bit [63:0] value);
       if (payload[beat] == value) return 1;
@@ -358,6 +360,8 @@ package cpt_model_pkg;
       this.t_ready = -1;
       this.t_sure = -1;
       this.t_trunc = -1;
+      this.t_replaced = -1;
+      this.started = 1'b0;
     endfunction
   endclass
 
@@ -412,6 +416,8 @@ package cpt_model_pkg;
     int dump_count;
     dump_info last_dump;
     frame_expect pending [$];
+    frame_expect replaced [$];
+    int replaced_count [4];
 
     string choice [CHANNELS];
     int wraps [CHANNELS];
@@ -480,6 +486,7 @@ package cpt_model_pkg;
       last_first_beat = -100;
       wave_write_open = 0;
       pending.delete();
+      replaced.delete();
     endfunction
 
     // registers
@@ -911,15 +918,18 @@ package cpt_model_pkg;
             d.records.complete = 1;
             d.records.t_sure = t_appear + 64;
           end
+          // the last power and lag are written before the last carrier, so the frames are surely pending here
           if (d.power != null) begin
             for (int b = 0; b < FRAME_WORDS; b++) d.power.payload[b] = {power_mem[2 * b + 1], power_mem[2 * b]};
             d.power.complete = 1;
             d.power.t_sure = d.t_last + 64;
+            replace_older(d.power, t_appear);
           end
           if (d.waves != null) begin
             for (int b = 0; b < FRAME_WORDS; b++) d.waves.payload[b] = {wave_mem[2 * b + 1], wave_mem[2 * b]};
             d.waves.complete = 1;
             d.waves.t_sure = d.t_last + 64;
+            replace_older(d.waves, t_appear);
           end
           dumps.delete(o.dump);
         end
@@ -940,18 +950,57 @@ package cpt_model_pkg;
       return count;
     endfunction
 
-    function frame_expect frame_start(int kind, longint t_prev_end, longint t_appear);
+    // a newer power or waveform frame replaces an older one of its type that has not started
+    function void replace_older(frame_expect f, longint t);
+      int position;
+      position = -1;
+      foreach (pending[n]) if (pending[n] == f) position = n;
+      for (int n = position - 1; n >= 0; n--) begin
+        frame_expect g;
+        g = pending[n];
+        if (g.kind == f.kind && !g.started) begin
+          g.t_replaced = t;
+          replaced.push_back(g);
+          replaced_count[g.kind]++;
+          pending.delete(n);
+          if (verbose > 0) $display("model: frame of type %0d epoch %0d replaced by epoch %0d", g.kind, g.epoch, f.epoch);
+        end
+      end
+    endfunction
+
+    // record frames leave in ring order; a power or waveform frame is told by its epoch, since a newer one
+    // replaces an older one from some cycle between its dump's last beat and its last carrier
+    function frame_expect frame_start(int kind, int epoch, longint t_prev_end, longint t_appear);
       frame_expect f;
       longint t_choice;
+      int index;
       if (kind < 1 || kind > 3) begin
         fail($sformatf("frame header of unknown type %0d", kind));
         return null;
       end
-      if (pending_index(kind) < 0) begin
+      index = pending_index(kind);
+      if (kind != FRAME_RECORDS) begin
+        for (int n = 0; n < pending.size(); n++) if (pending[n].kind == kind && pending[n].epoch == epoch) index = n;
+        if (index < 0 || pending[index].epoch != epoch) begin
+          foreach (replaced[k]) begin
+            if (replaced[k].kind == kind && replaced[k].epoch == epoch) begin
+              f = replaced[k];
+              replaced.delete(k);
+              if (t_appear >= f.t_replaced)
+                fail($sformatf("frame of type %0d epoch %0d sent at cycle %0d, after a newer one replaced it at cycle %0d",
+                               kind, epoch, t_appear, f.t_replaced));
+              replaced_count[kind]--;
+              f.started = 1;
+              return f;
+            end
+          end
+        end
+      end
+      if (index < 0) begin
         fail($sformatf("frame of type %0d sent with none pending", kind));
         return null;
       end
-      f = pending[pending_index(kind)];
+      f = pending[index];
       if (f.t_ready < 0 || t_appear <= f.t_ready)
         fail($sformatf("frame of type %0d (epoch %0d) started at cycle %0d before its dump had ended", kind, f.epoch, t_appear));
       t_choice = (t_prev_end > f.t_ready) ? t_prev_end : f.t_ready;
@@ -963,14 +1012,19 @@ package cpt_model_pkg;
           fail($sformatf("frame of type %0d (epoch %0d) sent while a frame of type %0d (epoch %0d) was pending since cycle %0d",
                          kind, f.epoch, k + 1, h.epoch, h.t_sure));
       end
+      if (kind != FRAME_RECORDS) replace_older(f, t_appear);
+      f.started = 1;
       return f;
     endfunction
 
-    function void frame_end(int kind, longint t);
-      if (pending_index(kind) >= 0) pending.delete(pending_index(kind));
-      if (kind == FRAME_RECORDS) begin
-        ring_used--;
+    function void frame_end(frame_expect f);
+      for (int n = 0; n < pending.size(); n++) begin
+        if (pending[n] == f) begin
+          pending.delete(n);
+          break;
+        end
       end
+      if (f.kind == FRAME_RECORDS) ring_used--;
     endfunction
 
     // register read expectation; known is 0 where the order against the core is free

@@ -299,6 +299,7 @@ module cpt_tb;
   bit dl_seen;
   frame_expect dl_frame;
   int frames_checked [4];
+  int header_epochs [4][$];
   int frames_truncated;
 
   typedef struct {
@@ -586,7 +587,8 @@ module cpt_tb;
       dl_times.delete();
       if (!((dl_kind == 1 && dl_length == 33) || ((dl_kind == 2 || dl_kind == 3) && dl_length == 769)))
         fail($sformatf("frame header %016h: type %0d with length %0d", dl_data, dl_kind, dl_length));
-      dl_frame = model.frame_start(dl_kind, dl_prev_end, dl_appear);
+      dl_frame = model.frame_start(dl_kind, int'(dl_data[31:16]), dl_prev_end, dl_appear);
+      if (dl_kind >= 1 && dl_kind <= 3) header_epochs[dl_kind].push_back(int'(dl_data[31:16]));
       if (model.verbose > 0) note($sformatf("frame header %016h", dl_data));
       return;
     end
@@ -605,7 +607,7 @@ module cpt_tb;
       j.beats = dl_beats;
       j.times = dl_times;
       jobs.push_back(j);
-      if (dl_frame != null) model.frame_end(dl_kind, cyc);
+      if (dl_frame != null) model.frame_end(dl_frame);
       if (model.verbose > 0) note($sformatf("frame trailer %016h", dl_data));
       dl_in_frame = 0;
       dl_prev_end = cyc;
@@ -1309,6 +1311,7 @@ module cpt_tb;
 
   // accumulation periods of two dumps and of one, each with room for its whole frame
   task automatic run_power();
+    int first_epoch;
     start_up(32'hFFFF_FFFF, 8'd2);
     reg_write(A_WAVE_REQUEST, 32'h1);
     for (int n = 0; n < 4; n++) send_dump(1000);
@@ -1322,6 +1325,47 @@ module cpt_tb;
     if (frames_checked[2] != 4 || frames_checked[3] != 2 || frames_truncated != 0)
       fail($sformatf("%0d power and %0d waveform frames, %0d truncated; expected 4, 2 and none", frames_checked[2], frames_checked[3], frames_truncated));
 
+    // two power and two waveform frames become pending behind a record frame stalled by dl_ready,
+    // so the newer of each type must replace the older one before it starts
+    first_epoch = model.epoch;
+    fork
+      send_dump(100);
+      begin
+        while (!(dl_in_frame && dl_kind == FRAME_RECORDS && dl_count >= 5)) @(posedge clk_core);
+        dl_mode = 1;
+      end
+    join
+    reg_write(A_POWER_EPOCHS, 32'd1);
+    reg_write(A_WAVE_REQUEST, 32'h1);
+    send_dump(100);
+    reg_write(A_WAVE_REQUEST, 32'h1);
+    send_dump(100);
+    wait_carriers();
+    wait_core(900);
+    if (!(dl_in_frame && dl_kind == FRAME_RECORDS && dl_valid === 1'b1 && dl_ready === 1'b0))
+      fail("record frame no longer held while the newer power and waveform frames became pending");
+    if (model.replaced_count[FRAME_POWER] != 1 || model.replaced_count[FRAME_WAVE] != 1)
+      fail($sformatf("model replaced %0d power and %0d waveform frames, expected one of each",
+                     model.replaced_count[FRAME_POWER], model.replaced_count[FRAME_WAVE]));
+    dl_mode = 0;
+    reg_write(A_POWER_EPOCHS, 32'd0);
+    wait_quiet();
+    foreach (header_epochs[kind]) begin
+      int older;
+      int newer;
+      if (kind != FRAME_POWER && kind != FRAME_WAVE) continue;
+      older = 0;
+      newer = 0;
+      foreach (header_epochs[kind][k]) begin
+        if (header_epochs[kind][k] == first_epoch + 1) older++;
+        if (header_epochs[kind][k] == first_epoch + 2) newer++;
+      end
+      if (older != 0 || newer != 1)
+        fail($sformatf("frames of type %0d: epoch %0d sent %0d times (replaced), epoch %0d sent %0d times", kind,
+                       first_epoch + 1, older, first_epoch + 2, newer));
+    end
+    if (frames_checked[2] != 5 || frames_checked[3] != 3 || frames_truncated != 0)
+      fail($sformatf("%0d power and %0d waveform frames, %0d truncated; expected 5, 3 and none", frames_checked[2], frames_checked[3], frames_truncated));
   endtask
 
   // constant phase offset settles to zero error, constant frequency offset wraps the residual phase
