@@ -190,9 +190,23 @@ The bridge's payload address loaded in every fabric cycle
   passed every other run.
 
 The write clock of power macro u_pow2 inverted
-  The write lands half a cycle early with the same address and data, and no word is read within two cycles of its
-  write.
+  Port B then samples each write at the falling edge instead of the next rising edge, with the address, enable and
+  data that the lane registers hold for the whole cycle, so the write lands half a cycle early. Only a port-A read of
+  the same word at the rising edge in between could tell, and none exists. A lane reads a word three edges before it
+  writes the sum back and reads it again 381 edges later at the earliest, in the next dump. The power readout owns
+  port A only after the dump's last write and reads channel 31's words last. The back-to-back dumps of ``workload``
+  within one accumulation period come closest.
 
 The unwrap unit's second delay stage held valid
-  Between windows the stage repeats the first lag of the last window, whose memory word already holds the no-step
-  tag that it writes again.
+  Between windows the step stage then runs in every cycle on what the phase buffer leaves on its window outputs, which
+  is step 0 of the last window (channel c, first lag w0). A step 0 reloads the running phase, clears the slip mask
+  and may set the cycle count at the peak, all of which the next window sets again before its result, and it never
+  raises the result valid or sets a history bit. Its write-back is the no-step tag at the word of lag w0 of channel
+  c, which that window wrote already. The write is enabled by the enable copy of slot c mod 4, which stays channel
+  c's own until channel c + 4's first beat, and that beat comes after channel c + 1's window has started, since the
+  24 beats of channels c + 2 and c + 3 lie between them. After a core reset the repeated word belongs to a channel
+  whose history bit is clear, and that channel's first update writes all eight of its words before the bit is set.
+  A probe on the mutated copy found every extra write to be the no-step tag (4,768 in the ``config`` run). A disabled
+  channel c with channel c + 4 enabled, in a dump without gaps, comes closest, because the enable copy then turns to
+  1 about a dozen edges after the repeated step has given way to channel c + 1. The ``config`` run has it with
+  channels 12 and 13.
