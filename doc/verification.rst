@@ -21,6 +21,11 @@ and in some channels full-scale values, equal powers at two lags or phase jumps 
 sends each channel's aiding in the window after the channel's carrier, with a small phase dither so that fresh and
 propagated aiding give different carriers.
 
+The AHB master drives one transfer at a time, except in the ``ahb_pipeline`` run, where it puts the next address phase
+on the bus during the current data phase and holds it through the wait states, as an AHB-Lite master does. A second
+slave is modelled on the same bus: ``ahb_hready`` follows ``ahb_hreadyout`` except in the data phase of a transfer to
+the other slave, where the bench makes that slave's wait states.
+
 Order-free events are checked as the specification allows. Where a register write, a loop-state commit or an aiding
 transfer lands within the window in which its order against a channel is free, the model tries each permitted order
 and keeps the one that gives the returned carrier. A configuration write that was seen to land stays landed for every
@@ -45,10 +50,18 @@ Checks
      - frames parse (header, payload, trailer), never interleave, and start only after their dump has ended; record
        frames leave in ring order before a power or waveform frame where they were surely pending; every beat equals
        the model's, and a truncated frame has its valid beats first, zeros after, and at least the beats sent before
-       the next dump started
+       the next dump started; a power or waveform frame that a newer one replaced never starts after the newer one is
+       surely pending (from the last carrier of its dump)
    * - Registers
      - every read equals the model's value wherever it does not race a dump's first beat; wrong ``hsize`` gives ERROR
        and no change
+   * - AHB responses
+     - an ERROR takes two cycles (``hreadyout`` low with ``hresp`` high, then both high); ``hresp`` stays low in the
+       wait states of an OKAY transfer; ``hreadyout`` is high and ``hresp`` low whenever no transfer of the tracker
+       is in its data phase, including the data phase of a transfer to another slave
+   * - Pipelined bus
+     - the ``ahb_pipeline`` run holds an address phase through at least 200 wait states, 10 of them behind another
+       slave, changes at least 20 idle address phases in wait states and turns at least 5 of them into a transfer
    * - Valid and ready
      - ``car_valid`` and ``dl_valid`` are held with their data until taken
    * - Resets
@@ -71,7 +84,7 @@ Checks
 Runs
 ====
 
-Each run is selected by ``+test=NAME``. All eleven take under three seconds together in Verilator.
+Each run is selected by ``+test=NAME``. All twelve take under three seconds together in Verilator.
 
 .. list-table::
    :header-rows: 1
@@ -84,8 +97,11 @@ Each run is selected by ``+test=NAME``. All eleven take under three seconds toge
      - ``FIGURE epoch_cycles``, ``FIGURE lanes``, ``FIGURE carrier_latency``, truncated power frames, activity for
        power
    * - ``power``
-     - power periods of two dumps, then one, and two waveform requests, with room for every frame
-     - power accumulation and complete power and waveform frames
+     - power periods of two dumps, then one, and two waveform requests, with room for every frame; then a record
+       frame held by ``dl_ready`` while two periods of one dump end behind it, each dump with a waveform request
+     - power accumulation and complete power and waveform frames; the newer power and waveform frames replacing the
+       unsent older ones, whose epoch never appears, and sent complete with the header, payload and trailer of
+       their own dump
    * - ``loop``
      - 18 dumps with constant phase offsets, constant frequency offsets on seeded channels, integrator and frequency
        at both limits, full-scale lags, equal-power peaks, peaks at both ends and phase jumps
@@ -134,6 +150,14 @@ Each run is selected by ``+test=NAME``. All eleven take under three seconds toge
        with a commit waiting on a stopped channel, then a write in the first cycle after it
      - abandoned write done whole or not at all, first transfer after the reset served, tracking and the pending
        commit unaffected
+   * - ``ahb_pipeline``
+     - back-to-back writes and reads of neighbouring registers, loop-state staging, commit and capture, wrong sizes,
+       INCR4 and undefined-length bursts, idle cycles whose address, direction, size and write data are unrelated
+       (select high or low), transfers to another slave with up to three wait states; then drawn traffic of this
+       kind through three dumps, with gain, threshold and enable writes
+     - next address phase held through the wait states of the tracker and of another slave, idle phases changed and
+       turned into transfers in wait states, every read and register effect against the model, two-cycle ERROR
+       responses between good transfers, configuration changed under running channels
 
 The plain-flow figures from ``workload`` are 384 epoch cycles, 4 lanes and a carrier latency of 18.
 
@@ -142,15 +166,47 @@ Not covered
 
 Scan shift is covered by its own simulation, not by this testbench. The exact cycle of the update's aiding read, of a
 commit's landing and of a configuration write's landing are not visible at the ports, so they are checked only to
-the windows that the specification gives. A power frame that becomes pending while an older one is still unsent is not exercised; the specification gives its
-outcome (the newer frame replaces the older one), but no run reaches it yet.
+the windows that the specification gives.
 
-Three mutants of the sign-off draw change nothing that the ports can show, and survive:
+Surviving mutants
+-----------------
 
-- The write clock of one power macro inverted. The write lands half a cycle early with the same address and data, and
-  no word is read within two cycles of its write.
-- The unwrap unit's second delay stage held valid. Between windows the stage repeats the first lag of the last
-  window, whose memory word already holds the no-step tag that it writes again.
-- The bridge's payload address loaded in every fabric cycle. The slave changes the address only in a new address
-  phase, after the core half has taken the payload, or in a fabric reset, where the abandoned write turns into a
-  write to ``ID`` and is ignored, which the specification allows.
+Three mutants of the sign-off draw change nothing that the ports can show, and survive. Each was applied to a copy of
+the RTL outside the repository, and all twelve runs passed on it in Verilator.
+
+The bridge's payload address loaded in every fabric cycle
+  The register loads the slave's request address, not ``ahb_haddr``. The slave takes an address only in an address
+  phase sampled with ``ahb_hready`` high while it is idle, and it is idle only after the core half has copied the
+  payload, or when the core half will never copy it (a transfer ended with ERROR while the core is in reset). A
+  pipelined address phase held in wait states therefore never reaches the register while a request stands: a probe
+  on the mutated copy counted no change of the payload address under a standing request in any run,
+  ``ahb_pipeline`` included. The only difference comes from a fabric reset, which clears the slave's address. When
+  the reset falls after the edge that raises a request and a fabric edge passes before the core half copies the
+  payload, the mutated bridge copies address 0, and the abandoned write becomes a write to ``ID``, which is ignored.
+  That sequence comes closest. The reset of the ``fabric_reset`` run, moved over eight phases of the two clocks and
+  ten offsets, turned the abandoned ``LOOP_GAIN`` write from done into not done at 22 of the 80 points, and the
+  bench passed at all of them, because the specification allows either outcome. The ``ahb_pipeline`` run does catch
+  a slave that takes an address phase without ``ahb_hready``: a copy with that change failed it with 36 errors and
+  passed every other run.
+
+The write clock of power macro u_pow2 inverted
+  Port B then samples each write at the falling edge instead of the next rising edge, with the address, enable and
+  data that the lane registers hold for the whole cycle, so the write lands half a cycle early. Only a port-A read of
+  the same word at the rising edge in between could tell, and none exists. A lane reads a word three edges before it
+  writes the sum back and reads it again 381 edges later at the earliest, in the next dump. The power readout owns
+  port A only after the dump's last write and reads channel 31's words last. The back-to-back dumps of ``workload``
+  within one accumulation period come closest.
+
+The unwrap unit's second delay stage held valid
+  Between windows the step stage then runs in every cycle on what the phase buffer leaves on its window outputs, which
+  is step 0 of the last window (channel c, first lag w0). A step 0 reloads the running phase, clears the slip mask
+  and may set the cycle count at the peak, all of which the next window sets again before its result, and it never
+  raises the result valid or sets a history bit. Its write-back is the no-step tag at the word of lag w0 of channel
+  c, which that window wrote already. The write is enabled by the enable copy of slot c mod 4, which stays channel
+  c's own until channel c + 4's first beat, and that beat comes after channel c + 1's window has started, since the
+  24 beats of channels c + 2 and c + 3 lie between them. After a core reset the repeated word belongs to a channel
+  whose history bit is clear, and that channel's first update writes all eight of its words before the bit is set.
+  A probe on the mutated copy found every extra write to be the no-step tag (4,768 in the ``config`` run). A disabled
+  channel c with channel c + 4 enabled, in a dump without gaps, comes closest, because the enable copy then turns to
+  1 about a dozen edges after the repeated step has given way to channel c + 1. The ``config`` run has it with
+  channels 12 and 13.
