@@ -213,6 +213,26 @@ bench:
 	  [ "$$result" = "BENCH PASS" ] || status=1; \
 	done; exit $$status
 
+# worst paths, clock arrivals, SRAM reads and register file of the signed-off layout, one corner
+# and one mode to a session, on the sign-off run's own extraction at each corner
+SIGNOFF_DIR := build/signoff/cpt
+FINAL_REPORTS := $(BUILD)/reports/final
+
+.PHONY: report-final
+report-final: $(BUILD)/final/final.def flow/final_report.tcl scripts/path_summary.py
+	@mkdir -p $(FINAL_REPORTS)
+	@rm -f $(FINAL_REPORTS)/*
+	@for mode in func shift; do \
+	  for corner in slow fast; do \
+	    spef=$(SIGNOFF_DIR)/parasitics/$$([ $$corner = slow ] && echo slow_1p08V_125C || echo fast_1p32V_m40C).spef; \
+	    LAYOUT_DB=$(BUILD)/final/final.odb REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_DIR=$(FINAL_REPORTS) \
+	      REPORT_SPEF=$$spef $(LAYOUT) flow/final_report.tcl > $(FINAL_REPORTS)/$${mode}_$$corner.log 2>&1 || \
+	      { tail -n 5 $(FINAL_REPORTS)/$${mode}_$$corner.log; exit 1; }; \
+	    cat $(FINAL_REPORTS)/$${mode}_$$corner.txt; \
+	    python3 scripts/path_summary.py $(FINAL_REPORTS)/$${mode}_$${corner}_paths.rpt || exit 1; \
+	  done; \
+	done
+
 # what CI runs on every landing
 SIGNOFF_RUN = signoff run signoff/cpt.toml -j 8
 
@@ -223,9 +243,11 @@ ci:
 	$(MAKE) check-xreset check-xreset-cases check-scan check-scan-cases report-regfile
 
 # everything from an empty build folder, then the whole sign-off and the own checks
+# SIGNOFF_OPTIONS=--record renews runs/signoff.csv from this run
 signoff:
 	rm -rf $(BUILD) build/checks build/signoff
 	$(MAKE) route gds views equivalence check-flow check-floorplan check-xreset check-scan report-regfile
-	$(SIGNOFF_RUN)
+	$(SIGNOFF_RUN) $(SIGNOFF_OPTIONS)
+	$(MAKE) report-final
 
 .PHONY: bench ci signoff
