@@ -203,6 +203,13 @@ with the 5% derate. The core period less the setup uncertainty leaves 7.4068 ns,
 registers at the slow corner, which moves the read margin to about 1.3 ns. The macros' inputs have several nanoseconds
 of setup slack and up to 1.0 ns of input hold at the slow corner; the same offset meets that hold without delay cells.
 
+Every used read pin (342 of them) feeds one register and nothing else, so no read data reaches logic in the cycle of
+the read. The placement puts each of these registers in the rows in front of its pin before any timing repair and
+keeps repair buffers off their nets, so the longest way from a read pin to its register is 37 um. On the signed-off
+layout the worst read path has +0.98 ns of setup slack at the slow corner (``u_pow3``, whose clock pin leads the
+register mean by 0.95 ns) and +1.31 ns of hold slack at the fast corner (``u_unwrap``); runs/route-3.rst gives each
+macro kind.
+
 Loop-state register file
 ========================
 
@@ -305,10 +312,59 @@ Clock tree
 ==========
 
 ``clk_core`` enters at the south edge near the die centre; ``clk_fabric`` enters on the east edge beside the AHB
-pins. The core tree drives the SRAM clock pins about 1 ns ahead of the registers at the slow corner, and keeps the
-registers at the ports within the sign-off's window of the mean arrival, since port budgets count from the mean
-arrival. Clock gates are the kit's scan-enabled latch gates (``sg13g2_slgcp_1``) with their test input on
-``scan_en``; the lanes, the register-file entries and the aiding-table entries are clock gated.
+pins. The register trees are built of inverters alone (``sg13g2_inv_2`` to ``sg13g2_inv_16``), at most eight sinks to
+a leaf, because the kit's fanout limit of 8 holds on clock nets too. A tree of the buffer family had a third more
+insertion delay for the same structure. The core tree drives the SRAM clock pins about 1 ns ahead of the registers at
+the slow corner through a tap and a buffer beside each macro, and keeps the registers at the ports within the
+sign-off's window of the mean arrival, since port budgets count from the mean arrival. Clock gates are the kit's
+scan-enabled latch gates (``sg13g2_slgcp_1``) with their test input on ``scan_en``; the lanes, the register-file
+entries and the aiding-table entries are clock gated.
+
+.. list-table:: Clock arrival at the registers of the signed-off layout (ns)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Min
+     - Mean
+     - Max
+     - Skew
+   * - ``clk_core``
+     - slow
+     - 13,753
+     - 1.739
+     - 1.836
+     - 1.975
+     - 0.236
+   * - ``clk_core``
+     - fast
+     - 13,753
+     - 0.737
+     - 0.810
+     - 0.893
+     - 0.156
+   * - ``clk_fabric``
+     - slow
+     - 100
+     - 0.354
+     - 0.360
+     - 0.368
+     - 0.013
+   * - ``clk_fabric``
+     - fast
+     - 100
+     - 0.167
+     - 0.175
+     - 0.186
+     - 0.018
+
+The core tree's insertion delay is set by its depth: about 16 inverters of 0.06 to 0.16 ns each at the slow corner
+from the pin to a register. The first eight or so carry the clock from the south edge across the 2.5 mm die at low
+fanout, and the rest cluster 13,753 registers eight at a time and balance the gated branches against the free ones.
+The fabric tree has two to four levels for its 100 registers. The figures come from ``make report-final`` on the
+layout of the sign-off run recorded in runs/signoff-3.rst, over every flip-flop of the block, clock gates and SRAM
+macros left out.
 
 Scan
 ====
