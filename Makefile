@@ -82,16 +82,32 @@ $(BUILD)/final/final.gds: $(BUILD)/final/gds.stamp
 	$(STREAM) -rd def_file=$(BUILD)/final/final.def -rd gds_file=$@ -r flow/stream.py 2>&1 | tee $(BUILD)/final/stream.log
 	grep -q '^stream: wrote' $(BUILD)/final/stream.log
 
-# hand-off views: abstract with the keep-out, timing models at both corners, netlist, parasitics, constraints
-views: $(BUILD)/views/cpt.lef $(BUILD)/views/cpt_slow.lib $(BUILD)/views/cpt_fast.lib
-$(BUILD)/views/views.stamp: $(BUILD)/final/final.def flow/views.tcl constraints/cpt_func.sdc constraints/cpt_shift.sdc FORCE
+# hand-off views: abstract with the keep-out, timing models at both corners, netlist, parasitics, and
+# constraints with every value resolved
+VIEWS := $(BUILD)/views
+HANDOFF_MODES := func shift
+
+views: $(VIEWS)/cpt.lef $(VIEWS)/cpt_slow.lib $(VIEWS)/cpt_fast.lib $(VIEWS)/cpt.v $(VIEWS)/cpt.spef \
+  $(HANDOFF_MODES:%=$(VIEWS)/cpt_%.sdc)
+$(VIEWS)/views.stamp: $(BUILD)/final/final.def flow/views.tcl constraints/cpt_func.sdc FORCE
 	$(call stamp)
-$(BUILD)/views/cpt_%.lib: $(BUILD)/views/views.stamp
+$(VIEWS)/cpt_%.lib: $(VIEWS)/views.stamp
 	BUILD_DIR=$(BUILD) VIEW_CORNER=$* $(LAYOUT) flow/views.tcl 2>&1 | tee $(@D)/views_$*.log
-	cp $(BUILD)/final/final.v $(@D)/cpt.v
-	cp constraints/cpt_func.sdc constraints/cpt_shift.sdc $(@D)/
-$(BUILD)/views/cpt.lef: $(BUILD)/views/cpt_slow.lib $(BUILD)/floorplan/outline.tcl scripts/mark_keepout.py
+$(VIEWS)/cpt.lef: $(VIEWS)/cpt_slow.lib $(BUILD)/floorplan/outline.tcl scripts/mark_keepout.py
 	python3 scripts/mark_keepout.py --outline $(BUILD)/floorplan/outline.tcl $(@D)/cpt.abstract.lef > $@
+$(VIEWS)/cpt.v: $(BUILD)/final/final.def
+	@mkdir -p $(@D)
+	cp $(BUILD)/final/final.v $@
+$(VIEWS)/cpt.spef: $(BUILD)/final/final.def
+	@mkdir -p $(@D)
+	cp $(BUILD)/route/final.spef $@
+
+# port delays count from a register's clock: the one that the helper picks on the routed block
+$(VIEWS)/arrivals_%.tcl: $(VIEWS)/views.stamp constraints/cpt_%.sdc flow/handoff_arrivals.tcl
+	BUILD_DIR=$(BUILD) HANDOFF_MODE=$* $(LAYOUT) flow/handoff_arrivals.tcl 2>&1 | tee $(@D)/arrivals_$*.log
+.SECONDARY: $(HANDOFF_MODES:%=$(VIEWS)/arrivals_%.tcl)
+$(VIEWS)/cpt_%.sdc: constraints/cpt_%.sdc $(VIEWS)/arrivals_%.tcl scripts/handoff_sdc.tcl
+	tclsh scripts/handoff_sdc.tcl $< $(VIEWS)/arrivals_$*.tcl $@
 
 # floorplan and scan targets on the placed layout, and the cases that must fail them
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --outline $(BUILD)/floorplan/outline.tcl --settings flow/settings.tcl --chains
