@@ -109,6 +109,28 @@ $(VIEWS)/arrivals_%.tcl: $(VIEWS)/views.stamp constraints/cpt_%.sdc flow/handoff
 $(VIEWS)/cpt_%.sdc: constraints/cpt_%.sdc $(VIEWS)/arrivals_%.tcl scripts/handoff_sdc.tcl
 	tclsh scripts/handoff_sdc.tcl $< $(VIEWS)/arrivals_$*.tcl $@
 
+# hand-off constraints: plain SDC, read without a message in a fresh timer session for each mode and
+# corner, with the flow's worst slack; and the cases that must fail the check
+CHECK_HANDOFF = python3 scripts/check_handoff.py --netlist $(VIEWS)/cpt.v --spef $(VIEWS)/cpt.spef --flow $(BUILD)/route
+
+check-handoff: views
+	$(CHECK_HANDOFF) --sdc-dir $(VIEWS) --out build/checks/handoff
+
+check-handoff-cases: views
+	@for case in tests/cases/handoff_*.sed; do \
+	  mkdir -p build/checks/handoff/case; \
+	  for mode in $(HANDOFF_MODES); do sed -f $$case $(VIEWS)/cpt_$$mode.sdc > build/checks/handoff/case/cpt_$$mode.sdc; done; \
+	  if $(CHECK_HANDOFF) --sdc-dir build/checks/handoff/case --out build/checks/handoff/case > build/checks/handoff/case.log 2>&1; then \
+	    echo "$$case: passed the hand-off check, but must fail it"; exit 1; \
+	  elif grep -q '^HANDOFF FAIL' build/checks/handoff/case.log; then \
+	    echo "$$case: fails as it must"; grep '^FAIL' build/checks/handoff/case.log; \
+	  else \
+	    echo "$$case: the check did not run"; exit 1; \
+	  fi; \
+	done
+
+.PHONY: check-handoff check-handoff-cases
+
 # floorplan and scan targets on the placed layout, and the cases that must fail them
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --outline $(BUILD)/floorplan/outline.tcl --settings flow/settings.tcl --chains
 
