@@ -86,6 +86,7 @@ $(BUILD)/final/final.gds: $(BUILD)/final/gds.stamp
 # constraints with every value resolved
 VIEWS := $(BUILD)/views
 HANDOFF_MODES := func shift
+TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
 views: $(VIEWS)/cpt.lef $(VIEWS)/cpt_slow.lib $(VIEWS)/cpt_fast.lib $(VIEWS)/cpt.v $(VIEWS)/cpt.spef \
   $(HANDOFF_MODES:%=$(VIEWS)/cpt_%.sdc)
@@ -129,7 +130,29 @@ check-handoff-cases: views
 	  fi; \
 	done
 
-.PHONY: check-handoff check-handoff-cases
+# abstract against the netlist, the plan's pin edges and layers, the keep-out and the GDS; and the
+# cases that must fail the check
+CHECK_ABSTRACT = python3 scripts/check_abstract.py --netlist $(VIEWS)/cpt.v --def $(BUILD)/final/final.def \
+  --gds $(BUILD)/final/final.gds --outline $(BUILD)/floorplan/outline.tcl --settings flow/settings.tcl \
+  --design $(DESIGN) --tech-lef $(TECH_LEF)
+
+check-abstract: views gds
+	$(CHECK_ABSTRACT) --lef $(VIEWS)/cpt.lef
+
+check-abstract-cases: views gds
+	@mkdir -p build/checks/abstract
+	@for case in tests/cases/abstract_*.sed; do \
+	  sed -f $$case $(VIEWS)/cpt.lef > build/checks/abstract/case.lef; \
+	  if $(CHECK_ABSTRACT) --lef build/checks/abstract/case.lef > build/checks/abstract/case.log 2>&1; then \
+	    echo "$$case: passed the abstract check, but must fail it"; exit 1; \
+	  elif grep -q '^ABSTRACT FAIL' build/checks/abstract/case.log; then \
+	    echo "$$case: fails as it must"; grep '^FAIL' build/checks/abstract/case.log; \
+	  else \
+	    echo "$$case: the check did not run"; exit 1; \
+	  fi; \
+	done
+
+.PHONY: check-handoff check-handoff-cases check-abstract check-abstract-cases
 
 # floorplan and scan targets on the placed layout, and the cases that must fail them
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --outline $(BUILD)/floorplan/outline.tcl --settings flow/settings.tcl --chains
