@@ -87,6 +87,7 @@ $(BUILD)/final/final.gds: $(BUILD)/final/gds.stamp
 VIEWS := $(BUILD)/views
 HANDOFF_MODES := func shift
 TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+CLOCK_PORTS := $(shell python3 -c 'import json; print(" ".join(c["port"] for c in json.load(open("$(DESIGN)"))["clocks"]))')
 
 views: $(VIEWS)/cpt.lef $(VIEWS)/cpt_slow.lib $(VIEWS)/cpt_fast.lib $(VIEWS)/cpt.v $(VIEWS)/cpt.spef \
   $(HANDOFF_MODES:%=$(VIEWS)/cpt_%.sdc)
@@ -94,8 +95,9 @@ $(VIEWS)/views.stamp: $(BUILD)/final/final.def flow/views.tcl constraints/cpt_fu
 	$(call stamp)
 $(VIEWS)/cpt_%.lib: $(VIEWS)/views.stamp
 	BUILD_DIR=$(BUILD) VIEW_CORNER=$* $(LAYOUT) flow/views.tcl 2>&1 | tee $(@D)/views_$*.log
-$(VIEWS)/cpt.lef: $(VIEWS)/cpt_slow.lib $(BUILD)/floorplan/outline.tcl scripts/mark_keepout.py
-	python3 scripts/mark_keepout.py --outline $(BUILD)/floorplan/outline.tcl $(@D)/cpt.abstract.lef > $@
+$(VIEWS)/cpt.lef: $(VIEWS)/cpt_slow.lib $(BUILD)/floorplan/outline.tcl scripts/mark_keepout.py scripts/abstract_pins.py
+	python3 scripts/mark_keepout.py --outline $(BUILD)/floorplan/outline.tcl $(@D)/cpt.abstract.lef > $(@D)/cpt.keepout.lef
+	python3 scripts/abstract_pins.py --tech-lef $(TECH_LEF) $(CLOCK_PORTS:%=--clock %) $(@D)/cpt.keepout.lef > $@
 $(VIEWS)/cpt.v: $(BUILD)/final/final.def
 	@mkdir -p $(@D)
 	cp $(BUILD)/final/final.v $@
