@@ -154,7 +154,14 @@ check-abstract-cases: views gds
 	  fi; \
 	done
 
-.PHONY: check-handoff check-handoff-cases check-abstract check-abstract-cases
+# port timing of the two models against flat timing of the routed block, as a table
+compare-models: views
+	@mkdir -p build/checks/models
+	python3 scripts/compare_models.py --views $(VIEWS) --netlist $(VIEWS)/cpt.v --spef $(VIEWS)/cpt.spef \
+	  --out build/checks/models > build/checks/models/table.rst
+	cat build/checks/models/table.rst
+
+.PHONY: check-handoff check-handoff-cases check-abstract check-abstract-cases compare-models
 
 # floorplan and scan targets on the placed layout, and the cases that must fail them
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --outline $(BUILD)/floorplan/outline.tcl --settings flow/settings.tcl --chains
