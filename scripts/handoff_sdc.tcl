@@ -148,4 +148,12 @@ foreach line [split $text \n] {
   }
 }
 close $out
+
+# a blank line only between groups, none at the end
+set source [open $output_file.new]
+set text [read $source]
+close $source
+set out [open $output_file.new w]
+puts $out [string trimright [regsub -all {\n{3,}} $text "\n\n"]]
+close $out
 file rename -force $output_file.new $output_file
