@@ -28,7 +28,7 @@ foreach clock {clk_core clk_fabric} {
     if {$arrival eq ""} {
       error "no $clock arrival at $name at the $corner corner"
     }
-    dict set found $corner [dict create mean [format %.4f $mean] register [format %.4f $arrival]]
+    dict set found $corner [dict create mean [format %.6f $mean] register [format %.6f $arrival]]
     puts [format "arrivals %s %s %s: mean %.4f ns, %s %.4f ns" $mode $clock $corner $mean $name $arrival]
   }
   dict set arrivals $clock $found
