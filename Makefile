@@ -82,16 +82,86 @@ $(BUILD)/final/final.gds: $(BUILD)/final/gds.stamp
 	$(STREAM) -rd def_file=$(BUILD)/final/final.def -rd gds_file=$@ -r flow/stream.py 2>&1 | tee $(BUILD)/final/stream.log
 	grep -q '^stream: wrote' $(BUILD)/final/stream.log
 
-# hand-off views: abstract with the keep-out, timing models at both corners, netlist, parasitics, constraints
-views: $(BUILD)/views/cpt.lef $(BUILD)/views/cpt_slow.lib $(BUILD)/views/cpt_fast.lib
-$(BUILD)/views/views.stamp: $(BUILD)/final/final.def flow/views.tcl constraints/cpt_func.sdc constraints/cpt_shift.sdc FORCE
+# hand-off views: abstract with the keep-out, timing models at both corners, netlist, parasitics, and
+# constraints with every value resolved
+VIEWS := $(BUILD)/views
+HANDOFF_MODES := func shift
+TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+CLOCK_PORTS := $(shell python3 -c 'import json; print(" ".join(c["port"] for c in json.load(open("$(DESIGN)"))["clocks"]))')
+
+views: $(VIEWS)/cpt.lef $(VIEWS)/cpt_slow.lib $(VIEWS)/cpt_fast.lib $(VIEWS)/cpt.v $(VIEWS)/cpt.spef \
+  $(HANDOFF_MODES:%=$(VIEWS)/cpt_%.sdc)
+$(VIEWS)/views.stamp: $(BUILD)/final/final.def flow/views.tcl constraints/cpt_func.sdc FORCE
 	$(call stamp)
-$(BUILD)/views/cpt_%.lib: $(BUILD)/views/views.stamp
+$(VIEWS)/cpt_%.lib: $(VIEWS)/views.stamp
 	BUILD_DIR=$(BUILD) VIEW_CORNER=$* $(LAYOUT) flow/views.tcl 2>&1 | tee $(@D)/views_$*.log
-	cp $(BUILD)/final/final.v $(@D)/cpt.v
-	cp constraints/cpt_func.sdc constraints/cpt_shift.sdc $(@D)/
-$(BUILD)/views/cpt.lef: $(BUILD)/views/cpt_slow.lib $(BUILD)/floorplan/outline.tcl scripts/mark_keepout.py
-	python3 scripts/mark_keepout.py --outline $(BUILD)/floorplan/outline.tcl $(@D)/cpt.abstract.lef > $@
+$(VIEWS)/cpt.lef: $(VIEWS)/cpt_slow.lib $(BUILD)/floorplan/outline.tcl scripts/mark_keepout.py scripts/abstract_pins.py
+	python3 scripts/mark_keepout.py --outline $(BUILD)/floorplan/outline.tcl $(@D)/cpt.abstract.lef > $(@D)/cpt.keepout.lef
+	python3 scripts/abstract_pins.py --tech-lef $(TECH_LEF) $(CLOCK_PORTS:%=--clock %) $(@D)/cpt.keepout.lef > $@
+$(VIEWS)/cpt.v: $(BUILD)/final/final.def
+	@mkdir -p $(@D)
+	cp $(BUILD)/final/final.v $@
+$(VIEWS)/cpt.spef: $(BUILD)/final/final.def
+	@mkdir -p $(@D)
+	cp $(BUILD)/route/final.spef $@
+
+# port delays count from a register's clock: the one that the helper picks on the routed block
+$(VIEWS)/arrivals_%.tcl: $(VIEWS)/views.stamp constraints/cpt_%.sdc flow/handoff_arrivals.tcl
+	BUILD_DIR=$(BUILD) HANDOFF_MODE=$* $(LAYOUT) flow/handoff_arrivals.tcl 2>&1 | tee $(@D)/arrivals_$*.log
+.SECONDARY: $(HANDOFF_MODES:%=$(VIEWS)/arrivals_%.tcl)
+$(VIEWS)/cpt_%.sdc: constraints/cpt_%.sdc $(VIEWS)/arrivals_%.tcl scripts/handoff_sdc.tcl
+	tclsh scripts/handoff_sdc.tcl $< $(VIEWS)/arrivals_$*.tcl $@
+
+# hand-off constraints: plain SDC, read without a message in a fresh timer session for each mode and
+# corner, with the flow's worst slack; and the cases that must fail the check
+CHECK_HANDOFF = python3 scripts/check_handoff.py --netlist $(VIEWS)/cpt.v --spef $(VIEWS)/cpt.spef --flow $(BUILD)/route
+
+check-handoff: views
+	$(CHECK_HANDOFF) --sdc-dir $(VIEWS) --out build/checks/handoff
+
+check-handoff-cases: views
+	@for case in tests/cases/handoff_*.sed; do \
+	  mkdir -p build/checks/handoff/case; \
+	  for mode in $(HANDOFF_MODES); do sed -f $$case $(VIEWS)/cpt_$$mode.sdc > build/checks/handoff/case/cpt_$$mode.sdc; done; \
+	  if $(CHECK_HANDOFF) --sdc-dir build/checks/handoff/case --out build/checks/handoff/case > build/checks/handoff/case.log 2>&1; then \
+	    echo "$$case: passed the hand-off check, but must fail it"; exit 1; \
+	  elif grep -q '^HANDOFF FAIL' build/checks/handoff/case.log; then \
+	    echo "$$case: fails as it must"; grep '^FAIL' build/checks/handoff/case.log; \
+	  else \
+	    echo "$$case: the check did not run"; exit 1; \
+	  fi; \
+	done
+
+# abstract against the netlist, the plan's pin edges and layers, the keep-out and the GDS; and the
+# cases that must fail the check
+CHECK_ABSTRACT = python3 scripts/check_abstract.py --netlist $(VIEWS)/cpt.v --def $(BUILD)/final/final.def \
+  --gds $(BUILD)/final/final.gds --outline $(BUILD)/floorplan/outline.tcl --settings flow/settings.tcl \
+  --design $(DESIGN) --tech-lef $(TECH_LEF)
+
+check-abstract: views gds
+	$(CHECK_ABSTRACT) --lef $(VIEWS)/cpt.lef
+
+check-abstract-cases: views gds
+	@mkdir -p build/checks/abstract
+	@for case in tests/cases/abstract_*.sed; do \
+	  sed -f $$case $(VIEWS)/cpt.lef > build/checks/abstract/case.lef; \
+	  if $(CHECK_ABSTRACT) --lef build/checks/abstract/case.lef > build/checks/abstract/case.log 2>&1; then \
+	    echo "$$case: passed the abstract check, but must fail it"; exit 1; \
+	  elif grep -q '^ABSTRACT FAIL' build/checks/abstract/case.log; then \
+	    echo "$$case: fails as it must"; grep '^FAIL' build/checks/abstract/case.log; \
+	  else \
+	    echo "$$case: the check did not run"; exit 1; \
+	  fi; \
+	done
+
+# port timing of the two models against flat timing of the routed block, as a table
+compare-models: views
+	@mkdir -p build/checks/models
+	python3 scripts/compare_models.py --views $(VIEWS) --netlist $(VIEWS)/cpt.v --spef $(VIEWS)/cpt.spef \
+	  --out build/checks/models > build/checks/models/table.rst
+	cat build/checks/models/table.rst
+
+.PHONY: check-handoff check-handoff-cases check-abstract check-abstract-cases compare-models
 
 # floorplan and scan targets on the placed layout, and the cases that must fail them
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --outline $(BUILD)/floorplan/outline.tcl --settings flow/settings.tcl --chains
