@@ -15,8 +15,8 @@ FLOW_COMMON := flow/settings.tcl flow/libraries.tcl constraints/cpt_func.sdc
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/keepout.tcl flow/pins.tcl flow/scan_swap.tcl flow/power_grid.tcl
 PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl
 CTS_SCRIPTS := flow/cts.tcl flow/report.tcl $(LAYOUT_HOOKS)
-ROUTE_SCRIPTS := flow/route.tcl flow/report.tcl flow/route_checks.tcl flow/shift_check.tcl constraints/cpt_shift.sdc \
-  $(LAYOUT_HOOKS)
+ROUTE_SCRIPTS := flow/route.tcl flow/report.tcl flow/route_checks.tcl flow/route_timing.tcl flow/shift_check.tcl \
+  constraints/cpt_shift.sdc $(LAYOUT_HOOKS)
 
 .PHONY: all synth floorplan place cts route gds views equivalence check-floorplan check-floorplan-cases check-flow check-flow-cases clean FORCE
 all: place check-floorplan
@@ -68,6 +68,7 @@ $(BUILD)/final/final.def: $(BUILD)/route/route.stamp
 	@mkdir -p $(@D)
 	rm -f $(BUILD)/route/*.txt $(BUILD)/route/*.rpt
 	BUILD_DIR=$(BUILD) $(LAYOUT) flow/route.tcl 2>&1 | tee $(BUILD)/route/route.log
+	BUILD_DIR=$(BUILD) $(LAYOUT) flow/route_timing.tcl 2>&1 | tee $(BUILD)/route/route_timing.log
 	BUILD_DIR=$(BUILD) $(LAYOUT) flow/shift_check.tcl 2>&1 | tee $(BUILD)/route/shift_check.log
 	{ cat $(BUILD)/cts/timing.txt; tail -q -n +2 $(addprefix $(BUILD)/route/,timing_global.txt timing_global_repaired.txt \
 	  timing.txt timing_shift.txt); } > $(BUILD)/timing_by_stage.txt
@@ -311,12 +312,14 @@ ci:
 	$(MAKE) route gds equivalence check-flow check-flow-cases check-floorplan check-floorplan-cases
 	$(SIGNOFF_RUN) --early $(BUILD)/place/place.def --out build/signoff-early
 	$(MAKE) check-xreset check-xreset-cases check-scan check-scan-cases report-regfile
+	$(MAKE) check-handoff check-handoff-cases check-abstract check-abstract-cases
 
 # everything from an empty build folder, then the whole sign-off and the own checks
 # SIGNOFF_OPTIONS=--record renews runs/signoff.csv from this run
 signoff:
 	rm -rf $(BUILD) build/checks build/signoff
-	$(MAKE) route gds views equivalence check-flow check-floorplan check-xreset check-scan report-regfile
+	$(MAKE) route gds views equivalence check-flow check-floorplan check-xreset check-scan report-regfile \
+	  check-handoff check-abstract compare-models
 	$(SIGNOFF_RUN) $(SIGNOFF_OPTIONS)
 	$(MAKE) report-final
 

@@ -65,10 +65,5 @@ source flow/route_checks.tcl
 
 extract_parasitics
 write_spef $build/route/final.spef
-read_spef $build/route/final.spef
-report_timing_summary route $build/route/timing.txt
-report_clock_arrivals $build/route/clock_arrivals.txt [sram_clock_pin_names]
 report_design_area
 report_area route $build/floorplan/outline.tcl $build/route/area.txt
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -scenes slow
-report_checks -path_delay min -group_path_count 5 -scenes fast
