@@ -97,7 +97,7 @@ Clocks
 ======
 
 The clocks reach the registers with the insertion delays below, measured on the signed-off layout over every
-flip-flop (``make report-final``; doc/plan.rst gives min, max and skew). The Liberty views carry the insertion delay
+flip-flop with the sign-off's parasitics (``make report-final``; doc/plan.rst gives min, max and skew). The Liberty views carry the insertion delay
 of each clock pin, so the top's clock tree is balanced against them.
 
 .. list-table:: Mean clock arrival at the registers (ns)
@@ -122,10 +122,10 @@ latest in the others), and each clock pin has a least and a most clock tree path
 over the clock and data transitions and over the output load. The setup and hold arcs already hold the block's 5%
 derates, early and late, and the clock-to-output arcs and insertion delays hold none. The top level must therefore
 derate the model's delay arcs like those of its own cells and leave the check arcs as they are. It then sees the
-block's flat timing with OCV at every port. The run record views-1 compares both views port by port with flat timing
-on the routed SPEF.
+block's flat timing with OCV at every port. The run records views-1 (an earlier layout) and release-1.0 (the released
+one) compare both views port by port with flat timing on the routed SPEF.
 
-.. list-table:: Insertion delays from the clock port, ideal edge, no derate
+.. list-table:: Insertion delays of the released layout's models, from the clock port, ideal edge, no derate
    :header-rows: 1
 
    * - Clock
@@ -134,19 +134,20 @@ on the routed SPEF.
      - Fast, least
      - Fast, most
    * - ``clk_core``
-     - 1.341 ns
-     - 2.586 ns
-     - 0.570 ns
-     - 1.096 ns
+     - 0.425 ns
+     - 1.694 ns
+     - 0.198 ns
+     - 0.751 ns
    * - ``clk_fabric``
-     - 0.227 ns
-     - 0.235 ns
-     - 0.108 ns
-     - 0.112 ns
+     - 0.273 ns
+     - 0.281 ns
+     - 0.129 ns
+     - 0.133 ns
 
-The least ``clk_core`` figure is that of the SRAM clock pins, which the tree drives about 1 ns ahead of the registers.
-The top's tree is balanced against the most figure. The mean register arrival that the port budgets count from is not
-in the model. It stands in the hand-off constraints.
+The least figure is the earliest clock pin inside the block, the most figure the one that the top's tree is balanced
+against. The models and ``cpt.spef`` carry the flow's nominal extraction, so their insertion delays lie below the
+sign-off figures of `Clocks`_, which the sign-off's maximum RC gives at the slow corner. The mean register arrival
+that the port budgets count from is not in the model. It stands in the hand-off constraints.
 
 The model leaves out:
 
@@ -178,7 +179,7 @@ one register's clock pin, given with ``-reference_pin``: the register nearest th
 parasitics and the driving cell of the clock port. A comment above the port delays gives each clock's mean and the
 register's distance from it.
 
-.. list-table:: Reference registers of the current layout
+.. list-table:: Reference registers of the released layout
    :header-rows: 1
 
    * - Clock
@@ -186,13 +187,13 @@ register's distance from it.
      - Mean arrival, slow / fast
      - Distance from the mean, slow / fast
    * - ``clk_core``
-     - ``u_unwrap_unit.running[15]$_DFFE_PP_/CLK``
-     - 2.5470 / 1.0788 ns
-     - 0.0003 / 0.0002 ns
+     - ``u_unwrap_unit.context_threshold[1][2]$_DFFE_PP_/CLK``
+     - 1.6906 / 0.7494 ns
+     - 0.0002 / 0.0001 ns
    * - ``clk_fabric``
-     - ``u_bridge.payload_wdata[11]$_DFFE_PP_/CLK``
-     - 0.3878 / 0.1673 ns
-     - 0.0003 / 0.0003 ns
+     - ``u_ahb.request_addr[2]$_DFFE_PP0P_/CLK``
+     - 0.3353 / 0.1530 ns
+     - 0.0004 / 0.0007 ns
 
 Port budgets were set from that mean: correlator and carrier 3.1 ns, direct tracker 3.8 ns, downlink 4.2 ns and AHB
 9.0 ns on the 20 ns fabric clock, with a minimum of 0. In mode ``shift`` every port has 0 to 10 ns. ``dl_ready`` and
@@ -202,10 +203,10 @@ budgets include. The two clocks are asynchronous. The AHB bridge inside the bloc
 ``make check-handoff`` reads the routed netlist, ``cpt.spef``, the kit's Liberty of one corner and one hand-off file in
 a fresh OpenSTA session for each mode and corner. It fails on any warning or error, on a line that is not plain SDC,
 and on a worst setup or hold slack more than 1 ps from the flow's final report. ``make check-handoff-cases`` shows it
-failing on the bad inputs in ``tests/cases/``. On the current layout the check fails on two figures, fast setup in
-``func`` and fast hold in ``shift``, by 19 and 18 ps. The flow's final report counts its port delays from reference
-registers that were picked before the routed parasitics were read, and the hand-off files are the ones that hold for
-the routed layout (run record views-1).
+failing on the bad inputs in ``tests/cases/``. On the released layout it passes on all eight figures (run record
+release-1.0). On the layout of views-1 it failed on two of them, because the flow's final report then read the
+constraints before the routed parasitics and counted its port delays from other reference registers; the final
+timing now has a session of its own that reads the parasitics first.
 
 Abstract
 ========

@@ -73,3 +73,30 @@ the sign-off command's.
      - 0
      - 1,716,103
      - `signoff-2.rst`
+   * - route-3
+     - detailed route, GDS (read registers at their pins, inverter clock tree)
+     - +0.784
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 1,710,482
+     - `route-3.rst`
+   * - views-1
+     - hand-off views and their checks, on the layout of commit ae20c5c
+     -
+     -
+     -
+     -
+     -
+     -
+     - `views-1.rst`
+   * - signoff-3
+     - clean rebuild of commit 180a9ad by ``make signoff``, SIGNOFF PASS
+     - +0.712
+     - 0
+     - +0.034
+     - 0
+     - 0
+     - 1,710,482
+     - `signoff-3.rst`
