@@ -51,5 +51,9 @@ for index in layout.layer_indexes():
 if len(labels) != ports:
     raise RuntimeError(f"stream: {len(labels)} pin labels for the {ports} ports of the DEF")
 
-layout.write(gds_file)
+# no write times in the library and cell headers, so that the same layout gives the same file
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+layout.write(gds_file, save_options)
 print(f"stream: wrote {gds_file} with {len(list(top.each_inst()))} instances and {len(labels)} pin labels")
