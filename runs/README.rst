@@ -100,3 +100,12 @@ the sign-off command's.
      - 0
      - 1,710,482
      - `signoff-3.rst`
+   * - release-1.0
+     - clean rebuild of tag v1.0 by ``make signoff``, then the release run; both SIGNOFF PASS
+     - +0.712
+     - 0
+     - +0.034
+     - 0
+     - 0
+     - 1,710,482
+     - `release-1.0.rst`

@@ -90,6 +90,34 @@ Fast-corner hold stayed positive (+0.034 ns on a scan link in the aiding table, 
 0.17 ns after the launch), and the SRAM clock pins lead the register mean by 0.95 to 1.23 ns at the slow corner. The
 tree is kept.
 
+Equivalence
+===========
+
+The equivalence job used to take the RTL's unknown values as don't-care (``golden_x: dont_care``), because the phase
+buffer's window read and the downlink queue's read could index past their arrays in states that the logic never
+reaches. With both indices bounded (commit c4af516) it runs with ``golden_x: free``, where the netlist has to agree
+whatever value an unknown of the reference holds, and it passed (exit 0). The reference still holds unknowns on other
+array reads whose index the logic bounds, and the proof holds for every value of them.
+
+.. list-table:: Equivalence of the routed netlist against the RTL
+   :header-rows: 1
+
+   * - Figure
+     - route-2 layout, ``dont_care``
+     - route-3 layout, ``free``
+   * - compare points of the RTL
+     - 2,953 (173 outputs, 372 sequential inputs, 2,408 inputs of the SRAM macros)
+     - 2,953 (same)
+   * - compare points of the netlist
+     - 72,219
+     - 72,220
+   * - open compare points
+     - 0
+     - 0
+   * - verdict
+     - equivalent
+     - equivalent
+
 Timing by stage (flow timer and extraction)
 ===========================================
 

@@ -14,7 +14,9 @@ are reached over AHB-Lite.
 a release run (`signoff run signoff/cpt.toml --release`) on the layout that it built. `signoff/pending` is empty. The
 release commit differs from 180a9ad in documents, run records, tool notes and the GDS writer, which no longer stamps
 write times into the file. The release run and a clean rebuild by `make signoff` from a fresh clone of the release
-commit, with the views' sizes and checksums, are recorded after the tag in runs/release-1.0.rst.
+commit, with the views' sizes and checksums, are recorded after the tag in runs/release-1.0.rst: both ended
+`SIGNOFF PASS` with the figures below. The rebuilt views equal those of signoff-3 byte for byte, except the GDS, which
+signoff-3's writer still stamped with write times; the GDS of two builds of the release is the same file.
 
 ## Targets and results
 
@@ -37,6 +39,7 @@ on the same layout with the parasitics that run extracted, or from the testbench
 | Routing layers | signals Metal1 to Metal5, nothing on TopMetal2 | met | signoff-3 routing check, `make check-abstract` |
 | Cells | about 115,000 (estimate) | 89,263 synthesized, 102,934 routed | signoff-3 |
 | Clock insertion delay, `clk_core` | | mean 1.836 ns slow, 0.810 ns fast; skew 0.236 / 0.156 ns | report-final |
+| Clock insertion delay, `clk_fabric` | | mean 0.360 ns slow, 0.175 ns fast; skew 0.013 / 0.018 ns | report-final |
 | Register file | area and worst read-path slack at both corners | see below | report-final |
 | Power | | 124.2 mW on the workload run | signoff-3 |
 
