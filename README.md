@@ -29,7 +29,7 @@ on the same layout with the parasitics that run extracted, or from the testbench
 | Fabric clock, slow corner | 20 ns, setup uncertainty 0.40 ns | setup slack +8.478 ns | report-final |
 | Clock crossing (AHB bridge) | one core period, 7.6368 ns | +5.906 ns core to fabric, +6.429 ns fabric to core | report-final |
 | Hold, fast corner (1.32 V, -40 C) | not negative, uncertainty 0.05 ns | +0.034 ns | signoff-3 |
-| Scan shift | 25 MHz | setup +5.906 ns, hold +0.034 ns; 16 chains shift their full length | signoff-3, `make check-scan` |
+| Scan shift | 25 MHz | setup +5.906 ns (the bridge bound; shift paths have more), hold +0.034 ns; 16 chains shift their full length | signoff-3, `make check-scan` |
 | Port budgets | 3.1 / 3.8 / 4.2 / 9.0 ns from the mean clock arrival | met; port skew 0.115 ns | signoff-3 |
 | Lane cycles per dump | at most 1,536 (384 cycles at 4 lanes) | 1,536 (epoch_cycles 384, lanes 4) | bench run `workload` |
 | Carrier latency | at most 25 cycles | 18 cycles | bench run `workload` |
