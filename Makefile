@@ -106,7 +106,7 @@ $(VIEWS)/cpt.spef: $(BUILD)/final/final.def
 	@mkdir -p $(@D)
 	cp $(BUILD)/route/final.spef $@
 
-# port delays count from a register's clock: the one that the helper picks on the routed block
+# port delays count from a register's clock: the one that the sign-off's SDC helper picks on the routed block
 $(VIEWS)/arrivals_%.tcl: $(VIEWS)/views.stamp constraints/cpt_%.sdc flow/handoff_arrivals.tcl
 	BUILD_DIR=$(BUILD) HANDOFF_MODE=$* $(LAYOUT) flow/handoff_arrivals.tcl 2>&1 | tee $(@D)/arrivals_$*.log
 .SECONDARY: $(HANDOFF_MODES:%=$(VIEWS)/arrivals_%.tcl)
