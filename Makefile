@@ -118,16 +118,16 @@ $(VIEWS)/cpt_%.sdc: constraints/cpt_%.sdc $(VIEWS)/arrivals_%.tcl scripts/handof
 CHECK_HANDOFF = python3 scripts/check_handoff.py --netlist $(VIEWS)/cpt.v --spef $(VIEWS)/cpt.spef --flow $(BUILD)/route
 
 check-handoff: views
-	$(CHECK_HANDOFF) --sdc-dir $(VIEWS) --out build/checks/handoff
+	$(CHECK_HANDOFF) --sdc-dir $(VIEWS) --out $(CHECKS)/handoff
 
 check-handoff-cases: views
 	@for case in tests/cases/handoff_*.sed; do \
-	  mkdir -p build/checks/handoff/case; \
-	  for mode in $(HANDOFF_MODES); do sed -f $$case $(VIEWS)/cpt_$$mode.sdc > build/checks/handoff/case/cpt_$$mode.sdc; done; \
-	  if $(CHECK_HANDOFF) --sdc-dir build/checks/handoff/case --out build/checks/handoff/case > build/checks/handoff/case.log 2>&1; then \
+	  mkdir -p $(CHECKS)/handoff/case; \
+	  for mode in $(HANDOFF_MODES); do sed -f $$case $(VIEWS)/cpt_$$mode.sdc > $(CHECKS)/handoff/case/cpt_$$mode.sdc; done; \
+	  if $(CHECK_HANDOFF) --sdc-dir $(CHECKS)/handoff/case --out $(CHECKS)/handoff/case > $(CHECKS)/handoff/case.log 2>&1; then \
 	    echo "$$case: passed the hand-off check, but must fail it"; exit 1; \
-	  elif grep -q '^HANDOFF FAIL' build/checks/handoff/case.log; then \
-	    echo "$$case: fails as it must"; grep '^FAIL' build/checks/handoff/case.log; \
+	  elif grep -q '^HANDOFF FAIL' $(CHECKS)/handoff/case.log; then \
+	    echo "$$case: fails as it must"; grep '^FAIL' $(CHECKS)/handoff/case.log; \
 	  else \
 	    echo "$$case: the check did not run"; exit 1; \
 	  fi; \
@@ -143,13 +143,13 @@ check-abstract: views gds
 	$(CHECK_ABSTRACT) --lef $(VIEWS)/cpt.lef
 
 check-abstract-cases: views gds
-	@mkdir -p build/checks/abstract
+	@mkdir -p $(CHECKS)/abstract
 	@for case in tests/cases/abstract_*.sed; do \
-	  sed -f $$case $(VIEWS)/cpt.lef > build/checks/abstract/case.lef; \
-	  if $(CHECK_ABSTRACT) --lef build/checks/abstract/case.lef > build/checks/abstract/case.log 2>&1; then \
+	  sed -f $$case $(VIEWS)/cpt.lef > $(CHECKS)/abstract/case.lef; \
+	  if $(CHECK_ABSTRACT) --lef $(CHECKS)/abstract/case.lef > $(CHECKS)/abstract/case.log 2>&1; then \
 	    echo "$$case: passed the abstract check, but must fail it"; exit 1; \
-	  elif grep -q '^ABSTRACT FAIL' build/checks/abstract/case.log; then \
-	    echo "$$case: fails as it must"; grep '^FAIL' build/checks/abstract/case.log; \
+	  elif grep -q '^ABSTRACT FAIL' $(CHECKS)/abstract/case.log; then \
+	    echo "$$case: fails as it must"; grep '^FAIL' $(CHECKS)/abstract/case.log; \
 	  else \
 	    echo "$$case: the check did not run"; exit 1; \
 	  fi; \
@@ -157,10 +157,10 @@ check-abstract-cases: views gds
 
 # port timing of the two models against flat timing of the routed block, as a table
 compare-models: views
-	@mkdir -p build/checks/models
+	@mkdir -p $(CHECKS)/models
 	python3 scripts/compare_models.py --views $(VIEWS) --netlist $(VIEWS)/cpt.v --spef $(VIEWS)/cpt.spef \
-	  --out build/checks/models > build/checks/models/table.rst
-	cat build/checks/models/table.rst
+	  --out $(CHECKS)/models > $(CHECKS)/models/table.rst
+	cat $(CHECKS)/models/table.rst
 
 .PHONY: check-handoff check-handoff-cases check-abstract check-abstract-cases compare-models
 
@@ -304,6 +304,65 @@ report-final: $(BUILD)/final/final.def flow/final_report.tcl scripts/path_summar
 	  done; \
 	done
 
+
+# ECO 1 on the routed 1.0 database: layout revision in ID, spare cells, hold on the sign-off's
+# fast-corner parasitics. The RTL and testbench change is a patch on a copy; the 1.0 flow is unchanged.
+ECO := build/eco1
+ECO_SOURCE := $(ECO)/src
+SIGNOFF_START := build/signoff/cpt
+SIGNOFF_ECO = signoff run signoff/cpt_eco1.toml -j 8
+
+.PHONY: eco eco-source eco-views
+eco: $(ECO)/final/final.gds $(ECO).png $(ECO)_spares.png
+
+eco-source: $(ECO_SOURCE)/design.json
+$(ECO_SOURCE)/design.json: eco/eco1.patch $(RTL_FILES) tb/cpt_model_pkg.sv tb/cpt_tb.sv $(DESIGN)
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb $(ECO_SOURCE)/
+	patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch < eco/eco1.patch
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  d["files"] = [sys.argv[2] + "/" + f for f in d["files"]]; \
+	  d["bench"]["files"] = [sys.argv[2] + "/" + f for f in d["bench"]["files"]]; \
+	  d["model"] = sys.argv[2] + "/" + d["model"]; \
+	  json.dump(d, open(sys.argv[3], "w"), indent=2)' $(DESIGN) $(ECO_SOURCE) $@
+
+$(ECO)/synth/synth.v: $(ECO_SOURCE)/design.json tools/synth.tcl
+	@mkdir -p $(@D)
+	$(SYNTHESIZE) $@ $(TOP) $(addprefix $(ECO_SOURCE)/,$(RTL_FILES)) 2>&1 | tee $(@D)/synth.log
+
+# the sign-off's own extraction of the 1.0 layout; make signoff has it from the 1.0 run
+$(SIGNOFF_START)/parasitics/fast_1p32V_m40C.spef:
+	signoff run signoff/cpt.toml -j 8 --only slack --out $(SIGNOFF_START)
+
+$(ECO)/eco.stamp: $(BUILD)/final/final.def $(SIGNOFF_START)/parasitics/fast_1p32V_m40C.spef flow/settings.tcl \
+  flow/libraries.tcl flow/report.tcl constraints/cpt_func.sdc eco/eco1.tcl eco/settings.tcl FORCE
+	$(call stamp)
+$(ECO)/final/final.def: $(ECO)/eco.stamp $(ECO)/synth/synth.v
+	@mkdir -p $(ECO)/final $(ECO)/route
+	BUILD_DIR=$(BUILD) ECO_DIR=$(ECO) SIGNOFF_SPEF_SLOW=$(SIGNOFF_START)/parasitics/slow_1p08V_125C.spef \
+	  SIGNOFF_SPEF_FAST=$(SIGNOFF_START)/parasitics/fast_1p32V_m40C.spef $(LAYOUT) eco/eco1.tcl 2>&1 | tee $(ECO)/eco1.log
+	cat $(ECO)/eco1_report.txt
+$(ECO)/final/final.gds: $(ECO)/final/final.def flow/stream.py
+	$(STREAM) -rd def_file=$< -rd gds_file=$@ -r flow/stream.py 2>&1 | tee $(ECO)/final/stream.log
+	grep -q '^stream: wrote' $(ECO)/final/stream.log
+# the ECO's final timing and hand-off views, made and checked by the 1.0 rules on the ECO's folder
+eco-views: $(ECO)/final/final.gds
+	@mkdir -p $(ECO)/floorplan $(ECO)/route
+	cp $(BUILD)/floorplan/outline.tcl $(ECO)/floorplan/outline.tcl
+	BUILD_DIR=$(ECO) $(LAYOUT) flow/route_timing.tcl 2>&1 | tee $(ECO)/route/route_timing.log
+	BUILD_DIR=$(ECO) $(LAYOUT) flow/shift_check.tcl 2>&1 | tee $(ECO)/route/shift_check.log
+	$(MAKE) BUILD=$(ECO) CHECKS=$(ECO)/checks -o $(ECO)/final/final.def -o $(ECO)/final/final.gds \
+	  views check-handoff check-abstract compare-models
+
+$(ECO).png: $(ECO)/final/final.def flow/picture.tcl
+	LAYOUT_DEF=$< LAYOUT_PICTURE=$@ $(PICTURE) flow/picture.tcl > $(ECO)/picture.log 2>&1
+
+# where the spares and the revision cells stand: a copy of the DEF with only them and the macros
+$(ECO)_spares.png: $(ECO)/final/final.def eco/spare_def.py flow/picture.tcl
+	python3 eco/spare_def.py $< $(ECO)/spares.def
+	LAYOUT_DEF=$(ECO)/spares.def LAYOUT_PICTURE=$@ $(PICTURE) flow/picture.tcl > $(ECO)/spares_picture.log 2>&1
+
 # what CI runs on every landing
 SIGNOFF_RUN = signoff run signoff/cpt.toml -j 8
 
@@ -317,10 +376,12 @@ ci:
 # everything from an empty build folder, then the whole sign-off and the own checks
 # SIGNOFF_OPTIONS=--record renews runs/signoff.csv from this run
 signoff:
-	rm -rf $(BUILD) build/checks build/signoff
+	rm -rf $(BUILD) $(ECO) build/checks build/signoff
 	$(MAKE) route gds views equivalence check-flow check-floorplan check-xreset check-scan report-regfile \
 	  check-handoff check-abstract compare-models
 	$(SIGNOFF_RUN) $(SIGNOFF_OPTIONS)
 	$(MAKE) report-final
+	$(MAKE) eco eco-views
+	$(SIGNOFF_ECO) $(SIGNOFF_OPTIONS)
 
 .PHONY: bench ci signoff

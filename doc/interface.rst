@@ -442,8 +442,8 @@ crosses into the core domain.
    * - 0x000
      - ``ID``
      - RO
-     - 0x43505401
-     - identification
+     - 0x435054nn
+     - [31:8] 0x435054, the block; [7:0] the layout revision (0x01 for release 1.0, 0x02 for release 1.1)
    * - 0x004
      - ``CTRL``
      - RW
