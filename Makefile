@@ -346,8 +346,10 @@ $(ECO)/final/final.def: $(ECO)/eco.stamp $(ECO)/synth/synth.v
 $(ECO)/final/final.gds: $(ECO)/final/final.def flow/stream.py
 	$(STREAM) -rd def_file=$< -rd gds_file=$@ -r flow/stream.py 2>&1 | tee $(ECO)/final/stream.log
 	grep -q '^stream: wrote' $(ECO)/final/stream.log
-# the ECO's final timing and hand-off views, made and checked by the 1.0 rules on the ECO's folder
+# the ECO's final timing and hand-off views, made and checked by the 1.0 rules on the ECO's folder; the
+# views are made afresh each time, since the sub-make takes the ECO's layout as given
 eco-views: $(ECO)/final/final.gds
+	@rm -rf $(ECO)/views $(ECO)/checks
 	@mkdir -p $(ECO)/floorplan $(ECO)/route
 	cp $(BUILD)/floorplan/outline.tcl $(ECO)/floorplan/outline.tcl
 	BUILD_DIR=$(ECO) $(LAYOUT) flow/route_timing.tcl 2>&1 | tee $(ECO)/route/route_timing.log

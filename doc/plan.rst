@@ -383,3 +383,79 @@ The reset pins are asynchronous inputs bounded by one period of their own clock 
 ``scan_mode`` hands them straight to the registers), with no hold check. The bridge's payload and response paths are
 bounded by one core period with no hold check, for the reason given in `Clocks, resets and modes`_. In mode ``shift``
 every port has a budget of 0 to 10 ns, a quarter of the 40 ns period.
+
+ECO 1 and release 1.1
+=====================
+
+Release 1.1 is release 1.0's routed database with one scripted ECO (``eco/eco1.tcl``). The 1.0 RTL and flow scripts
+are unchanged, so that the flow still rebuilds the 1.0 database. The RTL and testbench change is the patch
+``eco/eco1.patch``, which the build applies to a copy. The ECO moves no cell of the 1.0 placement: new cells are
+legalised into free sites while every start cell is locked, and start cells are held at their masters during repair.
+Fill that a new cell covers is removed, the rest keeps its name and place, and the gaps are filled anew. Every net with
+a pin on a new cell loses its wires and is routed again.
+
+Layout revision
+---------------
+
+``ID[7:0]`` is the layout revision: 0x01 in release 1.0 and 0x02 in release 1.1. Each of its bits has its own pair of
+``sg13g2_tiehi`` and ``sg13g2_tielo`` cells beside the response register that it feeds, and a ``sg13g2_mux2_1`` in
+front of that register's data pin passes the tie output when an ID read is being answered (``reg_access`` and a
+``reg_addr`` of 0). Both ties of every pair are placed, so that a later revision moves only the wire from the mux's
+``A1`` pin to the other tie of the pair. That change touches Metal1 to Metal3 and their vias (Cont, Via1, Via2) near the
+pair, and no base layer. The decode (two ``nor4``, one ``nor2`` and one ``and4``) and the eight muxes are 1.1's only
+change of function.
+
+Hold margin
+-----------
+
+The flow repairs hold on estimated parasitics with a margin of 0.05 ns, and sign-off's extraction read 0.049 ns less
+than the flow on release 1.0 (+0.034 ns at the fast corner against the flow's +0.083 ns). The ECO therefore repairs hold
+on the parasitics that sign-off extracts from the 1.0 layout, read at both corners. Nets that the repair creates or
+splits are seen only as placement estimates, so the repair aims at 0.08 ns: the flow's own 0.05 ns, which the block
+keeps for the top's flat timing and the hand-off models, and 0.03 ns for the estimated nets. The ECO's goal is a hold
+slack of at least 0.05 ns on sign-off's own extraction of the ECO layout. Each repair must leave 0.1 ns of setup slack
+on its path, and the ECO's setup goal is +0.65 ns at the slow corner, 0.06 ns below release 1.0's +0.712 ns. The worst
+setup path (the rotator's multiply) is not touched by the ECO, and 0.06 ns allows for neighbours that the router moves.
+
+The 1.0 hold misses of the margin are scan links in the loop-state aiding table, whose capture clock arrives 0.17 ns
+after the launch clock because the chain crosses two clock-tree leaves. Ordering the chain by leaf would remove the
+cause, but it rewires the chains of the whole table, changes the scan order that the test patterns follow and reroutes
+far more nets than the hold buffers, whose wires are short and local. Buffers on the scan-link and data pins were
+chosen for that reason, and the flow's next full build can order chains by leaf.
+
+Spare cells
+-----------
+
+The spares are about 1% of the synthesized cells, in clusters whose mix follows the block's commonest functions: the
+routed 1.0 netlist is 17% inverters, 14% ``a22oi``, 13% scan flops, 9% ``nand2``, 8% ``nor2``, 6% ``o21ai``, 4%
+``a21oi`` and 7% ``xor2``/``xnor2``, and its read muxes are built of ``a22oi``.
+
+.. list-table:: One spare cluster
+   :header-rows: 1
+
+   * - Cell
+     - Count
+   * - ``sg13g2_inv_1``
+     - 2
+   * - ``sg13g2_a22oi_1``
+     - 2
+   * - ``sg13g2_nand2_1``
+     - 2
+   * - ``sg13g2_nor2_1``, ``sg13g2_o21ai_1``, ``sg13g2_a21oi_1``, ``sg13g2_xnor2_1``
+     - 1 each
+   * - ``sg13g2_mux2_1``
+     - 1
+   * - ``sg13g2_buf_4``
+     - 1
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+   * - ``sg13g2_tiehi``
+     - 1
+   * - ``sg13g2_tielo``, tying the inputs, at most 8 each
+     - 5
+
+The 70 clusters (1,330 cells) are 62 spread over the standard-cell area and 8 around the loop-state register file,
+10 um outside its cells' outline. The core is cut into 8 x 6 tiles, each tile gets its share of the 62 clusters in
+proportion to the cells in it (largest remainder), and its clusters stand at the tile's cell centroid. Every input is
+tied low, including the spare flop's clock, reset and scan pins, every output is open, and the spare flops are on no
+scan chain. The spares are ``dont_touch``, so that no repair uses them.

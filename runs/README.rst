@@ -101,7 +101,7 @@ the sign-off command's.
      - 1,710,482
      - `signoff-3.rst`
    * - release-1.0
-     - clean rebuild of tag v1.0 by ``make signoff``, then the release run; both SIGNOFF PASS
+     - clean rebuild of release 1.0 (commit f93c193) by ``make signoff``, then the release run; both SIGNOFF PASS
      - +0.712
      - 0
      - +0.034

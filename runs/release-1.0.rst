@@ -2,7 +2,7 @@
 release-1.0
 ===========
 
-Release 1.0 of ``cpt`` is commit f93c193, tagged ``v1.0``. A fresh clone of that tag, with no build folder and an
+Release 1.0 of ``cpt`` is commit f93c193. A fresh clone of that commit, with no build folder and an
 empty home folder, ran ``make signoff`` as one command, which rebuilt the layout and the views, ran the own checks and
 the whole sign-off, and then ``signoff run signoff/cpt.toml --release`` on the layout that it had built. Both ended
 ``SIGNOFF PASS``. The release commit differs from commit 180a9ad of signoff-3 in documents, run records, tool notes

@@ -13,8 +13,8 @@ gds = "build/eco1/final/final.gds"
 [frozen]
 start = "build/flow/final/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["eco1_*", "ECO1_FILLER_*"]
-reason = "the ECO adds the revision decode, muxes and tie pairs (eco1_revision_*), spare clusters (eco1_spare_*), hold buffers and the fill around them"
+except = ["eco1_*"]
+reason = "the ECO adds the revision decode, muxes and tie pairs (eco1_revision_*) and the spare clusters (eco1_spare_*), whose 70 flops have their clock pins tied low"
 
 [[mode]]
 name = "func"

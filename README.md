@@ -9,12 +9,12 @@ are reached over AHB-Lite.
 
 ![Routed layout](runs/layout.png)
 
-**Release 1.0** (tag `v1.0`). **Status: signed off.** The whole sign-off run `make signoff` on a fresh clone of commit
+**Release 1.0** (commit f93c193). **Status: signed off.** The whole sign-off run `make signoff` on a fresh clone of commit
 180a9ad, with an empty build folder and an empty home folder, ended `SIGNOFF PASS` (runs/signoff-3.rst), and so did
 a release run (`signoff run signoff/cpt.toml --release`) on the layout that it built. `signoff/pending` is empty. The
 release commit differs from 180a9ad in documents, run records, tool notes and the GDS writer, which no longer stamps
 write times into the file. The release run and a clean rebuild by `make signoff` from a fresh clone of the release
-commit, with the views' sizes and checksums, are recorded after the tag in runs/release-1.0.rst: both ended
+commit, with the views' sizes and checksums, are recorded after that commit in runs/release-1.0.rst: both ended
 `SIGNOFF PASS` with the figures below. The rebuilt views equal those of signoff-3 byte for byte, except the GDS, which
 signoff-3's writer still stamped with write times; the GDS of two builds of the release is the same file.
 
