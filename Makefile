@@ -346,6 +346,16 @@ $(ECO)/final/final.def: $(ECO)/eco.stamp $(ECO)/synth/synth.v
 $(ECO)/final/final.gds: $(ECO)/final/final.def flow/stream.py
 	$(STREAM) -rd def_file=$< -rd gds_file=$@ -r flow/stream.py 2>&1 | tee $(ECO)/final/stream.log
 	grep -q '^stream: wrote' $(ECO)/final/stream.log
+# hold at the fast corner by the kind of endpoint, on the sign-off's own extraction, before and after the ECO
+.PHONY: report-hold
+report-hold: flow/hold_classes.tcl
+	@mkdir -p $(BUILD)/reports
+	LAYOUT_DB=$(BUILD)/final/final.odb REPORT_SPEF=$(SIGNOFF_START)/parasitics/fast_1p32V_m40C.spef REPORT_SLACK_MAX=0.2 \
+	  REPORT=$(BUILD)/reports/hold_classes.txt $(LAYOUT) flow/hold_classes.tcl > $(BUILD)/reports/hold_classes.log 2>&1
+	LAYOUT_DB=$(ECO)/final/final.odb REPORT_SPEF=build/signoff/cpt_eco1/parasitics/fast_1p32V_m40C.spef REPORT_SLACK_MAX=0.2 \
+	  REPORT=$(ECO)/hold_classes.txt $(LAYOUT) flow/hold_classes.tcl > $(ECO)/hold_classes.log 2>&1
+	cat $(BUILD)/reports/hold_classes.txt $(ECO)/hold_classes.txt
+
 # the ECO's final timing and hand-off views, made and checked by the 1.0 rules on the ECO's folder; the
 # views are made afresh each time, since the sub-make takes the ECO's layout as given
 eco-views: $(ECO)/final/final.gds
@@ -385,5 +395,6 @@ signoff:
 	$(MAKE) report-final
 	$(MAKE) eco eco-views
 	$(SIGNOFF_ECO) $(SIGNOFF_OPTIONS)
+	$(MAKE) report-hold
 
 .PHONY: bench ci signoff

@@ -2,8 +2,12 @@
 Integration notes
 =================
 
-``cpt`` is delivered as one flat hard macro. ``make views`` builds the views below from the routed database into
-``build/flow/views/``; none of them is committed, and the run records in ``runs/`` name the layout they come from.
+``cpt`` is delivered as one flat hard macro. Release 1.1 is the layout of ECO 1 on release 1.0's routed database:
+``make eco eco-views`` builds it and its views into ``build/eco1/`` and ``build/eco1/views/``, with the same files and
+names as below. ``make views`` builds release 1.0's views from the flow's routed database into ``build/flow/views/``.
+None of them is committed, and the run records in ``runs/`` name the layout they come from. The two releases have the
+same outline, pins, pin order, placement of every 1.0 cell and clock tree, so a top that was placed against 1.0 takes
+1.1 unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -73,7 +77,10 @@ Power
 =====
 
 The workload run of the testbench (``test=workload``, mode ``func``, the typical corner at 1.20 V and 25 C, clocks at
-their specified periods, 47,973 ns) gives 124.2 mW in the sign-off run of runs/signoff-3.rst.
+their specified periods, 47,973 ns) gives 124.2 mW in the sign-off run of runs/signoff-3.rst, and again in the full
+sign-off of the same layout with ``signoff/cpt.toml`` whose output is ``build/signoff-1.0-start``. That run sends its
+12 dumps back to back, so the lanes work for 35 of its 48 us. In flight they work 384 of the 130,944 cycles of a 1 ms
+epoch.
 
 .. list-table:: Power on the workload run (mW)
    :header-rows: 1
@@ -90,6 +97,69 @@ their specified periods, 47,973 ns) gives 124.2 mW in the sign-off run of runs/s
      - 16.3
    * - total (internal 98.6, switching 25.6, leakage 0.02)
      - 124.2
+
+The power at the 1 ms epoch is built from windows of the power check on the same layout, one over back-to-back dumps
+and one between dumps. A third window covers a complete power frame. Each window has its own configuration, which
+includes ``signoff/cpt.toml`` and adds a ``[power]`` window, and was run with ``signoff run CONFIG --only power --out
+FOLDER -j 4``.
+
+.. list-table:: Power in windows of the bench runs (mW)
+   :header-rows: 1
+
+   * - Window
+     - Run and time (ns)
+     - Configuration and output
+     - Macros
+     - Flip-flops
+     - Clock tree
+     - Combinational
+     - Total
+   * - dumps
+     - ``test=workload``, 5,385.3 to 34,783.9
+     - ``signoff/cpt_power_busy.toml``, ``build/signoff-power-busy``
+     - 66.2
+     - 54.5
+     - 16.5
+     - 22.1
+     - 159.3
+   * - between dumps
+     - ``test=power``, 27,300 to 34,300
+     - ``signoff/cpt_power_idle.toml``, ``build/signoff-power-idle``
+     - 0.7
+     - 25.0
+     - 11.0
+     - 0.01
+     - 36.6
+   * - power frame
+     - ``test=workload``, 37,900 to 43,650
+     - ``signoff/cpt_power_frame.toml``, ``build/signoff-power-frame``
+     - 10.1
+     - 25.2
+     - 11.0
+     - 1.5
+     - 47.7
+
+The dump window runs from the first beat of the second dump to that of the twelfth. It holds ten dumps of 385 cycles,
+because the testbench leaves one cycle between dumps, and each carries the loop updates, carriers, aiding transfers and
+record frame of one epoch. The two power frames that the next dump truncates are sent inside it as filler. The window
+between dumps lies in the 1,000-cycle gap that the power run leaves after its third dump, once that dump's record frame
+has been sent. No port transfer and no AHB access happens in it, and in the final netlist only ``clk_core`` and
+``clk_fabric`` toggle. Its power is that of the clock tree and of the 4,489 flip-flops that are not clock gated, most
+of them in the loop filter (1,245), the downlink formatter (639), the input sequencer (605) and the unwrap unit (434).
+The lanes, the register-file entries, the aiding-table entries and the phase buffer's storage stay gated off.
+
+At a 1 ms epoch the lanes work d = 384 / 130,944 = 0.293% of the cycles, and the average power is
+
+::
+
+    P = d x P_dumps + (1 - d) x P_between = 0.00293 x 159.28 + 0.99707 x 36.63 = 0.47 + 36.52 = 37.0 mW
+
+which is 37.0 uJ per epoch. The work that every epoch adds outside the lanes (32 loop updates with their carriers and
+aiding, and one record frame) is counted with the dumps, since every dump of the window carries one epoch of it. A
+complete power frame adds 11.1 mW above the idle level for its 770 cycles, or 65 nJ, so power frames every N epochs
+add 0.065 / N mW. Waveform frames, which are sent only on request, were not measured. Counting each dump as 385 cycles
+instead of 384 changes the average by less than 0.01 mW. The figure is set almost entirely by the clock tree and the
+free-running flip-flops, so it hardly depends on the tracking load.
 
 The activity comes from a zero-delay simulation, so glitch power is not included.
 
@@ -261,3 +331,145 @@ The eight SRAM macros' BIST ports are tied off inside their wrappers (``A_BIST_E
 BIST inputs at 0), and their ``A_DLY`` and ``B_DLY`` inputs are tied to 1, as the macro datasheet asks. None of them is
 a port of the block, so the macros cannot be tested through BIST from the top level; scan covers the logic around
 them but not the arrays.
+
+Layout revision and spare cells
+===============================
+
+``ID[7:0]`` gives the layout revision (0x02 for release 1.1). Each bit comes from its own pair of tie cells
+(``eco1_revision_high_N`` and ``eco1_revision_low_N``) through a mux (``eco1_revision_mux_N``) in front of the response
+register, so a later revision changes only Metal1 to Metal3 and their vias near the pair.
+
+Release 1.1 carries 70 clusters of spare cells for later metal-only fixes, 1,330 cells in all, named
+``eco1_spare_C_CELL_N``. Each cluster holds two ``sg13g2_inv_1``, two ``sg13g2_a22oi_1``, two ``sg13g2_nand2_1``, one
+each of ``sg13g2_nor2_1``, ``sg13g2_o21ai_1``, ``sg13g2_a21oi_1``, ``sg13g2_xnor2_1``, ``sg13g2_mux2_1``,
+``sg13g2_buf_4`` and ``sg13g2_sdfrbpq_1``, one ``sg13g2_tiehi``, and five ``sg13g2_tielo`` that tie every input low.
+62 clusters stand in proportion to the logic of each of 8 x 6 tiles of the core, at the tile's cell centroid, and 8
+around the loop-state register file. Their outputs are open, the spare flops' clocks are tied low and they are on no
+scan chain. The picture ``runs/eco1-spares.png`` shows the clusters (and the revision cells) alone with the macros.
+To use a spare, disconnect its input from the tie cell, connect it and its output by metal, and keep the cluster's
+other inputs tied.
+
+Fill and density
+================
+
+The block is delivered unfilled. Its GDS holds the routed layout with the kit's cells and the SRAM macros' own
+layouts, and the standard-cell rows are completed with filler cells, but no fill shape is drawn on any layer. The
+block therefore does not meet the kit's density rules by itself, and the chip's fill must complete it.
+
+The kit's density rules were run on the block's GDS alone, in the run ``build/signoff-density-1.0`` on the 1.0 GDS
+(SHA-256 ``e2da696abc313caf``)::
+
+    signoff run signoff/cpt_density.toml --only drc --out build/signoff-density-1.0 -j 4
+
+``signoff/cpt_density.toml`` is the block's sign-off configuration with the density deck added. The run took 16
+minutes. The result on the 1.1 GDS follows the table. The main deck ran clean in the same run (590 rules, no marker), so
+every one of its 101 markers comes from the density rules. The density deck measures the 2559.36 x 1708.56 um
+rectangle of the die (4,372,820 um2), in which the empty keep-out is included. Its windows are 800 x 800 um, stepped by
+400 um from the lower-left corner, with one more row and column flush with the top and right edges, which gives 24
+windows.
+
+.. list-table:: Density of the unfilled 1.0 GDS (run build/signoff-density-1.0)
+   :header-rows: 1
+
+   * - Layer
+     - Global density (%)
+     - Global rule (%)
+     - Window rule (%)
+     - Windows failing, of 24
+     - Failing windows (%)
+     - Rules failed
+   * - Activ
+     - 33.46
+     - 35 to 55 (AFil.g, AFil.g1)
+     - 25 to 65 (AFil.g2, AFil.g3)
+     - 0
+     -
+     - AFil.g
+   * - GatPoly
+     - 19.46
+     - at least 15 (GFil.g)
+     - none
+     -
+     -
+     - none
+   * - Metal1
+     - 28.97
+     - 35 to 60 (M1.j, M1.k)
+     - 25 to 75 (M1Fil.h, M1Fil.k)
+     - 0
+     -
+     - M1.j
+   * - Metal2
+     - 16.87
+     - 35 to 60 (M2.j, M2.k)
+     - 25 to 75 (M2Fil.h, M2Fil.k)
+     - 24
+     - 8.89 to 21.23
+     - M2.j, M2Fil.h
+   * - Metal3
+     - 20.55
+     - 35 to 60 (M3.j, M3.k)
+     - 25 to 75 (M3Fil.h, M3Fil.k)
+     - 22
+     - 12.04 to 24.48
+     - M3.j, M3Fil.h
+   * - Metal4
+     - 19.88
+     - 35 to 60 (M4.j, M4.k)
+     - 25 to 75 (M4Fil.h, M4Fil.k)
+     - 23
+     - 9.42 to 24.99
+     - M4.j, M4Fil.h
+   * - Metal5
+     - 13.19
+     - 35 to 60 (M5.j, M5.k)
+     - 25 to 75 (M5Fil.h, M5Fil.k)
+     - 24
+     - 9.06 to 20.69
+     - M5.j, M5Fil.h
+   * - TopMetal1
+     - 11.95
+     - 25 to 70 (TM1.c, TM1.d)
+     - none
+     -
+     -
+     - TM1.c
+   * - TopMetal2
+     - 0
+     - 25 to 70 (TM2.c, TM2.d)
+     - none
+     -
+     -
+     - TM2.c
+
+Every failure is a minimum. No layer is above a global or window maximum. The global rules apply to the whole chip, so
+the block's global figures show how far its 4.37 mm2 pulls the chip's average down. The window rules apply to every
+window of the chip, and a window that lies over the block sees the block's own density. On Metal2 to Metal5 the lowest
+windows lie over the west half between the macro rows, where the lanes are, and the worst of them needs about
+103,000 um2 more metal (Metal2, 16 points of its 640,000 um2) to reach 25%. The chip places its windows from its own
+origin, which shifts these figures but not the result, because every window of the block is below 25% on Metal2 and
+Metal5 and only one or two pass on Metal3 and Metal4.
+
+The chip's fill must therefore cover the block as follows:
+
+- Metal1 to Metal5 are filled inside the block's outline, to at least 25% in every window and towards the chip's
+  global 35%. Metal1 meets the window rule already but not the global one.
+- TopMetal1 is filled between the block's supply stripes, which alone give 11.95% against the chip's global 25%.
+- TopMetal2 belongs to the top level. The block draws nothing on it, and the top's own grid and fill over the block
+  make up its density.
+- Activ and GatPoly need no fill inside the block, since their windows pass and the rows are full of cells. The
+  shortfall of global Activ (33.46% against 35%) is made up on the rest of the chip.
+
+Fill inside the outline must keep the kit's fill spacing to every wire, via and pin of the block and to the SRAM
+macros' metal, and must leave the block's own shapes as they are. The abstract can't serve as the fill tool's view of
+the block: ``cpt.lef`` obstructs Metal1 to TopMetal1 over the whole outline except the keep-out, with openings only at
+the pins, so a fill tool working on the abstract leaves the block empty on every layer it fills. Fill must be run on
+the merged GDS, in which the block's layout has replaced the abstract, or with the block's shapes read in as what it
+must keep clear of. The block's GDS carries no nofill shapes (datatype 23).
+
+The 300 x 300 um keep-out at the northeast corner is outside the OVERLAP shape and has no obstruction, and the block
+draws nothing there on any layer. It belongs to the SoC's process and total-dose monitor, whose own needs decide the
+fill there. The density run counted it as empty area of the block.
+
+The block's timing and ``cpt.spef`` were extracted without fill, so the capacitance that fill adds to the block's
+wires is not in them. Density after fill is checked at the chip level, on the merged and filled GDS.

@@ -16,3 +16,20 @@ cpt,setup_slack_ns,0.711641
 cpt,synth_cells,89263
 cpt,timed_endpoints,69240
 cpt,wire_length_um,6.1743e+06
+cpt_eco1,bench_carrier_latency,18
+cpt_eco1,bench_epoch_cycles,384
+cpt_eco1,bench_lanes,4
+cpt_eco1,cell_area_um2,1.74598e+06
+cpt_eco1,core_area_um2,3.65644e+06
+cpt_eco1,die_area_um2,4.37282e+06
+cpt_eco1,excepted_endpoints,12698
+cpt_eco1,exceptions,22
+cpt_eco1,hold_slack_ns,0.122569
+cpt_eco1,lane_cycles_per_dump,1536
+cpt_eco1,max_delays_ns,67.6368
+cpt_eco1,period_ns,7.6368
+cpt_eco1,power_mw,124.398
+cpt_eco1,setup_slack_ns,0.711699
+cpt_eco1,synth_cells,89218
+cpt_eco1,timed_endpoints,69240
+cpt_eco1,wire_length_um,6.20924e+06

@@ -1,0 +1,4 @@
+include = ["signoff/cpt.limits.toml", "signoff/cpt.toml"]
+
+[decks]
+density = true
