@@ -362,7 +362,9 @@ The kit's density rules were run on the block's GDS alone, in the run ``build/si
     signoff run signoff/cpt_density.toml --only drc --out build/signoff-density-1.0 -j 4
 
 ``signoff/cpt_density.toml`` is the block's sign-off configuration with the density deck added. The run took 16
-minutes. The result on the 1.1 GDS follows the table. The main deck ran clean in the same run (590 rules, no marker), so
+minutes. The density rules ran again on the 1.1 GDS (run ``build/signoff-eco1-density``, configuration
+``signoff/cpt_eco1_density.toml``), with the same rules failing and figures within 0.2 points of these (Metal4 fails
+in 22 windows there). The main deck ran clean in the same run (590 rules, no marker), so
 every one of its 101 markers comes from the density rules. The density deck measures the 2559.36 x 1708.56 um
 rectangle of the die (4,372,820 um2), in which the empty keep-out is included. Its windows are 800 x 800 um, stepped by
 400 um from the lower-left corner, with one more row and column flush with the top and right edges, which gives 24

@@ -109,3 +109,32 @@ the sign-off command's.
      - 0
      - 1,710,482
      - `release-1.0.rst`
+   * - eco1-1
+     - ECO 1 on the routed 1.0 database, sign-off of ``cpt_eco1`` in the working copy; frozen and record failed, both
+       mended
+     - +0.712
+     - 0
+     - +0.123
+     - 0
+     - 0
+     - 1,745,975
+     - `eco1-1.rst`
+   * - signoff-4
+     - fresh clone of commit 5d0933f, ``make signoff`` with ``--record``: 1.0 and ECO 1, both SIGNOFF PASS
+     - +0.712
+     - 0
+     - +0.123 (1.0: +0.034)
+     - 0
+     - 0
+     - 1,745,975 (1.0: 1,710,482)
+     - `release-1.1.rst`
+   * - release-1.1
+     - release run of ``signoff/cpt_eco1.toml`` on signoff-4's layout, and the kit's extra DRC rules and density rules
+       on the 1.1 GDS
+     - +0.712
+     - 0
+     - +0.123
+     - 0
+     - 0
+     - 1,745,975
+     - `release-1.1.rst`

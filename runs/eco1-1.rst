@@ -3,7 +3,7 @@ eco1-1
 ======
 
 The first run of ECO 1 (``make eco``, ``eco/eco1.tcl`` at eight threads) on the routed 1.0 database, followed by
-``make eco-views`` and a whole sign-off run of ``signoff/cpt_eco1.toml`` in the working copy of commit 5d0933f's parent
+``make eco-views`` and a whole sign-off run of ``signoff/cpt_eco1.toml`` in the working copy of commit b5534b2
 (the configuration then also excepted ``ECO1_FILLER_*``). The ECO stage took under five minutes, detailed routing under
 two seconds of wall time.
 
@@ -115,4 +115,4 @@ What was not run
 
 The hand-off views of the ECO were built and checked afterwards (``make eco-views``): the hand-off SDC, abstract and
 model checks passed. The density rules and the kit's extra DRC rules are run on the ECO's GDS separately
-(runs/density-1.rst).
+(runs/release-1.1.rst).
