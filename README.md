@@ -161,5 +161,8 @@ Open, none of them a sign-off failure (`signoff/pending` is empty):
 - The power at the 1 ms epoch was measured on the 1.0 layout; the ECO's added cells are tied or sit on scan links,
   and the workload figure moved by 0.2 mW.
 - Register-file report, clock insertion and fabric-clock figures were not remade on the 1.1 layout.
+- `make ci` does not build the ECO, which needs the 1.0 sign-off's parasitics; `make signoff` does.
+- The README commit was not itself rebuilt by `make signoff`; its figures come from signoff-4 (commit 5d0933f) and
+  the release run (commit c1b5f49), and later commits change documents and records only.
 - No top level has placed or routed to the abstract yet, so pin access through its openings is untested.
 - The extraction rules have one corner, so the hand-off SPEF and both timing models use the same parasitics.
