@@ -356,6 +356,27 @@ report-hold: flow/hold_classes.tcl
 	  REPORT=$(ECO)/hold_classes.txt $(LAYOUT) flow/hold_classes.tcl > $(ECO)/hold_classes.log 2>&1
 	cat $(BUILD)/reports/hold_classes.txt $(ECO)/hold_classes.txt
 
+# the ECO layout's worst paths, clock arrivals, SRAM reads and register file, as report-final gives them
+# for 1.0, on the ECO sign-off run's own extraction
+.PHONY: eco-report-final
+eco-report-final:
+	$(MAKE) BUILD=$(ECO) SIGNOFF_DIR=build/signoff/cpt_eco1 -o $(ECO)/final/final.def report-final
+
+# power in windows of the bench runs, over back-to-back dumps, between dumps and over a power frame, on
+# each layout that the last make signoff built (doc/integration.rst, "Power"); each window is a
+# configuration of its own with its own output folder, and make -j 3 runs three at a time
+POWER_WINDOWS := busy idle frame
+POWER_1_0 := $(addprefix power-,$(POWER_WINDOWS))
+POWER_1_1 := $(addprefix eco1-power-,$(POWER_WINDOWS))
+.PHONY: power-windows $(POWER_1_0) $(POWER_1_1)
+power-windows: $(POWER_1_0) $(POWER_1_1)
+$(POWER_1_0): power-%:
+	signoff run signoff/cpt_power_$*.toml -j 4 --only power --out build/signoff-power-$* > build/signoff-power-$*.log 2>&1; \
+	  status=$$?; tail -n 3 build/signoff-power-$*.log; exit $$status
+$(POWER_1_1): eco1-power-%:
+	signoff run signoff/cpt_eco1_power_$*.toml -j 4 --only power --out build/signoff-eco1-power-$* \
+	  > build/signoff-eco1-power-$*.log 2>&1; status=$$?; tail -n 3 build/signoff-eco1-power-$*.log; exit $$status
+
 # the ECO's final timing and hand-off views, made and checked by the 1.0 rules on the ECO's folder; the
 # views are made afresh each time, since the sub-make takes the ECO's layout as given
 eco-views: $(ECO)/final/final.gds
