@@ -101,7 +101,8 @@ epoch.
 The power at the 1 ms epoch is built from windows of the power check on the same layout, one over back-to-back dumps
 and one between dumps. A third window covers a complete power frame. Each window has its own configuration, which
 includes ``signoff/cpt.toml`` and adds a ``[power]`` window, and was run with ``signoff run CONFIG --only power --out
-FOLDER -j 4``.
+FOLDER -j 4``. ``make power-windows`` runs the three windows on both layouts of the last ``make signoff``; the table
+gives the 1.0 layout, and runs/signoff-5.rst gives both, from one such run.
 
 .. list-table:: Power in windows of the bench runs (mW)
    :header-rows: 1
@@ -154,7 +155,9 @@ At a 1 ms epoch the lanes work d = 384 / 130,944 = 0.293% of the cycles, and the
 
     P = d x P_dumps + (1 - d) x P_between = 0.00293 x 159.28 + 0.99707 x 36.63 = 0.47 + 36.52 = 37.0 mW
 
-which is 37.0 uJ per epoch. The work that every epoch adds outside the lanes (32 loop updates with their carriers and
+which is 37.0 uJ per epoch. On the 1.1 layout the same windows give 159.54 mW over dumps and 36.65 mW between them
+(runs/signoff-5.rst), and the average is again 37.0 mW (37.01 against 36.99): the ECO's hold buffers, revision muxes
+and rerouted wires add 0.26 mW over dumps and 0.01 mW between them, and its spares are tied and draw leakage only. The work that every epoch adds outside the lanes (32 loop updates with their carriers and
 aiding, and one record frame) is counted with the dumps, since every dump of the window carries one epoch of it. A
 complete power frame adds 11.1 mW above the idle level for its 770 cycles, or 65 nJ, so power frames every N epochs
 add 0.065 / N mW. Waveform frames, which are sent only on request, were not measured. Counting each dump as 385 cycles
@@ -174,14 +177,18 @@ of each clock pin, so the top's clock tree is balanced against them.
    :header-rows: 1
 
    * - Clock
-     - Slow (1.08 V, 125 C)
-     - Fast (1.32 V, -40 C)
+     - Slow (1.08 V, 125 C), 1.0 / 1.1
+     - Fast (1.32 V, -40 C), 1.0 / 1.1
    * - ``clk_core``
-     - 1.836
-     - 0.810
+     - 1.836 / 1.837
+     - 0.810 / 0.810
    * - ``clk_fabric``
-     - 0.360
-     - 0.175
+     - 0.360 / 0.359
+     - 0.175 / 0.175
+
+The 1.1 figures come from ``make eco-report-final`` on the ECO layout with its own sign-off extraction
+(runs/signoff-5.rst). The ECO kept the clock tree, and the 70 spare flops have their clock pins tied low, so both
+layouts clock the same 13,753 ``clk_core`` registers.
 
 Timing model
 ============
@@ -195,7 +202,7 @@ derate the model's delay arcs like those of its own cells and leave the check ar
 block's flat timing with OCV at every port. The run records views-1 (an earlier layout) and release-1.0 (the released
 one) compare both views port by port with flat timing on the routed SPEF.
 
-.. list-table:: Insertion delays of the released layout's models, from the clock port, ideal edge, no derate
+.. list-table:: Insertion delays of the 1.0 models, from the clock port, ideal edge, no derate
    :header-rows: 1
 
    * - Clock
@@ -214,8 +221,10 @@ one) compare both views port by port with flat timing on the routed SPEF.
      - 0.129 ns
      - 0.133 ns
 
-The least figure is the earliest clock pin inside the block, the most figure the one that the top's tree is balanced
-against. The models and ``cpt.spef`` carry the flow's nominal extraction, so their insertion delays lie below the
+The 1.1 models (``make eco-views``, runs/signoff-5.rst) give the same figures to the picosecond but one: the most
+insertion of ``clk_core`` at the slow corner is 1.697 ns against 1.694 ns, from wires that the ECO's router moved
+beside the clock tree. The least figure is the earliest clock pin inside the block, the most figure the one that the
+top's tree is balanced against. The models and ``cpt.spef`` carry the flow's nominal extraction, so their insertion delays lie below the
 sign-off figures of `Clocks`_, which the sign-off's maximum RC gives at the slow corner. The mean register arrival
 that the port budgets count from is not in the model. It stands in the hand-off constraints.
 

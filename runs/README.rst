@@ -138,3 +138,13 @@ the sign-off command's.
      - 0
      - 1,745,975
      - `release-1.1.rst`
+   * - signoff-5
+     - fresh clone of commit 518d626 on a replaced machine, ``make signoff`` without ``--record``: 1.0 and ECO 1, both
+       SIGNOFF PASS with lock and record judged; then the power windows and the ECO's final report
+     - +0.712
+     - 0
+     - +0.123 (1.0: +0.034)
+     - 0
+     - 0
+     - 1,745,975 (1.0: 1,710,482)
+     - `signoff-5.rst`

@@ -18,7 +18,9 @@ signoff` on a fresh clone of commit 5d0933f, with empty build and home folders a
 1.0 and then the ECO, and both configurations ended `SIGNOFF PASS` (`cpt` 28 passed, `cpt_eco1` 29 passed; lock not
 applicable there, since that clone stood outside the project's usual folder). Commit c1b5f49 differs from 5d0933f in
 documents, records, pictures, extra configurations and a report target. The release run on the ECO configuration is
-recorded in runs/release-1.1.rst, and the ECO's record is runs/eco1-1.rst.
+recorded in runs/release-1.1.rst, and the ECO's record is runs/eco1-1.rst. On a replaced machine, a fresh clone of
+commit 518d626 ran `make signoff` again without `--record` (signoff-5, runs/signoff-5.rst): `cpt` 30 passed and
+`cpt_eco1` 31 passed, with the lock and the record judged, the same figures, and the 1.1 GDS and views byte for byte.
 
 **Release 1.0** (commit f93c193) stays buildable: `make route gds views` rebuilds it, and its sign-off and release runs
 are in runs/signoff-3.rst and runs/release-1.0.rst.
@@ -29,12 +31,13 @@ Release 1.0's figures come from the sign-off run signoff-3 (commit 180a9ad), whi
 repeated exactly, and where the last column says so from `make report-final` on that layout with that run's
 parasitics, or from the testbench. Release 1.1's come from the ECO half of signoff-4 (`make signoff` on a fresh clone
 of commit 5d0933f, runs/eco1-1.rst gives the same figures from the working copy). Where the 1.1 column says "not run",
-no report was made on the ECO layout.
+no report was made on the ECO layout. Figures marked signoff-5 come from `make eco-report-final` and `make
+power-windows` on the build of signoff-5.
 
 | Target | Specification | 1.0 | 1.1 | From |
 | --- | --- | --- | --- | --- |
 | Core clock, slow corner (1.08 V, 125 C), OCV 5% | 7.6368 ns, setup uncertainty 0.23 ns | setup slack +0.712 ns | +0.712 ns (ECO goal at least +0.65) | signoff-3, signoff-4 |
-| Fabric clock, slow corner | 20 ns, setup uncertainty 0.40 ns | setup slack +8.478 ns | not run | report-final |
+| Fabric clock, slow corner | 20 ns, setup uncertainty 0.40 ns | setup slack +8.478 ns | +8.478 ns | report-final, eco-report-final (signoff-5) |
 | Clock crossing (AHB bridge) | one core period, 7.6368 ns | +5.906 ns core to fabric, +6.429 ns fabric to core | shift-mode bound +5.905 ns | report-final, signoff-4 |
 | Hold, fast corner (1.32 V, -40 C) | not negative, uncertainty 0.05 ns | +0.034 ns | +0.123 ns (ECO goal at least +0.05) | signoff-3, signoff-4 |
 | Scan shift | 25 MHz | setup +5.906 ns (the bridge bound), hold +0.034 ns; 16 chains shift their full length | setup +5.905 ns, hold +0.123 ns | signoff-3, signoff-4, `make check-scan` (1.0) |
@@ -47,26 +50,27 @@ no report was made on the ECO layout.
 | Routing layers | signals Metal1 to Metal5, nothing on TopMetal2 | met | met | routing check, `make check-abstract` |
 | Cells | about 115,000 (estimate) | 89,263 synthesized, 102,934 routed | 89,218 synthesized (patched RTL), 106,642 routed, of which 1,330 spares | signoff-3, signoff-4 |
 | ECO frozen figures | | | 3,638 cells added, 0 removed, 0 resized, 0 moved, 5,622 nets rerouted | signoff-4 |
-| Clock insertion delay, `clk_core` | | mean 1.836 ns slow, 0.810 ns fast; skew 0.236 / 0.156 ns | tree unchanged (frozen clock_tree); not measured | report-final |
-| Clock insertion delay, `clk_fabric` | | mean 0.360 ns slow, 0.175 ns fast; skew 0.013 / 0.018 ns | as `clk_core` | report-final |
-| Register file | area and worst read-path slack at both corners | see below | not run | report-final |
+| Clock insertion delay, `clk_core` | | mean 1.836 ns slow, 0.810 ns fast; skew 0.236 / 0.156 ns | mean 1.837 / 0.810 ns; skew 0.239 / 0.156 ns (tree frozen) | report-final, eco-report-final (signoff-5) |
+| Clock insertion delay, `clk_fabric` | | mean 0.360 ns slow, 0.175 ns fast; skew 0.013 / 0.018 ns | mean 0.359 / 0.175 ns; skew 0.013 / 0.018 ns | report-final, eco-report-final (signoff-5) |
+| Register file | area and worst read-path slack at both corners | see below | see below | report-final, eco-report-final (signoff-5) |
 | Power, workload run (back-to-back dumps, typical corner) | | 124.2 mW | 124.4 mW | signoff-3, signoff-4 |
-| Power at the 1 ms epoch | | 37.0 mW (159.3 mW over dumps, 36.6 mW between them; 1.0 layout) | not run | power windows, doc/integration.rst |
+| Power at the 1 ms epoch | | 37.0 mW (159.3 mW over dumps, 36.6 mW between them) | 37.0 mW (159.5 / 36.6 mW) | `make power-windows` (signoff-5), doc/integration.rst |
 | Density of the unfilled block | kit's density rules | Metal1 to Metal5 and TopMetal1 below their minimums | the same (Metal2 16.94%, Metal5 13.19% global) | doc/integration.rst, runs/release-1.1.rst |
 | Kit's extra DRC rules | no marker | not run | no marker (2,095 s) | runs/release-1.1.rst |
 
 The workload figure is for the testbench's 12 back-to-back dumps, which keep the lanes busy for 35 of its 48 us. At
 the specified 1 ms epoch the lanes work 384 of 130,944 cycles, and the average from two power windows of the sign-off's
-power check on the 1.0 layout is 37.0 mW (doc/integration.rst, "Power").
+power check is 37.0 mW on either layout (doc/integration.rst, "Power"; runs/signoff-5.rst).
 
-Register file (`u_loop_state`), from `make report-final` on the signed-off layout: 245,699 um2 placed.
+Register file (`u_loop_state`), from `make report-final` on the 1.0 layout (signoff-3) and `make eco-report-final` on
+the 1.1 layout (signoff-5): 245,699 um2 placed in both.
 
-| Read port | Setup, slow | Hold, fast |
+| Read port | Setup, slow, 1.0 / 1.1 | Hold, fast, 1.0 / 1.1 |
 | --- | --- | --- |
-| R0, residual phase to the input sequencer | +3.327 ns | +0.407 ns |
-| R1, loop filter | +3.856 ns | +0.321 ns |
-| R2, unwrap | +3.562 ns | +0.360 ns |
-| R3, capture for software | +4.642 ns | +0.162 ns |
+| R0, residual phase to the input sequencer | +3.327 / +3.327 ns | +0.407 / +0.408 ns |
+| R1, loop filter | +3.856 / +3.848 ns | +0.321 / +0.326 ns |
+| R2, unwrap | +3.562 / +3.564 ns | +0.360 / +0.361 ns |
+| R3, capture for software | +4.642 / +4.648 ns | +0.162 / +0.164 ns |
 
 The start and end point of each of these paths, the three worst paths in each mode and corner and what limits them
 are in runs/signoff-3.rst.
@@ -123,7 +127,9 @@ rebuilds everything to GDS and views, runs the own checks, the whole sign-off an
 (`SIGNOFF_OPTIONS=--record` renews `runs/signoff.csv`). After the 1.0 sign-off it builds ECO 1 (`make eco`: the
 patched RTL's synthesis, the ECO on the 1.0 database with the 1.0 run's parasitics, GDS and pictures), its views and
 checks (`make eco-views`, into `build/eco1/views/`), runs the whole sign-off of `signoff/cpt_eco1.toml` and
-`make report-hold` (hold by endpoint class before and after the ECO).
+`make report-hold` (hold by endpoint class before and after the ECO). After it, `make eco-report-final` gives the
+final report of the ECO layout, and `make -j 3 power-windows` the power windows of both layouts (doc/integration.rst,
+"Power").
 
 ## RTL freeze
 
@@ -142,7 +148,8 @@ the 1.0 database, with its `[frozen]` table (pins, pin order, outline, placement
 +0.123 ns on the sign-off's own fast extraction, 70 spare clusters and the layout revision; the kit's extra DRC rules
 on the 1.1 GDS, with no marker; the hand-off constraints, abstract and timing models checked against each layout
 (`make check-handoff`, `make check-abstract`, also on the ECO with `make eco-views`); the equivalence proof of 1.0
-with the RTL's unknown values free.
+with the RTL's unknown values free; power at the 1 ms epoch, clock insertion, fabric-clock and register-file figures
+of the 1.1 layout (signoff-5).
 
 Open, none of them a sign-off failure (`signoff/pending` is empty):
 - The block is delivered without metal fill, and its GDS fails the kit's density minimums on Metal1 to Metal5 and
@@ -158,11 +165,9 @@ Open, none of them a sign-off failure (`signoff/pending` is empty):
   RTL by the sign-off's equiv and rtl checks alone.
 - The 1.1 hold repair used 2,350 buffers and delay cells for 410 endpoints; ordering the scan chains by clock leaf in
   a later full build would remove most of them (doc/plan.rst).
-- The power at the 1 ms epoch was measured on the 1.0 layout; the ECO's added cells are tied or sit on scan links,
-  and the workload figure moved by 0.2 mW.
-- Register-file report, clock insertion and fabric-clock figures were not remade on the 1.1 layout.
 - `make ci` does not build the ECO, which needs the 1.0 sign-off's parasitics; `make signoff` does.
-- The README commit was not itself rebuilt by `make signoff`; its figures come from signoff-4 (commit 5d0933f) and
-  the release run (commit c1b5f49), and later commits change documents and records only.
+- The README commit was not itself rebuilt by `make signoff`. Its figures come from signoff-4 (commit 5d0933f), the
+  release run (commit c1b5f49) and signoff-5 (commit 518d626, with the power windows and the ECO's final report at
+  commit 5d82506); later commits change documents and records only.
 - No top level has placed or routed to the abstract yet, so pin access through its openings is untested.
 - The extraction rules have one corner, so the hand-off SPEF and both timing models use the same parasitics.
