@@ -2,7 +2,9 @@
 # usage: tools/equivalence.sh NETLIST SYNTHESIS_STAGES WORK_DIR RTL_FILE..
 # Proves the netlist equal to the RTL in functional mode: scan_en held at 0, and the scan outputs,
 # which the RTL ties low and the netlist drives from the chains, left out of both sides.
+# Exit 0 is a proof and exit 1 a difference found; any other status is no answer.
 set -euo pipefail
+trap 'exit 3' ERR
 netlist=$1
 stages=$2
 work=$3
@@ -41,7 +43,7 @@ open(sys.argv[2], "w").write(text)
 PYTHON
 if grep -q "output \[15:0\] scan_out" "$work/inputs/netlist.v"; then
   echo "equivalence: scan_out is still a port of the netlist copy" >&2
-  exit 1
+  exit 3
 fi
 
 list=$(printf "'%s', " "${libraries[@]}")
@@ -50,5 +52,10 @@ sed "s|@LIBERTY@|${list%, }|" "$(dirname "$0")/equivalence.yaml.in" > "$work/job
 cd "$work"
 status=0
 eqcheck --config job.yaml || status=$?
-echo "equivalence: eqcheck exit $status (only 0 passes)"
-exit $status
+verdict=$(python3 -c 'import json; print(json.load(open("report.json"))["verdict"])' 2>/dev/null || echo none)
+echo "equivalence: eqcheck exit $status, verdict $verdict (only 0 passes)"
+case "$status:$verdict" in
+  0:EQUIVALENT) exit 0 ;;
+  1:NOT-EQUIVALENT) exit 1 ;;
+  *) exit 2 ;;
+esac
