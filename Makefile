@@ -356,6 +356,22 @@ report-hold: flow/hold_classes.tcl
 	  REPORT=$(ECO)/hold_classes.txt $(LAYOUT) flow/hold_classes.tcl > $(ECO)/hold_classes.log 2>&1
 	cat $(BUILD)/reports/hold_classes.txt $(ECO)/hold_classes.txt
 
+# the ECO netlist against the patched RTL, in functional mode as for 1.0
+.PHONY: eco-equivalence eco-equivalence-case
+eco-equivalence: $(ECO)/final/final.def
+	$(EQUIVALENCE) $(ECO)/final/final.v $(ECO)/synth/stages $(ECO)/equivalence $(addprefix $(ECO_SOURCE)/,$(RTL_FILES)) \
+	  2>&1 | tee $(ECO)/equivalence.log
+
+# a netlist copy whose revision bit 0 takes the other tie of its pair must be found different; the
+# search takes about 25 minutes before it ends, so CI leaves this case out
+eco-equivalence-case: $(ECO)/final/final.def
+	sed -f tests/cases/eco_revision_tie_swapped.sed $(ECO)/final/final.v > $(ECO)/case.v
+	! cmp -s $(ECO)/case.v $(ECO)/final/final.v
+	$(EQUIVALENCE) $(ECO)/case.v $(ECO)/synth/stages $(ECO)/equivalence-case $(addprefix $(ECO_SOURCE)/,$(RTL_FILES)) \
+	  > $(ECO)/equivalence-case.log 2>&1; status=$$?; tail -n 1 $(ECO)/equivalence-case.log; \
+	  if [ $$status -eq 1 ]; then echo "eco_revision_tie_swapped: fails as it must"; \
+	  else echo "eco_revision_tie_swapped: status $$status, no difference found"; exit 1; fi
+
 # the ECO layout's worst paths, clock arrivals, SRAM reads and register file, as report-final gives them
 # for 1.0, on the ECO sign-off run's own extraction
 .PHONY: eco-report-final
@@ -405,6 +421,7 @@ ci:
 	$(SIGNOFF_RUN) --early $(BUILD)/place/place.def --out build/signoff-early
 	$(MAKE) check-xreset check-xreset-cases check-scan check-scan-cases report-regfile
 	$(MAKE) check-handoff check-handoff-cases check-abstract check-abstract-cases
+	$(MAKE) eco eco-equivalence eco-views
 
 # everything from an empty build folder, then the whole sign-off and the own checks
 # SIGNOFF_OPTIONS=--record renews runs/signoff.csv from this run
@@ -414,7 +431,7 @@ signoff:
 	  check-handoff check-abstract compare-models
 	$(SIGNOFF_RUN) $(SIGNOFF_OPTIONS)
 	$(MAKE) report-final
-	$(MAKE) eco eco-views
+	$(MAKE) eco eco-equivalence eco-views
 	$(SIGNOFF_ECO) $(SIGNOFF_OPTIONS)
 	$(MAKE) report-hold
 
