@@ -154,6 +154,37 @@ The registers counted for the clock figures are 13,753 on ``clk_core`` in both l
 clock pins tied low and are not on the tree. The small moves in skew and register-file slack come from wires that
 the ECO's router moved beside the new cells.
 
+Equivalence of the ECO netlist
+==============================
+
+``make eco-equivalence`` (commit 7fc3e81) proved the ECO's routed netlist equal to the patched RTL on this build, in
+functional mode with ``scan_en`` at 0, as ``make equivalence`` does for 1.0, in about one minute:
+
+::
+
+    equivalence: exit 0, verdict EQUIVALENT
+
+``make eco-equivalence-case`` gave the same proof a netlist copy in which revision bit 0 takes the tie-high cell of
+its pair (``tests/cases/eco_revision_tie_swapped.sed``, ID 0x43505403), and it was found different at
+``ahb_hrdata[0]``:
+
+::
+
+    equivalence: exit 1, verdict NOT-EQUIVALENT      (24 minutes, beside the CI run below)
+    eco_revision_tie_swapped: fails as it must
+
+A first try of the same kind, the unchanged ECO netlist against the unpatched 1.0 RTL, was also found different at
+``ahb_hrdata[0]`` (exit 1 in 19.5 minutes). The search runs long before it reports a difference, so CI runs the
+proof and leaves the case out.
+
+CI
+==
+
+``.ci/run`` on a fresh clone of commit 7fc3e81 with an empty home folder, whose ``make ci`` now also builds ECO 1 from
+the sign-off command's ``--only slack`` extraction of the 1.0 layout, proves it and makes and checks its views, exited
+0 in 17 minutes. Its ECO DEF and GDS equal those of the whole sign-off byte for byte (a8e7903ddf5799f1,
+deb77f3a73422c52), so the ECO needs only the sign-off's extraction, not its whole run.
+
 What was not run
 ================
 

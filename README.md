@@ -116,8 +116,11 @@ through detailed routing with its checks (`check-flow` fails on router violation
 constraints, illegal macros, unconnected supplies, unrouted nets or negative slack not in `signoff/pending`), the
 equivalence proof of the routed netlist against the RTL, the sign-off's early check on the placed layout, the
 floorplan and scan target check, the reset and scan shift simulations, the hand-off constraint check (a fresh timer
-session per mode and corner) and the abstract check. Each own check is also run on a kept bad input and must fail
-there.
+session per mode and corner) and the abstract check. It then builds ECO 1 from the sign-off command's extraction of
+the routed 1.0 layout (`--only slack`), proves the ECO netlist equal to the patched RTL, and makes and checks the
+ECO's views. Each own check is also run on a kept bad input and must fail there. The equivalence proof's bad input
+(`make eco-equivalence-case`, a netlist copy with one revision bit on the other tie of its pair) takes about 25
+minutes to be found different, so CI leaves it out; it was run once (runs/signoff-5.rst).
 
 Other targets: `make bench` (the testbench in the simulator), `make synth`, `floorplan`, `place`, `cts`, `route`,
 `gds`, `views`, `equivalence`, `check-handoff`, `check-abstract`, `compare-models` (the timing models against flat
@@ -125,7 +128,7 @@ timing), `report-regfile`, `report-final` (worst paths, clock arrivals, SRAM rea
 that the last sign-off run judged, on that run's parasitics), and `make signoff`, which deletes the flow's results,
 rebuilds everything to GDS and views, runs the own checks, the whole sign-off and `report-final`
 (`SIGNOFF_OPTIONS=--record` renews `runs/signoff.csv`). After the 1.0 sign-off it builds ECO 1 (`make eco`: the
-patched RTL's synthesis, the ECO on the 1.0 database with the 1.0 run's parasitics, GDS and pictures), its views and
+patched RTL's synthesis, the ECO on the 1.0 database with the 1.0 run's parasitics, GDS and pictures), proves its netlist against the patched RTL (`make eco-equivalence`), makes its views and
 checks (`make eco-views`, into `build/eco1/views/`), runs the whole sign-off of `signoff/cpt_eco1.toml` and
 `make report-hold` (hold by endpoint class before and after the ECO). After it, `make eco-report-final` gives the
 final report of the ECO layout, and `make -j 3 power-windows` the power windows of both layouts (doc/integration.rst,
@@ -148,7 +151,8 @@ the 1.0 database, with its `[frozen]` table (pins, pin order, outline, placement
 +0.123 ns on the sign-off's own fast extraction, 70 spare clusters and the layout revision; the kit's extra DRC rules
 on the 1.1 GDS, with no marker; the hand-off constraints, abstract and timing models checked against each layout
 (`make check-handoff`, `make check-abstract`, also on the ECO with `make eco-views`); the equivalence proof of 1.0
-with the RTL's unknown values free; power at the 1 ms epoch, clock insertion, fabric-clock and register-file figures
+with the RTL's unknown values free, and of the ECO netlist against the patched RTL (`make eco-equivalence`, in CI
+too); power at the 1 ms epoch, clock insertion, fabric-clock and register-file figures
 of the 1.1 layout (signoff-5).
 
 Open, none of them a sign-off failure (`signoff/pending` is empty):
@@ -161,11 +165,8 @@ Open, none of them a sign-off failure (`signoff/pending` is empty):
   payload register loads the slave's own request address, which does not change while a request stands.
 - 1,760 of 44,137 compare points of the sign-off's RTL check rest on 20,000 random cycles, not on proof (the
   CORDIC's pipeline registers among them).
-- The eqcheck proof (`make equivalence`) covers the 1.0 netlist only; the ECO netlist is proved against the patched
-  RTL by the sign-off's equiv and rtl checks alone.
 - The 1.1 hold repair used 2,350 buffers and delay cells for 410 endpoints; ordering the scan chains by clock leaf in
   a later full build would remove most of them (doc/plan.rst).
-- `make ci` does not build the ECO, which needs the 1.0 sign-off's parasitics; `make signoff` does.
 - The README commit was not itself rebuilt by `make signoff`. Its figures come from signoff-4 (commit 5d0933f), the
   release run (commit c1b5f49) and signoff-5 (commit 518d626, with the power windows and the ECO's final report at
   commit 5d82506); later commits change documents and records only.
