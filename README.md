@@ -169,6 +169,7 @@ Open, none of them a sign-off failure (`signoff/pending` is empty):
   a later full build would remove most of them (doc/plan.rst).
 - The README commit was not itself rebuilt by `make signoff`. Its figures come from signoff-4 (commit 5d0933f), the
   release run (commit c1b5f49) and signoff-5 (commit 518d626, with the power windows and the ECO's final report at
-  commit 5d82506); later commits change documents and records only.
+  commit 5d82506, and the ECO's equivalence proof and CI run at commit 7fc3e81); later commits change documents and
+  records only.
 - No top level has placed or routed to the abstract yet, so pin access through its openings is untested.
 - The extraction rules have one corner, so the hand-off SPEF and both timing models use the same parasitics.
