@@ -134,3 +134,57 @@ The table keeps the result.
      - Four-phase handshake; the payload registers are not cleared by the fabric reset, and after that reset the
        fabric half waits for the acknowledge to fall before a new request.
      - bench run ``test=fabric_reset``
+
+Clock gating of release 2.0
+---------------------------
+
+The clock-gating plan (doc/plan.rst, "Clock gating") was reviewed before its RTL by a reviewer who had no part in it
+and who read only the requirements and the plan, hunting faults at mode changes. Cases G1 to G5 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - G1
+     - The plan said a first beat's R0 read happens in the cycle of its acceptance. With the input unit's gate closed
+       before the beat, the register that takes the read would get no edge, and the channel's first lags would be
+       rotated by the previous channel's carrier.
+     - serious
+     - The read is at the edge after the acceptance, loaded on ``in_start``, which the input unit's enable covers
+       (``in_valid``). The plan now gives that edge; the RTL did so in release 1.0 already.
+     - bench run ``test=workload`` (first beat after an idle gap at every dump); lockstep bench against release 1.0's
+       RTL
+   * - G2
+     - The plan said the channel is marked in flight when its first beat is accepted. If the mark came late, a commit
+       whose W1 landed between the R0 read and the mark would mix an old rotation with a new state.
+     - serious
+     - The mark is set in ``u_loop_state`` at the edge after the acceptance, whose enable covers ``chan_start``. A
+       commit written at that edge or before is seen by the first beat's R0 read through the same-cycle bypass, so no
+       update mixes the two. The plan now says so; the behaviour is release 1.0's.
+     - bench run ``test=commit``; lockstep bench (commits at random cycles around first beats)
+   * - G3
+     - Gates at the root leave two units only the trunk in common, so paths and scan links between units lose most of
+       their common-path credit: up to about 0.05 ns of hold at the fast corner and 0.13 ns of setup at the slow one.
+     - minor
+     - The gates stay at the root, because the shared trunk to the units would toggle between dumps. Hold is repaired in
+       the flow on extracted parasitics, and scan chains are ordered by clock-tree leaf.
+     - sign-off hold and setup of release 2.0 (runs record); hold-buffer count against release 1.1
+   * - G4
+     - Some enable terms are decodes rather than register outputs (a frame phase other than idle, non-empty queues,
+       the record ring's pending frame), which the one-OR timing argument did not cover.
+     - minor
+     - The rule now allows decodes of a few register bits; the enable paths are timed like any other path at both
+       corners.
+     - sign-off slack (gating checks at both corners)
+   * - G5
+     - The idle estimate holds only for an epoch without a power or waveform frame; a frame held by ``dl_ready`` keeps
+       the downlink and its memories' read registers clocked.
+     - minor
+     - The plan states that the target's formula counts the dumps window and the between-dumps window, and the frame
+       window is measured and reported on its own.
+     - power windows of release 2.0 (doc/integration.rst, "Power")

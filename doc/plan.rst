@@ -43,7 +43,8 @@ Data flow and pipeline
 
 The input sequencer (``cpt_input``) registers each beat next to the west pins and hands slot s to lane s. When a
 channel's first beat is accepted, the sequencer samples the channel's configuration, reserves a carrier queue entry,
-and marks the channel in flight. For each beat it reads the residual phase of the channel on read port R0 of the
+and marks the channel in flight (``u_loop_state`` sets the mark at the edge after the acceptance; a commit written at
+that edge or before is seen by the first beat's R0 read, through the register file's same-cycle bypass). For each beat it reads the residual phase of the channel on read port R0 of the
 loop-state register file and the upper half of the direct phase that the channel's last update used, adds them, and
 looks up sine and cosine. Each lane (``cpt_lane``) counter-rotates its lag (``cpt_rotator``), computes the lag power
 (``cpt_power``) and the CORDIC phase (``cpt_cordic``, two iterations per stage), adds the power into its power memory
@@ -65,7 +66,8 @@ The pipeline edges are counted from E0, the edge that accepts a channel's last b
    * - E0
      - last beat in the input register next to the west pins
    * - E1
-     - residual phase (R0) and used direct phase registered; for a first beat, read in the cycle of its acceptance
+     - residual phase (R0) and used direct phase registered; for a first beat, read in the cycle after the edge that
+       accepts it and registered at the next edge
    * - E2
      - aided phase summed, sine and cosine looked up; lags registered at the lanes
    * - E3, E4
@@ -366,11 +368,168 @@ The fabric tree has two to four levels for its 100 registers. The figures come f
 layout of the sign-off run recorded in runs/signoff-3.rst, over every flip-flop of the block, clock gates and SRAM
 macros left out.
 
+Clock gating
+============
+
+Between two dumps the lanes are idle for 130,560 of the 130,944 cycles of an epoch. Release 1.0 gated the lanes, the
+register-file entries, the aiding-table entries and the phase-buffer beats, and left 4,489 flip-flops on the free
+clock. Between dumps those flip-flops drew 25.0 mW and the clock tree 11.0 mW of the block's 36.6 mW (power check on
+the bench run ``test=power``, 27,300 to 34,300 ns, typical corner), about 5.6 uW for each free flip-flop. Release 2.0
+puts every unit's registers behind one clock gate of its own, so that between dumps only the registers that must see
+every edge and the trunk that reaches them and the gates still toggle.
+
+Rule
+----
+
+Every unit has one gate, ``u_unit_gate`` (the wrapper ``cpt_clock_gate``, test input on ``scan_en``). Its enable is
+an OR of register outputs, or of decodes of a few register bits: the valid bits of the unit's inputs and of its own
+pipeline stages, and the flags that keep the unit busy (a frame phase other than idle, a non-empty queue, a beat
+waiting at a port, a commit pending). The deepest term is the record ring's ``rec_frame_pending``, a select of one of 16
+slot flags and a compare. A register behind the gate changes only
+at an edge that one of those terms opens: a register with a load enable has that enable covered by the OR, and a
+pipeline register that loads at every edge is read only while the valid bit beside it is set, which the OR also
+covers. The latch gate samples its enable in the low phase of the clock, so an input valid that rises at one edge opens
+the next one, and a unit wakes with no lost cycle. A register whose value must follow the free clock when no term is
+set stays outside the gate. The finer gates of a unit (register-file entries, aiding entries, phase-buffer beats) are
+clocked by its unit gate.
+
+.. list-table:: Unit gates
+   :header-rows: 1
+   :widths: 18 42 12 28
+
+   * - Unit
+     - Enable (OR of)
+     - Gated flops
+     - Left on the free clock
+   * - ``u_input``
+     - ``in_valid``, the lane tag valids, the closing shift register, ``power_frame_ready``, ``wave_frame_ready``
+     - 380
+     - the correlator port stage (``corr_ready``, ``in_valid``, ``in_start``, ``in_dump_start``, ``in_channel``,
+       ``in_beat``, ``in_data``), the configuration samples (``ctx_*``, ``power_epochs``, ``wave_request``) and
+       ``wave_request_taken``
+   * - ``g_lane[s].u_lane``
+     - the beat valid and the lane's own stage valids (as in release 1.0)
+     - all
+     -
+   * - ``u_peak``
+     - ``pow_valid``, ``beat_valid``, ``peak_valid``
+     - 52
+     -
+   * - ``u_phase_buffer``
+     - ``ph_valid``, ``peak_valid``, ``window_active``, ``pk_valid``, ``win_valid``
+     - all
+     -
+   * - ``u_unwrap_unit``
+     - ``ctx_valid``, ``win_valid``, its delay, step and write-back valids, ``mem_b_enable``, ``unw_valid``
+     - 434
+     -
+   * - ``u_loop_filter``
+     - ``ctx_valid``, ``pk_valid``, its four stage valids, ``unw_valid``, ``w0_valid``, ``rec_valid``, ``car_valid``,
+       a non-empty carrier queue
+     - 1,241
+     - the carrier reservation count and ``car_credit``
+   * - ``u_loop_state``
+     - ``w0_valid``, ``chan_start``, ``capture_req``, ``commit_req``, ``commit_pending``
+     - all
+     -
+   * - ``u_aiding``
+     - ``write_valid``, ``upd_valid``, ``read_valid``
+     - 167 and the entries
+     - the direct-tracker port stage (``dir_ready``, ``write_valid``, ``write_data``, ``write_channel``)
+   * - ``u_records_ring``
+     - ``dump_start``, ``chan_start``, ``rec_valid``, ``rec_frame_done``, ``rec_rd_req``, its read valids
+     - 326
+     -
+   * - ``u_downlink``
+     - a phase other than idle, ``rec_frame_pending``, ``power_frame_ready``, ``wave_frame_ready``, the pending power and
+       waveform flags, ``dump_start``, the stage valids, a non-empty output queue, ``dl_valid``, ``rec_frame_done``
+     - 639
+     -
+   * - ``u_regs``
+     - ``reg_access``, ``capture_req``, ``commit_req``, ``wave_request_taken``
+     - 198
+     -
+
+The flip-flops left on the free clock are there for one of three reasons. A port stage must sample its port at any
+edge at which a transfer can be accepted, and an enable from a register would have to know of the transfer a cycle
+ahead (the correlator and direct-tracker port stages). The configuration samples copy the configuration at every edge,
+so that a channel takes the value of the edge that accepts its first beat (doc/interface.rst). The carrier reservation
+count and ``car_credit`` take their first value in the cycle after reset, when no term of the loop filter's enable is
+set. The bridge (both halves), the AHB slave and the two reset synchronizers are not gated at all: their synchronizers
+and four-phase handshake must see every edge of their clocks.
+
+Each SRAM wrapper's read register is behind a gate ``u_read_gate`` (test input on ``scan_en``) whose enable is a
+flip-flop on the free clock, set by a read at the previous edge. The macro's data output changes only on a read, so the register takes the same value as before at every
+edge that it loads, and it still stands at the macro's pin edge with no logic before its data pin.
+
+Clock tree of the gates
+-----------------------
+
+The unit gates stand together beside the point where ``clk_core`` enters at the south edge, so that the free trunk from
+the pin to them is short, and each gate drives its unit's own subtree from there. Between dumps the free part of the
+tree is that trunk, the branches to the SRAM clock pins and their read gates, and the leaves of the flip-flops listed
+above. The SRAM clock lead, the port registers' window around the mean arrival and the inverter tree are kept as in
+release 1.0.
+
+With the gates at the root, two units share only the trunk up to the gates, about a third of the insertion delay,
+where release 1.0's registers of one region shared most of the tree. A path between units, and a scan link between
+them, therefore loses most of its common-path credit against the 5% derates: up to about 0.05 ns of hold at the fast
+corner and 0.13 ns of setup at the slow corner. The gates stay at the root all the same, since the shared trunk to the
+units' regions would toggle between dumps. Hold is repaired in the flow on parasitics extracted from the detailed
+routes (`Hold closure`_), and the scan chains are ordered by clock-tree leaf (`Scan`_), so that scan links stay on
+one leaf.
+
+The gates' enables reach them from registers across the die. The latch gate takes its enable at the edge of a clock
+that arrives near the root, about 1.3 ns before the registers' mean at the slow corner, so that the enable has the
+period less about 1.3 ns and one OR tree, and no long path ends at a gate.
+
+Expected idle power
+-------------------
+
+.. list-table:: Power between dumps, typical corner (mW)
+   :header-rows: 1
+
+   * - Part
+     - Release 1.1 (measured)
+     - Release 2.0 (expected)
+   * - SRAM macros
+     - 0.70
+     - 0.70
+   * - flip-flops
+     - 24.97
+     - 2.4 (about 395 core flip-flops at 5.6 uW and 98 fabric ones at 2.1 uW)
+   * - clock tree and gates
+     - 10.97
+     - about 2 (trunk, SRAM branches, about 60 free leaves, 14 unit gates and 8 read gates)
+   * - combinational logic
+     - 0.01
+     - 0.01
+   * - total
+     - 36.65
+     - about 5
+
+With the dumps window unchanged (159.5 mW over 384 cycles), the average at the 1 ms epoch is then about 5.5 mW against
+37.0 mW, inside the 12 mW target that the project set for release 2.0. The figure is for an epoch whose only frame is
+its record frame, which the dumps window holds. A power or waveform frame keeps the downlink, the record ring and two
+or four SRAM read registers open for about 800 cycles, longer while ``dl_ready`` is low; its own window is measured
+separately (doc/integration.rst, "Power"). The clock-tree figure is an estimate from the count of free leaves; the run
+record gives the measured one.
+
 Scan
 ====
 
 Every flop is on a scan chain. Chains stay within one clock domain: 15 in the core domain and one in the fabric domain,
-balanced and stitched by placement. No chain ends on a synchronizer's first stage.
+balanced. Release 2.0 stitches them once the clock tree is built, so that consecutive registers of a chain share a
+clock-tree leaf wherever they can, and the leaves are visited in placement order. A scan link then sees almost no skew,
+which removes the cause of release 1.0's scan-link hold misses. No chain ends on a synchronizer's first stage.
+
+Hold closure
+============
+
+Hold is repaired at every stage on the flow's estimates, and once more after detailed routing on parasitics extracted
+from the routed wires with the sign-off's rules and corners. The routed change is then routed again incrementally and
+extracted once more, so that the flow's last hold figure is read the way the sign-off reads it. No ECO is needed for
+hold.
 
 Constraints
 ===========
