@@ -127,6 +127,7 @@ module cpt
   cpt_input u_input (
     .clk                (clk_core),
     .rst_n              (rst_core_sync_n),
+    .scan_en            (scan_en),
     .corr_valid         (corr_valid),
     .corr_ready         (corr_ready),
     .corr_data          (corr_data),
@@ -237,6 +238,7 @@ module cpt
 
   cpt_sram_512x32_2p u_pow0 (
     .clk      (clk_core),
+    .scan_en  (scan_en),
     .a_enable (pow_a_enable[0]),
     .a_addr   (pow_a_addr[0]),
     .a_rdata  (pow_rdata[0]),
@@ -247,6 +249,7 @@ module cpt
 
   cpt_sram_512x32_2p u_pow1 (
     .clk      (clk_core),
+    .scan_en  (scan_en),
     .a_enable (pow_a_enable[1]),
     .a_addr   (pow_a_addr[1]),
     .a_rdata  (pow_rdata[1]),
@@ -257,6 +260,7 @@ module cpt
 
   cpt_sram_512x32_2p u_pow2 (
     .clk      (clk_core),
+    .scan_en  (scan_en),
     .a_enable (pow_a_enable[2]),
     .a_addr   (pow_a_addr[2]),
     .a_rdata  (pow_rdata[2]),
@@ -267,6 +271,7 @@ module cpt
 
   cpt_sram_512x32_2p u_pow3 (
     .clk      (clk_core),
+    .scan_en  (scan_en),
     .a_enable (pow_a_enable[3]),
     .a_addr   (pow_a_addr[3]),
     .a_rdata  (pow_rdata[3]),
@@ -276,21 +281,23 @@ module cpt
   );
 
   cpt_sram_512x64 u_wave0 (
-    .clk    (clk_core),
-    .enable (wave_enable[0]),
-    .write  (lanes_own_memories),
-    .addr   (wave_addr[0]),
-    .wdata  (wave_wdata[0]),
-    .rdata  (wave_rdata[0])
+    .clk     (clk_core),
+    .scan_en (scan_en),
+    .enable  (wave_enable[0]),
+    .write   (lanes_own_memories),
+    .addr    (wave_addr[0]),
+    .wdata   (wave_wdata[0]),
+    .rdata   (wave_rdata[0])
   );
 
   cpt_sram_512x64 u_wave1 (
-    .clk    (clk_core),
-    .enable (wave_enable[1]),
-    .write  (lanes_own_memories),
-    .addr   (wave_addr[1]),
-    .wdata  (wave_wdata[1]),
-    .rdata  (wave_rdata[1])
+    .clk     (clk_core),
+    .scan_en (scan_en),
+    .enable  (wave_enable[1]),
+    .write   (lanes_own_memories),
+    .addr    (wave_addr[1]),
+    .wdata   (wave_wdata[1]),
+    .rdata   (wave_rdata[1])
   );
 
   // peak, phase buffer and unwrap
@@ -323,6 +330,7 @@ module cpt
   cpt_peak u_peak (
     .clk          (clk_core),
     .rst_n        (rst_core_sync_n),
+    .scan_en      (scan_en),
     .pow_valid    (pow_valid),
     .pow_channel  (pow_channel),
     .pow_beat     (pow_beat),
@@ -358,6 +366,7 @@ module cpt
   cpt_unwrap u_unwrap_unit (
     .clk                (clk_core),
     .rst_n              (rst_core_sync_n),
+    .scan_en            (scan_en),
     .ctx_valid          (ctx_valid),
     .ctx_channel        (ctx_channel),
     .ctx_enable         (ctx_enable),
@@ -384,6 +393,7 @@ module cpt
 
   cpt_sram_256x32_2p u_unwrap (
     .clk      (clk_core),
+    .scan_en  (scan_en),
     .a_enable (unwrap_a_enable),
     .a_addr   (unwrap_a_addr),
     .a_rdata  (unwrap_a_rdata),
@@ -417,6 +427,7 @@ module cpt
   cpt_loop_filter u_loop_filter (
     .clk                (clk_core),
     .rst_n              (rst_core_sync_n),
+    .scan_en            (scan_en),
     .ctx_valid          (ctx_valid),
     .ctx_channel        (ctx_channel),
     .ctx_enable         (ctx_enable),
@@ -512,6 +523,7 @@ module cpt
   cpt_records u_records_ring (
     .clk                (clk_core),
     .rst_n              (rst_core_sync_n),
+    .scan_en            (scan_en),
     .dump_start         (dump_start),
     .dump_epoch         (dump_epoch),
     .chan_start         (chan_start),
@@ -536,18 +548,20 @@ module cpt
   );
 
   cpt_sram_512x64 u_records (
-    .clk    (clk_core),
-    .enable (records_enable),
-    .write  (records_write),
-    .addr   (records_addr),
-    .wdata  (records_wdata),
-    .rdata  (records_rdata)
+    .clk     (clk_core),
+    .scan_en (scan_en),
+    .enable  (records_enable),
+    .write   (records_write),
+    .addr    (records_addr),
+    .wdata   (records_wdata),
+    .rdata   (records_rdata)
   );
 
   // downlink
   cpt_downlink u_downlink (
     .clk                (clk_core),
     .rst_n              (rst_core_sync_n),
+    .scan_en            (scan_en),
     .dl_valid           (dl_valid),
     .dl_ready           (dl_ready),
     .dl_data            (dl_data),
@@ -633,6 +647,7 @@ module cpt
   cpt_regs u_regs (
     .clk                (clk_core),
     .rst_n              (rst_core_sync_n),
+    .scan_en            (scan_en),
     .reg_access         (reg_access),
     .reg_addr           (reg_addr),
     .reg_write          (reg_write),

@@ -44,12 +44,25 @@ module cpt_aiding
     write_channel <= dir_channel;
   end
 
+  // unit clock behind the port stage, which also drives the entry gates
+  logic read_valid;
+  logic unit_clk;
+  logic clock_enable;
+
+  assign clock_enable = write_valid | upd_valid | read_valid;
+
+  cpt_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
   // table entries
   logic [63:0] entry_carrier [CHANNELS];
   logic        entry_fresh [CHANNELS];
   logic [15:0] entry_phase_high [CHANNELS];
 
-  logic        read_valid;
   logic [4:0]  read_channel;
   logic [63:0] read_carrier;
   logic        read_fresh;
@@ -70,14 +83,14 @@ module cpt_aiding
     assign writeback_hit = read_valid && read_channel == c;
 
     cpt_clock_gate u_carrier_gate (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (write_hit || writeback_hit),
       .test_enable (scan_en),
       .gated_clk   (carrier_clk)
     );
 
     cpt_clock_gate u_phase_high_gate (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (writeback_hit),
       .test_enable (scan_en),
       .gated_clk   (phase_high_clk)
@@ -100,7 +113,7 @@ module cpt_aiding
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
       if (!rst_n) begin
         fresh <= 1'b0;
       end else if (update_hit) begin
@@ -120,7 +133,7 @@ module cpt_aiding
 
   assign bypass = write_valid && write_channel == upd_channel;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
     end else begin
@@ -128,7 +141,7 @@ module cpt_aiding
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (upd_valid) begin
       read_channel <= upd_channel;
       read_carrier <= bypass ? write_data : entry_carrier[upd_channel];
@@ -140,7 +153,7 @@ module cpt_aiding
   assign propagated[63:32] = read_carrier[63:32];
   assign propagated[31:0] = read_fresh ? read_carrier[31:0] : read_carrier[31:0] + read_carrier[63:32] * EPOCH_SAMPLES;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (read_valid) begin
       used_carrier <= propagated;
       used_fresh <= read_fresh;

@@ -1,6 +1,7 @@
 module cpt_downlink (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   output logic             dl_valid,
   input  logic             dl_ready,
@@ -113,8 +114,23 @@ module cpt_downlink (
   logic [QUEUE_DEPTH-1:0][65:0] queue;
   logic pop;
 
+  // unit clock
+  logic unit_clk;
+  logic clock_enable;
+
+  assign clock_enable = (phase != IDLE) | rec_frame_pending | power_frame_ready | wave_frame_ready | power_pending
+                      | wave_pending | dump_start | a_valid | b_valid | c_valid | (queue_count != '0) | dl_valid
+                      | rec_frame_done;
+
+  cpt_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
   // pending power and waveform frames
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       power_pending <= 1'b0;
       power_epoch <= '0;
@@ -183,7 +199,7 @@ module cpt_downlink (
   end
 
   // frame sequencer
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= IDLE;
       drain_count <= '0;
@@ -258,7 +274,7 @@ module cpt_downlink (
   end
 
   // stage a: request at the memories
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       a_valid <= 1'b0;
       a_beat <= BEAT_FILLER;
@@ -290,7 +306,7 @@ module cpt_downlink (
   assign a_read_ok = (a_beat == BEAT_RECORD)
                    | (((a_beat == BEAT_POWER) | (a_beat == BEAT_WAVEFORM)) & !memory_taken & !lanes_own_memories);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_truncated <= 1'b0;
       valid_count <= '0;
@@ -307,7 +323,7 @@ module cpt_downlink (
   end
 
   // stages b and c: macro access and read register
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       b_valid <= 1'b0;
       c_valid <= 1'b0;
@@ -317,7 +333,7 @@ module cpt_downlink (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     b_beat <= a_beat;
     b_half <= a_half;
     b_ok <= a_read_ok;
@@ -372,7 +388,7 @@ module cpt_downlink (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       reserved <= '0;
       queue_count <= '0;
@@ -390,14 +406,14 @@ module cpt_downlink (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (c_valid) begin
       queue[write_index] <= {c_beat == BEAT_HEADER, c_beat == BEAT_TRAILER, push_data};
     end
   end
 
   // port registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       dl_valid <= 1'b0;
       dl_first <= 1'b0;
@@ -411,7 +427,7 @@ module cpt_downlink (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       rec_frame_done <= 1'b0;
     end else begin

@@ -3,6 +3,7 @@ module cpt_input
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // correlator dump
   input  logic                   corr_valid,
@@ -155,9 +156,6 @@ module cpt_input
       in_dump_start <= 1'b0;
       in_channel <= '0;
       in_beat <= '0;
-      position_active <= 1'b0;
-      position_channel <= '0;
-      position_beat <= '0;
     end else begin
       corr_ready <= cfg_enable & (car_credit | !need_credit);
       in_valid <= accept & (corr_first | next_active);
@@ -167,9 +165,6 @@ module cpt_input
         in_channel <= arriving_channel;
         in_beat <= corr_first ? 4'd0 : next_beat;
       end
-      position_active <= next_active;
-      position_channel <= next_channel;
-      position_beat <= next_beat;
     end
   end
 
@@ -212,11 +207,45 @@ module cpt_input
   assign ctx_valid = in_start;
   assign ctx_channel = in_channel;
 
+  // unit clock: the port stage and the configuration samples above stay on the free clock
+  logic unit_clk;
+  logic clock_enable;
+
+  assign clock_enable = in_valid | (|tag_valid) | (|closing) | power_frame_ready | wave_frame_ready;
+
+  cpt_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
+  // position of the next beat
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      position_active <= 1'b0;
+      position_channel <= '0;
+      position_beat <= '0;
+    end else begin
+      position_active <= next_active;
+      position_channel <= next_channel;
+      position_beat <= next_beat;
+    end
+  end
+
   // epoch and accumulation period
   assign period_first_now = (power_epochs == 8'd0) | (period_count == 8'd0);
   assign power_frame_now = (power_epochs != 8'd0) & (period_count >= power_epochs - 8'd1);
 
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wave_request_taken <= 1'b0;
+    end else begin
+      wave_request_taken <= in_dump_start & wave_request;
+    end
+  end
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       epoch_count <= '0;
       current_epoch <= '0;
@@ -224,9 +253,7 @@ module cpt_input
       dump_period_first <= 1'b0;
       dump_power_frame <= 1'b0;
       dump_wave <= 1'b0;
-      wave_request_taken <= 1'b0;
     end else begin
-      wave_request_taken <= in_dump_start & wave_request;
       if (in_dump_start) begin
         epoch_count <= epoch_count + 16'd1;
         current_epoch <= epoch_count;
@@ -246,7 +273,7 @@ module cpt_input
   assign epoch_next = epoch_count;
 
   // hand-off to the lanes
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_valid <= '0;
       beat_first <= 1'b0;
@@ -256,7 +283,7 @@ module cpt_input
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     tag_position <= {tag_position[PHASE_LATENCY-2:0], in_channel, in_beat};
     lane_lag <= in_data;
     lane_word <= 9'(in_channel) * 9'(BEATS) + 9'(in_beat);
@@ -266,7 +293,7 @@ module cpt_input
   assign lane_valid = tag_valid[0];
 
   // aided phase of the starting channel, read after its first beat is accepted
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (in_start) begin
       residual <= r0_phase;
       aided <= aid_phase_high;
@@ -281,7 +308,7 @@ module cpt_input
     .cosine (cosine)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (beat_first) begin
       lane_sine <= sine;
       lane_cosine <= cosine;
@@ -295,7 +322,7 @@ module cpt_input
   assign {ph_channel, ph_beat} = tag_position[PHASE_LATENCY-1];
 
   // memories stay with the lanes until the last power write of the dump
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       closing <= '0;
       closing_power <= 1'b0;

@@ -51,7 +51,7 @@ module cpt_lane (
   // clock runs while a beat is in the pipeline
   assign active = beat_valid | (|valid);
 
-  cpt_clock_gate u_clock_gate (
+  cpt_clock_gate u_unit_gate (
     .clk         (clk),
     .enable      (active),
     .test_enable (scan_en),

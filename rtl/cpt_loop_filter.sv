@@ -3,6 +3,7 @@ module cpt_loop_filter
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // channel context
   input  logic        ctx_valid,
@@ -58,6 +59,26 @@ module cpt_loop_filter
 
   localparam int QUEUE_DEPTH = 3;
 
+  logic       s1_valid;
+  logic       s2_valid;
+  logic       s3_valid;
+  logic       sum_valid;
+  logic [1:0] queue_fill;
+  logic       unit_clk;
+  logic       clock_enable;
+
+  // unit clock; the carrier reservations below stay on the free clock, because car_credit takes its first value in
+  // the cycle after reset, when no term of the enable is set
+  assign clock_enable = ctx_valid | pk_valid | s1_valid | s2_valid | s3_valid | sum_valid | unw_valid | w0_valid
+                      | rec_valid | car_valid | (queue_fill != 2'd0);
+
+  cpt_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
   function automatic logic [23:0] saturate(input logic signed [24:0] value);
     if (value[24:23] == 2'b01) begin
       return 24'h7fffff;
@@ -73,7 +94,7 @@ module cpt_loop_filter
   logic [15:0] context_ki [4];
   logic [15:0] context_lock_threshold [4];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (ctx_valid) begin
       context_enable[ctx_channel[1:0]] <= ctx_enable;
       context_kp[ctx_channel[1:0]] <= ctx_kp;
@@ -94,7 +115,6 @@ module cpt_loop_filter
   assign error_magnitude = error[15] ? 17'd0 - {1'b1, pk_phase} : {1'b0, pk_phase};
   assign r1_channel = pk_channel;
 
-  logic                s1_valid;
   logic [4:0]          s1_channel;
   logic                s1_enable;
   logic [5:0]          s1_lag;
@@ -106,7 +126,7 @@ module cpt_loop_filter
   logic                s1_lock;
   logic [79:0]         s1_state;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
     end else begin
@@ -114,7 +134,7 @@ module cpt_loop_filter
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (pk_valid) begin
       s1_channel <= pk_channel;
       s1_enable <= context_enable[pk_channel[1:0]];
@@ -141,7 +161,6 @@ module cpt_loop_filter
   assign upd_valid = s1_valid;
   assign upd_channel = s1_channel;
 
-  logic                s2_valid;
   logic [4:0]          s2_channel;
   logic                s2_enable;
   logic [5:0]          s2_lag;
@@ -151,7 +170,7 @@ module cpt_loop_filter
   logic signed [20:0]  s2_proportional;
   logic signed [23:0]  s2_integrator;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       s2_valid <= 1'b0;
     end else begin
@@ -159,7 +178,7 @@ module cpt_loop_filter
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (s1_valid) begin
       s2_channel <= s1_channel;
       s2_enable <= s1_enable;
@@ -196,7 +215,6 @@ module cpt_loop_filter
     end
   end
 
-  logic        s3_valid;
   logic [4:0]  s3_channel;
   logic        s3_enable;
   logic [5:0]  s3_lag;
@@ -207,7 +225,7 @@ module cpt_loop_filter
   logic [23:0] s3_integrator;
   logic [13:0] s3_cycle_count;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       s3_valid <= 1'b0;
     end else begin
@@ -216,7 +234,7 @@ module cpt_loop_filter
   end
 
   // a disabled channel keeps its loop state
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (s2_valid) begin
       s3_channel <= s2_channel;
       s3_enable <= s2_enable;
@@ -237,7 +255,6 @@ module cpt_loop_filter
   end
 
   // stage 4: aided carrier; results held for the merge with the unwrap
-  logic        sum_valid;
   logic [4:0]  sum_channel;
   logic [63:0] sum_carrier;
 
@@ -252,7 +269,7 @@ module cpt_loop_filter
   logic [23:0] held_integrator;
   logic [13:0] held_cycle_count;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_valid <= 1'b0;
     end else begin
@@ -260,7 +277,7 @@ module cpt_loop_filter
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (s3_valid) begin
       sum_channel <= s3_channel;
       sum_carrier[63:32] <= used_carrier[63:32] + {{8{s3_frequency[23]}}, s3_frequency};
@@ -285,7 +302,7 @@ module cpt_loop_filter
   assign cycle_count = held_enable ? unw_cycle_count : held_cycle_count;
   assign slip_mask = held_enable ? unw_slip_mask : 8'd0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       w0_valid <= 1'b0;
       w0_write <= 1'b0;
@@ -297,7 +314,7 @@ module cpt_loop_filter
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (unw_valid) begin
       w0_channel <= held_channel;
       w0_data <= {|unw_slip_mask, held_lock, unw_cycle_count, held_integrator, held_frequency, held_residual};
@@ -315,7 +332,6 @@ module cpt_loop_filter
 
   // carrier queue behind the port register
   logic [68:0] queue [QUEUE_DEPTH];
-  logic [1:0]  queue_fill;
   logic        transfer;
   logic        port_free;
   logic        push;
@@ -326,7 +342,7 @@ module cpt_loop_filter
   assign pop = port_free && queue_fill != 2'd0;
   assign push = sum_valid && !(port_free && queue_fill == 2'd0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       car_valid <= 1'b0;
       car_data <= '0;
@@ -345,7 +361,7 @@ module cpt_loop_filter
   end
 
   // entries move towards the head on a pop
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_fill <= 2'd0;
     end else begin
@@ -353,7 +369,7 @@ module cpt_loop_filter
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       if (push && 2'(i) == queue_fill - 2'(pop)) begin
         queue[i] <= {sum_channel, sum_carrier};

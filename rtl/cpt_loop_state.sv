@@ -39,10 +39,23 @@ module cpt_loop_state
   output logic        commit_pending
 );
 
+  // unit clock, which also drives the entry gates
+  logic unit_clk;
+  logic clock_enable;
+
+  assign clock_enable = w0_valid | chan_start | capture_req | commit_req | commit_pending;
+
+  cpt_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
   // in-flight channels
   logic [CHANNELS-1:0] in_flight;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       in_flight <= '0;
     end else begin
@@ -61,7 +74,7 @@ module cpt_loop_state
 
   assign w1_write = commit_pending && !in_flight[pending_channel];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       commit_pending <= 1'b0;
       pending_channel <= '0;
@@ -86,7 +99,7 @@ module cpt_loop_state
     assign w1_hit = w1_write && pending_channel == c;
 
     cpt_clock_gate u_clock_gate (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (w0_hit || w1_hit),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
@@ -153,7 +166,7 @@ module cpt_loop_state
   assign r1_data = r1_entry;
   assign r2_cycle_count = r2_entry[77:64];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_data <= '0;
     end else if (capture_req) begin

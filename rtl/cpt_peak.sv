@@ -3,6 +3,7 @@ module cpt_peak
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // lag power stream
   input  logic        pow_valid,
@@ -51,7 +52,20 @@ module cpt_peak
   logic [16:0] beat_power;
   logic [5:0]  beat_lag;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // unit clock
+  logic        unit_clk;
+  logic        clock_enable;
+
+  assign clock_enable = pow_valid | beat_valid | peak_valid;
+
+  cpt_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
     end else begin
@@ -59,7 +73,7 @@ module cpt_peak
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     beat_first <= pow_beat == 4'd0;
     beat_last <= pow_beat == 4'(BEATS - 1);
     beat_channel <= pow_channel;
@@ -70,14 +84,14 @@ module cpt_peak
   // running maximum over the beats; an equal power keeps the earlier lag
   logic [16:0] best_power;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (beat_valid && (beat_first || beat_power > best_power)) begin
       best_power <= beat_power;
       peak_lag <= beat_lag;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       peak_valid <= 1'b0;
     end else begin
@@ -85,7 +99,7 @@ module cpt_peak
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (beat_valid && beat_last) begin
       peak_channel <= beat_channel;
     end

@@ -34,6 +34,20 @@ module cpt_phase_buffer
   localparam int LAST_BEAT_LAG = LAGS - LANES;
   localparam int SLOT_BITS = (LANES > 1) ? $clog2(LANES) : 1;
 
+  logic       window_active;
+  logic       unit_clk;
+  logic       clock_enable;
+
+  // unit clock, which also drives the beat gates
+  assign clock_enable = ph_valid | peak_valid | window_active | pk_valid | win_valid;
+
+  cpt_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
   // two channels of phases, by channel parity, clocked per beat
   logic [15:0] phase [2][LAGS];
 
@@ -42,7 +56,7 @@ module cpt_phase_buffer
       logic beat_clk;
 
       cpt_clock_gate u_clock_gate (
-        .clk         (clk),
+        .clk         (unit_clk),
         .enable      (ph_valid && ph_channel[0] == h && ph_beat == k),
         .test_enable (scan_en),
         .gated_clk   (beat_clk)
@@ -75,7 +89,7 @@ module cpt_phase_buffer
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (peak_valid) begin
       stored_peak[peak_channel[0]] <= peak_lag;
       stored_start[peak_channel[0]] <= window_start;
@@ -93,7 +107,7 @@ module cpt_phase_buffer
   assign current_peak = stored_peak[half];
   assign bypass_slot = current_peak - 6'(LAST_BEAT_LAG);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       pk_valid <= 1'b0;
     end else begin
@@ -101,7 +115,7 @@ module cpt_phase_buffer
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (last_beat) begin
       pk_channel <= ph_channel;
       pk_lag <= current_peak;
@@ -114,7 +128,6 @@ module cpt_phase_buffer
   end
 
   // window sequencer, started by the last beat; the window never reaches the last beat before it is stored
-  logic       window_active;
   logic [2:0] window_step;
   logic       window_half;
   logic [4:0] window_channel;
@@ -126,7 +139,7 @@ module cpt_phase_buffer
   logic [5:0] read_index;
   logic [5:0] read_peak;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       window_active <= 1'b0;
       window_step <= 3'd0;
@@ -139,7 +152,7 @@ module cpt_phase_buffer
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (last_beat) begin
       window_half <= half;
       window_channel <= ph_channel;
@@ -158,7 +171,7 @@ module cpt_phase_buffer
   // unknown value for an equivalence proof to take as free.
   assign read_index = (read_lag < 6'(LAGS)) ? read_lag : 6'd0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       win_valid <= 1'b0;
     end else begin
@@ -175,7 +188,7 @@ module cpt_phase_buffer
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     win_channel <= last_beat ? ph_channel : window_channel;
     win_index <= read_step;
     win_lag <= read_lag;

@@ -3,6 +3,7 @@ module cpt_records
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // dump and channel starts
   input  logic        dump_start,
@@ -37,6 +38,20 @@ module cpt_records
 
   localparam int SLOTS = 16;
 
+  logic read_issued;
+  logic unit_clk;
+  logic clock_enable;
+
+  // unit clock
+  assign clock_enable = dump_start | chan_start | rec_valid | rec_frame_done | rec_rd_req | read_issued | rec_rd_valid;
+
+  cpt_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
   // ring pointers and slot epochs
   logic [3:0]  write_slot;
   logic [3:0]  read_slot;
@@ -49,7 +64,7 @@ module cpt_records
   assign ring_full = used_slots == 5'(SLOTS);
   assign allocate = dump_start && !ring_full;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_slot <= '0;
       read_slot <= '0;
@@ -69,7 +84,7 @@ module cpt_records
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (allocate) begin
       slot_epoch[write_slot] <= dump_epoch;
     end
@@ -86,7 +101,7 @@ module cpt_records
   assign start_slot = dump_start ? write_slot : dump_slot;
   assign start_dropped = dump_start ? ring_full : dump_dropped;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       dump_slot <= '0;
       dump_dropped <= 1'b0;
@@ -96,7 +111,7 @@ module cpt_records
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (chan_start) begin
       context_slot[chan_start_channel[1:0]] <= start_slot;
       context_dropped[chan_start_channel[1:0]] <= start_dropped;
@@ -110,7 +125,7 @@ module cpt_records
   assign record_slot = context_slot[rec_channel[1:0]];
   assign record_write = rec_valid && !context_dropped[rec_channel[1:0]];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_complete <= '0;
     end else begin
@@ -130,9 +145,7 @@ module cpt_records
   assign mem_wdata = rec_data;
 
   // read data two edges after the grant
-  logic read_issued;
-
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_issued <= 1'b0;
       rec_rd_valid <= 1'b0;

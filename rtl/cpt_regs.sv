@@ -1,6 +1,7 @@
 module cpt_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        reg_access,
   input  logic [9:0]  reg_addr,
@@ -59,6 +60,19 @@ module cpt_regs (
   logic [31:0] staging1;
   logic [15:0] staging2;
 
+  // unit clock
+  logic unit_clk;
+  logic clock_enable;
+
+  assign clock_enable = reg_access | capture_req | commit_req | wave_request_taken;
+
+  cpt_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
   assign byte_addr = {reg_addr, 2'b00};
   assign write = reg_access & reg_write & !reg_error;
 
@@ -93,7 +107,7 @@ module cpt_regs (
   end
 
   // configuration
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_enable <= 1'b0;
       cfg_chan_enable <= '0;
@@ -128,7 +142,7 @@ module cpt_regs (
   end
 
   // a request written in the cycle that the dump takes the previous one stands for the next dump
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_wave_request <= 1'b0;
     end else if (write & (byte_addr == ADDR_WAVE_REQUEST) & reg_wdata[0]) begin
@@ -139,7 +153,7 @@ module cpt_regs (
   end
 
   // loop-state staging
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       staging0 <= '0;
       staging1 <= '0;
@@ -160,7 +174,7 @@ module cpt_regs (
   assign commit_data = {staging2, staging1, staging0};
 
   // capture and commit requests
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_req <= 1'b0;
       capture_channel <= '0;

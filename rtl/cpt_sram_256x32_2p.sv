@@ -1,5 +1,6 @@
 module cpt_sram_256x32_2p (
   input  logic        clk,
+  input  logic        scan_en,
 
   input  logic        a_enable,
   input  logic [7:0]  a_addr,
@@ -51,7 +52,22 @@ module cpt_sram_256x32_2p (
   );
 
   // the macro output holds between reads, so this register needs no enable
+  // the macro's output changes only on a read, so its register is clocked at the edge after one
+  logic read_done;
+  logic read_clk;
+
   always_ff @(posedge clk) begin
+    read_done <= a_enable;
+  end
+
+  cpt_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_done),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     a_rdata <= macro_rdata;
   end
 

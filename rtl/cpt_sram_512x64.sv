@@ -1,5 +1,6 @@
 module cpt_sram_512x64 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        write,
   input  logic [8:0]  addr,
@@ -30,7 +31,22 @@ module cpt_sram_512x64 (
   );
 
   // the macro output holds between reads, so this register needs no enable
+  // the macro's output changes only on a read, so its register is clocked at the edge after one
+  logic read_done;
+  logic read_clk;
+
   always_ff @(posedge clk) begin
+    read_done <= enable & !write;
+  end
+
+  cpt_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_done),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     rdata <= macro_rdata;
   end
 

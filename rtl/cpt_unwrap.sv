@@ -3,6 +3,7 @@ module cpt_unwrap
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // channel context
   input  logic        ctx_valid,
@@ -39,11 +40,28 @@ module cpt_unwrap
 
   localparam logic [5:0] NO_STEP_TAG = 6'd63;
 
+  logic        delay_valid [2];
+  logic        step_valid;
+  logic        writeback_valid;
+  logic        unit_clk;
+  logic        clock_enable;
+
+  // unit clock
+  assign clock_enable = ctx_valid | win_valid | delay_valid[0] | delay_valid[1] | step_valid | writeback_valid
+                      | mem_b_enable | unw_valid;
+
+  cpt_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
   // context copies
   logic        context_enable [4];
   logic [15:0] context_threshold [4];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (ctx_valid) begin
       context_enable[ctx_channel[1:0]] <= ctx_enable;
       context_threshold[ctx_channel[1:0]] <= ctx_slip_threshold;
@@ -55,14 +73,13 @@ module cpt_unwrap
   assign mem_a_addr = {win_channel, win_lag[2:0]};
 
   // delay the window until the read data is back
-  logic        delay_valid [2];
   logic [4:0]  delay_channel [2];
   logic [2:0]  delay_index [2];
   logic [5:0]  delay_lag [2];
   logic [15:0] delay_phase [2];
   logic        delay_peak [2];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       delay_valid[0] <= 1'b0;
       delay_valid[1] <= 1'b0;
@@ -72,7 +89,7 @@ module cpt_unwrap
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     delay_channel[0] <= win_channel;
     delay_index[0] <= win_index;
     delay_lag[0] <= win_lag;
@@ -90,7 +107,7 @@ module cpt_unwrap
   logic                history_set;
   logic [4:0]          history_set_channel;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       history <= '0;
     end else begin
@@ -124,7 +141,6 @@ module cpt_unwrap
 
   assign r2_channel = delay_channel[1];
 
-  logic        step_valid;
   logic [4:0]  step_channel;
   logic [2:0]  step_index;
   logic        step_first;
@@ -140,7 +156,7 @@ module cpt_unwrap
   logic [15:0] step_crossing;
   logic [13:0] step_start_count;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       step_valid <= 1'b0;
     end else begin
@@ -148,7 +164,7 @@ module cpt_unwrap
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     step_channel <= delay_channel[1];
     step_index <= delay_index[1];
     step_first <= delay_index[1] == 3'd0;
@@ -213,7 +229,7 @@ module cpt_unwrap
   logic [13:0] peak_count;
   logic [7:0]  slip_mask;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (step_valid) begin
       running <= running_next;
       if (step_peak) begin
@@ -228,7 +244,6 @@ module cpt_unwrap
   end
 
   // memory write-back
-  logic        writeback_valid;
   logic [4:0]  writeback_channel;
   logic        writeback_first;
   logic [5:0]  writeback_lag;
@@ -238,7 +253,7 @@ module cpt_unwrap
   logic [15:0] writeback_fraction;
   logic [15:0] measured_step;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       writeback_valid <= 1'b0;
     end else begin
@@ -246,7 +261,7 @@ module cpt_unwrap
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     writeback_channel <= step_channel;
     writeback_first <= step_first;
     writeback_lag <= step_lag;
@@ -258,7 +273,7 @@ module cpt_unwrap
 
   assign measured_step = writeback_phase - writeback_fraction;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       mem_b_enable <= 1'b0;
     end else begin
@@ -266,7 +281,7 @@ module cpt_unwrap
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     mem_b_addr <= {writeback_channel, writeback_lag[2:0]};
     if (writeback_first) begin
       mem_b_wdata <= {10'd0, NO_STEP_TAG, 16'd0};
@@ -281,7 +296,7 @@ module cpt_unwrap
   assign history_set = step_valid && step_last && context_enable[step_channel[1:0]];
   assign history_set_channel = step_channel;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       unw_valid <= 1'b0;
     end else begin
@@ -289,7 +304,7 @@ module cpt_unwrap
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (step_valid && step_last) begin
       unw_channel <= step_channel;
     end
