@@ -390,8 +390,10 @@ at an edge that one of those terms opens: a register with a load enable has that
 pipeline register that loads at every edge is read only while the valid bit beside it is set, which the OR also
 covers. The latch gate samples its enable in the low phase of the clock, so an input valid that rises at one edge opens
 the next one, and a unit wakes with no lost cycle. A register whose value must follow the free clock when no term is
-set stays outside the gate. The finer gates of a unit (register-file entries, aiding entries, phase-buffer beats) are
-clocked by its unit gate.
+set stays outside the gate. The finer gates of a unit (32 register-file entries, 64 aiding entries, 24 phase-buffer
+beats) stay on the free clock beside their unit gate rather than behind it, because the tree builder builds no tree for
+a gate that sits behind another gate. Their enables are covered by their unit's enable, so they are closed whenever
+the unit gate is.
 
 .. list-table:: Unit gates
    :header-rows: 1
@@ -467,8 +469,8 @@ Clock tree of the gates
 
 The unit gates stand together beside the point where ``clk_core`` enters at the south edge, so that the free trunk from
 the pin to them is short, and each gate drives its unit's own subtree from there. Between dumps the free part of the
-tree is that trunk, the branches to the SRAM clock pins and their read gates, and the leaves of the flip-flops listed
-above. The SRAM clock lead, the port registers' window around the mean arrival and the inverter tree are kept as in
+tree is that trunk, the branches to the SRAM clock pins and their read gates, the leaves of the flip-flops listed
+above and those of the 120 finer gates. The SRAM clock lead, the port registers' window around the mean arrival and the inverter tree are kept as in
 release 1.0.
 
 With the gates at the root, two units share only the trunk up to the gates, about a third of the insertion delay,
@@ -500,7 +502,7 @@ Expected idle power
      - 2.4 (about 395 core flip-flops at 5.6 uW and 98 fabric ones at 2.1 uW)
    * - clock tree and gates
      - 10.97
-     - about 2 (trunk, SRAM branches, about 60 free leaves, 14 unit gates and 8 read gates)
+     - about 2 (trunk, SRAM branches, about 75 free leaves, 14 unit gates, 8 read gates and 120 finer gates)
    * - combinational logic
      - 0.01
      - 0.01

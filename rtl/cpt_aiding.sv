@@ -44,7 +44,7 @@ module cpt_aiding
     write_channel <= dir_channel;
   end
 
-  // unit clock behind the port stage, which also drives the entry gates
+  // unit clock behind the port stage
   logic read_valid;
   logic unit_clk;
   logic clock_enable;
@@ -83,14 +83,14 @@ module cpt_aiding
     assign writeback_hit = read_valid && read_channel == c;
 
     cpt_clock_gate u_carrier_gate (
-      .clk         (unit_clk),
+      .clk         (clk),
       .enable      (write_hit || writeback_hit),
       .test_enable (scan_en),
       .gated_clk   (carrier_clk)
     );
 
     cpt_clock_gate u_phase_high_gate (
-      .clk         (unit_clk),
+      .clk         (clk),
       .enable      (writeback_hit),
       .test_enable (scan_en),
       .gated_clk   (phase_high_clk)

@@ -39,7 +39,7 @@ module cpt_loop_state
   output logic        commit_pending
 );
 
-  // unit clock, which also drives the entry gates
+  // unit clock
   logic unit_clk;
   logic clock_enable;
 
@@ -99,7 +99,7 @@ module cpt_loop_state
     assign w1_hit = w1_write && pending_channel == c;
 
     cpt_clock_gate u_clock_gate (
-      .clk         (unit_clk),
+      .clk         (clk),
       .enable      (w0_hit || w1_hit),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)

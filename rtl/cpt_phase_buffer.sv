@@ -38,7 +38,7 @@ module cpt_phase_buffer
   logic       unit_clk;
   logic       clock_enable;
 
-  // unit clock, which also drives the beat gates
+  // unit clock
   assign clock_enable = ph_valid | peak_valid | window_active | pk_valid | win_valid;
 
   cpt_clock_gate u_unit_gate (
@@ -56,7 +56,7 @@ module cpt_phase_buffer
       logic beat_clk;
 
       cpt_clock_gate u_clock_gate (
-        .clk         (unit_clk),
+        .clk         (clk),
         .enable      (ph_valid && ph_channel[0] == h && ph_beat == k),
         .test_enable (scan_en),
         .gated_clk   (beat_clk)

@@ -5,3 +5,8 @@ include = ["signoff/cpt.limits.toml", "signoff/cpt.toml"]
 workload = "test=workload"
 from_ns = 5385.3
 to_ns = 34783.9
+
+# release 2.0: no more than release 1.1's 159.5 mW over the dumps
+[[goal]]
+figure = "power_mw"
+max = 159.5
