@@ -436,3 +436,42 @@ signoff:
 	$(MAKE) report-hold
 
 .PHONY: bench ci signoff
+
+# lockstep of the working RTL against release 1.0's, renamed so that both elaborate in one simulation,
+# on random protocol-legal traffic in several seeds; and the bad copies of the working RTL it must fail on
+LOCKSTEP := build/lockstep
+LOCKSTEP_RELEASE := f93c193
+LOCKSTEP_SEEDS := 1 2 3 4 5 6 7 8
+LOCKSTEP_RUN = $(SIMULATE) $(1)/seed$(2).log lockstep_tb -DFUNCTIONAL $(SRAM_MODELS) tb/models/sg13g2_slgcp_1.v $(3) \
+  $$(cat $(LOCKSTEP)/release/files.txt) tests/lockstep_tb.sv +seed=$(2)
+
+.PHONY: lockstep lockstep-cases lockstep-release
+lockstep-release:
+	python3 tests/release_rtl.py --commit $(LOCKSTEP_RELEASE) --prefix release1_ --out $(LOCKSTEP)/release
+
+lockstep: lockstep-release
+	@status=0; for seed in $(LOCKSTEP_SEEDS); do \
+	  $(call LOCKSTEP_RUN,$(LOCKSTEP),$$seed,$(RTL_FILES)) > /dev/null; \
+	  result=$$(grep -E '^LOCKSTEP (PASS|FAIL)' $(LOCKSTEP)/seed$$seed.log | tail -n 1); \
+	  echo "seed $$seed: $${result:-no result}"; \
+	  case "$$result" in "LOCKSTEP PASS"*) ;; *) status=1; grep '^MISMATCH' $(LOCKSTEP)/seed$$seed.log | head -n 4;; esac; \
+	done; exit $$status
+
+lockstep-cases: lockstep-release
+	@for case in tests/cases/lockstep_*.sed; do \
+	  rm -rf $(LOCKSTEP)/case; changed=0; \
+	  for file in $(RTL_FILES); do \
+	    mkdir -p $(LOCKSTEP)/case/$$(dirname $$file); sed -f $$case $$file > $(LOCKSTEP)/case/$$file; \
+	    cmp -s $$file $(LOCKSTEP)/case/$$file || changed=1; \
+	  done; \
+	  if [ $$changed = 0 ]; then echo "$$case: changes nothing in the RTL"; exit 1; fi; \
+	  $(call LOCKSTEP_RUN,$(LOCKSTEP)/case,1,$(addprefix $(LOCKSTEP)/case/,$(RTL_FILES))) > /dev/null; \
+	  if grep -q '^LOCKSTEP PASS' $(LOCKSTEP)/case/seed1.log; then \
+	    echo "$$case: passed the lockstep bench, but must fail it"; exit 1; \
+	  elif grep -q '^LOCKSTEP FAIL' $(LOCKSTEP)/case/seed1.log; then \
+	    echo "$$case: fails as it must"; grep -E '^(MISMATCH|LOCKSTEP FAIL)' $(LOCKSTEP)/case/seed1.log | head -n 4; \
+	  else \
+	    echo "$$case: the simulation did not run"; exit 1; \
+	  fi; \
+	done
+
