@@ -475,3 +475,54 @@ lockstep-cases: lockstep-release
 	  fi; \
 	done
 
+# clock gates of the units, and the lanes' until the units have their own, closed between dumps and open
+# in a dump of the power run; the sign-off's own activity of its idle window (make power-idle) and a dump
+# of the gates from the same run on the routed netlist
+GATING := build/gating
+GATING_NETLIST := $(BUILD)/final/final.v
+GATING_SIGNOFF := build/signoff-power-idle
+GATING_IDLE := 27300:34300
+GATING_GATES := '*u_unit_gate*' '*u_lane.u_clock_gate*'
+GATING_SIM = python3 tests/check_gating.py probe --netlist $(2) --vcd $(1)/power.vcd --out $(1)/probe.sv $(GATING_GATES) && \
+  $(SIMULATE) $(1)/power.log gating_probe -DFUNCTIONAL $(CELL_MODELS) $(SRAM_MODELS) $(filter %_pkg.sv,$(RTL_FILES)) \
+  $(2) tb/cpt_model_pkg.sv tb/cpt_tb.sv $(1)/probe.sv +test=power +period_ns=7.6368 > /dev/null && \
+  { grep -q '^BENCH PASS' $(1)/power.log || { echo "GATING FAIL: the power run did not pass, see $(1)/power.log"; false; }; }
+GATING_CHECK = python3 tests/check_gating.py check --netlist $(2) --vcd $(1)/power.vcd --idle $(GATING_IDLE)
+GATING_ACTIVITY = --activity $(1) --report $(GATING_SIGNOFF)/report.json
+
+.PHONY: gating gating-cases
+gating:
+	@mkdir -p $(GATING)
+	@$(call GATING_SIM,$(GATING),$(GATING_NETLIST))
+	$(call GATING_CHECK,$(GATING),$(GATING_NETLIST)) $(call GATING_ACTIVITY,$(GATING_SIGNOFF)/activity/activity.tcl) \
+	  $(GATING_GATES)
+
+# netlist cases are simulated again; activity cases are read with the dump that make gating left
+gating-cases:
+	@mkdir -p $(GATING)/case
+	@for case in tests/cases/gating_netlist_*.sed; do \
+	  sed -f $$case $(GATING_NETLIST) > $(GATING)/case/netlist.v; \
+	  if cmp -s $(GATING_NETLIST) $(GATING)/case/netlist.v; then echo "$$case: changes nothing in the netlist"; exit 1; fi; \
+	  if { $(call GATING_SIM,$(GATING)/case,$(GATING)/case/netlist.v) && \
+	       $(call GATING_CHECK,$(GATING)/case,$(GATING)/case/netlist.v) $(GATING_GATES); } > $(GATING)/case/check.log 2>&1; then \
+	    echo "$$case: passed the gating check, but must fail it"; exit 1; \
+	  elif grep -q '^GATING FAIL' $(GATING)/case/check.log; then \
+	    echo "$$case: fails as it must"; grep -E '^(FAIL|GATING FAIL)' $(GATING)/case/check.log; \
+	  else \
+	    echo "$$case: the check did not run"; exit 1; \
+	  fi; \
+	done
+	@for case in tests/cases/gating_activity_*.sed; do \
+	  sed -f $$case $(GATING_SIGNOFF)/activity/activity.tcl > $(GATING)/case/activity.tcl; \
+	  if cmp -s $(GATING_SIGNOFF)/activity/activity.tcl $(GATING)/case/activity.tcl; then \
+	    echo "$$case: changes nothing in the activity"; exit 1; \
+	  fi; \
+	  if $(call GATING_CHECK,$(GATING),$(GATING_NETLIST)) $(call GATING_ACTIVITY,$(GATING)/case/activity.tcl) $(GATING_GATES) \
+	      > $(GATING)/case/check.log 2>&1; then \
+	    echo "$$case: passed the gating check, but must fail it"; exit 1; \
+	  elif grep -q '^GATING FAIL' $(GATING)/case/check.log; then \
+	    echo "$$case: fails as it must"; grep -E '^(FAIL|GATING FAIL)' $(GATING)/case/check.log; \
+	  else \
+	    echo "$$case: the check did not run"; exit 1; \
+	  fi; \
+	done
