@@ -241,7 +241,7 @@ module lockstep_tb;
   int commits = 0;
   int commits_held = 0;
   int frames [4];
-  int frames_truncated = 0;
+  int frames_truncated [4];
   int frames_cut_by_reset = 0;
   int dl_stall_cycles [4];
   int dl_held_across_dump = 0;
@@ -444,7 +444,7 @@ module lockstep_tb;
           dl_frame_beats = 0;
         end else if (release1_dl_last) begin
           if (dl_in_frame) frames[dl_kind]++;
-          if (release1_dl_data[48]) frames_truncated++;
+          if (dl_in_frame && release1_dl_data[48]) frames_truncated[dl_kind]++;
           dl_in_frame = 0;
         end else begin
           dl_frame_beats++;
@@ -520,6 +520,7 @@ module lockstep_tb;
           // correlator bank
           if (in_dump) begin
             if (corr_valid && !accepted) begin
+              // a beat stays on the bus until it is taken
             end else if (stall_left > 0) begin
               stall_left--;
               idle_corr();
@@ -553,6 +554,7 @@ module lockstep_tb;
 
           // direct tracker
           if (dir_valid && !aiding_taken) begin
+            // held until taken
           end else if (aiding_plan.size() != 0 && aiding_plan[0].due <= core_edge) begin
             aiding_planned_channel = aiding_plan[0].channel;
             present_aiding(aiding_plan[0].channel);
@@ -617,6 +619,7 @@ module lockstep_tb;
   bit      fabric_reset_seen = 0;
   bit      fabric_access_due = 0;
   bit      ctrl_off = 0;
+  bit      core_down = 0;
   logic    data_phase_other = 1'b0;
   logic    other_ready = 1'b1;
 
@@ -694,6 +697,7 @@ module lockstep_tb;
     int count;
     access_t access;
     choice = below(S_BUS, 100);
+    if (in_dump && chance(S_BUS, 150)) choice = 60;
     if (ctrl_off) begin
       accesses.push_back(ours(1, A_CTRL, 1));
       ctrl_off = 0;
@@ -750,7 +754,10 @@ module lockstep_tb;
       return;
     end
     if (!in_dump) ahb_between_dumps++;
-    if (rst_core_n !== 1'b1 || core_edges_after_reset < 2) ahb_in_core_reset++;
+    if (core_down) begin
+      ahb_in_core_reset++;
+      if (response === 1'b0 && rst_core_n === 1'b1) core_down = 0;
+    end
     if (response) ahb_errors++;
     if (access.size != 3'd2) ahb_size_errors++;
     if (access.addr > A_LS_WORD2) ahb_unlisted++;
@@ -910,7 +917,12 @@ module lockstep_tb;
     step_clear_of_edges();
     rst_core_n = 1'b0;
     core_resets++;
-    #(4.0 * CORE_HALF + real'(below(S_RESET, 20)) * 2.0 * CORE_HALF);
+    core_down = 1;
+    pause_left = 0;
+    accesses.push_front(ours(0, A_STATUS, 0));
+    accesses.push_front(ours(1, A_LOOP_GAIN, draw(S_BUS)));
+    accesses.push_front(ours(0, A_EPOCH, 0));
+    #(real'(10 + below(S_RESET, 70)) * 2.0 * CORE_HALF);
     step_clear_of_edges();
     core_reset_seen = 1;
     rst_core_n = 1'b1;
@@ -1034,7 +1046,8 @@ module lockstep_tb;
     $display("event frames_records %0d", frames[1]);
     $display("event frames_power %0d", frames[2]);
     $display("event frames_waveform %0d", frames[3]);
-    $display("event frames_truncated %0d", frames_truncated);
+    $display("event frames_power_truncated %0d", frames_truncated[2]);
+    $display("event frames_waveform_truncated %0d", frames_truncated[3]);
     $display("event frames_cut_by_core_reset %0d", frames_cut_by_reset);
     $display("event dl_stall_cycles_records %0d", dl_stall_cycles[1]);
     $display("event dl_stall_cycles_power %0d", dl_stall_cycles[2]);
@@ -1069,10 +1082,12 @@ module lockstep_tb;
     if (ahb_errors == 0) missing = {missing, " ahb_error_responses"};
     if (ahb_other_slave == 0) missing = {missing, " ahb_other_slave"};
     if (ahb_between_dumps == 0) missing = {missing, " ahb_between_dumps"};
+    if (ahb_in_core_reset == 0) missing = {missing, " ahb_during_core_reset"};
     if (frames[1] == 0) missing = {missing, " frames_records"};
     if (frames[2] == 0) missing = {missing, " frames_power"};
     if (frames[3] == 0) missing = {missing, " frames_waveform"};
-    if (frames_truncated == 0) missing = {missing, " frames_truncated"};
+    if (frames_truncated[2] == 0) missing = {missing, " frames_power_truncated"};
+    if (frames_truncated[3] == 0) missing = {missing, " frames_waveform_truncated"};
     if (dl_stall_cycles[1] + dl_stall_cycles[2] + dl_stall_cycles[3] == 0) missing = {missing, " dl_stall_cycles"};
     if (dl_held_across_dump == 0) missing = {missing, " dl_held_across_dump"};
     if (core_resets == 0) missing = {missing, " core_resets"};
