@@ -436,3 +436,93 @@ signoff:
 	$(MAKE) report-hold
 
 .PHONY: bench ci signoff
+
+# lockstep of the working RTL against release 1.0's, renamed so that both elaborate in one simulation,
+# on random protocol-legal traffic in several seeds; and the bad copies of the working RTL it must fail on
+LOCKSTEP := build/lockstep
+LOCKSTEP_RELEASE := f93c193
+LOCKSTEP_SEEDS := 1 2 3 4 5 6 7 8
+LOCKSTEP_RUN = $(SIMULATE) $(1)/seed$(2).log lockstep_tb -DFUNCTIONAL $(SRAM_MODELS) tb/models/sg13g2_slgcp_1.v $(3) \
+  $$(cat $(LOCKSTEP)/release/files.txt) tests/lockstep_tb.sv +seed=$(2)
+
+.PHONY: lockstep lockstep-cases lockstep-release
+lockstep-release:
+	python3 tests/release_rtl.py --commit $(LOCKSTEP_RELEASE) --prefix release1_ --out $(LOCKSTEP)/release
+
+lockstep: lockstep-release
+	@status=0; for seed in $(LOCKSTEP_SEEDS); do \
+	  $(call LOCKSTEP_RUN,$(LOCKSTEP),$$seed,$(RTL_FILES)) > /dev/null; \
+	  result=$$(grep -E '^LOCKSTEP (PASS|FAIL)' $(LOCKSTEP)/seed$$seed.log | tail -n 1); \
+	  echo "seed $$seed: $${result:-no result}"; \
+	  case "$$result" in "LOCKSTEP PASS"*) ;; *) status=1; grep '^MISMATCH' $(LOCKSTEP)/seed$$seed.log | head -n 4;; esac; \
+	done; exit $$status
+
+lockstep-cases: lockstep-release
+	@for case in tests/cases/lockstep_*.sed; do \
+	  rm -rf $(LOCKSTEP)/case; changed=0; \
+	  for file in $(RTL_FILES); do \
+	    mkdir -p $(LOCKSTEP)/case/$$(dirname $$file); sed -f $$case $$file > $(LOCKSTEP)/case/$$file; \
+	    cmp -s $$file $(LOCKSTEP)/case/$$file || changed=1; \
+	  done; \
+	  if [ $$changed = 0 ]; then echo "$$case: changes nothing in the RTL"; exit 1; fi; \
+	  $(call LOCKSTEP_RUN,$(LOCKSTEP)/case,1,$(addprefix $(LOCKSTEP)/case/,$(RTL_FILES))) > /dev/null; \
+	  if grep -q '^LOCKSTEP PASS' $(LOCKSTEP)/case/seed1.log; then \
+	    echo "$$case: passed the lockstep bench, but must fail it"; exit 1; \
+	  elif grep -q '^LOCKSTEP FAIL' $(LOCKSTEP)/case/seed1.log; then \
+	    echo "$$case: fails as it must"; grep -E '^(MISMATCH|LOCKSTEP FAIL)' $(LOCKSTEP)/case/seed1.log | head -n 4; \
+	  else \
+	    echo "$$case: the simulation did not run"; exit 1; \
+	  fi; \
+	done
+
+# clock gates of the units, and the lanes' until the units have their own, closed between dumps and open
+# in a dump of the power run; the sign-off's own activity of its idle window (make power-idle) and a dump
+# of the gates from the same run on the routed netlist
+GATING := build/gating
+GATING_NETLIST := $(BUILD)/final/final.v
+GATING_SIGNOFF := build/signoff-power-idle
+GATING_IDLE := 27300:34300
+GATING_GATES := '*u_unit_gate*' '*u_lane.u_clock_gate*'
+GATING_SIM = python3 tests/check_gating.py probe --netlist $(2) --vcd $(1)/power.vcd --out $(1)/probe.sv $(GATING_GATES) && \
+  $(SIMULATE) $(1)/power.log gating_probe -DFUNCTIONAL $(CELL_MODELS) $(SRAM_MODELS) $(filter %_pkg.sv,$(RTL_FILES)) \
+  $(2) tb/cpt_model_pkg.sv tb/cpt_tb.sv $(1)/probe.sv +test=power +period_ns=7.6368 > /dev/null && \
+  { grep -q '^BENCH PASS' $(1)/power.log || { echo "GATING FAIL: the power run did not pass, see $(1)/power.log"; false; }; }
+GATING_CHECK = python3 tests/check_gating.py check --netlist $(2) --vcd $(1)/power.vcd --idle $(GATING_IDLE)
+GATING_ACTIVITY = --activity $(1) --report $(GATING_SIGNOFF)/report.json
+
+.PHONY: gating gating-cases
+gating:
+	@mkdir -p $(GATING)
+	@$(call GATING_SIM,$(GATING),$(GATING_NETLIST))
+	$(call GATING_CHECK,$(GATING),$(GATING_NETLIST)) $(call GATING_ACTIVITY,$(GATING_SIGNOFF)/activity/activity.tcl) \
+	  $(GATING_GATES)
+
+# netlist cases are simulated again; activity cases are read with the dump that make gating left
+gating-cases:
+	@mkdir -p $(GATING)/case
+	@for case in tests/cases/gating_netlist_*.sed; do \
+	  sed -f $$case $(GATING_NETLIST) > $(GATING)/case/netlist.v; \
+	  if cmp -s $(GATING_NETLIST) $(GATING)/case/netlist.v; then echo "$$case: changes nothing in the netlist"; exit 1; fi; \
+	  if { $(call GATING_SIM,$(GATING)/case,$(GATING)/case/netlist.v) && \
+	       $(call GATING_CHECK,$(GATING)/case,$(GATING)/case/netlist.v) $(GATING_GATES); } > $(GATING)/case/check.log 2>&1; then \
+	    echo "$$case: passed the gating check, but must fail it"; exit 1; \
+	  elif grep -q '^GATING FAIL' $(GATING)/case/check.log; then \
+	    echo "$$case: fails as it must"; grep -E '^(FAIL|GATING FAIL)' $(GATING)/case/check.log; \
+	  else \
+	    echo "$$case: the check did not run"; exit 1; \
+	  fi; \
+	done
+	@for case in tests/cases/gating_activity_*.sed; do \
+	  sed -f $$case $(GATING_SIGNOFF)/activity/activity.tcl > $(GATING)/case/activity.tcl; \
+	  if cmp -s $(GATING_SIGNOFF)/activity/activity.tcl $(GATING)/case/activity.tcl; then \
+	    echo "$$case: changes nothing in the activity"; exit 1; \
+	  fi; \
+	  if $(call GATING_CHECK,$(GATING),$(GATING_NETLIST)) $(call GATING_ACTIVITY,$(GATING)/case/activity.tcl) $(GATING_GATES) \
+	      > $(GATING)/case/check.log 2>&1; then \
+	    echo "$$case: passed the gating check, but must fail it"; exit 1; \
+	  elif grep -q '^GATING FAIL' $(GATING)/case/check.log; then \
+	    echo "$$case: fails as it must"; grep -E '^(FAIL|GATING FAIL)' $(GATING)/case/check.log; \
+	  else \
+	    echo "$$case: the check did not run"; exit 1; \
+	  fi; \
+	done
