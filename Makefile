@@ -305,135 +305,45 @@ report-final: $(BUILD)/final/final.def flow/final_report.tcl scripts/path_summar
 	done
 
 
-# ECO 1 on the routed 1.0 database: layout revision in ID, spare cells, hold on the sign-off's
-# fast-corner parasitics. The RTL and testbench change is a patch on a copy; the 1.0 flow is unchanged.
-ECO := build/eco1
-ECO_SOURCE := $(ECO)/src
-SIGNOFF_START := build/signoff/cpt
-SIGNOFF_ECO = signoff run signoff/cpt_eco1.toml -j 8
-
-.PHONY: eco eco-source eco-views
-eco: $(ECO)/final/final.gds $(ECO).png $(ECO)_spares.png
-
-eco-source: $(ECO_SOURCE)/design.json
-$(ECO_SOURCE)/design.json: eco/eco1.patch $(RTL_FILES) tb/cpt_model_pkg.sv tb/cpt_tb.sv $(DESIGN)
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -r rtl tb $(ECO_SOURCE)/
-	patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch < eco/eco1.patch
-	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
-	  d["files"] = [sys.argv[2] + "/" + f for f in d["files"]]; \
-	  d["bench"]["files"] = [sys.argv[2] + "/" + f for f in d["bench"]["files"]]; \
-	  d["model"] = sys.argv[2] + "/" + d["model"]; \
-	  json.dump(d, open(sys.argv[3], "w"), indent=2)' $(DESIGN) $(ECO_SOURCE) $@
-
-$(ECO)/synth/synth.v: $(ECO_SOURCE)/design.json tools/synth.tcl
-	@mkdir -p $(@D)
-	$(SYNTHESIZE) $@ $(TOP) $(addprefix $(ECO_SOURCE)/,$(RTL_FILES)) 2>&1 | tee $(@D)/synth.log
-
-# the sign-off's own extraction of the 1.0 layout; make signoff has it from the 1.0 run
-$(SIGNOFF_START)/parasitics/fast_1p32V_m40C.spef:
-	signoff run signoff/cpt.toml -j 8 --only slack --out $(SIGNOFF_START)
-
-$(ECO)/eco.stamp: $(BUILD)/final/final.def $(SIGNOFF_START)/parasitics/fast_1p32V_m40C.spef flow/settings.tcl \
-  flow/libraries.tcl flow/report.tcl constraints/cpt_func.sdc eco/eco1.tcl eco/settings.tcl FORCE
-	$(call stamp)
-$(ECO)/final/final.def: $(ECO)/eco.stamp $(ECO)/synth/synth.v
-	@mkdir -p $(ECO)/final $(ECO)/route
-	BUILD_DIR=$(BUILD) ECO_DIR=$(ECO) SIGNOFF_SPEF_SLOW=$(SIGNOFF_START)/parasitics/slow_1p08V_125C.spef \
-	  SIGNOFF_SPEF_FAST=$(SIGNOFF_START)/parasitics/fast_1p32V_m40C.spef $(LAYOUT) eco/eco1.tcl 2>&1 | tee $(ECO)/eco1.log
-	cat $(ECO)/eco1_report.txt
-$(ECO)/final/final.gds: $(ECO)/final/final.def flow/stream.py
-	$(STREAM) -rd def_file=$< -rd gds_file=$@ -r flow/stream.py 2>&1 | tee $(ECO)/final/stream.log
-	grep -q '^stream: wrote' $(ECO)/final/stream.log
-# hold at the fast corner by the kind of endpoint, on the sign-off's own extraction, before and after the ECO
+# hold at the fast corner by the kind of endpoint, on the sign-off's own extraction
 .PHONY: report-hold
 report-hold: flow/hold_classes.tcl
 	@mkdir -p $(BUILD)/reports
-	LAYOUT_DB=$(BUILD)/final/final.odb REPORT_SPEF=$(SIGNOFF_START)/parasitics/fast_1p32V_m40C.spef REPORT_SLACK_MAX=0.2 \
+	LAYOUT_DB=$(BUILD)/final/final.odb REPORT_SPEF=$(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef REPORT_SLACK_MAX=0.2 \
 	  REPORT=$(BUILD)/reports/hold_classes.txt $(LAYOUT) flow/hold_classes.tcl > $(BUILD)/reports/hold_classes.log 2>&1
-	LAYOUT_DB=$(ECO)/final/final.odb REPORT_SPEF=build/signoff/cpt_eco1/parasitics/fast_1p32V_m40C.spef REPORT_SLACK_MAX=0.2 \
-	  REPORT=$(ECO)/hold_classes.txt $(LAYOUT) flow/hold_classes.tcl > $(ECO)/hold_classes.log 2>&1
-	cat $(BUILD)/reports/hold_classes.txt $(ECO)/hold_classes.txt
-
-# the ECO netlist against the patched RTL, in functional mode as for 1.0
-.PHONY: eco-equivalence eco-equivalence-case
-eco-equivalence: $(ECO)/final/final.def
-	$(EQUIVALENCE) $(ECO)/final/final.v $(ECO)/synth/stages $(ECO)/equivalence $(addprefix $(ECO_SOURCE)/,$(RTL_FILES)) \
-	  2>&1 | tee $(ECO)/equivalence.log
-
-# a netlist copy whose revision bit 0 takes the other tie of its pair must be found different; the
-# search takes about 25 minutes before it ends, so CI leaves this case out
-eco-equivalence-case: $(ECO)/final/final.def
-	sed -f tests/cases/eco_revision_tie_swapped.sed $(ECO)/final/final.v > $(ECO)/case.v
-	! cmp -s $(ECO)/case.v $(ECO)/final/final.v
-	$(EQUIVALENCE) $(ECO)/case.v $(ECO)/synth/stages $(ECO)/equivalence-case $(addprefix $(ECO_SOURCE)/,$(RTL_FILES)) \
-	  > $(ECO)/equivalence-case.log 2>&1; status=$$?; tail -n 1 $(ECO)/equivalence-case.log; \
-	  if [ $$status -eq 1 ]; then echo "eco_revision_tie_swapped: fails as it must"; \
-	  else echo "eco_revision_tie_swapped: status $$status, no difference found"; exit 1; fi
-
-# the ECO layout's worst paths, clock arrivals, SRAM reads and register file, as report-final gives them
-# for 1.0, on the ECO sign-off run's own extraction
-.PHONY: eco-report-final
-eco-report-final:
-	$(MAKE) BUILD=$(ECO) SIGNOFF_DIR=build/signoff/cpt_eco1 -o $(ECO)/final/final.def report-final
+	cat $(BUILD)/reports/hold_classes.txt
 
 # power in windows of the bench runs, over back-to-back dumps, between dumps and over a power frame, on
-# each layout that the last make signoff built (doc/integration.rst, "Power"); each window is a
+# the layout that the last make signoff built (doc/integration.rst, "Power"); each window is a
 # configuration of its own with its own output folder, and make -j 3 runs three at a time
-POWER_WINDOWS := busy idle frame
-POWER_1_0 := $(addprefix power-,$(POWER_WINDOWS))
-POWER_1_1 := $(addprefix eco1-power-,$(POWER_WINDOWS))
-.PHONY: power-windows $(POWER_1_0) $(POWER_1_1)
-power-windows: $(POWER_1_0) $(POWER_1_1)
-$(POWER_1_0): power-%:
+POWER_WINDOWS := $(addprefix power-,busy idle frame)
+.PHONY: power-windows $(POWER_WINDOWS)
+power-windows: $(POWER_WINDOWS)
+$(POWER_WINDOWS): power-%:
 	signoff run signoff/cpt_power_$*.toml -j 4 --only power --out build/signoff-power-$* > build/signoff-power-$*.log 2>&1; \
 	  status=$$?; tail -n 3 build/signoff-power-$*.log; exit $$status
-$(POWER_1_1): eco1-power-%:
-	signoff run signoff/cpt_eco1_power_$*.toml -j 4 --only power --out build/signoff-eco1-power-$* \
-	  > build/signoff-eco1-power-$*.log 2>&1; status=$$?; tail -n 3 build/signoff-eco1-power-$*.log; exit $$status
-
-# the ECO's final timing and hand-off views, made and checked by the 1.0 rules on the ECO's folder; the
-# views are made afresh each time, since the sub-make takes the ECO's layout as given
-eco-views: $(ECO)/final/final.gds
-	@rm -rf $(ECO)/views $(ECO)/checks
-	@mkdir -p $(ECO)/floorplan $(ECO)/route
-	cp $(BUILD)/floorplan/outline.tcl $(ECO)/floorplan/outline.tcl
-	BUILD_DIR=$(ECO) $(LAYOUT) flow/route_timing.tcl 2>&1 | tee $(ECO)/route/route_timing.log
-	BUILD_DIR=$(ECO) $(LAYOUT) flow/shift_check.tcl 2>&1 | tee $(ECO)/route/shift_check.log
-	$(MAKE) BUILD=$(ECO) CHECKS=$(ECO)/checks -o $(ECO)/final/final.def -o $(ECO)/final/final.gds \
-	  views check-handoff check-abstract compare-models
-
-$(ECO).png: $(ECO)/final/final.def flow/picture.tcl
-	LAYOUT_DEF=$< LAYOUT_PICTURE=$@ $(PICTURE) flow/picture.tcl > $(ECO)/picture.log 2>&1
-
-# where the spares and the revision cells stand: a copy of the DEF with only them and the macros
-$(ECO)_spares.png: $(ECO)/final/final.def eco/spare_def.py flow/picture.tcl
-	python3 eco/spare_def.py $< $(ECO)/spares.def
-	LAYOUT_DEF=$(ECO)/spares.def LAYOUT_PICTURE=$@ $(PICTURE) flow/picture.tcl > $(ECO)/spares_picture.log 2>&1
 
 # what CI runs on every landing
 SIGNOFF_RUN = signoff run signoff/cpt.toml -j 8
 
 ci:
 	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out build/signoff-ci
+	$(MAKE) lockstep lockstep-cases
 	$(MAKE) route gds equivalence check-flow check-flow-cases check-floorplan check-floorplan-cases
 	$(SIGNOFF_RUN) --early $(BUILD)/place/place.def --out build/signoff-early
 	$(MAKE) check-xreset check-xreset-cases check-scan check-scan-cases report-regfile
 	$(MAKE) check-handoff check-handoff-cases check-abstract check-abstract-cases
-	$(MAKE) eco eco-equivalence eco-views
 
-# everything from an empty build folder, then the whole sign-off and the own checks
-# SIGNOFF_OPTIONS=--record renews runs/signoff.csv from this run
+# everything from an empty build folder, then the whole sign-off, the own checks, the power windows
+# and the gating check on the idle window; SIGNOFF_OPTIONS=--record renews runs/signoff.csv from this run
 signoff:
-	rm -rf $(BUILD) $(ECO) build/checks build/signoff
-	$(MAKE) route gds views equivalence check-flow check-floorplan check-xreset check-scan report-regfile \
+	rm -rf $(BUILD) build/checks build/signoff build/signoff-power-*
+	$(MAKE) lockstep route gds views equivalence check-flow check-floorplan check-xreset check-scan report-regfile \
 	  check-handoff check-abstract compare-models
 	$(SIGNOFF_RUN) $(SIGNOFF_OPTIONS)
-	$(MAKE) report-final
-	$(MAKE) eco eco-equivalence eco-views
-	$(SIGNOFF_ECO) $(SIGNOFF_OPTIONS)
-	$(MAKE) report-hold
+	$(MAKE) report-final report-hold
+	$(MAKE) -j 3 power-windows
+	$(MAKE) gating
 
 .PHONY: bench ci signoff
 
@@ -475,14 +385,14 @@ lockstep-cases: lockstep-release
 	  fi; \
 	done
 
-# clock gates of the units, and the lanes' until the units have their own, closed between dumps and open
-# in a dump of the power run; the sign-off's own activity of its idle window (make power-idle) and a dump
+# clock gates of the units and of the SRAM read registers, closed between dumps and open when their work
+# arrives in the power run; the sign-off's own activity of its idle window (make power-idle) and a dump
 # of the gates from the same run on the routed netlist
 GATING := build/gating
 GATING_NETLIST := $(BUILD)/final/final.v
 GATING_SIGNOFF := build/signoff-power-idle
 GATING_IDLE := 27300:34300
-GATING_GATES := '*u_unit_gate*' '*u_lane.u_clock_gate*'
+GATING_GATES := '*u_unit_gate*' '*u_read_gate*'
 GATING_SIM = python3 tests/check_gating.py probe --netlist $(2) --vcd $(1)/power.vcd --out $(1)/probe.sv $(GATING_GATES) && \
   $(SIMULATE) $(1)/power.log gating_probe -DFUNCTIONAL $(CELL_MODELS) $(SRAM_MODELS) $(filter %_pkg.sv,$(RTL_FILES)) \
   $(2) tb/cpt_model_pkg.sv tb/cpt_tb.sv $(1)/probe.sv +test=power +period_ns=7.6368 > /dev/null && \

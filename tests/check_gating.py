@@ -253,24 +253,29 @@ def check(args):
         print(f"idle window, {idle_start:g} to {idle_end:g} ns: {args.vcd}")
     print(f"dump window, {busy_start:g} to {busy_end:g} ns (the first dump after the idle window, to the next): "
           f"{args.vcd}")
-    print(f"{'clock gate':56} {'sign-off idle':>15} {'idle edges':>11} {'dump edges':>11}")
+    print(f"after the idle window, {idle_end:g} to {finished:g} ns, for gates whose work (a waveform frame, say) "
+          f"falls outside the dump window: {args.vcd}")
+    print(f"{'clock gate':56} {'sign-off idle':>15} {'idle edges':>11} {'dump edges':>11} {'later edges':>12}")
     for gate in gates:
         clock = signals.get(next((name for name in signals if name.endswith(f"dut.{gate}.GCLK")), ""), None)
         if clock is None:
             raise CheckError(f"{gate}.GCLK is missing from the simulation's dump")
         idle, idle_unknown = edges(clock, idle_start, idle_end)
         busy, busy_unknown = edges(clock, busy_start, busy_end)
+        later, later_unknown = edges(clock, idle_end, finished)
         rate = rates.get(f"{gate}.GCLK") if args.activity else None
         shown = "not read" if rate is None else f"{rate:g}/s"
         if args.activity and rate is None:
             failures.append(f"{gate}: no sign-off activity for GCLK")
-        print(f"{gate:56} {shown:>15} {idle:>11} {busy:>11}")
+        print(f"{gate:56} {shown:>15} {idle:>11} {busy:>11} {later:>12}")
         if rate:
             failures.append(f"{gate}: GCLK toggles {rate:g} times a second in the sign-off's idle window")
         if idle or idle_unknown:
             failures.append(f"{gate}: GCLK {'is unknown' if idle_unknown else f'rises {idle} times'} between dumps")
-        if busy_unknown or busy == 0:
-            failures.append(f"{gate}: GCLK {'is unknown' if busy_unknown else 'never rises'} in the dump window")
+        if busy_unknown or later_unknown:
+            failures.append(f"{gate}: GCLK is unknown after the idle window")
+        elif later == 0:
+            failures.append(f"{gate}: GCLK never rises after the idle window")
 
     for failure in failures:
         print(f"FAIL {failure}")
@@ -279,7 +284,8 @@ def check(args):
     if failures:
         print(f"GATING FAIL: {failed} of {len(gates)} clock gates, read from {source}")
         return 1
-    print(f"GATING PASS: {len(gates)} clock gates closed between dumps and open in a dump, read from {source}")
+    print(f"GATING PASS: {len(gates)} clock gates closed between dumps and open when their work arrives, read from "
+          f"{source}")
     return 0
 
 
