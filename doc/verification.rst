@@ -161,6 +161,42 @@ Each run is selected by ``+test=NAME``. All twelve take under three seconds toge
 
 The plain-flow figures from ``workload`` are 384 epoch cycles, 4 lanes and a carrier latency of 18.
 
+Lockstep bench against release 1.0
+==================================
+
+Release 2.0 adds clock gates and must change nothing at the ports. ``tests/lockstep_tb.sv`` elaborates the working RTL
+beside release 1.0's RTL (commit f93c193, which release 1.1 kept apart from the ID constant), taken from git and with
+every module and package name prefixed ``release1_`` (``tests/release_rtl.py``), and drives both with the same random,
+protocol-legal stimulus. The control outputs (``corr_ready``, ``car_valid``, ``dir_ready``, ``dl_valid``, ``dl_first``,
+``dl_last``, ``ahb_hreadyout``, ``ahb_hresp``) are compared in every cycle and the data outputs while their transfer is
+valid, with ``!==`` so that an unknown value counts. ``ID[7:0]`` is printed and not compared, since it is the layout
+revision.
+
+Each seed runs 24 dumps: back to back, with short and long gaps, and with ``corr_valid`` dropped inside a dump; aiding
+during and between dumps and in a channel's update cycle; AHB writes of every configuration register, loop-state
+captures and commits (some held while their channel is in flight), reads, error responses and accesses between dumps
+and during a core reset; ``dl_ready`` held low across the next dump, so that power and waveform frames are stretched
+and truncated; ``car_ready`` stalls; one core reset and one fabric reset in mid-traffic, each followed by an access in
+the first cycle after it ends. The run prints a count of each kind of event and fails if one was never reached.
+``make lockstep`` runs seeds 1 to 8 (about 4 s in the simulator), and CI runs it. On the release 2.0 RTL seeds 1 to 40
+passed with no mismatch. ``make lockstep-cases`` applies three bad inputs to a copy of the RTL (a lane gate held
+closed, a loop-state reset value changed, the commit term dropped from a gate enable), and each fails.
+
+The bench compares RTL at zero delay, so it cannot see a glitch on a gated clock or anything that shows only in the
+netlist. Two of its event counts (aiding in an update's own cycle, commits held in flight) are read inside the release
+1.0 copy rather than at the ports, and the record ring never fills in it.
+
+Clock-gating check
+==================
+
+``tests/check_gating.py`` (``make gating``) shows that every unit gate and SRAM read gate is closed between dumps and
+opens when its work arrives. It reads the sign-off's own activity of the power check on the between-dumps window
+(27,300 to 34,300 ns of ``test=power``, ``make power-idle``) and a dump of every gate's clock and enable from the same
+bench run on the routed netlist, and fails if a gate's gated clock toggles in that window in either source, or never
+rises after it. The waveform memories' read gates open only for waveform frames, which ``test=power`` sends after the
+window. ``make gating-cases`` keeps four bad inputs: a netlist whose first unit gate has its enable tied high, a netlist
+with no gate of those names, an activity in which a gate toggles, and an activity line that cannot be read.
+
 Not covered
 ===========
 
