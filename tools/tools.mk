@@ -10,6 +10,10 @@ LAYOUT = LAYOUT_HOOKS=$(LAYOUT_HOOKS) laypnr -exit
 # layout pictures: OpenROAD's own viewer, headless
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_init
 
+# extraction of the routed layout for hold repair and final timing: OpenROAD's own extractor, as the
+# sign-off runs it, since the layout tool's extractor read 0.1 ns less setup slack than the sign-off
+EXTRACT = openroad -exit -no_init -no_splash
+
 # equivalence of the routed netlist and the RTL: eqcheck, on a reference that gatesyn writes
 EQUIVALENCE = tools/equivalence.sh
 
