@@ -15,10 +15,12 @@ FLOW_COMMON := flow/settings.tcl flow/libraries.tcl constraints/cpt_func.sdc
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/keepout.tcl flow/pins.tcl flow/scan_swap.tcl flow/power_grid.tcl
 PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl
 CTS_SCRIPTS := flow/cts.tcl flow/report.tcl $(LAYOUT_HOOKS)
-ROUTE_SCRIPTS := flow/route.tcl flow/report.tcl flow/route_checks.tcl flow/route_timing.tcl flow/shift_check.tcl \
-  constraints/cpt_shift.sdc $(LAYOUT_HOOKS)
+SPARE_SCRIPTS := flow/spares.tcl flow/revision.tcl
+ROUTE_SCRIPTS := flow/route.tcl flow/report.tcl $(LAYOUT_HOOKS)
+HOLD_SCRIPTS := flow/extract.tcl flow/route_hold.tcl flow/report.tcl flow/route_checks.tcl flow/route_timing.tcl \
+  flow/shift_check.tcl flow/hold_timing.tcl constraints/cpt_shift.sdc $(LAYOUT_HOOKS)
 
-.PHONY: all synth floorplan place cts route gds views equivalence check-floorplan check-floorplan-cases check-flow check-flow-cases clean FORCE
+.PHONY: all synth floorplan place cts spares route gds views equivalence check-floorplan check-floorplan-cases check-flow check-flow-cases clean FORCE
 all: place check-floorplan
 
 # A stage's stamp holds the hashes of its inputs and is rewritten only when they change, so a
@@ -60,18 +62,41 @@ $(BUILD)/cts/cts.stamp: $(BUILD)/place/place.def $(FLOW_COMMON) $(CTS_SCRIPTS) F
 $(BUILD)/cts/cts.def: $(BUILD)/cts/cts.stamp
 	BUILD_DIR=$(BUILD) $(LAYOUT) flow/cts.tcl 2>&1 | tee $(@D)/cts.log
 
-# global and detailed routing, fill, final database and netlist
-route: $(BUILD)/final/final.def $(BUILD)/route.png
-$(BUILD)/route/route.stamp: $(BUILD)/cts/cts.def $(FLOW_COMMON) $(ROUTE_SCRIPTS) FORCE
+# layout revision and spare clusters, placed among the tree stage's cells
+spares: $(BUILD)/spares/spares.def
+$(BUILD)/spares/spares.stamp: $(BUILD)/cts/cts.def $(FLOW_COMMON) $(SPARE_SCRIPTS) FORCE
 	$(call stamp)
-$(BUILD)/final/final.def: $(BUILD)/route/route.stamp
-	@mkdir -p $(@D)
+$(BUILD)/spares/spares.def: $(BUILD)/spares/spares.stamp
+	BUILD_DIR=$(BUILD) $(LAYOUT) flow/spares.tcl 2>&1 | tee $(@D)/spares.log
+
+# global and detailed routing
+$(BUILD)/route/route.stamp: $(BUILD)/spares/spares.def $(FLOW_COMMON) $(ROUTE_SCRIPTS) FORCE
+	$(call stamp)
+$(BUILD)/route/route.def: $(BUILD)/route/route.stamp
 	rm -f $(BUILD)/route/*.txt $(BUILD)/route/*.rpt
-	BUILD_DIR=$(BUILD) $(LAYOUT) flow/route.tcl 2>&1 | tee $(BUILD)/route/route.log
+	BUILD_DIR=$(BUILD) $(LAYOUT) flow/route.tcl 2>&1 | tee $(@D)/route.log
+
+# hold on the sign-off's extraction of the detailed routes, the change routed, extracted again;
+# final database, netlist and reports
+route: $(BUILD)/final/final.def $(BUILD)/route.png
+$(BUILD)/hold/hold.stamp: $(BUILD)/route/route.def $(FLOW_COMMON) $(HOLD_SCRIPTS) FORCE
+	$(call stamp)
+$(BUILD)/final/final.def: $(BUILD)/hold/hold.stamp
+	@mkdir -p $(@D)
+	LAYOUT_DEF=$(BUILD)/route/route.def PARASITICS=$(BUILD)/hold/route.spef $(EXTRACT) flow/extract.tcl 2>&1 | \
+	  tee $(BUILD)/hold/extract_route.log
+	BUILD_DIR=$(BUILD) $(LAYOUT) flow/route_hold.tcl 2>&1 | tee $(BUILD)/hold/route_hold.log
+	LAYOUT_DEF=$@ PARASITICS=$(BUILD)/route/final.spef $(EXTRACT) flow/extract.tcl 2>&1 | tee $(BUILD)/hold/extract_final.log
 	BUILD_DIR=$(BUILD) $(LAYOUT) flow/route_timing.tcl 2>&1 | tee $(BUILD)/route/route_timing.log
 	BUILD_DIR=$(BUILD) $(LAYOUT) flow/shift_check.tcl 2>&1 | tee $(BUILD)/route/shift_check.log
-	{ cat $(BUILD)/cts/timing.txt; tail -q -n +2 $(addprefix $(BUILD)/route/,timing_global.txt timing_global_repaired.txt \
-	  timing.txt timing_shift.txt); } > $(BUILD)/timing_by_stage.txt
+	for mode in func shift; do \
+	  BUILD_DIR=$(BUILD) TIMING_MODE=$$mode $(LAYOUT) flow/hold_timing.tcl > $(BUILD)/hold/timing_$$mode.log 2>&1 || \
+	    { tail -n 5 $(BUILD)/hold/timing_$$mode.log; exit 1; }; \
+	done
+	cat $(BUILD)/hold/hold.txt
+	{ cat $(BUILD)/cts/timing.txt; tail -q -n +2 $(addprefix $(BUILD)/route/,timing_global.txt timing_global_repaired.txt) \
+	  $(addprefix $(BUILD)/hold/,timing_routed.txt timing_func.txt timing_shift.txt) \
+	  $(addprefix $(BUILD)/route/,timing.txt timing_shift.txt); } > $(BUILD)/timing_by_stage.txt
 $(BUILD)/route.png: $(BUILD)/final/final.def flow/picture.tcl
 	LAYOUT_DEF=$< LAYOUT_PICTURE=$@ $(PICTURE) flow/picture.tcl > $(BUILD)/route/picture.log 2>&1
 
@@ -196,13 +221,43 @@ check-flow-cases:
 	  fi; \
 	done
 
-# the routed, scan-stitched netlist against the RTL
+# the RTL and testbench with ID[7:0] at the layout revision that the flow ties in, a copy made by
+# patch with its own design.json; the routed layout is proved and judged against it
+REVISION_SOURCE := build/revision/src
+REVISION_RTL := $(addprefix $(REVISION_SOURCE)/,$(RTL_FILES))
+
+.PHONY: revision-source equivalence-case
+revision-source: $(REVISION_SOURCE)/design.json
+$(REVISION_SOURCE)/design.json: flow/revision.patch $(RTL_FILES) tb/cpt_model_pkg.sv tb/cpt_tb.sv $(DESIGN)
+	rm -rf $(REVISION_SOURCE)
+	mkdir -p $(REVISION_SOURCE)
+	cp -r rtl tb $(REVISION_SOURCE)/
+	patch -d $(REVISION_SOURCE) -p1 --no-backup-if-mismatch < flow/revision.patch
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  d["files"] = [sys.argv[2] + "/" + f for f in d["files"]]; \
+	  d["bench"]["files"] = [sys.argv[2] + "/" + f for f in d["bench"]["files"]]; \
+	  d["model"] = sys.argv[2] + "/" + d["model"]; \
+	  json.dump(d, open(sys.argv[3], "w"), indent=2)' $(DESIGN) $(REVISION_SOURCE) $@
+
+# the routed, scan-stitched netlist against the patched RTL
 equivalence: $(BUILD)/equivalence/proved
-$(BUILD)/equivalence.stamp: $(BUILD)/final/final.def $(RTL_FILES) tools/equivalence.sh tools/equivalence.yaml.in FORCE
+$(BUILD)/equivalence.stamp: $(BUILD)/final/final.def $(REVISION_SOURCE)/design.json tools/equivalence.sh \
+  tools/equivalence.yaml.in FORCE
 	$(call stamp)
 $(BUILD)/equivalence/proved: $(BUILD)/equivalence.stamp
-	$(EQUIVALENCE) $(BUILD)/final/final.v $(BUILD)/synth/stages $(BUILD)/equivalence $(RTL_FILES) 2>&1 | tee $(BUILD)/equivalence.log
+	$(EQUIVALENCE) $(BUILD)/final/final.v $(BUILD)/synth/stages $(BUILD)/equivalence $(REVISION_RTL) 2>&1 | \
+	  tee $(BUILD)/equivalence.log
 	touch $@
+
+# a netlist copy whose revision bit 0 takes the other tie of its pair must be found different; the
+# search takes about 25 minutes before it ends, so CI leaves this case out
+equivalence-case: $(BUILD)/final/final.def $(REVISION_SOURCE)/design.json
+	sed -f tests/cases/revision_tie_swapped.sed $(BUILD)/final/final.v > $(BUILD)/case.v
+	! cmp -s $(BUILD)/case.v $(BUILD)/final/final.v
+	$(EQUIVALENCE) $(BUILD)/case.v $(BUILD)/synth/stages $(BUILD)/equivalence-case $(REVISION_RTL) \
+	  > $(BUILD)/equivalence-case.log 2>&1; status=$$?; tail -n 1 $(BUILD)/equivalence-case.log; \
+	  if [ $$status -eq 1 ]; then echo "revision_tie_swapped: fails as it must"; \
+	  else echo "revision_tie_swapped: status $$status, no difference found"; exit 1; fi
 
 clean:
 	rm -rf $(BUILD)

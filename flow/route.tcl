@@ -5,7 +5,7 @@ source $::env(LAYOUT_HOOKS)
 set build $::env(BUILD_DIR)
 set_thread_count $thread_count
 
-read_db $build/cts/cts.odb
+read_db $build/spares/spares.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints constraints/cpt_func.sdc $build/route/constraints.txt
@@ -52,18 +52,12 @@ check_placement
 filler_placement $fill_cells
 global_connect
 
-detailed_route -output_drc $build/route/drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+detailed_route -output_drc $build/route/route_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
   -top_routing_layer [lindex [split $signal_layers -] 1]
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
-# the database and DEF come before extraction, which drops the router's patches
-write_db $build/final/final.odb
-write_def $build/final/final.def
-write_verilog -remove_cells $fill_cells $build/final/final.v
-
-source flow/route_checks.tcl
-
-extract_parasitics
-write_spef $build/route/final.spef
+# the routed database, kept for the hold stage; DEF for the extraction
+write_db $build/route/route.odb
+write_def $build/route/route.def
 report_design_area
-report_area route $build/floorplan/outline.tcl $build/route/area.txt
+report_area route $build/floorplan/outline.tcl $build/route/area_route.txt

@@ -11,6 +11,20 @@ foreach bterm [$block getBTerms] {
 }
 close $out
 
+# register clock pins wired to a tie cell, as the spare flops' are; the check excuses these alone
+# from the unclocked pins
+set out [open $build/route/tied_clock_pins.txt w]
+foreach inst [$block getInsts] {
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+  foreach iterm [[$clock getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      puts $out "[$inst getName]/CLK"
+    }
+  }
+}
+close $out
+
 # macros: inside the core, on the grid, apart, firm and in the kit's orientation or its mirror
 set out [open $build/route/macros.txt w]
 source $build/floorplan/outline.tcl

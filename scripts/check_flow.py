@@ -57,26 +57,29 @@ def read_constraints(folder, name):
 
 
 def read_check_setup(folder, name):
-    """The endpoints that the timer finds unconstrained, and every other warning of check_setup."""
-    endpoints, others = set(), []
-    listing = False
+    """The endpoints that the timer finds unconstrained, the register pins that it finds unclocked, and
+    every other warning of check_setup."""
+    endpoints, unclocked, others = set(), set(), []
+    listing = None
     for line in lines(folder, name):
         if not line.strip() or line.startswith("[INFO "):
             continue
-        match = re.match(r"Warning: There (?:are|is) (\d+) unconstrained endpoints?\.", line)
-        if match:
-            listing = True
+        if re.match(r"Warning: There (?:are|is) (\d+) unconstrained endpoints?\.", line):
+            listing = endpoints
+            continue
+        if re.match(r"Warning: There (?:are|is) (\d+) unclocked register/latch pins?\.", line):
+            listing = unclocked
             continue
         if line.startswith("Warning:"):
-            listing = False
+            listing = None
             others.append(line)
-        elif line.startswith("  ") and listing:
-            endpoints.add(line.strip())
+        elif line.startswith("  ") and listing is not None:
+            listing.add(line.strip())
         elif line.startswith("  "):
             others.append(line)
         elif not line.startswith("wrote "):
             raise Unreadable(f"{name}: unexpected line '{line}'")
-    return endpoints, others
+    return endpoints, unclocked, others
 
 
 def read_timing(folder, name):
@@ -125,10 +128,14 @@ def main():
                          "; ".join(warnings[:5]))
 
         unread = set(lines(folder, "unread_inputs.txt"))
+        tied = {line.strip().replace("\\", "") for line in lines(folder, "tied_clock_pins.txt") if line.strip()}
         unconstrained = None
         for mode, suffix in MODES.items():
-            endpoints, others = read_check_setup(folder, f"check_setup_{mode}.txt")
+            endpoints, unclocked, others = read_check_setup(folder, f"check_setup_{mode}.txt")
             report.check(not others, f"clocks and loops of mode {mode}", "; ".join(others[:5]))
+            unclocked = {pin.replace("\\", "") for pin in unclocked} - tied
+            report.check(not unclocked, f"every register of mode {mode} is clocked or has its clock pin tied",
+                         ", ".join(sorted(unclocked)[:10]))
             endpoints -= unread
             unconstrained = endpoints if unconstrained is None else unconstrained & endpoints
         report.check(not unconstrained, "every endpoint is constrained in some mode",
