@@ -23,8 +23,8 @@ define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $spef
 
-# one copy for each timing corner, its capacitance unit scaled
-dict for {corner scale} $extraction_scale {
+# one copy for each timing corner, its capacitance scaled as the sign-off scales it
+foreach {corner scale} {slow 1.12 fast 0.88} {
   set input [open $spef]
   set output [open [file rootname $spef]_$corner.spef w]
   while {[gets $input line] >= 0} {

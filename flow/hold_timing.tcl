@@ -9,7 +9,7 @@ set_thread_count $thread_count
 read_db $build/final/final.odb
 set ::clock_tree_built 1
 source $platform/setRC.tcl
-dict for {corner scale} $extraction_scale {
+foreach corner {slow fast} {
   read_spef -corner $corner $build/route/final_$corner.spef
 }
 read_sdc constraints/cpt_$mode.sdc

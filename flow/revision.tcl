@@ -1,6 +1,9 @@
 # layout revision in ID[7:0]: each bit's response register takes a tie-high or tie-low of its own
 # pair through a mux, selected while an ID read is answered, so that a later metal-only change
-# moves one wire. Both ties of every pair are placed.
+# moves one wire. Both ties of every pair are placed. flow/revision.patch gives the RTL copy that the
+# layout is proved against the same value.
+set layout_revision 0x03
+
 set bridge_registers [dict create]
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]

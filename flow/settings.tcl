@@ -43,28 +43,6 @@ set sram_tap_inverter sg13g2_inv_8
 set sram_lead_tolerance 0.08
 set hold_margin 0.05
 
-# layout revision and spares, placed after the clock tree
-set layout_revision 0x03
-# spares: about 1% of the design's cells, in clusters whose logic part follows the design's
-# commonest functions
-set spare_share 0.01
-set spare_fixed {sg13g2_sdfrbpq_1 1 sg13g2_mux2_1 1 sg13g2_buf_4 1 sg13g2_tiehi 1}
-set spare_logic_cells 10
-set spare_functions {
-  inv sg13g2_inv_1
-  a22oi sg13g2_a22oi_1
-  nand2 sg13g2_nand2_1
-  nor2 sg13g2_nor2_1
-  o21ai sg13g2_o21ai_1
-  a21oi sg13g2_a21oi_1
-  {xnor2 xor2} sg13g2_xnor2_1
-}
-set spare_tie_fanout 8
-set spare_tiles_x 8
-set spare_tiles_y 6
-set spare_clusters_regfile 8
-set spare_regfile_gap 10.0
-
 # routing; the adjustments stay out of placement, whose spreading would read them too
 set signal_layers Metal2-Metal5
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
@@ -72,13 +50,6 @@ set antenna_ratio_margin 30
 set route_start_slack -0.2
 # no decap cells: they break the kit's rule M1.b
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-
-# hold on the detailed routes: the sign-off's extraction, whose corners scale capacitance alone
-set extraction_scale {slow 1.12 fast 0.88}
-# 0.05 ns as the sign-off reads hold, and 0.03 ns for the new nets, which the repair sees only as
-# placement estimates
-set routed_hold_margin 0.08
-set routed_setup_margin 0.1
 
 # scan
 set core_chains 15

@@ -47,6 +47,26 @@ proc center_um {inst} {
 
 source flow/revision.tcl
 
+# spares: about 1% of the design's cells, in clusters of a fixed part and logic cells of the design's
+# commonest functions; a share stands around the loop-state register file
+set spare_share 0.01
+set spare_fixed {sg13g2_sdfrbpq_1 1 sg13g2_mux2_1 1 sg13g2_buf_4 1 sg13g2_tiehi 1}
+set spare_logic_cells 10
+set spare_functions {
+  inv sg13g2_inv_1
+  a22oi sg13g2_a22oi_1
+  nand2 sg13g2_nand2_1
+  nor2 sg13g2_nor2_1
+  o21ai sg13g2_o21ai_1
+  a21oi sg13g2_a21oi_1
+  {xnor2 xor2} sg13g2_xnor2_1
+}
+set spare_tie_fanout 8
+set spare_tiles_x 8
+set spare_tiles_y 6
+set spare_clusters_regfile 8
+set spare_regfile_gap 10.0
+
 # the design's cells by function, the clock trees and tie cells left out: they set the number of
 # clusters, the logic part of each cluster and where the clusters stand
 set core [$block getCoreArea]
