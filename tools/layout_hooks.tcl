@@ -6,6 +6,12 @@ proc clock_tree_options {} {
   list -max_skew $::cts_max_skew
 }
 
+# hold repair on extracted routes pads only the ends that miss the aim; by default it also pads ends
+# that meet it narrowly, which took 1,646 cells for 61 ends on the 1.0 RTL, against 62 without
+proc hold_repair_options {} {
+  list -hold_missed_only
+}
+
 # overflow of a global route, from the router's own summary: edges over the adjusted capacity, and
 # those with no free track left, which is what detailed routing can't absorb
 proc route_overflow {command file} {
