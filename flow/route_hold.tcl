@@ -50,7 +50,7 @@ foreach inst [$block getInsts] {
 # only as placement estimates: these came within 0.002 ns of their extraction on the 1.0 RTL. Each
 # repair leaves 0.1 ns of setup on its path.
 global_route -start_incremental
-repair_timing -hold -hold_margin 0.06 -setup_margin 0.1
+repair_timing -hold -hold_margin 0.06 -setup_margin 0.1 {*}[hold_repair_options]
 foreach inst $held {
   $inst setDoNotTouch 0
 }
