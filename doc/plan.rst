@@ -459,3 +459,74 @@ The 70 clusters (1,330 cells) are 62 spread over the standard-cell area and 8 ar
 proportion to the cells in it (largest remainder), and its clusters stand at the tile's cell centroid. Every input is
 tied low, including the spare flop's clock, reset and scan pins, every output is open, and the spare flops are on no
 scan chain. The spares are ``dont_touch``, so that no repair uses them.
+
+Revision, spares and hold in the flow
+=====================================
+
+From release 2.0 the flow itself ties in the layout revision, places the spare cells and closes hold on the sign-off's
+own extraction, so that a new full build needs no ECO for them. The revision and the spares are added in a stage of
+their own between the clock tree and routing (``make spares``), and hold is closed in a stage after detailed routing
+that keeps the routed database before it. The cells of the tree stage are locked while the new cells are legalised,
+so the tree is not disturbed.
+
+Layout revision
+---------------
+
+``ID[7:0]`` is 0x03 in release 2.0, built as in release 1.1: one ``sg13g2_tiehi`` and ``sg13g2_tielo`` pair per bit
+beside its response register, a ``sg13g2_mux2_1`` in front of the register's data pin, and the decode of word address
+0 during an access (two ``nor4``, one ``nor2``, one ``and4``). The 28 cells and the tie wires are ``dont_touch``, so
+that no later repair folds the constant into the read logic or buffers a tie wire. The RTL keeps ``ID`` at 0x43505401,
+which the testbench expects. The patch ``flow/revision.patch`` changes only the two ID constants (RTL and testbench
+model) to 0x43505403, ``make revision-source`` applies it to a copy with its own design.json, and the routed netlist is
+proved equal to that copy (``make equivalence``). A sign-off configuration judges the 2.0 layout against the same copy.
+
+Spare cells
+-----------
+
+The spare stage counts the design's cells by function, leaving out the clock trees and the tie cells: 97,420 cells on
+the 1.0 RTL. A cluster holds a fixed part (a scan flop, a ``mux2``, a ``buf_4`` and a ``tiehi``) and 10 logic cells
+shared out by largest remainder over ``inv``, ``a22oi``, ``nand2``, ``nor2``, ``o21ai``, ``a21oi`` and ``xnor2`` (with
+``xor2``) in proportion to their count in the design. The spares are 1% of the design's cells, so the number of
+clusters is 0.01 x 97,420 / 14 = 70. Eight of them stand around the loop-state register file, 10 um outside its cells'
+outline, and the other 62 are spread over 8 x 6 tiles of the core in proportion to the cells in each tile (largest
+remainder), at the tile's cell centroid.
+
+.. list-table:: One spare cluster on the 1.0 RTL
+   :header-rows: 1
+
+   * - Cell
+     - Count
+   * - ``sg13g2_inv_1``
+     - 3
+   * - ``sg13g2_a22oi_1``
+     - 2
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_o21ai_1``, ``sg13g2_a21oi_1``, ``sg13g2_xnor2_1``
+     - 1 each
+   * - ``sg13g2_sdfrbpq_1``, ``sg13g2_mux2_1``, ``sg13g2_buf_4``, ``sg13g2_tiehi``
+     - 1 each
+   * - ``sg13g2_tielo``, tying the inputs, at most 8 each
+     - 4
+
+The 70 clusters hold 1,260 cells. Every input is tied low, the flop's clock, reset and scan pins included, every
+output is open, and no spare flop is on a scan chain. The logic cells are ``dont_touch``. The flops are not, because a
+``dont_touch`` flop stops the clock tree builder. The flow check accepts an unclocked register only where its clock pin
+is wired to a tie cell.
+
+Hold on extracted routes
+------------------------
+
+The sign-off extracts the routed layout once, with the kit's rules file and the cut resistances of the technology LEF
+(22 ohm on ``Cont``, 20 ohm on ``Via1`` to ``Via4``), and scales the capacitance by 1.12 for the slow corner and 0.88
+for the fast corner. The flow's extraction of release 1.0, with the platform's RC settings and one set of parasitics
+for both corners, read 0.049 ns more hold than the sign-off. The hold stage therefore extracts the routed DEF with the
+sign-off's extractor and settings, which gives the sign-off's parasitics exactly, and repairs hold at the fast corner in both modes with
+scan paths timed. Only buffers and delay cells are added. Routed cells keep their place and size, and every net with a
+pin on a new cell is routed again. The final layout is then extracted the same way and timed at both corners, in
+both modes.
+
+The repair aims at 0.06 ns. The target is 0.05 ns as the sign-off reads hold, which the block keeps for the top's
+flat timing and the hand-off models, and 0.01 ns covers the nets that the repair makes or splits, which it sees only
+as placement estimates until they are routed. On the 1.0 RTL those estimates came within 0.002 ns of their extraction
+at every aim tried (0.05, 0.06 and 0.08 ns). Each repair leaves 0.1 ns of setup slack on its path. Only the endpoints
+below the aim are padded: padding those that meet it narrowly as well took 1,646 cells in place of 62 for the same
+61 endpoints.

@@ -148,3 +148,13 @@ the sign-off command's.
      - 0
      - 1,745,975 (1.0: 1,710,482)
      - `signoff-5.rst`
+   * - route-4
+     - detailed route with the revision and spare stage and the hold stage on the sign-off's extraction (1.0 RTL);
+       ``--only slack`` of the sign-off on its layout
+     - +0.775
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 1,726,599
+     - `route-4.rst`
