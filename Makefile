@@ -226,7 +226,7 @@ check-flow-cases:
 REVISION_SOURCE := build/revision/src
 REVISION_RTL := $(addprefix $(REVISION_SOURCE)/,$(RTL_FILES))
 
-.PHONY: revision-source equivalence-case
+.PHONY: revision-source revision-synth equivalence-case
 revision-source: $(REVISION_SOURCE)/design.json
 $(REVISION_SOURCE)/design.json: flow/revision.patch $(RTL_FILES) tb/cpt_model_pkg.sv tb/cpt_tb.sv $(DESIGN)
 	rm -rf $(REVISION_SOURCE)
@@ -238,6 +238,13 @@ $(REVISION_SOURCE)/design.json: flow/revision.patch $(RTL_FILES) tb/cpt_model_pk
 	  d["bench"]["files"] = [sys.argv[2] + "/" + f for f in d["bench"]["files"]]; \
 	  d["model"] = sys.argv[2] + "/" + d["model"]; \
 	  json.dump(d, open(sys.argv[3], "w"), indent=2)' $(DESIGN) $(REVISION_SOURCE) $@
+
+# the patched RTL synthesized, as a sign-off configuration on the patched copy takes it for its
+# netlist comparison
+revision-synth: build/revision/synth/synth.v
+build/revision/synth/synth.v: $(REVISION_SOURCE)/design.json tools/synth.tcl
+	@mkdir -p $(@D)
+	$(SYNTHESIZE) $@ $(TOP) $(REVISION_RTL) 2>&1 | tee $(@D)/synth.log
 
 # the routed, scan-stitched netlist against the patched RTL
 equivalence: $(BUILD)/equivalence/proved

@@ -116,8 +116,7 @@ if {$regfile_box eq {}} {
   error "no cells of u_loop_state"
 }
 
-# largest remainder: shares of a whole number in proportion to weights, each share a list of
-# key, whole part and remainder
+# largest remainder: a whole number shared out in proportion to the weights of a dict
 proc apportion {weights total} {
   set sum [tcl::mathop::+ {*}[dict values $weights]]
   set shares {}
@@ -170,7 +169,7 @@ dict for {tile clusters} [apportion $tile_count $cluster_spread] {
   set x [expr {[dict get $tile_x $tile] / $count}]
   set y [expr {[dict get $tile_y $tile] / $count}]
   for {set index 0} {$index < $clusters} {incr index} {
-    # clusters of one tile stand apart along the tile's middle row
+    # clusters of one tile stand apart along the row through its centroid
     set offset [expr {($index - ($clusters - 1) / 2.0) * $tile_width / $dbu / ($clusters + 1)}]
     lappend sites [list [expr {$x + $offset}] $y]
   }
