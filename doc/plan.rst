@@ -478,7 +478,8 @@ beside its response register, a ``sg13g2_mux2_1`` in front of the register's dat
 that no later repair folds the constant into the read logic or buffers a tie wire. The RTL keeps ``ID`` at 0x43505401,
 which the testbench expects. The patch ``flow/revision.patch`` changes only the two ID constants (RTL and testbench
 model) to 0x43505403, ``make revision-source`` applies it to a copy with its own design.json, and the routed netlist is
-proved equal to that copy (``make equivalence``). A sign-off configuration judges the 2.0 layout against the same copy.
+proved equal to that copy (``make equivalence``). A sign-off configuration judges the 2.0 layout against the same copy,
+with the copy's synthesis (``make revision-synth``) as the netlist that the layout is compared with.
 
 Spare cells
 -----------

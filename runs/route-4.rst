@@ -162,15 +162,23 @@ first aim (0.08 ns), whose revision cells and wires equal the final layout's, an
      - 2 s
      - 103,887, of which 1,288 new
    * - Routing (to detailed routing)
-     - 18 s
+     - 18 to 21 s
      - 104,208
    * - Hold stage (two extractions of about 40 s, repair, routing, three timing sessions)
      - 105 to 172 s
      - 104,270
 
+With the stamps of the three stages removed, a rerun from the tree stage's database gave the same final DEF. A change
+to the spare script that left its DEF as it was stopped there: routing and the hold stage did not run again.
+
 What was not run
 ================
 
-The whole sign-off was not run on this layout, and no sign-off configuration judges it against the patched copy yet.
+The whole sign-off was not run on this layout, and no sign-off configuration judges it against the patched copy yet;
+``signoff/cpt.toml`` still names the unpatched design and synthesis, so its equiv and rtl checks would find the ID
+bits different. The hand-off views, the GDS, the hand-off and abstract checks and the scan shift through the routed
+netlist (16 chains) passed on this layout. ECO 1 (``make eco eco-equivalence``), which CI still runs, was run on it
+too and passed, but it adds a second revision (0x02) and 70 more clusters on top of the flow's, which has no use on a
+2.0 layout.
 The clock-gated RTL, the scan chains ordered by clock-tree leaf and the gates near the clock root of release 2.0 were
 not in this build, so its figures are those of the 1.0 RTL.
