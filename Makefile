@@ -389,6 +389,7 @@ $(POWER_WINDOWS): power-%:
 SIGNOFF_RUN = signoff run signoff/cpt.toml -j 8
 
 ci:
+	$(MAKE) revision-source
 	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out build/signoff-ci
 	$(MAKE) lockstep lockstep-cases
 	$(MAKE) route gds equivalence check-flow check-flow-cases check-floorplan check-floorplan-cases
@@ -399,8 +400,8 @@ ci:
 # everything from an empty build folder, then the whole sign-off, the own checks, the power windows
 # and the gating check on the idle window; SIGNOFF_OPTIONS=--record renews runs/signoff.csv from this run
 signoff:
-	rm -rf $(BUILD) build/checks build/signoff build/signoff-power-*
-	$(MAKE) lockstep route gds views equivalence check-flow check-floorplan check-xreset check-scan report-regfile \
+	rm -rf $(BUILD) build/revision build/checks build/signoff build/signoff-power-*
+	$(MAKE) lockstep revision-synth route gds views equivalence check-flow check-floorplan check-xreset check-scan report-regfile \
 	  check-handoff check-abstract compare-models
 	$(SIGNOFF_RUN) $(SIGNOFF_OPTIONS)
 	$(MAKE) report-final report-hold
@@ -457,20 +458,21 @@ GATING_IDLE := 27300:34300
 GATING_GATES := '*u_unit_gate*' '*u_read_gate*'
 GATING_SIM = python3 tests/check_gating.py probe --netlist $(2) --vcd $(1)/power.vcd --out $(1)/probe.sv $(GATING_GATES) && \
   $(SIMULATE) $(1)/power.log gating_probe -DFUNCTIONAL $(CELL_MODELS) $(SRAM_MODELS) $(filter %_pkg.sv,$(RTL_FILES)) \
-  $(2) tb/cpt_model_pkg.sv tb/cpt_tb.sv $(1)/probe.sv +test=power +period_ns=7.6368 > /dev/null && \
+  $(2) $(REVISION_SOURCE)/tb/cpt_model_pkg.sv $(REVISION_SOURCE)/tb/cpt_tb.sv $(1)/probe.sv +test=power +period_ns=7.6368 \
+  > /dev/null && \
   { grep -q '^BENCH PASS' $(1)/power.log || { echo "GATING FAIL: the power run did not pass, see $(1)/power.log"; false; }; }
 GATING_CHECK = python3 tests/check_gating.py check --netlist $(2) --vcd $(1)/power.vcd --idle $(GATING_IDLE)
 GATING_ACTIVITY = --activity $(1) --report $(GATING_SIGNOFF)/report.json
 
 .PHONY: gating gating-cases
-gating:
+gating: $(REVISION_SOURCE)/design.json
 	@mkdir -p $(GATING)
 	@$(call GATING_SIM,$(GATING),$(GATING_NETLIST))
 	$(call GATING_CHECK,$(GATING),$(GATING_NETLIST)) $(call GATING_ACTIVITY,$(GATING_SIGNOFF)/activity/activity.tcl) \
 	  $(GATING_GATES)
 
 # netlist cases are simulated again; activity cases are read with the dump that make gating left
-gating-cases:
+gating-cases: $(REVISION_SOURCE)/design.json
 	@mkdir -p $(GATING)/case
 	@for case in tests/cases/gating_netlist_*.sed; do \
 	  sed -f $$case $(GATING_NETLIST) > $(GATING)/case/netlist.v; \

@@ -1,9 +1,11 @@
 include = "signoff/cpt.limits.toml"
-design = "design.json"
+# the RTL and testbench with ID[7:0] at the layout revision that the flow ties in (flow/revision.patch),
+# and that copy synthesized; make revision-source and revision-synth build them
+design = "build/revision/src/design.json"
 patience = 3
 
 [files]
-synth = "build/flow/synth/synth.v"
+synth = "build/revision/synth/synth.v"
 def = "build/flow/final/final.def"
 gds = "build/flow/final/final.gds"
 
