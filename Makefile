@@ -284,6 +284,38 @@ bench:
 	  [ "$$result" = "BENCH PASS" ] || status=1; \
 	done; exit $$status
 
+# peak bench: close and equal lag powers, each peak checked on the record frames; and the RTL cases that
+# it must fail on. $(1) folder, $(2) RTL, $(3) run
+PEAK_RUNS := margins ties
+PEAK = $(SIMULATE) $(1)/$(3).log peak_tb -DFUNCTIONAL $(SRAM_MODELS) tb/models/sg13g2_slgcp_1.v $(2) tb/cpt_model_pkg.sv \
+  tests/peak_scenes_pkg.sv tests/peak_tb.sv +test=$(3) +period_ns=7.6368
+
+.PHONY: peak-bench peak-bench-cases
+peak-bench:
+	@status=0; for run in $(PEAK_RUNS); do \
+	  $(call PEAK,$(CHECKS)/peak,$(RTL_FILES),$$run) > /dev/null; \
+	  result=$$(grep -E '^BENCH (PASS|FAIL)' $(CHECKS)/peak/$$run.log | tail -n 1); \
+	  printf '%-8s %s\n' $$run "$${result:-no result}"; \
+	  if [ "$$result" != "BENCH PASS" ] || grep -q '^BENCH FAIL' $(CHECKS)/peak/$$run.log; then status=1; fi; \
+	done; exit $$status
+
+peak-bench-cases:
+	@for case in tests/cases/peak_*.sed; do \
+	  rm -rf $(CHECKS)/peak/case; \
+	  for file in $(RTL_FILES); do mkdir -p $(CHECKS)/peak/case/$$(dirname $$file); sed -f $$case $$file > $(CHECKS)/peak/case/$$file; done; \
+	  if diff -rq rtl $(CHECKS)/peak/case/rtl > /dev/null; then echo "$$case: changes no line of the RTL"; exit 1; fi; \
+	  failed=0; \
+	  for run in $(PEAK_RUNS); do \
+	    $(call PEAK,$(CHECKS)/peak/case,$(addprefix $(CHECKS)/peak/case/,$(RTL_FILES)),$$run) > /dev/null; \
+	    if grep -q '^BENCH FAIL' $(CHECKS)/peak/case/$$run.log; then \
+	      failed=1; echo "$$case: run $$run fails as it must"; grep '^BENCH FAIL' $(CHECKS)/peak/case/$$run.log | head -n 2; \
+	    elif ! grep -q '^BENCH PASS' $(CHECKS)/peak/case/$$run.log; then \
+	      echo "$$case: run $$run did not run"; exit 1; \
+	    fi; \
+	  done; \
+	  [ $$failed = 1 ] || { echo "$$case: passed the peak bench, but must fail it"; exit 1; }; \
+	done
+
 # worst paths, clock arrivals, SRAM reads and register file of the signed-off layout, one corner
 # and one mode to a session, on the sign-off run's own extraction at each corner
 SIGNOFF_DIR := build/signoff/cpt
