@@ -264,6 +264,17 @@ check-scan-cases: $(SCAN_NETLIST)
 	  fi; \
 	done
 
+# clock trees: insertion and skew at both corners, and the cells and wire that run free against those
+# behind each gate, on the latest layout with a tree
+CLOCK_TREE_DB := $(firstword $(wildcard $(BUILD)/final/final.odb) $(BUILD)/cts/cts.odb)
+
+.PHONY: report-clock-tree
+report-clock-tree: $(CLOCK_TREE_DB) flow/clock_tree_report.tcl
+	@mkdir -p $(BUILD)/reports
+	LAYOUT_DB=$< REPORT_SPEF=$(BUILD)/route/final.spef REPORT=$(BUILD)/reports/clock_tree.txt $(LAYOUT) \
+	  flow/clock_tree_report.tcl > $(BUILD)/reports/clock_tree.log 2>&1 || { tail -n 5 $(BUILD)/reports/clock_tree.log; exit 1; }
+	cat $(BUILD)/reports/clock_tree.txt
+
 # register file: placed area and read-path slack at both corners, on the latest layout
 REGFILE_DB := $(firstword $(wildcard $(BUILD)/final/final.odb $(BUILD)/cts/cts.odb) $(BUILD)/place/place.odb)
 
@@ -419,7 +430,7 @@ ci:
 	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out build/signoff-ci
 	$(MAKE) route gds equivalence check-flow check-flow-cases check-floorplan check-floorplan-cases
 	$(SIGNOFF_RUN) --early $(BUILD)/place/place.def --out build/signoff-early
-	$(MAKE) check-xreset check-xreset-cases check-scan check-scan-cases report-regfile
+	$(MAKE) check-xreset check-xreset-cases check-scan check-scan-cases report-regfile report-clock-tree
 	$(MAKE) check-handoff check-handoff-cases check-abstract check-abstract-cases
 	$(MAKE) eco eco-equivalence eco-views
 

@@ -38,6 +38,8 @@ set cts_buffer_distance 400.0
 # inverters only: a tree of the buffer family came out a third slower (2.55 against 1.69 ns at slow)
 set cts_cells {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
 set cts_max_skew 0.15
+# unit clock gates stand in a cluster at their clock's port
+set unit_gate_pattern {*.u_unit_gate.u_gate}
 set sram_clock_buffer sg13g2_buf_8
 set sram_tap_inverter sg13g2_inv_8
 set sram_lead_tolerance 0.08
