@@ -53,7 +53,7 @@ $(BUILD)/place/place.def: $(BUILD)/place/place.stamp
 $(BUILD)/place.png: $(BUILD)/place/place.def flow/picture.tcl
 	LAYOUT_DEF=$< LAYOUT_PICTURE=$@ $(PICTURE) flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
 
-# clock trees with the SRAM clock lead, timing repair at both corners
+# unit gates at the clock root, clock trees with the SRAM clock lead, timing repair at both corners
 cts: $(BUILD)/cts/cts.def
 $(BUILD)/cts/cts.stamp: $(BUILD)/place/place.def $(FLOW_COMMON) $(CTS_SCRIPTS) FORCE
 	$(call stamp)
@@ -164,19 +164,21 @@ compare-models: views
 
 .PHONY: check-handoff check-handoff-cases check-abstract check-abstract-cases compare-models
 
-# floorplan and scan targets on the placed layout, and the cases that must fail them
-CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --outline $(BUILD)/floorplan/outline.tcl --settings flow/settings.tcl --chains
+# floorplan, clock gate and scan targets on the layout with its clock tree and chains, and the cases
+# that must fail them
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --outline $(BUILD)/floorplan/outline.tcl --settings flow/settings.tcl \
+  --tree --chains
 
-check-floorplan: $(BUILD)/place/place.def
+check-floorplan: $(BUILD)/cts/cts.def
 	$(CHECK_FLOORPLAN) --def $<
 
-check-floorplan-cases: $(BUILD)/place/place.def
+check-floorplan-cases: $(BUILD)/cts/cts.def
 	@for case in tests/cases/floorplan_*.sed; do \
-	  sed -f $$case $< > $(BUILD)/place/case.def; \
-	  if $(CHECK_FLOORPLAN) --def $(BUILD)/place/case.def > $(BUILD)/place/case.log 2>&1; then \
+	  sed -f $$case $< > $(BUILD)/cts/case.def; \
+	  if $(CHECK_FLOORPLAN) --def $(BUILD)/cts/case.def > $(BUILD)/cts/case.log 2>&1; then \
 	    echo "$$case: passed the floorplan check, but must fail it"; exit 1; \
 	  else \
-	    echo "$$case: fails as it must"; grep FAIL $(BUILD)/place/case.log; \
+	    echo "$$case: fails as it must"; grep FAIL $(BUILD)/cts/case.log; \
 	  fi; \
 	done
 

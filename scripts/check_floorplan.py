@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Hold a placed layout (DEF) and the flow's settings to the floorplan and scan targets."""
+"""Hold a layout (DEF) and the flow's settings to the floorplan, clock gate and scan targets."""
 
 import argparse
+import fnmatch
 import glob
 import os
 import re
@@ -19,6 +20,8 @@ PLANNED_FACING = {
     "u_records": "north", "u_unwrap": "south",
 }
 SIGNAL_TOP = "Metal5"
+# how much farther from its clock port than the nearest row a unit clock gate may stand
+CLUSTER_REACH = 50.0
 LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 TOLERANCE = 0.5
 
@@ -123,6 +126,7 @@ def main():
     parser.add_argument("--outline", required=True, help="the floorplan stage's record of areas and outline")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--chains", action="store_true", help="scan chains are stitched")
+    parser.add_argument("--tree", action="store_true", help="clock trees are built")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -271,12 +275,16 @@ def main():
     registers = {name for name, entry in layout["components"].items() if re.match(r"sg13g2_s?df", entry[0])}
     plain = [name for name in registers if not layout["components"][name][0].startswith("sg13g2_sdf")]
     report.check(not plain, "every register is a scan register", ", ".join(plain[:5]))
+    if args.tree or args.chains:
+        nets = connectivity(layout, outputs)
+    if args.tree:
+        check_tree(layout, outputs, settings, report, nets)
     if args.chains:
-        check_chains(layout, outputs, registers, settings, report)
+        check_chains(layout, outputs, registers, settings, report, nets)
     return finish(report)
 
 
-def check_chains(layout, outputs, registers, settings, report):
+def connectivity(layout, outputs):
     loads = defaultdict(list)
     driven = {}
     for block in layout["nets"].split("\n    - ")[1:]:
@@ -290,16 +298,72 @@ def check_chains(layout, outputs, registers, settings, report):
                 driven[(instance, pin)] = name
             else:
                 loads[name].append((instance, pin))
-
     net_of_pin = {}
     for net, members in loads.items():
         for member in members:
             net_of_pin[member] = net
     driver_of_net = {net: key for key, net in driven.items()}
+    return loads, driven, net_of_pin, driver_of_net
+
+
+def is_tree_cell(layout, instance):
+    return instance != "PIN" and re.match(r"sg13g2_(buf|inv)_", layout["components"][instance][0])
+
+
+def check_tree(layout, outputs, settings, report, nets):
+    loads, driven, net_of_pin, driver_of_net = nets
+    pattern = settings["unit_gate_pattern"]
+    gates = [name for name, entry in layout["components"].items() if "GCLK" in outputs.get(entry[0], ())]
+    unit_gates = [name for name in gates if fnmatch.fnmatchcase(name.replace("\\", ""), pattern)]
+    report.check(bool(unit_gates), f"unit clock gates match {pattern}", f"{len(unit_gates)} of {len(gates)} clock gates")
+
+    # each unit gate near the port of its clock: no farther than the nearest row by more than the reach
+    pins = {name: layout["pins"][name][1] for name in layout["pins"] if layout["pins"][name][1]}
+    far = []
+    for gate in unit_gates:
+        net = net_of_pin.get((gate, "CLK"))
+        port = None
+        for _ in range(8):
+            if net is None:
+                break
+            port = next((pin for instance, pin in loads[net] if instance == "PIN"), None)
+            if port:
+                break
+            driver = driver_of_net.get(net)
+            if driver is None or not is_tree_cell(layout, driver[0]):
+                break
+            net = net_of_pin.get((driver[0], "A"))
+        if port not in pins:
+            far.append(f"{gate} (no clock port)")
+            continue
+        port_x, port_y = micron(layout, int(pins[port].group(1))), micron(layout, int(pins[port].group(2)))
+        nearest = min(max(micron(layout, x) - port_x, 0.0, port_x - micron(layout, x + n * step)) + abs(micron(layout, y) - port_y)
+                      for x, y, n, step in layout["rows"])
+        _, x, y, _ = layout["components"][gate]
+        distance = abs(micron(layout, x) - port_x) + abs(micron(layout, y) - port_y)
+        if distance > nearest + CLUSTER_REACH:
+            far.append(f"{gate} {distance:.0f} um from {port}, nearest row {nearest:.0f} um")
+    report.check(unit_gates and not far, f"unit gates within {CLUSTER_REACH:.0f} um of the nearest rows to their clock port",
+                 "; ".join(far[:3]))
+
+    # a subtree below every gate: a unit gate drives tree cells only, and no gate more than a leaf's fanout
+    limit = int(settings["cts_cluster_size"])
+    bare = []
+    for gate in gates:
+        net = driven.get((gate, "GCLK"))
+        sinks = loads.get(net, [])
+        direct = [instance for instance, pin in sinks if not is_tree_cell(layout, instance)]
+        if not sinks or len(sinks) > limit or (gate in unit_gates and direct):
+            bare.append(f"{gate} ({len(sinks)} loads, {len(direct)} not tree cells)")
+    report.check(gates and not bare, "a subtree below every clock gate", "; ".join(bare[:3]))
+
+
+def check_chains(layout, outputs, registers, settings, report, nets):
+    loads, driven, net_of_pin, driver_of_net = nets
 
     def domain(register):
         net = net_of_pin.get((register, "CLK"))
-        for _ in range(32):
+        for _ in range(256):
             if net is None:
                 return None
             if ("PIN", "clk_core") in loads[net] or net == "clk_core":
@@ -314,7 +378,7 @@ def check_chains(layout, outputs, registers, settings, report):
         return None
 
     def is_repeater(instance):
-        return instance != "PIN" and re.match(r"sg13g2_(buf|inv)_", layout["components"][instance][0])
+        return is_tree_cell(layout, instance)
 
     # the next scan input or scan output behind a net, through repeaters that repair put in
     def next_stops(net, index):
@@ -356,6 +420,7 @@ def check_chains(layout, outputs, registers, settings, report):
         return
     missed = registers - seen
     report.check(not missed, "every register on a chain", f"{len(missed)} left out")
+
     core_chains = int(settings["core_chains"])
     for name, indexes in (("clk_core", range(core_chains)), ("clk_fabric", range(core_chains, len(chains)))):
         lengths = [len(chains[index]) for index in indexes]
