@@ -13,8 +13,8 @@ RTL_INCLUDES := $(call design_list,inc)
 
 FLOW_COMMON := flow/settings.tcl flow/libraries.tcl constraints/cpt_func.sdc
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/keepout.tcl flow/pins.tcl flow/scan_swap.tcl flow/power_grid.tcl
-PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl
-CTS_SCRIPTS := flow/cts.tcl flow/report.tcl $(LAYOUT_HOOKS)
+PLACE_SCRIPTS := flow/place.tcl
+CTS_SCRIPTS := flow/cts.tcl flow/scan_stitch.tcl flow/report.tcl $(LAYOUT_HOOKS)
 ROUTE_SCRIPTS := flow/route.tcl flow/report.tcl flow/route_checks.tcl flow/route_timing.tcl flow/shift_check.tcl \
   constraints/cpt_shift.sdc $(LAYOUT_HOOKS)
 
@@ -44,7 +44,7 @@ $(BUILD)/floorplan/floorplan.stamp: $(BUILD)/synth/synth.v $(FLOW_COMMON) $(FLOO
 $(BUILD)/floorplan/floorplan.def: $(BUILD)/floorplan/floorplan.stamp
 	BUILD_DIR=$(BUILD) $(LAYOUT) flow/floorplan.tcl 2>&1 | tee $(@D)/floorplan.log
 
-# placement, scan stitching, repair
+# placement and repair
 place: $(BUILD)/place/place.def $(BUILD)/place.png
 $(BUILD)/place/place.stamp: $(BUILD)/floorplan/floorplan.def $(FLOW_COMMON) $(PLACE_SCRIPTS) FORCE
 	$(call stamp)
@@ -53,7 +53,8 @@ $(BUILD)/place/place.def: $(BUILD)/place/place.stamp
 $(BUILD)/place.png: $(BUILD)/place/place.def flow/picture.tcl
 	LAYOUT_DEF=$< LAYOUT_PICTURE=$@ $(PICTURE) flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
 
-# unit gates at the clock root, clock trees with the SRAM clock lead, timing repair at both corners
+# unit gates at the clock root, clock trees with the SRAM clock lead, scan chains by clock leaf, timing
+# repair at both corners
 cts: $(BUILD)/cts/cts.def
 $(BUILD)/cts/cts.stamp: $(BUILD)/place/place.def $(FLOW_COMMON) $(CTS_SCRIPTS) FORCE
 	$(call stamp)
@@ -240,14 +241,14 @@ check-xreset-cases:
 	  fi; \
 	done
 
-# scan shift on the routed netlist, or else on the placed one; chain lengths from the stitch report
-SCAN_NETLIST := $(firstword $(wildcard $(BUILD)/final/final.v) $(CHECKS)/scan/place.v)
+# scan shift on the routed netlist, or else on the one with the clock tree; chain lengths from the stitch report
+SCAN_NETLIST := $(firstword $(wildcard $(BUILD)/final/final.v) $(CHECKS)/scan/cts.v)
 SCAN = $(SIMULATE) $(1)/scan.log scan_tb -DFUNCTIONAL $(CELL_MODELS) $(SRAM_MODELS) $(2) tests/scan_tb.sv \
-  $$(sed -nE 's/^scan chain ([0-9]+): .*, ([0-9]+) registers,.*/+chain\1=\2/p' $(BUILD)/place/place.log)
+  $$(sed -nE 's/^scan chain ([0-9]+): .*, ([0-9]+) registers,.*/+chain\1=\2/p' $(BUILD)/cts/cts.log)
 
-$(CHECKS)/scan/place.v: $(BUILD)/place/place.def flow/netlist.tcl
+$(CHECKS)/scan/cts.v: $(BUILD)/cts/cts.def flow/netlist.tcl
 	@mkdir -p $(@D)
-	LAYOUT_DB=$(BUILD)/place/place.odb NETLIST=$@ $(LAYOUT) flow/netlist.tcl > $(@D)/netlist.log 2>&1
+	LAYOUT_DB=$(BUILD)/cts/cts.odb NETLIST=$@ $(LAYOUT) flow/netlist.tcl > $(@D)/netlist.log 2>&1
 
 check-scan: $(SCAN_NETLIST)
 	$(call SCAN,$(CHECKS)/scan,$<)

@@ -543,6 +543,10 @@ if {[llength $bare]} {
 }
 puts "clock tree: all $gate_count clock gates drive subtrees of their own, [llength $unit_gates] of them unit gates"
 
+# scan chains by clock-tree leaf
+source flow/scan_stitch.tcl
+detailed_placement
+
 # timing repair against the port budgets at the mean arrival, both corners
 read_sdc constraints/cpt_func.sdc
 unset_case_analysis [get_ports {scan_en scan_mode}]

@@ -110,8 +110,7 @@ foreach net [lsort -unique $read_nets] {
   set_dont_touch [get_nets $net]
 }
 
-# chains by location, then the timing-driven placement around the held registers
-source flow/scan_stitch.tcl
+# timing-driven placement around the held registers; the scan chains follow the clock tree
 global_placement -incremental -density $place_density -timing_driven
 
 estimate_parasitics -placement

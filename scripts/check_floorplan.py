@@ -378,7 +378,7 @@ def check_chains(layout, outputs, registers, settings, report, nets):
         return None
 
     def is_repeater(instance):
-        return is_tree_cell(layout, instance)
+        return instance != "PIN" and re.match(r"sg13g2_(buf|inv|dlygate)", layout["components"][instance][0])
 
     # the next scan input or scan output behind a net, through repeaters that repair put in
     def next_stops(net, index):
@@ -420,6 +420,18 @@ def check_chains(layout, outputs, registers, settings, report, nets):
         return
     missed = registers - seen
     report.check(not missed, "every register on a chain", f"{len(missed)} left out")
+
+    # consecutive registers share a clock-tree leaf: each leaf is one run of a chain, except that a
+    # register may be moved to the end of its chain, away from a synchronizer's first stage
+    scattered = []
+    for index, members in chains.items():
+        leaves = [net_of_pin.get((register, "CLK")) for register in members]
+        runs = 1 + sum(a != b for a, b in zip(leaves, leaves[1:]))
+        excess = runs - len(set(leaves))
+        moved_end = len(leaves) > 1 and leaves[-1] != leaves[-2] and leaves[-1] in leaves[:-1]
+        if excess > 1 or (excess == 1 and not moved_end):
+            scattered.append(f"chain {index}: {runs} runs on {len(set(leaves))} leaves")
+    report.check(not scattered, "chains visit each clock-tree leaf in one run", "; ".join(scattered[:3]))
 
     core_chains = int(settings["core_chains"])
     for name, indexes in (("clk_core", range(core_chains)), ("clk_fabric", range(core_chains, len(chains)))):
