@@ -13,8 +13,8 @@ RTL_INCLUDES := $(call design_list,inc)
 
 FLOW_COMMON := flow/settings.tcl flow/libraries.tcl constraints/cpt_func.sdc
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/keepout.tcl flow/pins.tcl flow/scan_swap.tcl flow/power_grid.tcl
-PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl
-CTS_SCRIPTS := flow/cts.tcl flow/report.tcl $(LAYOUT_HOOKS)
+PLACE_SCRIPTS := flow/place.tcl
+CTS_SCRIPTS := flow/cts.tcl flow/scan_stitch.tcl flow/report.tcl $(LAYOUT_HOOKS)
 SPARE_SCRIPTS := flow/spares.tcl flow/revision.tcl
 ROUTE_SCRIPTS := flow/route.tcl flow/report.tcl $(LAYOUT_HOOKS)
 HOLD_SCRIPTS := flow/extract.tcl flow/route_hold.tcl flow/report.tcl flow/route_checks.tcl flow/route_timing.tcl \
@@ -46,7 +46,7 @@ $(BUILD)/floorplan/floorplan.stamp: $(BUILD)/synth/synth.v $(FLOW_COMMON) $(FLOO
 $(BUILD)/floorplan/floorplan.def: $(BUILD)/floorplan/floorplan.stamp
 	BUILD_DIR=$(BUILD) $(LAYOUT) flow/floorplan.tcl 2>&1 | tee $(@D)/floorplan.log
 
-# placement, scan stitching, repair
+# placement and repair
 place: $(BUILD)/place/place.def $(BUILD)/place.png
 $(BUILD)/place/place.stamp: $(BUILD)/floorplan/floorplan.def $(FLOW_COMMON) $(PLACE_SCRIPTS) FORCE
 	$(call stamp)
@@ -55,7 +55,8 @@ $(BUILD)/place/place.def: $(BUILD)/place/place.stamp
 $(BUILD)/place.png: $(BUILD)/place/place.def flow/picture.tcl
 	LAYOUT_DEF=$< LAYOUT_PICTURE=$@ $(PICTURE) flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
 
-# clock trees with the SRAM clock lead, timing repair at both corners
+# unit gates at the clock root, clock trees with the SRAM clock lead, scan chains by clock leaf, timing
+# repair at both corners
 cts: $(BUILD)/cts/cts.def
 $(BUILD)/cts/cts.stamp: $(BUILD)/place/place.def $(FLOW_COMMON) $(CTS_SCRIPTS) FORCE
 	$(call stamp)
@@ -189,19 +190,21 @@ compare-models: views
 
 .PHONY: check-handoff check-handoff-cases check-abstract check-abstract-cases compare-models
 
-# floorplan and scan targets on the placed layout, and the cases that must fail them
-CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --outline $(BUILD)/floorplan/outline.tcl --settings flow/settings.tcl --chains
+# floorplan, clock gate and scan targets on the layout with its clock tree and chains, and the cases
+# that must fail them
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --outline $(BUILD)/floorplan/outline.tcl --settings flow/settings.tcl \
+  --tree --chains
 
-check-floorplan: $(BUILD)/place/place.def
+check-floorplan: $(BUILD)/cts/cts.def
 	$(CHECK_FLOORPLAN) --def $<
 
-check-floorplan-cases: $(BUILD)/place/place.def
+check-floorplan-cases: $(BUILD)/cts/cts.def
 	@for case in tests/cases/floorplan_*.sed; do \
-	  sed -f $$case $< > $(BUILD)/place/case.def; \
-	  if $(CHECK_FLOORPLAN) --def $(BUILD)/place/case.def > $(BUILD)/place/case.log 2>&1; then \
+	  sed -f $$case $< > $(BUILD)/cts/case.def; \
+	  if $(CHECK_FLOORPLAN) --def $(BUILD)/cts/case.def > $(BUILD)/cts/case.log 2>&1; then \
 	    echo "$$case: passed the floorplan check, but must fail it"; exit 1; \
 	  else \
-	    echo "$$case: fails as it must"; grep FAIL $(BUILD)/place/case.log; \
+	    echo "$$case: fails as it must"; grep FAIL $(BUILD)/cts/case.log; \
 	  fi; \
 	done
 
@@ -300,14 +303,14 @@ check-xreset-cases:
 	  fi; \
 	done
 
-# scan shift on the routed netlist, or else on the placed one; chain lengths from the stitch report
-SCAN_NETLIST := $(firstword $(wildcard $(BUILD)/final/final.v) $(CHECKS)/scan/place.v)
+# scan shift on the routed netlist, or else on the one with the clock tree; chain lengths from the stitch report
+SCAN_NETLIST := $(firstword $(wildcard $(BUILD)/final/final.v) $(CHECKS)/scan/cts.v)
 SCAN = $(SIMULATE) $(1)/scan.log scan_tb -DFUNCTIONAL $(CELL_MODELS) $(SRAM_MODELS) $(2) tests/scan_tb.sv \
-  $$(sed -nE 's/^scan chain ([0-9]+): .*, ([0-9]+) registers,.*/+chain\1=\2/p' $(BUILD)/place/place.log)
+  $$(sed -nE 's/^scan chain ([0-9]+): .*, ([0-9]+) registers,.*/+chain\1=\2/p' $(BUILD)/cts/cts.log)
 
-$(CHECKS)/scan/place.v: $(BUILD)/place/place.def flow/netlist.tcl
+$(CHECKS)/scan/cts.v: $(BUILD)/cts/cts.def flow/netlist.tcl
 	@mkdir -p $(@D)
-	LAYOUT_DB=$(BUILD)/place/place.odb NETLIST=$@ $(LAYOUT) flow/netlist.tcl > $(@D)/netlist.log 2>&1
+	LAYOUT_DB=$(BUILD)/cts/cts.odb NETLIST=$@ $(LAYOUT) flow/netlist.tcl > $(@D)/netlist.log 2>&1
 
 check-scan: $(SCAN_NETLIST)
 	$(call SCAN,$(CHECKS)/scan,$<)
@@ -325,6 +328,17 @@ check-scan-cases: $(SCAN_NETLIST)
 	    echo "$$case: the simulation did not run"; exit 1; \
 	  fi; \
 	done
+
+# clock trees: insertion and skew at both corners, and the cells and wire that run free against those
+# behind each gate, on the latest layout with a tree
+CLOCK_TREE_DB := $(firstword $(wildcard $(BUILD)/final/final.odb) $(BUILD)/cts/cts.odb)
+
+.PHONY: report-clock-tree
+report-clock-tree: $(CLOCK_TREE_DB) flow/clock_tree_report.tcl
+	@mkdir -p $(BUILD)/reports
+	LAYOUT_DB=$< REPORT_SPEF=$(BUILD)/route/final.spef REPORT=$(BUILD)/reports/clock_tree.txt $(LAYOUT) \
+	  flow/clock_tree_report.tcl > $(BUILD)/reports/clock_tree.log 2>&1 || { tail -n 5 $(BUILD)/reports/clock_tree.log; exit 1; }
+	cat $(BUILD)/reports/clock_tree.txt
 
 # register file: placed area and read-path slack at both corners, on the latest layout
 REGFILE_DB := $(firstword $(wildcard $(BUILD)/final/final.odb $(BUILD)/cts/cts.odb) $(BUILD)/place/place.odb)
@@ -423,10 +437,10 @@ SIGNOFF_RUN = signoff run signoff/cpt.toml -j 8
 ci:
 	$(MAKE) revision-source
 	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out build/signoff-ci
-	$(MAKE) lockstep lockstep-cases
+	$(MAKE) lockstep lockstep-cases peak-bench peak-bench-cases
 	$(MAKE) route gds equivalence check-flow check-flow-cases check-floorplan check-floorplan-cases
 	$(SIGNOFF_RUN) --early $(BUILD)/place/place.def --out build/signoff-early
-	$(MAKE) check-xreset check-xreset-cases check-scan check-scan-cases report-regfile
+	$(MAKE) check-xreset check-xreset-cases check-scan check-scan-cases report-regfile report-clock-tree
 	$(MAKE) check-handoff check-handoff-cases check-abstract check-abstract-cases
 
 # everything from an empty build folder, then the whole sign-off, the own checks, the power windows
@@ -436,7 +450,7 @@ signoff:
 	$(MAKE) lockstep revision-synth route gds views equivalence check-flow check-floorplan check-xreset check-scan report-regfile \
 	  check-handoff check-abstract compare-models
 	$(SIGNOFF_RUN) $(SIGNOFF_OPTIONS)
-	$(MAKE) report-final report-hold
+	$(MAKE) report-final report-hold report-clock-tree
 	$(MAKE) -j 3 power-windows
 	$(MAKE) gating
 
