@@ -319,8 +319,14 @@ a leaf, because the kit's fanout limit of 8 holds on clock nets too. A tree of t
 insertion delay for the same structure. The core tree drives the SRAM clock pins about 1 ns ahead of the registers at
 the slow corner through a tap and a buffer beside each macro, and keeps the registers at the ports within the
 sign-off's window of the mean arrival, since port budgets count from the mean arrival. Clock gates are the kit's
-scan-enabled latch gates (``sg13g2_slgcp_1``) with their test input on ``scan_en``; the lanes, the register-file
-entries and the aiding-table entries are clock gated.
+scan-enabled latch gates (``sg13g2_slgcp_1``) with their test input on ``scan_en`` (`Clock gating`_).
+
+From release 2.0 the 14 unit gates stand in a cluster in the rows nearest the ``clk_core`` pin. The free-running tree
+is built first, with the unit gates off the clock, because the tree builder would otherwise balance the gated
+subtrees by delaying the clock ahead of the gates, where that delay runs in every cycle. Each gate's tree is then
+built on its own net, and chains of inverter pairs, behind the gates or ahead of the free-running tree, bring every
+group to one mean arrival at the slow corner. Two levels of root inverters feed the gates and the free-running tree.
+The table below is release 1.0's; the run record of release 2.0 gives its own.
 
 .. list-table:: Clock arrival at the registers of the signed-off layout (ns)
    :header-rows: 1
@@ -478,7 +484,7 @@ where release 1.0's registers of one region shared most of the tree. A path betw
 them, therefore loses most of its common-path credit against the 5% derates: up to about 0.05 ns of hold at the fast
 corner and 0.13 ns of setup at the slow corner. The gates stay at the root all the same, since the shared trunk to the
 units' regions would toggle between dumps. Hold is repaired in the flow on parasitics extracted from the detailed
-routes (`Hold closure`_), and the scan chains are ordered by clock-tree leaf (`Scan`_), so that scan links stay on
+routes (`Hold on extracted routes`_), and the scan chains are ordered by clock-tree leaf (`Scan`_), so that scan links stay on
 one leaf.
 
 The gates' enables reach them from registers across the die. The latch gate takes its enable at the edge of a clock
@@ -525,14 +531,6 @@ balanced. Release 2.0 stitches them once the clock tree is built, so that consec
 clock-tree leaf wherever they can, and the leaves are visited in placement order. A scan link then sees almost no skew,
 which removes the cause of release 1.0's scan-link hold misses. No chain ends on a synchronizer's first stage.
 
-Hold closure
-============
-
-Hold is repaired at every stage on the flow's estimates, and once more after detailed routing on parasitics extracted
-from the routed wires with the sign-off's rules and corners. The routed change is then routed again incrementally and
-extracted once more, so that the flow's last hold figure is read the way the sign-off reads it. No ECO is needed for
-hold.
-
 Constraints
 ===========
 
@@ -548,7 +546,9 @@ every port has a budget of 0 to 10 ns, a quarter of the 40 ns period.
 ECO 1 and release 1.1
 =====================
 
-Release 1.1 is release 1.0's routed database with one scripted ECO (``eco/eco1.tcl``). The 1.0 RTL and flow scripts
+Release 1.1 is release 1.0's routed database with one scripted ECO (``eco/eco1.tcl``). The ECO's script, patch and
+sign-off configuration stand at commit 14d3163, where ``make signoff`` builds release 1.0 and then the ECO; from
+release 2.0 on, the flow does what the ECO did (`Revision, spares and hold in the flow`_). The 1.0 RTL and flow scripts
 are unchanged, so that the flow still rebuilds the 1.0 database. The RTL and testbench change is the patch
 ``eco/eco1.patch``, which the build applies to a copy. The ECO moves no cell of the 1.0 placement: new cells are
 legalised into free sites while every start cell is locked, and start cells are held at their masters during repair.
