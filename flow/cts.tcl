@@ -153,7 +153,7 @@ proc root_inverter {name input x y} {
   $inverter setLocation [expr {round($x)}] [expr {round($y)}]
   $inverter setPlacementStatus PLACED
   [$inverter findITerm A] connect $input
-  set output [odb::dbNet_create $::block $name]
+  set output [odb::dbNet_create $::block ${name}_out]
   $output setSigType CLOCK
   [$inverter findITerm Y] connect $output
   return $output
@@ -248,7 +248,7 @@ proc insert_chain {name net loads pairs} {
     $inverter setLocation $x $y
     $inverter setPlacementStatus PLACED
     [$inverter findITerm A] connect $input
-    set input [odb::dbNet_create $::block ${name}_delay_$stage]
+    set input [odb::dbNet_create $::block ${name}_delay_${stage}_out]
     $input setSigType CLOCK
     [$inverter findITerm Y] connect $input
     lappend chain $inverter
@@ -283,7 +283,7 @@ foreach gate $unit_gates {
   }
 }
 foreach port [lsort -unique [dict values $unit_gate_ports]] {
-  set net [$block findNet ${port}_root_0]
+  set net [$block findNet ${port}_root_0_out]
   set pins [lmap pin [registers_behind [[$block findBTerm $port] getNet]] { expr {[dict exists $gated_pins $pin] ? [continue] : $pin} }]
   set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] && [$iterm getInst] ni $unit_gates ? $iterm : [continue]} }]
   if {[llength $pins] && [llength $loads]} {
