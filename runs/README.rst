@@ -158,3 +158,23 @@ the sign-off command's.
      - 0
      - 1,726,599
      - `route-4.rst`
+   * - route-5
+     - unit gates at the clock root and scan chains by clock-tree leaf, with the lanes' gates standing in (1.0 RTL);
+       ``--only slack`` of the sign-off on its layout
+     - +0.611
+     - 0
+     - +0.048
+     - 0
+     - 0
+     -
+     - `route-5.rst`
+   * - route-6
+     - first layout of the clock-gated RTL with the 1.0 flow; whole sign-off (fails only ``record``), power windows
+       and the gating check
+     - +0.895
+     - 0
+     - +0.043
+     - 0
+     - 0
+     - 1,716,636
+     - `route-6.rst`
