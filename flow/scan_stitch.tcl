@@ -151,7 +151,7 @@ proc stitch {chain index} {
       error "scan_in\[$index\] already drives [[$iterm getInst] getName]"
     }
   }
-  set previous [odb::dbNet_create $::block [string map {[ _ ] _} [$port getName]]_port]
+  set previous [odb::dbNet_create $::block [string map {[ _ ] _} [$port getName]]_delayed]
   port_buffer $port $net $previous sg13g2_dlygate4sd3_1
   foreach inst $chain {
     [$inst findITerm SCD] connect $previous
