@@ -197,6 +197,17 @@ rises after it. The waveform memories' read gates open only for waveform frames,
 window. ``make gating-cases`` keeps four bad inputs: a netlist whose first unit gate has its enable tied high, a netlist
 with no gate of those names, an activity in which a gate toggles, and an activity line that cannot be read.
 
+Peak bench
+==========
+
+``tests/peak_tb.sv`` (``make peak-bench``, an ``[[extra_bench]]`` of ``signoff/cpt.toml``) drives two back-to-back
+dumps through the ports in each of two runs. ``margins`` puts a rival exactly 1 below the peak for every power bit 0 to
+15, in an earlier and a later beat, and margins under 64 across the step of bit 6; ``ties`` has ties across and within
+beats, in all slot pairs, all 48 lags equal, all zero, three-way ties, and ties at full scale and at power 1. Lags are
+built so that their powers are exact, and every record frame, peak lag and carrier is checked against the reference
+model. The loop gains are 0 and no aiding is sent, so the rotation angle stays 0. ``make peak-bench-cases`` applies
+the bit-6 mutant to a copy of the RTL, and both runs fail.
+
 Not covered
 ===========
 
@@ -207,8 +218,30 @@ the windows that the specification gives.
 Surviving mutants
 -----------------
 
-Three mutants of the sign-off draw change nothing that the ports can show, and survive. Each was applied to a copy of
-the RTL outside the repository, and all twelve runs passed on it in Verilator.
+On the release 2.0 RTL the sign-off's draw leaves three survivors of 30 over all modules (27 caught, 90%; 20 of 20
+in control logic), with the peak bench of the next section counted (``signoff run signoff/cpt.toml -j 6 --only
+lock,design,bench,coverage,mutants``). Without it, as at a release, 26 of 30 are caught, because the fourth, bit 6 of
+the peak unit's beat power stuck at 0, is caught only by the peak bench.
+
+The write clock of power macro u_pow2 inverted
+  The same mutant as in release 1.0's draw, described below.
+
+The unwrap memory's read-gate enable held at 1
+  The read register is then clocked at every edge. The macro's output changes only on a read, so the register loads
+  the value it holds and no port can tell. Only power changes: the gating check (``make gating``) fails on any read or
+  unit gate that opens between dumps, and the kept bad input of that check ties a unit gate's enable high instead.
+
+The downlink's ``frame_truncated`` never reset
+  The flag is read only outside the idle phase, through ``memory_taken`` in the payload phase and in the trailer beat.
+  A core reset forces the idle phase, the downlink's gate lets no edge through until its enable rises, and the edge
+  that leaves the idle phase clears the flag on the mutant as on the RTL, so a value left from before the reset is
+  gone before it is read. A copy with the mutant passed all twelve locked runs and both peak runs, from an all-ones
+  and an all-zeros start in Verilator and in four states in the simulator; a probe beside the real register found
+  them differing in up to 1,643 cycles of a run, never in a cycle where the flag is read. This is simulation evidence,
+  not a proof.
+
+Release 1.0's draw left the three survivors below, each applied to a copy of the RTL outside the repository, where
+all twelve runs passed on it in Verilator.
 
 The bridge's payload address loaded in every fabric cycle
   The register loads the slave's request address, not ``ahb_haddr``. The slave takes an address only in an address
