@@ -443,16 +443,20 @@ ci:
 	$(MAKE) check-xreset check-xreset-cases check-scan check-scan-cases report-regfile report-clock-tree
 	$(MAKE) check-handoff check-handoff-cases check-abstract check-abstract-cases
 
-# everything from an empty build folder, then the whole sign-off, the own checks, the power windows
-# and the gating check on the idle window; SIGNOFF_OPTIONS=--record renews runs/signoff.csv from this run
+# everything from an empty build folder, then the own checks, the whole sign-off, the final reports, the
+# power windows and the gating check; a failing check stops none of the later ones, and the target fails at
+# the end; SIGNOFF_OPTIONS=--record renews runs/signoff.csv from this run
 signoff:
 	rm -rf $(BUILD) build/revision build/checks build/signoff build/signoff-power-*
-	$(MAKE) lockstep revision-synth route gds views equivalence check-flow check-floorplan check-xreset check-scan report-regfile \
-	  check-handoff check-abstract compare-models
-	$(SIGNOFF_RUN) $(SIGNOFF_OPTIONS)
-	$(MAKE) report-final report-hold report-clock-tree
-	$(MAKE) -j 3 power-windows
-	$(MAKE) gating
+	$(MAKE) lockstep revision-synth route gds views equivalence
+	status=0; \
+	$(MAKE) -k check-flow check-floorplan check-xreset check-scan report-regfile check-handoff check-abstract \
+	  compare-models || status=1; \
+	$(SIGNOFF_RUN) $(SIGNOFF_OPTIONS) || status=1; \
+	$(MAKE) report-final report-hold report-clock-tree || status=1; \
+	$(MAKE) -j 3 power-windows || status=1; \
+	$(MAKE) gating || status=1; \
+	exit $$status
 
 .PHONY: bench ci signoff
 
