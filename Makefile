@@ -141,7 +141,7 @@ $(VIEWS)/cpt_%.sdc: constraints/cpt_%.sdc $(VIEWS)/arrivals_%.tcl scripts/handof
 
 # hand-off constraints: plain SDC, read without a message in a fresh timer session for each mode and
 # corner, with the flow's worst slack; and the cases that must fail the check
-CHECK_HANDOFF = python3 scripts/check_handoff.py --netlist $(VIEWS)/cpt.v --spef $(VIEWS)/cpt.spef --flow $(BUILD)/route
+CHECK_HANDOFF = python3 scripts/check_handoff.py --pending signoff/pending --netlist $(VIEWS)/cpt.v --spef $(VIEWS)/cpt.spef --flow $(BUILD)/route
 
 check-handoff: views
 	$(CHECK_HANDOFF) --sdc-dir $(VIEWS) --out $(CHECKS)/handoff

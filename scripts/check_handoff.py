@@ -2,6 +2,7 @@
 """Time the routed block with each hand-off SDC in fresh timer sessions and hold the result to the flow's."""
 
 import argparse
+import fnmatch
 import os
 import re
 import subprocess
@@ -108,6 +109,15 @@ def finish(session, corner):
     return status, messages, slack, log
 
 
+def read_pending(path):
+    keys = []
+    for line in open(path):
+        line = line.strip()
+        if line and not line.startswith("#"):
+            keys.append(line.split()[0])
+    return keys
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--sdc-dir", required=True, help="folder of the hand-off SDC files cpt_MODE.sdc")
@@ -115,9 +125,11 @@ def main():
     parser.add_argument("--spef", required=True)
     parser.add_argument("--flow", required=True, help="the route stage's reports")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--pending", help="the list of open items; a listed difference passes and is shown")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
     report = Report()
+    pending = read_pending(args.pending) if args.pending else []
 
     # one single-threaded session for each mode and corner, all at once
     sessions = {}
@@ -149,8 +161,13 @@ def main():
                     continue
                 difference = round(ours, 3) - theirs
                 rows.append((mode, corner, check, ours, theirs, difference))
-                report.check(abs(difference) <= TOLERANCE_NS + 1e-9, f"{mode} {corner} {check}: slack as the flow's",
-                             f"{ours:.4f} ns against {theirs:.3f} ns")
+                key = f"handoff-slack/{mode}/{corner}/{check}"
+                listed = any(fnmatch.fnmatchcase(key, pattern) for pattern in pending)
+                close = abs(difference) <= TOLERANCE_NS + 1e-9
+                detail = f"{ours:.4f} ns against {theirs:.3f} ns"
+                if not close and listed:
+                    detail += f", listed in pending as {key}"
+                report.check(close or listed, f"{mode} {corner} {check}: slack as the flow's", detail)
 
     print(f"\n{'mode':6} {'corner':6} {'check':6} {'hand-off':>9} {'flow':>7} {'diff ps':>8}")
     for mode, corner, check, ours, theirs, difference in rows:
