@@ -76,95 +76,69 @@ stripes adds to it.
 Power
 =====
 
-The workload run of the testbench (``test=workload``, mode ``func``, the typical corner at 1.20 V and 25 C, clocks at
-their specified periods, 47,973 ns) gives 124.2 mW in the sign-off run of runs/signoff-3.rst, and again in the full
-sign-off of the same layout with ``signoff/cpt.toml`` whose output is ``build/signoff-1.0-start``. That run sends its
-12 dumps back to back, so the lanes work for 35 of its 48 us. In flight they work 384 of the 130,944 cycles of a 1 ms
-epoch.
+Power comes from the sign-off's power check (mode ``func``, the typical corner at 1.20 V and 25 C, clocks at their
+specified periods, activity of a zero-delay simulation of the final netlist, so glitch power is not included). On the
+whole workload run (``test=workload``, 47,973 ns), whose 12 dumps come back to back so that the lanes work for 35 of
+its 48 us, release 2.0 draws 113.0 mW (1.0: 124.2 mW, 1.1: 124.4 mW). In flight the lanes work 384 of the 130,944 cycles
+of a 1 ms epoch, so the block's power is given by windows of the bench runs, each a configuration of its own that
+includes ``signoff/cpt.toml`` and adds a ``[power]`` window (``make -j 3 power-windows``, output in
+``build/signoff-power-WINDOW``).
 
-.. list-table:: Power on the workload run (mW)
-   :header-rows: 1
-
-   * - Part
-     - Power
-   * - SRAM macros
-     - 46.6
-   * - flip-flops and latches
-     - 46.2
-   * - clock tree
-     - 15.1
-   * - combinational logic
-     - 16.3
-   * - total (internal 98.6, switching 25.6, leakage 0.02)
-     - 124.2
-
-The power at the 1 ms epoch is built from windows of the power check on the same layout, one over back-to-back dumps
-and one between dumps. A third window covers a complete power frame. Each window has its own configuration, which
-includes ``signoff/cpt.toml`` and adds a ``[power]`` window, and was run with ``signoff run CONFIG --only power --out
-FOLDER -j 4``. ``make power-windows`` runs the three windows on both layouts of the last ``make signoff``; the table
-gives the 1.0 layout, and runs/signoff-5.rst gives both, from one such run.
-
-.. list-table:: Power in windows of the bench runs (mW)
+.. list-table:: Power in windows of the bench runs, release 2.0 (mW; release 1.1 in brackets, runs/signoff-5.rst)
    :header-rows: 1
 
    * - Window
      - Run and time (ns)
-     - Configuration and output
      - Macros
      - Flip-flops
-     - Clock tree
+     - Clock tree and gates
      - Combinational
      - Total
    * - dumps
      - ``test=workload``, 5,385.3 to 34,783.9
-     - ``signoff/cpt_power_busy.toml``, ``build/signoff-power-busy``
-     - 66.2
-     - 54.5
-     - 16.5
-     - 22.1
-     - 159.3
+     - 66.17 (66.17)
+     - 46.30 (54.46)
+     - 17.61 (16.54)
+     - 23.03 (22.37)
+     - 153.11 (159.54)
    * - between dumps
      - ``test=power``, 27,300 to 34,300
-     - ``signoff/cpt_power_idle.toml``, ``build/signoff-power-idle``
-     - 0.7
-     - 25.0
-     - 11.0
-     - 0.01
-     - 36.6
+     - 0.70 (0.70)
+     - 2.40 (24.97)
+     - 3.52 (10.97)
+     - 0.01 (0.01)
+     - 6.63 (36.65)
    * - power frame
      - ``test=workload``, 37,900 to 43,650
-     - ``signoff/cpt_power_frame.toml``, ``build/signoff-power-frame``
-     - 10.1
-     - 25.2
-     - 11.0
-     - 1.5
-     - 47.7
+     - 10.09 (10.09)
+     - 6.78 (25.23)
+     - 5.35 (10.97)
+     - 1.39 (1.47)
+     - 23.61 (47.75)
 
 The dump window runs from the first beat of the second dump to that of the twelfth. It holds ten dumps of 385 cycles,
 because the testbench leaves one cycle between dumps, and each carries the loop updates, carriers, aiding transfers and
 record frame of one epoch. The two power frames that the next dump truncates are sent inside it as filler. The window
 between dumps lies in the 1,000-cycle gap that the power run leaves after its third dump, once that dump's record frame
-has been sent. No port transfer and no AHB access happens in it, and in the final netlist only ``clk_core`` and
-``clk_fabric`` toggle. Its power is that of the clock tree and of the 4,489 flip-flops that are not clock gated, most
-of them in the loop filter (1,245), the downlink formatter (639), the input sequencer (605) and the unwrap unit (434).
-The lanes, the register-file entries, the aiding-table entries and the phase buffer's storage stay gated off.
+has been sent; no port transfer and no AHB access happens in it. There every unit's clock gate and every SRAM read
+gate is closed (``make gating``, doc/verification.rst), and the power is that of the free-running part of the clock
+tree, the 484 flip-flops that stay on the free clock (the correlator and direct-tracker port stages, the configuration
+samples, the bridge, the AHB slave and the reset synchronizers; doc/plan.rst, "Clock gating"), the 142 gates' own
+clock pins and the SRAM macros' idle clock pins.
 
 At a 1 ms epoch the lanes work d = 384 / 130,944 = 0.293% of the cycles, and the average power is
 
 ::
 
-    P = d x P_dumps + (1 - d) x P_between = 0.00293 x 159.28 + 0.99707 x 36.63 = 0.47 + 36.52 = 37.0 mW
+    P = d x P_dumps + (1 - d) x P_between = 0.00293 x 153.11 + 0.99707 x 6.63 = 7.06 mW
 
-which is 37.0 uJ per epoch. On the 1.1 layout the same windows give 159.54 mW over dumps and 36.65 mW between them
-(runs/signoff-5.rst), and the average is again 37.0 mW (37.01 against 36.99): the ECO's hold buffers, revision muxes
-and rerouted wires add 0.26 mW over dumps and 0.01 mW between them, and its spares are tied and draw leakage only. The work that every epoch adds outside the lanes (32 loop updates with their carriers and
-aiding, and one record frame) is counted with the dumps, since every dump of the window carries one epoch of it. A
-complete power frame adds 11.1 mW above the idle level for its 770 cycles, or 65 nJ, so power frames every N epochs
-add 0.065 / N mW. Waveform frames, which are sent only on request, were not measured. Counting each dump as 385 cycles
-instead of 384 changes the average by less than 0.01 mW. The figure is set almost entirely by the clock tree and the
-free-running flip-flops, so it hardly depends on the tracking load.
-
-The activity comes from a zero-delay simulation, so glitch power is not included.
+against 37.0 mW for releases 1.0 and 1.1. The project's target for release 2.0 is at most 12 mW, held by two goals of
+the window configurations: at most 159.5 mW over dumps (1.1's figure) and at most 11.56 mW between them, which
+together give 12 mW at most. The work that every epoch adds outside the lanes (32 loop updates with their carriers and
+aiding, and one record frame) is counted with the dumps. A complete power frame adds 17.0 mW above the idle level for
+its 770 cycles, so power frames every N epochs add 0.100 / N mW more; waveform frames, sent only on request, were not
+measured. Over dumps the gated tree costs more clock power than release 1.1's, since the inverter chains that balance
+the gates' subtrees switch with them, and the flip-flops cost less, since the units' registers stop between channels.
 
 Clocks
 ======
@@ -177,18 +151,18 @@ of each clock pin, so the top's clock tree is balanced against them.
    :header-rows: 1
 
    * - Clock
-     - Slow (1.08 V, 125 C), 1.0 / 1.1
-     - Fast (1.32 V, -40 C), 1.0 / 1.1
+     - Slow (1.08 V, 125 C), 1.0 / 1.1 / 2.0
+     - Fast (1.32 V, -40 C), 1.0 / 1.1 / 2.0
    * - ``clk_core``
-     - 1.836 / 1.837
-     - 0.810 / 0.810
+     - 1.836 / 1.837 / 1.839
+     - 0.810 / 0.810 / 0.855
    * - ``clk_fabric``
-     - 0.360 / 0.359
-     - 0.175 / 0.175
+     - 0.360 / 0.359 / 0.374
+     - 0.175 / 0.175 / 0.180
 
-The 1.1 figures come from ``make eco-report-final`` on the ECO layout with its own sign-off extraction
-(runs/signoff-5.rst). The ECO kept the clock tree, and the 70 spare flops have their clock pins tied low, so both
-layouts clock the same 13,753 ``clk_core`` registers.
+The 2.0 figures come from ``make report-final`` in signoff-6 (runs/signoff-6.rst), over 13,763 ``clk_core`` registers
+(the 70 spare flops have their clock pins tied low): skew 0.258 ns at slow and 0.229 ns at fast, SRAM clock pins 1.01
+to 1.16 ns ahead of the register mean at slow. The 1.1 figures come from the ECO layout (runs/signoff-5.rst).
 
 Timing model
 ============
@@ -344,19 +318,19 @@ them but not the arrays.
 Layout revision and spare cells
 ===============================
 
-``ID[7:0]`` gives the layout revision (0x02 for release 1.1). Each bit comes from its own pair of tie cells
-(``eco1_revision_high_N`` and ``eco1_revision_low_N``) through a mux (``eco1_revision_mux_N``) in front of the response
-register, so a later revision changes only Metal1 to Metal3 and their vias near the pair.
+``ID[7:0]`` gives the layout revision (0x03 for release 2.0). Each bit comes from its own pair of tie cells
+(``revision_high_N`` and ``revision_low_N``) through a mux (``revision_mux_N``) in front of the response register, so
+a later revision changes only Metal1 to Metal3 and their vias near the pair. The flow places them (doc/plan.rst,
+"Revision, spares and hold in the flow").
 
-Release 1.1 carries 70 clusters of spare cells for later metal-only fixes, 1,330 cells in all, named
-``eco1_spare_C_CELL_N``. Each cluster holds two ``sg13g2_inv_1``, two ``sg13g2_a22oi_1``, two ``sg13g2_nand2_1``, one
-each of ``sg13g2_nor2_1``, ``sg13g2_o21ai_1``, ``sg13g2_a21oi_1``, ``sg13g2_xnor2_1``, ``sg13g2_mux2_1``,
-``sg13g2_buf_4`` and ``sg13g2_sdfrbpq_1``, one ``sg13g2_tiehi``, and five ``sg13g2_tielo`` that tie every input low.
-62 clusters stand in proportion to the logic of each of 8 x 6 tiles of the core, at the tile's cell centroid, and 8
-around the loop-state register file. Their outputs are open, the spare flops' clocks are tied low and they are on no
-scan chain. The picture ``runs/eco1-spares.png`` shows the clusters (and the revision cells) alone with the macros.
-To use a spare, disconnect its input from the tie cell, connect it and its output by metal, and keep the cluster's
-other inputs tied.
+Release 2.0 carries 70 clusters of spare cells for later metal-only fixes, 1,260 cells in all, named
+``spare_C_CELL_N``, with the count and mix derived by the flow from 2.0's 98,577 design cells. Each cluster holds three
+``sg13g2_inv_1``, two ``sg13g2_a22oi_1``, one each of ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_o21ai_1``,
+``sg13g2_a21oi_1``, ``sg13g2_xnor2_1``, ``sg13g2_mux2_1``, ``sg13g2_buf_4`` and ``sg13g2_sdfrbpq_1``, one
+``sg13g2_tiehi``, and four ``sg13g2_tielo`` that tie every input low. 62 clusters stand in proportion to the logic of
+each of 8 x 6 tiles of the core, at the tile's cell centroid, and 8 around the loop-state register file. Their outputs
+are open, the spare flops' clocks are tied low and they are on no scan chain. To use a spare, disconnect its input
+from the tie cell, connect it and its output by metal, and keep the cluster's other inputs tied.
 
 Fill and density
 ================
@@ -452,6 +426,11 @@ windows.
      -
      -
      - TM2.c
+
+On release 2.0's GDS (SHA-256 ``40fde0b434d35206``, run ``build/signoff-density`` of ``signoff/cpt_density.toml``, 18
+minutes) the same rules fail, with global densities of Activ 33.66%, GatPoly 19.32%, Metal1 29.26%, Metal2 17.36%,
+Metal3 22.10%, Metal4 20.76%, Metal5 14.57%, TopMetal1 11.95% and TopMetal2 0%. The failing windows are 24 of 24 on
+Metal2 and Metal5, 20 on Metal3 and 19 on Metal4. The table above is release 1.0's.
 
 Every failure is a minimum. No layer is above a global or window maximum. The global rules apply to the whole chip, so
 the block's global figures show how far its 4.37 mm2 pulls the chip's average down. The window rules apply to every

@@ -523,6 +523,34 @@ or four SRAM read registers open for about 800 cycles, longer while ``dl_ready``
 separately (doc/integration.rst, "Power"). The clock-tree figure is an estimate from the count of free leaves; the run
 record gives the measured one.
 
+Measured on release 2.0
+-----------------------
+
+The clock-tree report (``make report-clock-tree``) gives the tree cells and wire that toggle between dumps, on the
+flow's extraction of each routed layout:
+
+.. list-table:: Free-running clock tree against the gated subtrees, ``clk_core``
+   :header-rows: 1
+
+   * - Layout
+     - Free-running cells, area, wire
+     - Registers on the free clock
+     - Behind gates: cells, area, wire
+   * - release 1.0 (kept by 1.1)
+     - 1,067 cells, 13,933 um2, 132 mm
+     - 4,389
+     - 2,059 cells, 33,795 um2, 433 mm
+   * - release 2.0
+     - 259 cells, 4,189 um2, 50 mm
+     - 384
+     - 3,144 cells, 56,435 um2, 573 mm
+
+Between dumps release 2.0 draws 6.63 mW against 1.1's 36.65 mW: flip-flops 2.40 mW, clock tree and gates
+3.52 mW, SRAM macros 0.70 mW and logic 0.01 mW (doc/integration.rst, "Power"). The flip-flops came out as
+estimated. The clock tree is nearly twice the estimate: the free trunk still reaches the port stages on the west and
+south edges, the bridge on the east edge, the eight SRAMs and the 120 finer gates in the hub, and the 142 gates' own
+clock pins toggle in every cycle. The epoch average is 7.06 mW, inside the 12 mW target.
+
 Scan
 ====
 
