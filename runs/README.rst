@@ -178,3 +178,13 @@ the sign-off command's.
      - 0
      - 1,716,636
      - `route-6.rst`
+   * - signoff-6
+     - fresh clone of commit 076066f, ``make signoff --record``: release 2.0 (gated RTL, gates at the root, chains by
+       leaf, revision and spares and hold in the flow), SIGNOFF PASS; power windows and gating check
+     - +0.620
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 1,751,263
+     - `signoff-6.rst`

@@ -7,73 +7,67 @@ around it with slip detection, closes an aided second-order carrier loop per cha
 Phase records, accumulated lag power and rotated waveforms leave on a 64-bit downlink; configuration and loop state
 are reached over AHB-Lite.
 
-![Routed layout of release 1.1](runs/layout-1.1.png)
+![Routed layout of release 2.0](runs/layout-2.0.png)
 
-**Release 1.1** (commit c1b5f49 and the record commits after it). **Status: signed off.** Release 1.1 is ECO 1 on
-release 1.0's routed database: the layout revision in `ID[7:0]` (0x02), 70 clusters of spare cells, and hold repaired
-on the sign-off's own fast-corner parasitics (doc/plan.rst, "ECO 1 and release 1.1"). The 1.0 RTL and flow are
-unchanged; the ECO is `eco/eco1.tcl` with the RTL and testbench patch `eco/eco1.patch`, and its sign-off
-configuration `signoff/cpt_eco1.toml` holds a `[frozen]` table on the 1.0 layout and the ECO's own goals. `make
-signoff` on a fresh clone of commit 5d0933f, with empty build and home folders and `SIGNOFF_OPTIONS=--record`, built
-1.0 and then the ECO, and both configurations ended `SIGNOFF PASS` (`cpt` 28 passed, `cpt_eco1` 29 passed; lock not
-applicable there, since that clone stood outside the project's usual folder). Commit c1b5f49 differs from 5d0933f in
-documents, records, pictures, extra configurations and a report target. The release run on the ECO configuration is
-recorded in runs/release-1.1.rst, and the ECO's record is runs/eco1-1.rst. On a replaced machine, a fresh clone of
-commit 518d626 ran `make signoff` again without `--record` (signoff-5, runs/signoff-5.rst): `cpt` 30 passed and
-`cpt_eco1` 31 passed, with the lock and the record judged, the same figures, and the 1.1 GDS and views byte for byte.
+**Release 2.0** (commit 076066f and the record commits after it). **Status: signed off.** Release 2.0 is a new full build
+of changed RTL in the locked outline. Every unit's registers stand behind a clock gate of their own, with enables taken
+from registers, so that between the correlator's dumps only the port stages, the bridge and the clock trunk toggle
+(doc/plan.rst, "Clock gating"). The gates stand at the clock root, each driving its unit's own subtree, and the scan
+chains are stitched by clock-tree leaf. The flow itself ties in the layout revision (`ID[7:0]` = 0x03), places 70
+spare clusters and closes hold on the sign-off's own extraction of the detailed routes, so no ECO is needed
+(doc/plan.rst, "Revision, spares and hold in the flow"). The RTL keeps `ID` at 0x43505401, which the locked testbench
+reads; the sign-off judges the layout against a copy made by `flow/revision.patch`, which changes only the two ID
+constants. @RELEASE_SENTENCE@
 
-**Release 1.0** (commit f93c193) stays buildable: `make route gds views` rebuilds it, and its sign-off and release runs
-are in runs/signoff-3.rst and runs/release-1.0.rst.
+**Release 1.1** (commit c1b5f49, ECO 1 on release 1.0's routed database) and **release 1.0** (commit f93c193) are
+rebuilt from their commits: at commit 14d3163, the last with ECO 1 on main, `make signoff` builds release 1.0 through
+the flow, then ECO 1, and signs off both (runs/signoff-5.rst: every figure and the 1.1 GDS byte for byte as
+released). Main's `make signoff` builds release 2.0.
 
 ## Targets and results
 
-Release 1.0's figures come from the sign-off run signoff-3 (commit 180a9ad), which the 1.0 half of signoff-4
-repeated exactly, and where the last column says so from `make report-final` on that layout with that run's
-parasitics, or from the testbench. Release 1.1's come from the ECO half of signoff-4 (`make signoff` on a fresh clone
-of commit 5d0933f, runs/eco1-1.rst gives the same figures from the working copy). Where the 1.1 column says "not run",
-no report was made on the ECO layout. Figures marked signoff-5 come from `make eco-report-final` and `make
-power-windows` on the build of signoff-5.
+Release 2.0's figures come from signoff-6 (runs/signoff-6.rst): a fresh clone of commit 076066f with empty build and
+home folders ran `make signoff SIGNOFF_OPTIONS=--record` as one command, which also ran the power windows, the gating
+check and the final reports. Release 1.0's come from signoff-3, 1.1's from signoff-4 and signoff-5.
 
-| Target | Specification | 1.0 | 1.1 | From |
-| --- | --- | --- | --- | --- |
-| Core clock, slow corner (1.08 V, 125 C), OCV 5% | 7.6368 ns, setup uncertainty 0.23 ns | setup slack +0.712 ns | +0.712 ns (ECO goal at least +0.65) | signoff-3, signoff-4 |
-| Fabric clock, slow corner | 20 ns, setup uncertainty 0.40 ns | setup slack +8.478 ns | +8.478 ns | report-final, eco-report-final (signoff-5) |
-| Clock crossing (AHB bridge) | one core period, 7.6368 ns | +5.906 ns core to fabric, +6.429 ns fabric to core | shift-mode bound +5.905 ns | report-final, signoff-4 |
-| Hold, fast corner (1.32 V, -40 C) | not negative, uncertainty 0.05 ns | +0.034 ns | +0.123 ns (ECO goal at least +0.05) | signoff-3, signoff-4 |
-| Scan shift | 25 MHz | setup +5.906 ns (the bridge bound), hold +0.034 ns; 16 chains shift their full length | setup +5.905 ns, hold +0.123 ns | signoff-3, signoff-4, `make check-scan` (1.0) |
-| Port budgets | 3.1 / 3.8 / 4.2 / 9.0 ns from the mean clock arrival | met; port skew 0.115 ns | met | signoff-3, signoff-4 |
-| Lane cycles per dump | at most 1,536 (384 cycles at 4 lanes) | 1,536 (epoch_cycles 384, lanes 4) | 1,536 | bench run `workload` |
-| Carrier latency | at most 25 cycles | 18 cycles | 18 cycles | bench run `workload` |
-| Static IR drop | at most 2.5% per rail | 0.082% (block alone, ideal supply at its TopMetal1 pins) | 0.082% | signoff-3, signoff-4 |
-| Outline | 3:2, 300 x 300 um keep-out at the northeast corner; 4,372,000 to 4,373,000 um2 | 2559.36 x 1708.56 um, 4,372,820 um2 | the same (frozen) | goals |
-| Utilization at placement start | 62% | 61.9% of the frozen cell area | the same placement | runs/place-1.rst |
-| Routing layers | signals Metal1 to Metal5, nothing on TopMetal2 | met | met | routing check, `make check-abstract` |
-| Cells | about 115,000 (estimate) | 89,263 synthesized, 102,934 routed | 89,218 synthesized (patched RTL), 106,642 routed, of which 1,330 spares | signoff-3, signoff-4 |
-| ECO frozen figures | | | 3,638 cells added, 0 removed, 0 resized, 0 moved, 5,622 nets rerouted | signoff-4 |
-| Clock insertion delay, `clk_core` | | mean 1.836 ns slow, 0.810 ns fast; skew 0.236 / 0.156 ns | mean 1.837 / 0.810 ns; skew 0.239 / 0.156 ns (tree frozen) | report-final, eco-report-final (signoff-5) |
-| Clock insertion delay, `clk_fabric` | | mean 0.360 ns slow, 0.175 ns fast; skew 0.013 / 0.018 ns | mean 0.359 / 0.175 ns; skew 0.013 / 0.018 ns | report-final, eco-report-final (signoff-5) |
-| Register file | area and worst read-path slack at both corners | see below | see below | report-final, eco-report-final (signoff-5) |
-| Power, workload run (back-to-back dumps, typical corner) | | 124.2 mW | 124.4 mW | signoff-3, signoff-4 |
-| Power at the 1 ms epoch | | 37.0 mW (159.3 mW over dumps, 36.6 mW between them) | 37.0 mW (159.5 / 36.6 mW) | `make power-windows` (signoff-5), doc/integration.rst |
-| Density of the unfilled block | kit's density rules | Metal1 to Metal5 and TopMetal1 below their minimums | the same (Metal2 16.94%, Metal5 13.19% global) | doc/integration.rst, runs/release-1.1.rst |
-| Kit's extra DRC rules | no marker | not run | no marker (2,095 s) | runs/release-1.1.rst |
+| Target | Specification | 1.0 | 1.1 | 2.0 | From (2.0) |
+| --- | --- | --- | --- | --- | --- |
+| Core clock, slow corner (1.08 V, 125 C), OCV 5% | 7.6368 ns, setup uncertainty 0.23 ns | +0.712 ns | +0.712 ns | +0.620 ns | signoff-6 |
+| Fabric clock, slow corner | 20 ns, setup uncertainty 0.40 ns | +8.478 ns | +8.478 ns | +8.837 ns | report-final (signoff-6) |
+| Hold, fast corner (1.32 V, -40 C) | not negative, uncertainty 0.05 ns; the project's goal at least 0.05 ns | +0.034 ns | +0.123 ns | +0.060 ns | signoff-6 |
+| Scan shift | 25 MHz | met | met | setup +5.810 ns, hold +0.060 ns; 16 chains shift their full length | signoff-6, `make check-scan` |
+| Port budgets | 3.1 / 3.8 / 4.2 / 9.0 ns from the mean clock arrival | met, port skew 0.115 ns | met | met, port skew 0.119 ns | signoff-6 |
+| Lane cycles per dump | at most 1,536 (384 cycles at 4 lanes) | 1,536 | 1,536 | 1,536 | bench run `workload` |
+| Carrier latency | at most 25 cycles | 18 | 18 | 18 | bench run `workload` |
+| Static IR drop | at most 2.5% per rail | 0.082% | 0.082% | 0.091% | signoff-6 (block alone, ideal supply at its TopMetal1 pins) |
+| Outline | 3:2, 300 x 300 um keep-out at the northeast corner | 2559.36 x 1708.56 um | the same | the same, 4,372,820 um2 | goals |
+| Routing layers | signals Metal1 to Metal5, nothing on TopMetal2 | met | met | met | routing check, `make check-abstract` |
+| Cells | about 115,000 (estimate) | 89,263 synthesized, 102,934 placed | 89,218, 106,642 | 89,109 synthesized, 105,664 placed | signoff-6 |
+| Hold cells added by the flow's repairs | | 2,350 by ECO 1 for 410 endpoints (1.1) | | 186 (78 at the tree, 74 at global route, 34 in the hold stage) | signoff-6 build logs |
+| Power, workload run (back-to-back dumps, typical corner) | | 124.2 mW | 124.4 mW | 113.0 mW | signoff-6 |
+| Power over dumps (dumps window); the project's goal at most 159.5 mW | | 159.3 mW | 159.5 mW | 153.1 mW | power windows (signoff-6) |
+| Power between dumps; the project's goal at most 11.56 mW | | 36.6 mW | 36.6 mW | 6.63 mW | power windows (signoff-6) |
+| Power at the 1 ms epoch; the project's target at most 12 mW | | 37.0 mW | 37.0 mW | 7.06 mW | doc/integration.rst, "Power" |
+| Clock insertion, `clk_core`, slow / fast | | mean 1.836 / 0.810 ns, skew 0.236 / 0.156 ns | 1.837 / 0.810, 0.239 / 0.156 | mean 1.839 / 0.855 ns, skew 0.258 / 0.229 ns | report-final (signoff-6) |
+| Clock insertion, `clk_fabric`, slow / fast | | mean 0.360 / 0.175 ns | the same | mean 0.374 / 0.180 ns | report-final (signoff-6) |
+| Density of the unfilled block | kit's density rules | minimums fail on Metal1 to Metal5, TopMetal1 | the same | the same rules fail (Metal2 17.36%, Metal5 14.57% global) | runs/release-2.0.rst |
+| Kit's extra DRC rules | no marker | not run | no marker | @EXTRA@ | runs/release-2.0.rst |
 
-The workload figure is for the testbench's 12 back-to-back dumps, which keep the lanes busy for 35 of its 48 us. At
-the specified 1 ms epoch the lanes work 384 of 130,944 cycles, and the average from two power windows of the sign-off's
-power check is 37.0 mW on either layout (doc/integration.rst, "Power"; runs/signoff-5.rst).
+The power goals are the project's own, in the power-window configurations (`signoff/cpt_power_busy.toml`,
+`signoff/cpt_power_idle.toml`): with the dumps window at most 159.5 mW, a window between dumps at most 11.56 mW keeps
+the epoch average at 12 mW or below.
 
-Register file (`u_loop_state`), from `make report-final` on the 1.0 layout (signoff-3) and `make eco-report-final` on
-the 1.1 layout (signoff-5): 245,699 um2 placed in both.
+Register file (`u_loop_state`), from `make report-final` on each sign-off run's parasitics: 245,699 um2 placed in 1.0
+and 1.1, 245,474 um2 in 2.0.
 
-| Read port | Setup, slow, 1.0 / 1.1 | Hold, fast, 1.0 / 1.1 |
+| Read port | Setup, slow, 1.0 / 1.1 / 2.0 | Hold, fast, 1.0 / 1.1 / 2.0 |
 | --- | --- | --- |
-| R0, residual phase to the input sequencer | +3.327 / +3.327 ns | +0.407 / +0.408 ns |
-| R1, loop filter | +3.856 / +3.848 ns | +0.321 / +0.326 ns |
-| R2, unwrap | +3.562 / +3.564 ns | +0.360 / +0.361 ns |
-| R3, capture for software | +4.642 / +4.648 ns | +0.162 / +0.164 ns |
+| R0, residual phase to the input sequencer | +3.327 / +3.327 / +3.122 ns | +0.407 / +0.408 / +0.527 ns |
+| R1, loop filter | +3.856 / +3.848 / +3.238 ns | +0.321 / +0.326 / +0.385 ns |
+| R2, unwrap | +3.562 / +3.564 / +3.348 ns | +0.360 / +0.361 / +0.503 ns |
+| R3, capture for software | +4.642 / +4.648 / +3.892 ns | +0.162 / +0.164 / +0.255 ns |
 
-The start and end point of each of these paths, the three worst paths in each mode and corner and what limits them
-are in runs/signoff-3.rst.
+The start and end point of each of these paths are in runs/signoff-6.rst (2.0) and runs/signoff-3.rst (1.0).
 
 ## Hand-off views
 
@@ -88,88 +82,80 @@ placed, supplied, clocked, reset and tested at the top.
 | Path | Contents |
 | --- | --- |
 | `rtl/` | SystemVerilog RTL, one module per file; `cpt.sv` is the top |
-| `tb/` | self-checking top-level testbench and bit-exact reference model |
+| `tb/` | self-checking top-level testbench and bit-exact reference model (locked) |
 | `model/` | lane arithmetic and loop in Python, used to check the SystemVerilog model |
 | `constraints/` | SDC of the modes `func` and `shift` |
-| `eco/` | ECO 1: its script, settings, the RTL and testbench patch, and the spare picture's DEF filter |
-| `flow/` | floorplan, pins, power grid, scan, placement, clock tree, routing, reports, streaming and view scripts |
+| `flow/` | floorplan, pins, power grid, placement, clock tree, scan, revision and spares, routing, hold, extraction, reports, streaming and view scripts, and the revision patch |
 | `scripts/` | own checks, the hand-off SDC writer, the abstract fix and the path summary |
-| `tests/` | testbenches of the reset and scan checks, and the bad inputs that each own check must fail on |
-| `tools/` | the tool layer: synthesis script, make include, tool versions and which tool runs each step |
-| `signoff/` | sign-off configuration, the specification's limits and the pending list |
+| `tests/` | the lockstep bench against release 1.0, the peak bench, the gating check, the reset and scan checks, and the bad inputs that each own check must fail on |
+| `tools/` | the tool layer: synthesis script, make include, hooks, tool versions and which tool runs each step |
+| `signoff/` | sign-off configurations, the specification's limits and the pending list |
 | `doc/` | plan, interface specification, design review, verification, integration notes |
 | `runs/` | run table, run records, sign-off figures and the layout pictures |
 
 ## Building and testing
 
 Tools needed: the installed `signoff` command (the project's sign-off), the synthesis, place-and-route, simulation and
-equivalence tools listed in `tools/README.rst`, OpenSTA (`sta`), Verilator, OpenROAD, KLayout with its Python module,
-Python 3, tclsh, make and the IHP SG13G2 kit in `$PDK_ROOT`. `build/` holds every result and can be deleted at any
-time.
+equivalence tools listed in `tools/README.rst`, OpenSTA (`sta`), OpenROAD (extraction and pictures), Verilator,
+KLayout with its Python module, Python 3, tclsh, git, make and the IHP SG13G2 kit in `$PDK_ROOT`. `build/` holds every
+result and can be deleted at any time.
 
 The test command, run by CI on a clean checkout:
 
     make ci
 
-It runs the sign-off command's function checks (lock, design, bench, coverage, mutants), the flow at full size
-through detailed routing with its checks (`check-flow` fails on router violations, unconstrained endpoints, unmatched
-constraints, illegal macros, unconnected supplies, unrouted nets or negative slack not in `signoff/pending`), the
-equivalence proof of the routed netlist against the RTL, the sign-off's early check on the placed layout, the
-floorplan and scan target check, the reset and scan shift simulations, the hand-off constraint check (a fresh timer
-session per mode and corner) and the abstract check. It then builds ECO 1 from the sign-off command's extraction of
-the routed 1.0 layout (`--only slack`), proves the ECO netlist equal to the patched RTL, and makes and checks the
-ECO's views. Each own check is also run on a kept bad input and must fail there. The equivalence proof's bad input
-(`make eco-equivalence-case`, a netlist copy with one revision bit on the other tie of its pair) takes about 25
-minutes to be found different, so CI leaves it out; it was run once (runs/signoff-5.rst).
+It makes the revision copy of the RTL, runs the sign-off command's function checks (lock, design, bench, coverage,
+mutants, with the peak bench as an extra bench), the lockstep bench against release 1.0's RTL and the peak bench with
+their bad inputs, the flow at full size through detailed routing and the hold stage with its checks (`check-flow`
+fails on router violations, unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies,
+unrouted nets or negative slack not in `signoff/pending`), the equivalence proof of the routed netlist against the
+revision copy, the sign-off's early check on the placed layout, the floorplan, clock-gate and scan target check, the
+reset and scan shift simulations, the register-file and clock-tree reports, the hand-off constraint check and the
+abstract check. Each own check is also run on a kept bad input and must fail there. The equivalence proof's bad input
+(`make equivalence-case`) takes about 25 minutes to be found different, so CI leaves it out (runs/route-4.rst).
 
-Other targets: `make bench` (the testbench in the simulator), `make synth`, `floorplan`, `place`, `cts`, `route`,
-`gds`, `views`, `equivalence`, `check-handoff`, `check-abstract`, `compare-models` (the timing models against flat
-timing), `report-regfile`, `report-final` (worst paths, clock arrivals, SRAM reads and register file of the layout
-that the last sign-off run judged, on that run's parasitics), and `make signoff`, which deletes the flow's results,
-rebuilds everything to GDS and views, runs the own checks, the whole sign-off and `report-final`
-(`SIGNOFF_OPTIONS=--record` renews `runs/signoff.csv`). After the 1.0 sign-off it builds ECO 1 (`make eco`: the
-patched RTL's synthesis, the ECO on the 1.0 database with the 1.0 run's parasitics, GDS and pictures), proves its netlist against the patched RTL (`make eco-equivalence`), makes its views and
-checks (`make eco-views`, into `build/eco1/views/`), runs the whole sign-off of `signoff/cpt_eco1.toml` and
-`make report-hold` (hold by endpoint class before and after the ECO). After it, `make eco-report-final` gives the
-final report of the ECO layout, and `make -j 3 power-windows` the power windows of both layouts (doc/integration.rst,
-"Power").
+Other targets: `make bench` (the testbench in the simulator), `make synth`, `floorplan`, `place`, `cts`, `spares`,
+`route`, `gds`, `views`, `equivalence`, `revision-source`, `revision-synth`, `lockstep`, `peak-bench`, `gating` (after
+`make power-idle`), `check-handoff`, `check-abstract`, `compare-models`, `report-regfile`, `report-clock-tree`,
+`report-final` and `report-hold` (on the parasitics of the last sign-off run), `make -j 3 power-windows`, and `make
+signoff`, which deletes the flow's results, rebuilds everything to GDS and views, runs the own checks, the whole
+sign-off, the final reports, the power windows and the gating check (`SIGNOFF_OPTIONS=--record` renews
+`runs/signoff.csv`).
 
 ## RTL freeze
 
 The RTL was frozen at commit 7db1b59. The synthesized cell area at freeze, 1,395,905 um2, is fixed in
 `flow/settings.tcl`, and with the 1,149,174 um2 of macros at 62% it gives the die of 2559.36 x 1708.56 um with the
 300 x 300 um keep-out, which the specification's limits now hold as a goal. One change followed, at commit c4af516:
-two array reads that could index past the end in unreachable states were bounded, so that the equivalence proof
-needs no freedom on the RTL's unknown values. Synthesis then gave 89,271 cells against 88,808; the outline stayed.
+two array reads that could index past the end in unreachable states were bounded. Release 2.0 changes the RTL again,
+for power: the 1.1 power windows (runs/signoff-5.rst) showed 36.6 mW between dumps, 99.7% of each epoch, almost all of
+it in the 4,489 free-running flip-flops and the clock tree. The gating changes no port's behaviour (the lockstep bench
+against release 1.0's RTL, doc/verification.rst), and the outline stays as locked.
 
 ## Closed and open
 
-Closed: the full-size RTL and testbench, with every case of the design review covered (doc/design_review.rst);
-synthesis, scan, floorplan, grid, placement, clock tree, routing, GDS and views; the whole sign-off of release 1.0
-(signoff-3, repeated by signoff-4) and of release 1.1 (signoff-4, then the release run); ECO 1 as a scripted stage on
-the 1.0 database, with its `[frozen]` table (pins, pin order, outline, placement, ports and clock tree kept), hold at
-+0.123 ns on the sign-off's own fast extraction, 70 spare clusters and the layout revision; the kit's extra DRC rules
-on the 1.1 GDS, with no marker; the hand-off constraints, abstract and timing models checked against each layout
-(`make check-handoff`, `make check-abstract`, also on the ECO with `make eco-views`); the equivalence proof of 1.0
-with the RTL's unknown values free, and of the ECO netlist against the patched RTL (`make eco-equivalence`, in CI
-too); power at the 1 ms epoch, clock insertion, fabric-clock and register-file figures
-of the 1.1 layout (signoff-5).
+Closed in release 2.0: the clock-gating plan and its review before the RTL (doc/design_review.rst, G1 to G5); the
+gated RTL with the locked testbench passing on the RTL, the synthesized and the final netlist; the gates at the clock
+root and the chains by leaf; the revision ties, spares and hold closure in the flow; the whole sign-off of release 2.0 (signoff-6) and its release run; the power windows with the epoch average at 7.06 mW against 37.0 mW; the gating check (22 gates closed between dumps); the lockstep bench against release 1.0 (40 seeds passed); the peak bench that kills the surviving peak mutant; the equivalence proof of the routed netlist against the revision copy; the hand-off views and their checks.
 
-Open, none of them a sign-off failure (`signoff/pending` is empty):
-- The block is delivered without metal fill, and its GDS fails the kit's density minimums on Metal1 to Metal5 and
-  TopMetal1 (doc/integration.rst, "Fill and density", says what the chip's fill must do over it). The density rules
-  are not part of the block's sign-off configuration.
+Open, none of them a sign-off failure:
+- The block is delivered without metal fill, and its GDS fails the kit's density minimums on Metal1 to Metal5,
+  TopMetal1 and TopMetal2 (doc/integration.rst, "Fill and density", says what the chip's fill must do over it). The
+  density rules are not part of the block's sign-off configuration.
+- `signoff/pending` lists one own item: the hand-off SDC reads 6 ps more hold at the slow corner (+0.3069 ns) than the
+  flow's two-corner session (+0.301 ns), over the hand-off check's 1 ps; its cause is not found (runs/signoff-6.rst).
+  The sign-off reads +0.295 ns there, and the binding hold at the fast corner agrees to 1 ps.
+- The power windows of signoff-6 ran with `--only power`, so their power goals were judged on the working copy's build
+  of the same layout (runs/release-2.0.rst), not in that run; `make power-windows` now judges them.
+- Between dumps the clock tree draws 3.52 mW, nearly twice the plan's estimate, because the free trunk still reaches
+  the port stages, the bridge, the SRAMs and the 120 finer gates, which the tree builder will not put behind their
+  unit gates (doc/plan.rst, "Clock gating").
+- Gates at the root cost setup: +0.620 ns against 1.1's +0.712 ns, since paths between units share only the trunk.
 - The IR figure assumes an ideal supply at every TopMetal1 pin of the block; the top level's drop adds to it.
-- Three mutants of the sign-off draw survive with no port-visible effect, worked through in doc/verification.rst.
-  The bridge's payload-address mutant is not caught by the `ahb_pipeline` run that was added for it, because the
-  payload register loads the slave's own request address, which does not change while a request stands.
-- 1,760 of 44,137 compare points of the sign-off's RTL check rest on 20,000 random cycles, not on proof (the
-  CORDIC's pipeline registers among them).
-- The 1.1 hold repair used 2,350 buffers and delay cells for 410 endpoints; ordering the scan chains by clock leaf in
-  a later full build would remove most of them (doc/plan.rst).
-- The README commit was not itself rebuilt by `make signoff`. Its figures come from signoff-4 (commit 5d0933f), the
-  release run (commit c1b5f49) and signoff-5 (commit 518d626, with the power windows and the ECO's final report at
-  commit 5d82506, and the ECO's equivalence proof and CI run at commit 7fc3e81); later commits change documents and
-  records only.
+- Three mutants of the 2.0 draw survive with no port-visible effect (doc/verification.rst); one of them, the unwrap
+  read gate's enable held high, changes only power, which the gating check covers for every read gate but with a kept
+  bad input on a unit gate. At a release, where the peak bench does not count, 26 of 30 are caught (the bar is 85%).
+- The lockstep bench compares RTL at zero delay; it cannot see a glitch on a gated clock, and the record ring never
+  fills in it.
 - No top level has placed or routed to the abstract yet, so pin access through its openings is untested.
 - The extraction rules have one corner, so the hand-off SPEF and both timing models use the same parasitics.
