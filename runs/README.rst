@@ -188,3 +188,13 @@ the sign-off command's.
      - 0
      - 1,751,263
      - `signoff-6.rst`
+   * - release-2.0
+     - release run of ``signoff/cpt.toml`` on signoff-6's build (SIGNOFF PASS, 30 passed, lock and record judged);
+       power goals, density and the kit's extra DRC rules on the same GDS
+     - +0.620
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 1,751,263
+     - `release-2.0.rst`

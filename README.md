@@ -17,7 +17,7 @@ chains are stitched by clock-tree leaf. The flow itself ties in the layout revis
 spare clusters and closes hold on the sign-off's own extraction of the detailed routes, so no ECO is needed
 (doc/plan.rst, "Revision, spares and hold in the flow"). The RTL keeps `ID` at 0x43505401, which the locked testbench
 reads; the sign-off judges the layout against a copy made by `flow/revision.patch`, which changes only the two ID
-constants. @RELEASE_SENTENCE@
+constants. signoff-6, a fresh clone of commit 076066f with empty build and home folders, ran `make signoff SIGNOFF_OPTIONS=--record` as one command in 37 minutes and ended with status 0 and `SIGNOFF PASS cpt: 29 passed`; the release run on that build (`signoff run signoff/cpt.toml --release`) ended `SIGNOFF PASS cpt: 30 passed`, with the lock and the record judged (runs/release-2.0.rst). Later commits add records, documents and the power windows' goal checks only.
 
 **Release 1.1** (commit c1b5f49, ECO 1 on release 1.0's routed database) and **release 1.0** (commit f93c193) are
 rebuilt from their commits: at commit 14d3163, the last with ECO 1 on main, `make signoff` builds release 1.0 through
@@ -51,7 +51,7 @@ check and the final reports. Release 1.0's come from signoff-3, 1.1's from signo
 | Clock insertion, `clk_core`, slow / fast | | mean 1.836 / 0.810 ns, skew 0.236 / 0.156 ns | 1.837 / 0.810, 0.239 / 0.156 | mean 1.839 / 0.855 ns, skew 0.258 / 0.229 ns | report-final (signoff-6) |
 | Clock insertion, `clk_fabric`, slow / fast | | mean 0.360 / 0.175 ns | the same | mean 0.374 / 0.180 ns | report-final (signoff-6) |
 | Density of the unfilled block | kit's density rules | minimums fail on Metal1 to Metal5, TopMetal1 | the same | the same rules fail (Metal2 17.36%, Metal5 14.57% global) | runs/release-2.0.rst |
-| Kit's extra DRC rules | no marker | not run | no marker | @EXTRA@ | runs/release-2.0.rst |
+| Kit's extra DRC rules | no marker | not run | no marker | no marker (3,176 s) | runs/release-2.0.rst |
 
 The power goals are the project's own, in the power-window configurations (`signoff/cpt_power_busy.toml`,
 `signoff/cpt_power_idle.toml`): with the dumps window at most 159.5 mW, a window between dumps at most 11.56 mW keeps
