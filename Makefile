@@ -428,7 +428,7 @@ POWER_WINDOWS := $(addprefix power-,busy idle frame)
 .PHONY: power-windows $(POWER_WINDOWS)
 power-windows: $(POWER_WINDOWS)
 $(POWER_WINDOWS): power-%:
-	signoff run signoff/cpt_power_$*.toml -j 4 --only bench,size,placement,power,goals --out build/signoff-power-$* > build/signoff-power-$*.log 2>&1; \
+	signoff run signoff/cpt_power_$*.toml -j 4 --only bench,size,placement,slack,power,goals --out build/signoff-power-$* > build/signoff-power-$*.log 2>&1; \
 	  status=$$?; tail -n 3 build/signoff-power-$*.log; exit $$status
 
 # what CI runs on every landing

@@ -83,3 +83,8 @@ reason = "transfers are word-aligned 32-bit accesses; AHB-Lite lets a slave igno
 
 [decks]
 extra_rules = true
+
+# release 2.0: hold closed in the flow on the sign-off's extraction, to the margin the block keeps for the top
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.05
