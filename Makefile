@@ -259,8 +259,8 @@ $(BUILD)/equivalence/proved: $(BUILD)/equivalence.stamp
 	  tee $(BUILD)/equivalence.log
 	touch $@
 
-# a netlist copy whose revision bit 0 takes the other tie of its pair must be found different; the
-# search takes about 25 minutes before it ends, so CI leaves this case out
+# a netlist copy whose revision bit 0 takes the other tie of its pair must be found different (5 minutes on the
+# 2.0 layout)
 equivalence-case: $(BUILD)/final/final.def $(REVISION_SOURCE)/design.json
 	sed -f tests/cases/revision_tie_swapped.sed $(BUILD)/final/final.v > $(BUILD)/case.v
 	! cmp -s $(BUILD)/case.v $(BUILD)/final/final.v
@@ -438,7 +438,7 @@ ci:
 	$(MAKE) revision-source
 	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out build/signoff-ci
 	$(MAKE) lockstep lockstep-cases peak-bench peak-bench-cases
-	$(MAKE) route gds equivalence check-flow check-flow-cases check-floorplan check-floorplan-cases
+	$(MAKE) route gds equivalence equivalence-case check-flow check-flow-cases check-floorplan check-floorplan-cases
 	$(SIGNOFF_RUN) --early $(BUILD)/place/place.def --out build/signoff-early
 	$(MAKE) check-xreset check-xreset-cases check-scan check-scan-cases report-regfile report-clock-tree
 	$(MAKE) check-handoff check-handoff-cases check-abstract check-abstract-cases

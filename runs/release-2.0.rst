@@ -55,6 +55,29 @@ power and goals checks (``make -j 2 power-idle power-busy`` at commit 6d1506b)::
     PASS  goals        5 of 5 items passed        (cpt_power_idle: power_mw=6.6305, goal at most 11.56)
     PASS  goals        5 of 5 items passed        (cpt_power_busy: power_mw=153.11, goal at most 159.5)
 
+Once the hold goal had joined ``signoff/cpt.toml``, which the windows include, the windows also time the layout; at
+commit 4171f5f both passed again with the slack check added (6 of 6 goals each, the same power figures).
+
+Revision bad input
+==================
+
+``make equivalence-case`` on the 2.0 layout (the routed netlist with revision bit 0 on the other tie of its pair,
+against the revision copy) ended in 5 minutes with the verdict NOT-EQUIVALENT, so the proof tells the two ties apart::
+
+    equivalence: eqcheck exit 1, verdict NOT-EQUIVALENT (only 0 passes)
+    revision_tie_swapped: fails as it must
+
+Hold goal
+=========
+
+The goal of at least 0.05 ns of hold on the sign-off's extraction entered ``signoff/cpt.toml`` after signoff-6
+(commit 4171f5f). On the working copy's build of the same layout it was judged with the bench, size, placement, slack
+and goals checks (``signoff run signoff/cpt.toml -j 8 --only bench,size,placement,slack,goals --out
+build/signoff-goals``)::
+
+    PASS  slack        39 of 39 items passed, 139 s
+    PASS  goals        5 of 5 items passed, 0 s
+
 Density and extra rules
 =======================
 

@@ -17,7 +17,7 @@ chains are stitched by clock-tree leaf. The flow itself ties in the layout revis
 spare clusters and closes hold on the sign-off's own extraction of the detailed routes, so no ECO is needed
 (doc/plan.rst, "Revision, spares and hold in the flow"). The RTL keeps `ID` at 0x43505401, which the locked testbench
 reads; the sign-off judges the layout against a copy made by `flow/revision.patch`, which changes only the two ID
-constants. signoff-6, a fresh clone of commit 076066f with empty build and home folders, ran `make signoff SIGNOFF_OPTIONS=--record` as one command in 37 minutes and ended with status 0 and `SIGNOFF PASS cpt: 29 passed`; the release run on that build (`signoff run signoff/cpt.toml --release`) ended `SIGNOFF PASS cpt: 30 passed`, with the lock and the record judged (runs/release-2.0.rst). Later commits add records, documents and the power windows' goal checks only.
+constants. signoff-6, a fresh clone of commit 076066f with empty build and home folders, ran `make signoff SIGNOFF_OPTIONS=--record` as one command in 37 minutes and ended with status 0 and `SIGNOFF PASS cpt: 29 passed`; the release run on that build (`signoff run signoff/cpt.toml --release`) ended `SIGNOFF PASS cpt: 30 passed`, with the lock and the record judged (runs/release-2.0.rst). Later commits add records and documents, the power windows' goal checks and the hold goal of `signoff/cpt.toml` (at least 0.05 ns), which runs on the same layout judged afterwards (runs/release-2.0.rst).
 
 **Release 1.1** (commit c1b5f49, ECO 1 on release 1.0's routed database) and **release 1.0** (commit f93c193) are
 rebuilt from their commits: at commit 14d3163, the last with ECO 1 on main, `make signoff` builds release 1.0 through
@@ -111,8 +111,9 @@ fails on router violations, unconstrained endpoints, unmatched constraints, ille
 unrouted nets or negative slack not in `signoff/pending`), the equivalence proof of the routed netlist against the
 revision copy, the sign-off's early check on the placed layout, the floorplan, clock-gate and scan target check, the
 reset and scan shift simulations, the register-file and clock-tree reports, the hand-off constraint check and the
-abstract check. Each own check is also run on a kept bad input and must fail there. The equivalence proof's bad input
-(`make equivalence-case`) takes about 25 minutes to be found different, so CI leaves it out (runs/route-4.rst).
+abstract check. Each own check is also run on a kept bad input and must fail there, the equivalence proof's too
+(`make equivalence-case`, a netlist copy with one revision bit on the other tie, found different in 5 minutes on the
+2.0 layout; runs/release-2.0.rst).
 
 Other targets: `make bench` (the testbench in the simulator), `make synth`, `floorplan`, `place`, `cts`, `spares`,
 `route`, `gds`, `views`, `equivalence`, `revision-source`, `revision-synth`, `lockstep`, `peak-bench`, `gating` (after
