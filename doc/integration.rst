@@ -2,12 +2,11 @@
 Integration notes
 =================
 
-``cpt`` is delivered as one flat hard macro. Release 1.1 is the layout of ECO 1 on release 1.0's routed database:
-``make eco eco-views`` builds it and its views into ``build/eco1/`` and ``build/eco1/views/``, with the same files and
-names as below. ``make views`` builds release 1.0's views from the flow's routed database into ``build/flow/views/``.
-None of them is committed, and the run records in ``runs/`` name the layout they come from. The two releases have the
-same outline, pins, pin order, placement of every 1.0 cell and clock tree, so a top that was placed against 1.0 takes
-1.1 unchanged.
+``cpt`` is delivered as one flat hard macro. ``make views`` builds release 2.0's views from the flow's routed database
+into ``build/flow/views/``, and ``make gds`` its layout. None of them is committed, and the run records in ``runs/``
+name the layout they come from. Release 2.0 keeps the outline, pins and pin order of releases 1.0 and 1.1, so a top
+that was placed against them takes 2.0 without moving the block; its placement, clock tree and timing views are new.
+Release 1.1's views are built by ``make eco eco-views`` at commit 14d3163, release 1.0's by ``make views`` there.
 
 .. list-table::
    :header-rows: 1
@@ -195,7 +194,7 @@ one) compare both views port by port with flat timing on the routed SPEF.
      - 0.129 ns
      - 0.133 ns
 
-The 1.1 models (``make eco-views``, runs/signoff-5.rst) give the same figures to the picosecond but one: the most
+The 1.1 models (``make eco-views`` at commit 14d3163, runs/signoff-5.rst) gave the same figures to the picosecond but one: the most
 insertion of ``clk_core`` at the slow corner is 1.697 ns against 1.694 ns, from wires that the ECO's router moved
 beside the clock tree. The least figure is the earliest clock pin inside the block, the most figure the one that the
 top's tree is balanced against. The models and ``cpt.spef`` carry the flow's nominal extraction, so their insertion delays lie below the
@@ -346,7 +345,7 @@ The kit's density rules were run on the block's GDS alone, in the run ``build/si
 
 ``signoff/cpt_density.toml`` is the block's sign-off configuration with the density deck added. The run took 16
 minutes. The density rules ran again on the 1.1 GDS (run ``build/signoff-eco1-density``, configuration
-``signoff/cpt_eco1_density.toml``), with the same rules failing and figures within 0.2 points of these (Metal4 fails
+``signoff/cpt_eco1_density.toml`` at commit 14d3163), with the same rules failing and figures within 0.2 points of these (Metal4 fails
 in 22 windows there). The main deck ran clean in the same run (590 rules, no marker), so
 every one of its 101 markers comes from the density rules. The density deck measures the 2559.36 x 1708.56 um
 rectangle of the die (4,372,820 um2), in which the empty keep-out is included. Its windows are 800 x 800 um, stepped by
