@@ -173,7 +173,9 @@ over the clock and data transitions and over the output load. The setup and hold
 derates, early and late, and the clock-to-output arcs and insertion delays hold none. The top level must therefore
 derate the model's delay arcs like those of its own cells and leave the check arcs as they are. It then sees the
 block's flat timing with OCV at every port. The run records views-1 (an earlier layout) and release-1.0 (the released
-one) compare both views port by port with flat timing on the routed SPEF.
+one) compare both views port by port with flat timing on the routed SPEF. For release 2.0, ``make compare-models``
+ran in signoff-6 and passed, with its table in that build's ``build/checks/models/table.rst``; the insertion delays
+below are release 1.0's, and the 2.0 register arrivals are in `Clocks`_.
 
 .. list-table:: Insertion delays of the 1.0 models, from the clock port, ideal edge, no derate
    :header-rows: 1
