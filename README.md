@@ -147,7 +147,8 @@ Open, none of them a sign-off failure:
   flow's two-corner session (+0.301 ns), over the hand-off check's 1 ps; its cause is not found (runs/signoff-6.rst).
   The sign-off reads +0.295 ns there, and the binding hold at the fast corner agrees to 1 ps.
 - The power windows of signoff-6 ran with `--only power`, so their power goals were judged on the working copy's build
-  of the same layout (runs/release-2.0.rst), not in that run; `make power-windows` now judges them.
+  of the same layout (runs/release-2.0.rst), not in that run; `make power-windows` now judges them. The hold goal of
+  `signoff/cpt.toml` joined after signoff-6 and was likewise judged by a later run on the same layout.
 - Between dumps the clock tree draws 3.52 mW, nearly twice the plan's estimate, because the free trunk still reaches
   the port stages, the bridge, the SRAMs and the 120 finer gates, which the tree builder will not put behind their
   unit gates (doc/plan.rst, "Clock gating").
