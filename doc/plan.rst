@@ -720,3 +720,192 @@ as placement estimates until they are routed. On the 1.0 RTL those estimates cam
 at every aim tried (0.05, 0.06 and 0.08 ns). Each repair leaves 0.1 ns of setup slack on its path. Only the endpoints
 below the aim are padded: padding those that meet it narrowly as well took 1,646 cells in place of 62 for the same
 61 endpoints.
+
+Metal fill
+==========
+
+Release 2.1 is release 2.0 with the block's own metal fill and with ``ID[7:0]`` at 0x04. It is a metal-only change of
+release 2.0's routed and hold-closed database: the cells, their places and sizes, the clock tree, the ports, the pins
+and the outline stay as release 2.0 built them, and only metal and via shapes change. The RTL keeps its ID constant of
+0x43505401, as for release 2.0, and the testbench is unchanged.
+
+Layers and aims
+---------------
+
+The block fills Metal1 to Metal5 and TopMetal1 inside its outline. TopMetal2 belongs to the top level and stays empty.
+Activ and GatPoly are base layers and stay as release 2.0 drew them. Global Activ therefore stays at 33.66%, below the
+kit's 35%, and the chip must make it up outside the block. GatPoly (19.32% against at least 15%) and the Activ windows
+pass already. Every other density rule of the kit must pass on the block's GDS alone:
+
+.. list-table:: Density rules of the filled layers
+   :header-rows: 1
+
+   * - Layers
+     - Global (%)
+     - Every 800 x 800 um window (%)
+     - Aim
+   * - Metal1 to Metal5
+     - 35 to 60
+     - 25 to 75
+     - 38 or more globally, 27 or more in each window
+   * - TopMetal1
+     - 25 to 70
+     - none
+     - 35 or more
+
+The margins over the minimums allow for the top's windows, which start from the chip's own origin and so cut the block
+differently. The trial below is the fill of this section drawn on the 2.0 layout (flow/fill.drc's method, 0.42 um from
+signal metal, windows as the kit's density rules place them).
+
+.. list-table:: Density of the 2.0 GDS without fill and with the trial fill (%)
+   :header-rows: 1
+
+   * - Layer
+     - 2.0, global
+     - Trial, global
+     - Trial, lowest window
+   * - Metal1
+     - 29.26
+     - 46.52
+     - not measured (every window is above 25 unfilled)
+   * - Metal2
+     - 17.36
+     - 39.27
+     - 31.30
+   * - Metal3
+     - 22.10
+     - 39.65
+     - 31.47
+   * - Metal4
+     - 20.76
+     - 42.84
+     - 28.89
+   * - Metal5
+     - 14.57
+     - 49.69
+     - 27.89
+   * - TopMetal1
+     - 11.95
+     - 43.41
+     -
+
+The lowest windows of Metal4 and Metal5 lie over the hub, where the register file and the loop units have the densest
+wiring and so the least room for fill. At 0.6 um from signal metal the same trial gave 25.50% in that window on
+Metal5, 26.76% on Metal4 and 35.99% globally on Metal2, too close to the minimums, so the spacing to signal metal is
+the kit's minimum of 0.42 um.
+
+Fill rules and tool
+-------------------
+
+The fill shapes follow the kit's rules for metal fill, which the flow reads at run time from the kit's DRC rule tables
+(main rules and extra rules): on Metal1 to Metal5 a width of 1.0 to 5.0 um, 0.42 um between fill shapes and 0.42 um to
+the layer's drawn metal, and on TopMetal1 a width of 5.0 to 10.0 um, 3.0 um between fill shapes and 3.0 um to the
+layer's metal. No shape of the block is on the kit's TRANS layer, so the rules' distance to it holds. Fill is drawn
+on datatype 22 of each layer, which the density rules count together with the drawn metal.
+
+The fill is the flow's own script on KLayout's DRC engine (``flow/fill.drc``). For each layer it takes the free area
+(the outline, less the layer's metal grown by its spacing and less the areas that stay empty below), removes every part
+narrower than the minimum width, and cuts the rest on a grid of 5 x 5 um squares 0.42 um apart (10 x 10 um squares
+3 um apart on TopMetal1). The fill therefore follows the wires instead of standing on a fixed pattern. The kit's own
+fill generator and the router's density fill were tried first on the 2.0 layout and fell short. The kit's generator
+places 1 x 1 and 3.5 x 3.5 um squares on a fixed pitch and needs a seal ring, and on a copy of the 2.0 GDS with a ring
+drawn around it added 4.46 points of fill on Metal2 and 5.24 on Metal5, which leaves both near 20%. The router's density fill, given the
+same rules and squares of 5, 2 and 1 um, reached 26.9% on Metal2 and 27.5% on Metal3 in a window over the lanes, where
+the flow's script reaches over 36%.
+
+Spacing and what stays empty
+----------------------------
+
+.. list-table:: Spacing of fill on Metal1 to Metal5
+   :header-rows: 1
+
+   * - From
+     - Space (um)
+     - Reason
+   * - the layer's metal: signal wires, vias' pads, pins, the cells' and the macros' own metal, supply rails and straps
+     - 0.42
+     - the kit's minimum, for the density margins above
+   * - clock wires on the same layer
+     - 2.0
+     - the clock tree keeps release 2.0's insertion delay and skew as far as fill allows
+   * - clock wires on the layers above and below
+     - 0.6 beyond the wire's edges
+     - no fill plate directly over or under a clock wire
+   * - the die edge
+     - 3.0
+     - the top's own shapes keep their spacing from the outline, and the pins are 1.14 um deep
+   * - the keep-out
+     - 3.0 outside it
+     - the keep-out stays empty on every layer
+   * - the SRAM macros, Metal1 to Metal4
+     - 0.42 beyond the macro's outline
+     - the macro's own metal fills its area, and its LEF obstructs those layers
+
+TopMetal1 is filled between the supply stripes, 3.0 um from them, and 3.0 um inside the die edge and outside the
+keep-out. Over the SRAM macros only Metal5 and TopMetal1 are filled, between the block's own straps and stripes. The
+pins stand at the die edge inside the 3 um band, so no fill comes near them, and the abstract's pins and openings are
+release 2.0's. The abstract obstructs Metal1 to TopMetal1 over the whole outline except the keep-out, so the top sees no
+difference on those layers, and nothing is drawn on TopMetal2, which the top may route and fill over the block. Fill
+connects to no net, so it floats, as the kit's fill does, and it changes neither the supply grid nor the IR drop.
+
+Where fill lives and who sees it
+--------------------------------
+
+Fill lives in the database as fill shapes (the DEF's FILLS section), and the GDS is streamed from that DEF, so the
+database, the DEF that the sign-off reads and the GDS hold the same fill. The sign-off's decks (DRC with the density
+rules, LVS) read the GDS and see the fill. Its routing check traces wires, vias, pins and fill from the database, so a
+fill shape that touches a net is a short there. Its extraction reads the database's wires and leaves fill out: a DEF of
+the 2.0 layout with 2,319 fill shapes extracted to the same capacitance on every net as the DEF without them. The
+sign-off's timing and power therefore read the block as if it were unfilled.
+
+The flow extracts the filled layout a second time with the same extractor and rules file, in a copy of the database in
+which each fill shape is a shape of the ground net. The extractor cannot float a shape, so fill is taken as grounded
+metal, which gives its whole coupling capacitance to ground and so slightly more delay than floating fill. That
+extraction gives the fill-aware timing of both modes at both corners, and the parasitics and timing models of the
+release 2.1 hand-off.
+
+Expected capacitance and timing
+-------------------------------
+
+On the 2.0 layout the trial fill raised the total capacitance of the signal nets by 8.0% (1,178 to 1,272 pF, flow
+extraction, grounded fill) and that of the clock nets by 4%. The clock nets gain although no fill comes within 2 um on
+their layer or over or under them, because the extractor's model counts the density of the layers above and below in
+a window wider than the wire. Timed in mode ``func`` on the sign-off's corners, the trial gave:
+
+.. list-table:: Trial fill on the 2.0 layout, mode func
+   :header-rows: 1
+
+   * - Figure
+     - 2.0 (sign-off's extraction)
+     - With trial fill
+   * - setup, slow (ns)
+     - +0.619
+     - +0.429
+   * - hold, fast (ns)
+     - +0.061
+     - +0.055
+   * - clk_core insertion mean, slow / fast (ns)
+     - 1.839 / 0.855
+     - 1.872 / 0.867
+   * - clk_core skew, slow / fast (ns)
+     - 0.258 / 0.229
+     - 0.237 / 0.219
+
+The worst setup path moves to the unwrap unit's read of ``u_unwrap`` (``a_rdata`` into ``step_high``). The worst hold
+path stays the aiding table's scan link from ``u_input.aided``, which loses 6 ps. Every target holds, and the hold goal
+of 0.05 ns holds with 5 ps to spare. A metal-only change cannot add delay cells, so a hold path that fill took below the
+goal would be mended at its cause, with more spacing between fill and that path's clock or data nets. The power goals
+of the window configurations are judged by the sign-off, which reads the block unfilled (153.11 and 6.63 mW on 2.0
+against at most 159.5 and 11.56 mW). The flow also gives the two windows' power with the fill-aware parasitics, since
+switching power grows with the wires' capacitance.
+
+Layout revision 0x04
+--------------------
+
+0x03 to 0x04 changes bits 0, 1 and 2. The mux inputs of bits 0 and 1 move from the tie-high to the tie-low of their
+pairs, and that of bit 2 from the tie-low to the tie-high. The metal-only stage (``make fill``) reads release 2.0's
+final database, moves the three ``A1`` pins, takes the wires off the six tie nets and routes them again with every other
+wire in place, and then adds the fill. ``flow/revision_2_1.patch`` gives the RTL and testbench copy with ``ID`` at
+0x43505404, against which the 2.1 netlist is proved. The stage's sign-off configuration (``signoff/cpt_2_1.toml``)
+starts from 2.0's routed DEF and holds the base layers, the placement, the clock tree, the ports, the pins, their order
+and the outline.
