@@ -188,3 +188,73 @@ and who read only the requirements and the plan, hunting faults at mode changes.
      - The plan states that the target's formula counts the dumps window and the between-dumps window, and the frame
        window is measured and reported on its own.
      - power windows of release 2.0 (doc/integration.rst, "Power")
+
+Metal fill of release 2.1
+-------------------------
+
+The metal-fill plan (doc/plan.rst, "Metal fill") was reviewed before the fill script by a reviewer who had no part in
+it and who read only the requirements, the plan and the kit's own rule files, hunting faults against the budgets and
+at the hand-off. Cases F1 to F6 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - F1
+     - The kit's density deck judges global density on the block's own area, so AFil.g (Activ 33.66% against 35%) and
+       TM2.c (TopMetal2 0% against 25%) fail on the 2.1 GDS whatever the metal fill does, and a metal-only release can
+       mend neither. The plan said every other rule must pass.
+     - serious
+     - The plan names both rules as the two that the block cannot meet, and both stand in signoff/pending with their
+       figures. The integration notes give what the chip must supply: about 58,600 um2 of Activ outside the block and
+       TopMetal2 from the top level.
+     - density run on the 2.1 GDS (its AFil.g and TM2.c lines in the run record); signoff/pending
+   * - F2
+     - A cut on the 5.42 um grid after the opening leaves slivers: a free strip 5.70 um wide gives pieces of 5.00 and
+       0.28 um, below the 1.0 um minimum fill width, and on TopMetal1 a piece under 5 um. The main deck does not check
+       the minimum width or the space between fill shapes.
+     - serious
+     - Every piece is opened again at the minimum width after the cut, and pieces under the minimum width squared are
+       dropped. The minimum width and fill-to-fill space are rules of the kit's extra rules (MnFil.a1, MnFil.b,
+       TM1Fil.a, TM1Fil.b), which run on the 2.1 GDS in a sign-off run of their own.
+     - extra-rules run on the 2.1 GDS (``signoff/cpt_2_1_extra_rules.toml``)
+   * - F3
+     - Grounded fill slows a hold path's data as well as its clocks, so the trial's +0.055 ns is no bound on hold: with
+       floating fill the data gains less. The plan's mend (more space around the path's nets) would lower hold further
+       on a data net, and it said a metal-only change cannot add cells, though the spare clusters can be wired in.
+     - serious
+     - Hold is also timed with mixed parasitics, clock nets from the extraction with fill and all other nets from the
+       one without, and the 0.05 ns goal must hold on the unfilled, the grounded and the mixed parasitics. A miss is
+       mended by more space around the capture clock's nets or by a spare buffer.
+     - ``make fill-timing`` (mixed-parasitics hold in both modes), ``make check-fill-timing``
+   * - F4
+     - The sign-off reads the layout unfilled, so its pass says nothing about setup, hold, slew, capacitance, fanout and
+       power with fill, and the hand-off parasitics and models come from an extraction that it never judged. The dumps
+       window has a 4.2% margin against the fill's +8% of net capacitance.
+     - serious
+     - An own check reads the flow's timing with fill in both modes at both corners and fails on negative setup, hold
+       under 0.05 ns, any slew, capacitance or fanout violation, and a power window over its goal. The window power
+       with fill comes from the sign-off's activity and the parasitics with fill. The README gives the figures with and
+       without fill.
+     - ``make check-fill-timing`` and its bad-input cases, run by ``make signoff``
+   * - F5
+     - The windows were measured on one grid from the block's corner, but the chip places its 800 um windows from its
+       own origin, at any offset of the block. The hub is narrower than a window, so an offset grid can cut it more
+       densely and leave a neighbouring window lower, and the top cannot repair a window inside the block.
+     - serious
+     - The window rules are measured at 64 offsets (0 to 350 um in 50 um steps in x and y) on the filled layers and on
+       Activ and GatPoly. The aim applies to the lowest window over all offsets, and the integration notes give it.
+     - ``make density-sweep`` on the 2.1 GDS
+   * - F6
+     - The plan did not say which design the 2.1 configuration judges or which DEF it is frozen against: a testbench
+       expecting 0x43505401 or 0x43505403 fails on ID bits 0 to 2, and release 2.0's DEF from before the hold stage
+       would show the hold cells as moved placement.
+     - minor
+     - The configuration's design is the 0x43505404 copy (RTL and testbench), and its frozen layout is 2.0's final,
+       hold-closed DEF.
+     - 2.1 sign-off run (bench and netlist benches on the copy, frozen checks)

@@ -727,15 +727,18 @@ Metal fill
 Release 2.1 is release 2.0 with the block's own metal fill and with ``ID[7:0]`` at 0x04. It is a metal-only change of
 release 2.0's routed and hold-closed database: the cells, their places and sizes, the clock tree, the ports, the pins
 and the outline stay as release 2.0 built them, and only metal and via shapes change. The RTL keeps its ID constant of
-0x43505401, as for release 2.0, and the testbench is unchanged.
+0x43505401, as for release 2.0, and the committed testbench is unchanged.
 
 Layers and aims
 ---------------
 
 The block fills Metal1 to Metal5 and TopMetal1 inside its outline. TopMetal2 belongs to the top level and stays empty.
-Activ and GatPoly are base layers and stay as release 2.0 drew them. Global Activ therefore stays at 33.66%, below the
-kit's 35%, and the chip must make it up outside the block. GatPoly (19.32% against at least 15%) and the Activ windows
-pass already. Every other density rule of the kit must pass on the block's GDS alone:
+Activ and GatPoly are base layers and stay as release 2.0 drew them. Two of the kit's global rules therefore cannot
+pass on the block alone, and both stand in signoff/pending with their figures: Activ at 33.66% against at least 35%
+(AFil.g), which is 1.34 points or about 58,600 um2 of Activ over the block's 4.37 mm2 that the rest of the chip must
+make up, and TopMetal2 at 0% against at least 25% (TM2.c), which the top's own grid and fill over the block and
+elsewhere provide. GatPoly (19.32% against at least 15%) passes. Every density rule of the filled layers must pass on
+the block's GDS alone:
 
 .. list-table:: Density rules of the filled layers
    :header-rows: 1
@@ -754,7 +757,9 @@ pass already. Every other density rule of the kit must pass on the block's GDS a
      - 35 or more
 
 The margins over the minimums allow for the top's windows, which start from the chip's own origin and so cut the block
-differently. The trial below is the fill of this section drawn on the 2.0 layout (flow/fill.drc's method, 0.42 um from
+at any offset. The window rules are therefore also measured at 64 offsets of the window grid, 0 to 350 um in steps of
+50 um in x and in y (``make density-sweep``), on the filled layers and on Activ and GatPoly. The aim of 27% holds for
+the lowest window over all offsets, and the integration notes give the worst window and its place. The trial below is the fill of this section drawn on the 2.0 layout (flow/fill.drc's method, 0.42 um from
 signal metal, windows as the kit's density rules place them).
 
 .. list-table:: Density of the 2.0 GDS without fill and with the trial fill (%)
@@ -806,7 +811,11 @@ on datatype 22 of each layer, which the density rules count together with the dr
 The fill is the flow's own script on KLayout's DRC engine (``flow/fill.drc``). For each layer it takes the free area
 (the outline, less the layer's metal grown by its spacing and less the areas that stay empty below), removes every part
 narrower than the minimum width, and cuts the rest on a grid of 5 x 5 um squares 0.42 um apart (10 x 10 um squares
-3 um apart on TopMetal1). The fill therefore follows the wires instead of standing on a fixed pattern. The kit's own
+3 um apart on TopMetal1). The cut leaves slivers where a free area ends just past a square's edge, so every piece is
+opened again at the minimum width and pieces under the minimum width squared are dropped. The fill therefore follows
+the wires instead of standing on a fixed pattern. The minimum width and the space between fill shapes are rules of
+the kit's extra rules, which the block's main sign-off leaves out at its size, so the extra rules run on the 2.1 GDS
+in a sign-off run of their own. The kit's own
 fill generator and the router's density fill were tried first on the 2.0 layout and fell short. The kit's generator
 places 1 x 1 and 3.5 x 3.5 um squares on a fixed pitch and needs a seal ring, and on a copy of the 2.0 GDS with a ring
 drawn around it added 4.46 points of fill on Metal2 and 5.24 on Metal5, which leaves both near 20%. The router's density fill, given the
@@ -893,11 +902,25 @@ a window wider than the wire. Timed in mode ``func`` on the sign-off's corners, 
 
 The worst setup path moves to the unwrap unit's read of ``u_unwrap`` (``a_rdata`` into ``step_high``). The worst hold
 path stays the aiding table's scan link from ``u_input.aided``, which loses 6 ps. Every target holds, and the hold goal
-of 0.05 ns holds with 5 ps to spare. A metal-only change cannot add delay cells, so a hold path that fill took below the
-goal would be mended at its cause, with more spacing between fill and that path's clock or data nets. The power goals
-of the window configurations are judged by the sign-off, which reads the block unfilled (153.11 and 6.63 mW on 2.0
-against at most 159.5 and 11.56 mW). The flow also gives the two windows' power with the fill-aware parasitics, since
-switching power grows with the wires' capacitance.
+of 0.05 ns holds with 5 ps to spare.
+
+Grounded fill gives every net its largest added capacitance, which bounds setup but not hold: it slows a hold path's
+data as well as its clocks, and floating fill slows the data less. Hold is therefore also timed with mixed parasitics,
+the clock nets' from the extraction with fill and every other net's from the extraction without it, which gives the
+data its least delay and the clocks their most. The hold goal of 0.05 ns must hold at the fast corner in both modes on
+all three: the sign-off's extraction without fill, the grounded fill and the mixed parasitics. A hold path that fill
+took below the goal is mended at its cause, with more space between fill and the nets of its capture clock, or with a
+spare buffer wired in by the same metal-only change. More space around its data nets would only lower its slack
+further.
+
+The sign-off times the block unfilled, so its timing and power pass say nothing about the fill. A check of the
+project's own (``make check-fill-timing``) reads the flow's timing with fill of both modes at both corners, on the
+grounded and on the mixed parasitics, and fails on negative setup slack, on hold below 0.05 ns, on a slew, capacitance
+or fanout limit that a net breaks, and on a power window above its goal. The power of the two windows with fill comes
+from the sign-off's own pin activity of each window and the parasitics with fill, in a timer session of the project's
+(``flow/power_fill.tcl``), which gives the sign-off's figure to 1 uW when it reads the sign-off's parasitics. The
+trial fill raised the power between dumps from 6.631 to 6.714 mW (goal at most 11.56 mW). The dumps window (153.11 mW
+on 2.0 against at most 159.5 mW) gains about the switching share of the added capacitance.
 
 Layout revision 0x04
 --------------------
@@ -906,6 +929,7 @@ Layout revision 0x04
 pairs, and that of bit 2 from the tie-low to the tie-high. The metal-only stage (``make fill``) reads release 2.0's
 final database, moves the three ``A1`` pins, takes the wires off the six tie nets and routes them again with every other
 wire in place, and then adds the fill. ``flow/revision_2_1.patch`` gives the RTL and testbench copy with ``ID`` at
-0x43505404, against which the 2.1 netlist is proved. The stage's sign-off configuration (``signoff/cpt_2_1.toml``)
-starts from 2.0's routed DEF and holds the base layers, the placement, the clock tree, the ports, the pins, their order
-and the outline.
+0x43505404, against which the 2.1 netlist is proved, and which the stage's sign-off configuration
+(``signoff/cpt_2_1.toml``) takes as its design, so that its testbench runs on the netlist expect an ``ID`` of
+0x43505404. The configuration's frozen layout is release 2.0's final, hold-closed DEF, and it holds the base layers,
+the placement, the clock tree, the ports, the pins, their order and the outline.
