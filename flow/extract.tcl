@@ -13,6 +13,24 @@ foreach cell $macro_cells {
   read_lef $sram_views/lef/$cell.lef
 }
 read_def $::env(LAYOUT_DEF)
+
+# the extractor reads no fill shape, so for the fill-aware parasitics each fill shape becomes a shape of
+# the ground net: fill counts as grounded metal, since the extractor cannot float it
+if {[info exists ::env(FILL_AS_GROUND)] && $::env(FILL_AS_GROUND)} {
+  set block [ord::get_db_block]
+  set ground [odb::dbSWire_create [$block findNet VSS] ROUTED]
+  set fills 0
+  foreach fill [$block getFills] {
+    set box [$fill getRect]
+    odb::dbSBox_create $ground [$fill getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] FILLWIRE
+    odb::dbFill_destroy $fill
+    incr fills
+  }
+  if {$fills == 0} {
+    error "the layout has no fill to extract"
+  }
+  puts "extraction: $fills fill shapes as ground"
+}
 foreach layer [[ord::get_db_tech] getLayers] {
   if {[$layer getType] eq "CUT"} {
     puts "extraction: cut [$layer getName] [$layer getResistance] ohm"

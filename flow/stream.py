@@ -24,6 +24,15 @@ layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.top_cell()
 
+# the DEF's fill shapes come in a cell of their own, which is flattened into the top cell, so that the GDS
+# holds the database's cells and nothing else
+for index in list(top.each_child_cell()):
+    if layout.cell(index).name == f"{top.name}_DEF_FILL":
+        for instance in list(top.each_inst()):
+            if instance.cell_index == index:
+                instance.flatten()
+        layout.delete_cell(index)
+
 # the cells' own layouts replace the abstracts that the LEF views left; vias are drawn already
 abstracts = {layout.cell(index).name: index for index in top.each_child_cell()
              if not layout.cell(index).name.startswith("VIA_")}
