@@ -110,85 +110,87 @@ $(BUILD)/final/final.gds: $(BUILD)/final/gds.stamp
 	grep -q '^stream: wrote' $(BUILD)/final/stream.log
 
 # hand-off views: abstract with the keep-out, timing models at both corners, netlist, parasitics, and
-# constraints with every value resolved
-VIEWS := $(BUILD)/views
+# constraints with every value resolved. $(1) is the layout's build folder, whose final/ and route/ hold the
+# database and its parasitics, and $(2) the suffix of the targets
 HANDOFF_MODES := func shift
 TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 CLOCK_PORTS := $(shell python3 -c 'import json; print(" ".join(c["port"] for c in json.load(open("$(DESIGN)"))["clocks"]))')
+OUTLINE := $(BUILD)/floorplan/outline.tcl
 
-views: $(VIEWS)/cpt.lef $(VIEWS)/cpt_slow.lib $(VIEWS)/cpt_fast.lib $(VIEWS)/cpt.v $(VIEWS)/cpt.spef \
-  $(HANDOFF_MODES:%=$(VIEWS)/cpt_%.sdc)
-$(VIEWS)/views.stamp: $(BUILD)/final/final.def flow/views.tcl constraints/cpt_func.sdc FORCE
-	$(call stamp)
-$(VIEWS)/cpt_%.lib: $(VIEWS)/views.stamp
-	BUILD_DIR=$(BUILD) VIEW_CORNER=$* $(LAYOUT) flow/views.tcl 2>&1 | tee $(@D)/views_$*.log
-$(VIEWS)/cpt.lef: $(VIEWS)/cpt_slow.lib $(BUILD)/floorplan/outline.tcl scripts/mark_keepout.py scripts/abstract_pins.py
-	python3 scripts/mark_keepout.py --outline $(BUILD)/floorplan/outline.tcl $(@D)/cpt.abstract.lef > $(@D)/cpt.keepout.lef
-	python3 scripts/abstract_pins.py --tech-lef $(TECH_LEF) $(CLOCK_PORTS:%=--clock %) $(@D)/cpt.keepout.lef > $@
-$(VIEWS)/cpt.v: $(BUILD)/final/final.def
-	@mkdir -p $(@D)
-	cp $(BUILD)/final/final.v $@
-$(VIEWS)/cpt.spef: $(BUILD)/final/final.def
-	@mkdir -p $(@D)
-	cp $(BUILD)/route/final.spef $@
+define view_rules
+views$(2): $(1)/views/cpt.lef $(1)/views/cpt_slow.lib $(1)/views/cpt_fast.lib $(1)/views/cpt.v $(1)/views/cpt.spef \
+  $(HANDOFF_MODES:%=$(1)/views/cpt_%.sdc)
+$(1)/views/views.stamp: $(1)/final/final.def $(1)/route/final.spef flow/views.tcl constraints/cpt_func.sdc FORCE
+	$$(call stamp)
+$(1)/views/cpt_%.lib: $(1)/views/views.stamp
+	BUILD_DIR=$(1) VIEW_CORNER=$$* $$(LAYOUT) flow/views.tcl 2>&1 | tee $$(@D)/views_$$*.log
+$(1)/views/cpt.lef: $(1)/views/cpt_slow.lib $(OUTLINE) scripts/mark_keepout.py scripts/abstract_pins.py
+	python3 scripts/mark_keepout.py --outline $(OUTLINE) $$(@D)/cpt.abstract.lef > $$(@D)/cpt.keepout.lef
+	python3 scripts/abstract_pins.py --tech-lef $(TECH_LEF) $(CLOCK_PORTS:%=--clock %) $$(@D)/cpt.keepout.lef > $$@
+$(1)/views/cpt.v: $(1)/final/final.def
+	@mkdir -p $$(@D)
+	cp $(1)/final/final.v $$@
+$(1)/views/cpt.spef: $(1)/route/final.spef
+	@mkdir -p $$(@D)
+	cp $(1)/route/final.spef $$@
 
 # port delays count from a register's clock: the one that the sign-off's SDC helper picks on the routed block
-$(VIEWS)/arrivals_%.tcl: $(VIEWS)/views.stamp constraints/cpt_%.sdc flow/handoff_arrivals.tcl
-	BUILD_DIR=$(BUILD) HANDOFF_MODE=$* $(LAYOUT) flow/handoff_arrivals.tcl 2>&1 | tee $(@D)/arrivals_$*.log
-.SECONDARY: $(HANDOFF_MODES:%=$(VIEWS)/arrivals_%.tcl)
-$(VIEWS)/cpt_%.sdc: constraints/cpt_%.sdc $(VIEWS)/arrivals_%.tcl scripts/handoff_sdc.tcl
-	tclsh scripts/handoff_sdc.tcl $< $(VIEWS)/arrivals_$*.tcl $@
+$(1)/views/arrivals_%.tcl: $(1)/views/views.stamp constraints/cpt_%.sdc flow/handoff_arrivals.tcl
+	BUILD_DIR=$(1) HANDOFF_MODE=$$* $$(LAYOUT) flow/handoff_arrivals.tcl 2>&1 | tee $$(@D)/arrivals_$$*.log
+.SECONDARY: $(HANDOFF_MODES:%=$(1)/views/arrivals_%.tcl)
+$(1)/views/cpt_%.sdc: constraints/cpt_%.sdc $(1)/views/arrivals_%.tcl scripts/handoff_sdc.tcl
+	tclsh scripts/handoff_sdc.tcl $$< $(1)/views/arrivals_$$*.tcl $$@
 
 # hand-off constraints: plain SDC, read without a message in a fresh timer session for each mode and
 # corner, with the flow's worst slack; and the cases that must fail the check
-CHECK_HANDOFF = python3 scripts/check_handoff.py --pending signoff/pending --netlist $(VIEWS)/cpt.v --spef $(VIEWS)/cpt.spef --flow $(BUILD)/route
+check-handoff$(2): views$(2)
+	python3 scripts/check_handoff.py --pending signoff/pending --netlist $(1)/views/cpt.v --spef $(1)/views/cpt.spef \
+	  --flow $(1)/route --sdc-dir $(1)/views --out $(CHECKS)/handoff$(2)
 
-check-handoff: views
-	$(CHECK_HANDOFF) --sdc-dir $(VIEWS) --out $(CHECKS)/handoff
-
-check-handoff-cases: views
+check-handoff-cases$(2): views$(2)
 	@for case in tests/cases/handoff_*.sed; do \
-	  mkdir -p $(CHECKS)/handoff/case; \
-	  for mode in $(HANDOFF_MODES); do sed -f $$case $(VIEWS)/cpt_$$mode.sdc > $(CHECKS)/handoff/case/cpt_$$mode.sdc; done; \
-	  if $(CHECK_HANDOFF) --sdc-dir $(CHECKS)/handoff/case --out $(CHECKS)/handoff/case > $(CHECKS)/handoff/case.log 2>&1; then \
-	    echo "$$case: passed the hand-off check, but must fail it"; exit 1; \
-	  elif grep -q '^HANDOFF FAIL' $(CHECKS)/handoff/case.log; then \
-	    echo "$$case: fails as it must"; grep '^FAIL' $(CHECKS)/handoff/case.log; \
+	  mkdir -p $(CHECKS)/handoff$(2)/case; \
+	  for mode in $(HANDOFF_MODES); do sed -f $$$$case $(1)/views/cpt_$$$$mode.sdc > $(CHECKS)/handoff$(2)/case/cpt_$$$$mode.sdc; done; \
+	  if python3 scripts/check_handoff.py --pending signoff/pending --netlist $(1)/views/cpt.v --spef $(1)/views/cpt.spef \
+	      --flow $(1)/route --sdc-dir $(CHECKS)/handoff$(2)/case --out $(CHECKS)/handoff$(2)/case > $(CHECKS)/handoff$(2)/case.log 2>&1; then \
+	    echo "$$$$case: passed the hand-off check, but must fail it"; exit 1; \
+	  elif grep -q '^HANDOFF FAIL' $(CHECKS)/handoff$(2)/case.log; then \
+	    echo "$$$$case: fails as it must"; grep '^FAIL' $(CHECKS)/handoff$(2)/case.log; \
 	  else \
-	    echo "$$case: the check did not run"; exit 1; \
+	    echo "$$$$case: the check did not run"; exit 1; \
 	  fi; \
 	done
 
 # abstract against the netlist, the plan's pin edges and layers, the keep-out and the GDS; and the
 # cases that must fail the check
-CHECK_ABSTRACT = python3 scripts/check_abstract.py --netlist $(VIEWS)/cpt.v --def $(BUILD)/final/final.def \
-  --gds $(BUILD)/final/final.gds --outline $(BUILD)/floorplan/outline.tcl --settings flow/settings.tcl \
-  --design $(DESIGN) --tech-lef $(TECH_LEF)
+check-abstract$(2): views$(2) $(1)/final/final.gds
+	python3 scripts/check_abstract.py --netlist $(1)/views/cpt.v --def $(1)/final/final.def --gds $(1)/final/final.gds \
+	  --outline $(OUTLINE) --settings flow/settings.tcl --design $(DESIGN) --tech-lef $(TECH_LEF) --lef $(1)/views/cpt.lef
 
-check-abstract: views gds
-	$(CHECK_ABSTRACT) --lef $(VIEWS)/cpt.lef
-
-check-abstract-cases: views gds
-	@mkdir -p $(CHECKS)/abstract
+check-abstract-cases$(2): views$(2) $(1)/final/final.gds
+	@mkdir -p $(CHECKS)/abstract$(2)
 	@for case in tests/cases/abstract_*.sed; do \
-	  sed -f $$case $(VIEWS)/cpt.lef > $(CHECKS)/abstract/case.lef; \
-	  if $(CHECK_ABSTRACT) --lef $(CHECKS)/abstract/case.lef > $(CHECKS)/abstract/case.log 2>&1; then \
-	    echo "$$case: passed the abstract check, but must fail it"; exit 1; \
-	  elif grep -q '^ABSTRACT FAIL' $(CHECKS)/abstract/case.log; then \
-	    echo "$$case: fails as it must"; grep '^FAIL' $(CHECKS)/abstract/case.log; \
+	  sed -f $$$$case $(1)/views/cpt.lef > $(CHECKS)/abstract$(2)/case.lef; \
+	  if python3 scripts/check_abstract.py --netlist $(1)/views/cpt.v --def $(1)/final/final.def --gds $(1)/final/final.gds \
+	      --outline $(OUTLINE) --settings flow/settings.tcl --design $(DESIGN) --tech-lef $(TECH_LEF) \
+	      --lef $(CHECKS)/abstract$(2)/case.lef > $(CHECKS)/abstract$(2)/case.log 2>&1; then \
+	    echo "$$$$case: passed the abstract check, but must fail it"; exit 1; \
+	  elif grep -q '^ABSTRACT FAIL' $(CHECKS)/abstract$(2)/case.log; then \
+	    echo "$$$$case: fails as it must"; grep '^FAIL' $(CHECKS)/abstract$(2)/case.log; \
 	  else \
-	    echo "$$case: the check did not run"; exit 1; \
+	    echo "$$$$case: the check did not run"; exit 1; \
 	  fi; \
 	done
 
 # port timing of the two models against flat timing of the routed block, as a table
-compare-models: views
-	@mkdir -p $(CHECKS)/models
-	python3 scripts/compare_models.py --views $(VIEWS) --netlist $(VIEWS)/cpt.v --spef $(VIEWS)/cpt.spef \
-	  --out $(CHECKS)/models > $(CHECKS)/models/table.rst
-	cat $(CHECKS)/models/table.rst
+compare-models$(2): views$(2)
+	@mkdir -p $(CHECKS)/models$(2)
+	python3 scripts/compare_models.py --views $(1)/views --netlist $(1)/views/cpt.v --spef $(1)/views/cpt.spef \
+	  --out $(CHECKS)/models$(2) > $(CHECKS)/models$(2)/table.rst
+	cat $(CHECKS)/models$(2)/table.rst
 
-.PHONY: check-handoff check-handoff-cases check-abstract check-abstract-cases compare-models
+.PHONY: views$(2) check-handoff$(2) check-handoff-cases$(2) check-abstract$(2) check-abstract-cases$(2) compare-models$(2)
+endef
 
 # floorplan, clock gate and scan targets on the layout with its clock tree and chains, and the cases
 # that must fail them
@@ -224,50 +226,54 @@ check-flow-cases:
 	  fi; \
 	done
 
-# the RTL and testbench with ID[7:0] at the layout revision that the flow ties in, a copy made by
-# patch with its own design.json; the routed layout is proved and judged against it
-REVISION_SOURCE := build/revision/src
-REVISION_RTL := $(addprefix $(REVISION_SOURCE)/,$(RTL_FILES))
-
-.PHONY: revision-source revision-synth equivalence-case
-revision-source: $(REVISION_SOURCE)/design.json
-$(REVISION_SOURCE)/design.json: flow/revision.patch $(RTL_FILES) tb/cpt_model_pkg.sv tb/cpt_tb.sv $(DESIGN)
-	rm -rf $(REVISION_SOURCE)
-	mkdir -p $(REVISION_SOURCE)
-	cp -r rtl tb $(REVISION_SOURCE)/
-	patch -d $(REVISION_SOURCE) -p1 --no-backup-if-mismatch < flow/revision.patch
+# the RTL and testbench with ID[7:0] at the layout revision that a layout ties in, a copy made by patch
+# with its own design.json; the routed layout is proved and judged against it. $(1) is the patch, $(2) the
+# copy's folder, $(3) the layout's build folder, $(4) the suffix of the targets and $(5) the netlist case
+# that the proof must find different
+define revision_rules
+revision$(4)-source: $(2)/src/design.json
+$(2)/src/design.json: $(1) $(RTL_FILES) tb/cpt_model_pkg.sv tb/cpt_tb.sv $(DESIGN)
+	rm -rf $(2)/src
+	mkdir -p $(2)/src
+	cp -r rtl tb $(2)/src/
+	patch -d $(2)/src -p1 --no-backup-if-mismatch < $(1)
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
 	  d["files"] = [sys.argv[2] + "/" + f for f in d["files"]]; \
 	  d["bench"]["files"] = [sys.argv[2] + "/" + f for f in d["bench"]["files"]]; \
 	  d["model"] = sys.argv[2] + "/" + d["model"]; \
-	  json.dump(d, open(sys.argv[3], "w"), indent=2)' $(DESIGN) $(REVISION_SOURCE) $@
+	  json.dump(d, open(sys.argv[3], "w"), indent=2)' $(DESIGN) $(2)/src $$@
 
 # the patched RTL synthesized, as a sign-off configuration on the patched copy takes it for its
 # netlist comparison
-revision-synth: build/revision/synth/synth.v
-build/revision/synth/synth.v: $(REVISION_SOURCE)/design.json tools/synth.tcl
-	@mkdir -p $(@D)
-	$(SYNTHESIZE) $@ $(TOP) $(REVISION_RTL) 2>&1 | tee $(@D)/synth.log
+revision$(4)-synth: $(2)/synth/synth.v
+$(2)/synth/synth.v: $(2)/src/design.json tools/synth.tcl
+	@mkdir -p $$(@D)
+	$$(SYNTHESIZE) $$@ $(TOP) $(addprefix $(2)/src/,$(RTL_FILES)) 2>&1 | tee $$(@D)/synth.log
 
 # the routed, scan-stitched netlist against the patched RTL
-equivalence: $(BUILD)/equivalence/proved
-$(BUILD)/equivalence.stamp: $(BUILD)/final/final.def $(REVISION_SOURCE)/design.json tools/equivalence.sh \
-  tools/equivalence.yaml.in FORCE
-	$(call stamp)
-$(BUILD)/equivalence/proved: $(BUILD)/equivalence.stamp
-	$(EQUIVALENCE) $(BUILD)/final/final.v $(BUILD)/synth/stages $(BUILD)/equivalence $(REVISION_RTL) 2>&1 | \
-	  tee $(BUILD)/equivalence.log
-	touch $@
+equivalence$(4): $(3)/equivalence/proved
+$(3)/equivalence.stamp: $(3)/final/final.def $(2)/src/design.json tools/equivalence.sh tools/equivalence.yaml.in FORCE
+	$$(call stamp)
+$(3)/equivalence/proved: $(3)/equivalence.stamp
+	$$(EQUIVALENCE) $(3)/final/final.v $(BUILD)/synth/stages $(3)/equivalence $(addprefix $(2)/src/,$(RTL_FILES)) 2>&1 | \
+	  tee $(3)/equivalence.log
+	touch $$@
 
 # a netlist copy whose revision bit 0 takes the other tie of its pair must be found different (5 minutes on the
 # 2.0 layout)
-equivalence-case: $(BUILD)/final/final.def $(REVISION_SOURCE)/design.json
-	sed -f tests/cases/revision_tie_swapped.sed $(BUILD)/final/final.v > $(BUILD)/case.v
-	! cmp -s $(BUILD)/case.v $(BUILD)/final/final.v
-	$(EQUIVALENCE) $(BUILD)/case.v $(BUILD)/synth/stages $(BUILD)/equivalence-case $(REVISION_RTL) \
-	  > $(BUILD)/equivalence-case.log 2>&1; status=$$?; tail -n 1 $(BUILD)/equivalence-case.log; \
-	  if [ $$status -eq 1 ]; then echo "revision_tie_swapped: fails as it must"; \
-	  else echo "revision_tie_swapped: status $$status, no difference found"; exit 1; fi
+equivalence-case$(4): $(3)/final/final.def $(2)/src/design.json
+	sed -f $(5) $(3)/final/final.v > $(3)/case.v
+	! cmp -s $(3)/case.v $(3)/final/final.v
+	$$(EQUIVALENCE) $(3)/case.v $(BUILD)/synth/stages $(3)/equivalence-case $(addprefix $(2)/src/,$(RTL_FILES)) \
+	  > $(3)/equivalence-case.log 2>&1; status=$$$$?; tail -n 1 $(3)/equivalence-case.log; \
+	  if [ $$$$status -eq 1 ]; then echo "$(notdir $(5)): fails as it must"; \
+	  else echo "$(notdir $(5)): status $$$$status, no difference found"; exit 1; fi
+
+.PHONY: revision$(4)-source revision$(4)-synth equivalence$(4) equivalence-case$(4)
+endef
+
+REVISION_SOURCE := build/revision/src
+REVISION_RTL := $(addprefix $(REVISION_SOURCE)/,$(RTL_FILES))
 
 clean:
 	rm -rf $(BUILD)
@@ -393,24 +399,40 @@ peak-bench-cases:
 	done
 
 # worst paths, clock arrivals, SRAM reads and register file of the signed-off layout, one corner
-# and one mode to a session, on the sign-off run's own extraction at each corner
+# and one mode to a session, on the sign-off run's own extraction at each corner; the layout, the
+# parasitics and the report folder can be given on the command line
 SIGNOFF_DIR := build/signoff/cpt
-FINAL_REPORTS := $(BUILD)/reports/final
+REPORT_DB = $(BUILD)/final/final.odb
+REPORT_SPEF_slow = $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef
+REPORT_SPEF_fast = $(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef
+REPORT_CORNERS = slow fast
+FINAL_REPORTS = $(BUILD)/reports/final
 
-.PHONY: report-final
-report-final: $(BUILD)/final/final.def flow/final_report.tcl scripts/path_summary.py
+.PHONY: report-final report-final-2.1
+report-final: flow/final_report.tcl scripts/path_summary.py
 	@mkdir -p $(FINAL_REPORTS)
 	@rm -f $(FINAL_REPORTS)/*
 	@for mode in func shift; do \
-	  for corner in slow fast; do \
-	    spef=$(SIGNOFF_DIR)/parasitics/$$([ $$corner = slow ] && echo slow_1p08V_125C || echo fast_1p32V_m40C).spef; \
-	    LAYOUT_DB=$(BUILD)/final/final.odb REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_DIR=$(FINAL_REPORTS) \
+	  for corner in $(REPORT_CORNERS); do \
+	    spef=$$([ $$corner = slow ] && echo $(REPORT_SPEF_slow) || echo $(REPORT_SPEF_fast)); \
+	    LAYOUT_DB=$(REPORT_DB) REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_DIR=$(FINAL_REPORTS) \
 	      REPORT_SPEF=$$spef $(LAYOUT) flow/final_report.tcl > $(FINAL_REPORTS)/$${mode}_$$corner.log 2>&1 || \
 	      { tail -n 5 $(FINAL_REPORTS)/$${mode}_$$corner.log; exit 1; }; \
 	    cat $(FINAL_REPORTS)/$${mode}_$$corner.txt; \
 	    python3 scripts/path_summary.py $(FINAL_REPORTS)/$${mode}_$${corner}_paths.rpt || exit 1; \
 	  done; \
 	done
+
+# release 2.1 three times: on the sign-off's extraction, which reads no fill; on the flow's extraction with
+# the fill as grounded metal; and, for hold, on the mixed parasitics, whose clock nets have the fill and whose
+# other nets have none
+report-final-2.1: $(FILL)/route/mixed_fast.spef
+	$(MAKE) report-final REPORT_DB=$(FILL)/final/final.odb SIGNOFF_DIR=build/signoff/cpt_2_1 \
+	  FINAL_REPORTS=$(FILL)/reports/final-unfilled
+	$(MAKE) report-final REPORT_DB=$(FILL)/final/final.odb REPORT_SPEF_slow=$(FILL)/route/final_slow.spef \
+	  REPORT_SPEF_fast=$(FILL)/route/final_fast.spef FINAL_REPORTS=$(FILL)/reports/final
+	$(MAKE) report-final REPORT_DB=$(FILL)/final/final.odb REPORT_SPEF_fast=$(FILL)/route/mixed_fast.spef \
+	  REPORT_CORNERS=fast FINAL_REPORTS=$(FILL)/reports/final-mixed
 
 
 # hold at the fast corner by the kind of endpoint, on the sign-off's own extraction
@@ -431,32 +453,54 @@ $(POWER_WINDOWS): power-%:
 	signoff run signoff/cpt_power_$*.toml -j 4 --only bench,size,placement,slack,power,goals --out build/signoff-power-$* > build/signoff-power-$*.log 2>&1; \
 	  status=$$?; tail -n 3 build/signoff-power-$*.log; exit $$status
 
+# the same windows on release 2.1's layout, whose configurations read it as signoff/cpt_2_1.toml does
+POWER_WINDOWS_2_1 := $(addprefix power-2.1-,busy idle frame)
+.PHONY: power-windows-2.1 $(POWER_WINDOWS_2_1)
+power-windows-2.1: $(POWER_WINDOWS_2_1)
+$(POWER_WINDOWS_2_1): power-2.1-%:
+	signoff run signoff/cpt_2_1_power_$*.toml -j 4 --only bench,size,placement,slack,power,goals --out build/signoff-2.1-power-$* \
+	  > build/signoff-2.1-power-$*.log 2>&1; status=$$?; tail -n 3 build/signoff-2.1-power-$*.log; exit $$status
+
 # what CI runs on every landing
 SIGNOFF_RUN = signoff run signoff/cpt.toml -j 8
 
 ci:
-	$(MAKE) revision-source
+	$(MAKE) revision-source revision-2.1-source
 	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out build/signoff-ci
 	$(MAKE) lockstep lockstep-cases peak-bench peak-bench-cases
-	$(MAKE) route gds equivalence equivalence-case check-flow check-flow-cases check-floorplan check-floorplan-cases
+	$(MAKE) route check-flow check-flow-cases check-floorplan check-floorplan-cases
+	$(MAKE) fill equivalence-2.1 equivalence-case-2.1
 	$(SIGNOFF_RUN) --early $(BUILD)/place/place.def --out build/signoff-early
 	$(MAKE) check-xreset check-xreset-cases check-scan check-scan-cases report-regfile report-clock-tree
-	$(MAKE) check-handoff check-handoff-cases check-abstract check-abstract-cases
+	$(MAKE) check-handoff-2.1 check-handoff-cases-2.1 check-abstract-2.1 check-abstract-cases-2.1
 
-# everything from an empty build folder, then the own checks, the whole sign-off, the final reports, the
-# power windows and the gating check; a failing check stops none of the later ones, and the target fails at
-# the end; SIGNOFF_OPTIONS=--record renews runs/signoff.csv from this run
+# everything from an empty build folder: release 2.0 through the flow and release 2.1 from its routed
+# database, then the own checks, the whole sign-off of both, the final reports, the power windows and the
+# gating check; a failing check stops none of the later ones, and the target fails at the end;
+# SIGNOFF_OPTIONS=--record renews runs/signoff.csv from this run
 signoff:
-	rm -rf $(BUILD) build/revision build/checks build/signoff build/signoff-power-*
-	$(MAKE) lockstep revision-synth route gds views equivalence
+	rm -rf $(BUILD) $(FILL) build/revision build/revision-2.1 build/checks build/signoff build/signoff-power-* \
+	  build/signoff-2.1-power-* build/gating build/gating-2.1
+	$(MAKE) lockstep revision-synth revision-2.1-synth route gds views equivalence
+	$(MAKE) fill fill-timing views-2.1 equivalence-2.1
 	status=0; \
 	$(MAKE) -k check-flow check-floorplan check-xreset check-scan report-regfile check-handoff check-abstract \
-	  compare-models || status=1; \
+	  compare-models check-handoff-2.1 check-abstract-2.1 compare-models-2.1 check-abstract-unchanged || status=1; \
 	$(SIGNOFF_RUN) $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) report-final report-hold report-clock-tree || status=1; \
 	$(MAKE) -j 3 power-windows || status=1; \
 	$(MAKE) gating || status=1; \
+	signoff run signoff/cpt_2_1.toml -j 8 $(SIGNOFF_OPTIONS) || status=1; \
+	$(MAKE) report-final-2.1 || status=1; \
+	$(MAKE) -j 3 power-windows-2.1 || status=1; \
+	$(MAKE) gating-2.1 || status=1; \
+	$(MAKE) power-fill check-fill-timing check-fill-timing-cases density-sweep density-sweep-cases || status=1; \
 	exit $$status
+
+# release 2.1 keeps release 2.0's abstract: pins, openings, obstructions and size
+.PHONY: check-abstract-unchanged
+check-abstract-unchanged: views views-2.1
+	cmp $(BUILD)/views/cpt.lef $(FILL)/views/cpt.lef && echo "abstract: release 2.1's cpt.lef equals release 2.0's"
 
 .PHONY: bench ci signoff
 
@@ -514,7 +558,10 @@ GATING_SIM = python3 tests/check_gating.py probe --netlist $(2) --vcd $(1)/power
 GATING_CHECK = python3 tests/check_gating.py check --netlist $(2) --vcd $(1)/power.vcd --idle $(GATING_IDLE)
 GATING_ACTIVITY = --activity $(1) --report $(GATING_SIGNOFF)/report.json
 
-.PHONY: gating gating-cases
+.PHONY: gating gating-cases gating-2.1
+gating-2.1:
+	$(MAKE) gating GATING=build/gating-2.1 GATING_NETLIST=$(FILL)/final/final.v GATING_SIGNOFF=build/signoff-2.1-power-idle \
+	  REVISION_SOURCE=build/revision-2.1/src
 gating: $(REVISION_SOURCE)/design.json
 	@mkdir -p $(GATING)
 	@$(call GATING_SIM,$(GATING),$(GATING_NETLIST))
@@ -550,3 +597,130 @@ gating-cases: $(REVISION_SOURCE)/design.json
 	    echo "$$case: the check did not run"; exit 1; \
 	  fi; \
 	done
+
+# release 2.1: release 2.0's routed database changed in metal only, with ID[7:0] at 0x04 and the block's
+# own metal fill (doc/plan.rst, "Metal fill"); the stages keep the flow's folder names below $(FILL)
+FILL := build/fill
+FILL_DRC = klayout -b -r flow/fill.drc
+$(BUILD)/route/final.spef: $(BUILD)/final/final.def ;
+
+.PHONY: fill fill-timing
+fill: $(FILL)/final/final.gds $(FILL)/route/final.spef $(FILL)/fill.png $(FILL)/fill_close.png
+
+# the three revision bits that change move to the other tie of their pairs, and their tie nets are routed again
+$(FILL)/revision/revision.stamp: $(BUILD)/final/final.def $(FLOW_COMMON) flow/metal_revision.tcl $(LAYOUT_HOOKS) FORCE
+	$(call stamp)
+$(FILL)/revision/revision.def: $(FILL)/revision/revision.stamp
+	BUILD_DIR=$(BUILD) STAGE_DIR=$(@D) $(LAYOUT) flow/metal_revision.tcl 2>&1 | tee $(@D)/revision.log
+$(FILL)/revision/revision.gds: $(FILL)/revision/revision.def flow/stream.py
+	$(STREAM) -rd def_file=$< -rd gds_file=$@ -r flow/stream.py 2>&1 | tee $(@D)/stream.log
+	grep -q '^stream: wrote' $(@D)/stream.log
+
+# fill drawn on the routed layout's GDS, with the clock wires that it keeps its distance from
+$(FILL)/fill/fill.stamp: $(FILL)/revision/revision.gds flow/fill.drc FORCE
+	$(call stamp)
+$(FILL)/fill/fill.txt: $(FILL)/fill/fill.stamp
+	$(FILL_DRC) -rd input=$(FILL)/revision/revision.gds -rd clock_shapes=$(FILL)/revision/clock_shapes.txt \
+	  -rd outline=$(OUTLINE) -rd fill_shapes=$@ -rd threads=8 2>&1 | tee $(@D)/fill.log
+	grep -q '^fill: wrote' $(@D)/fill.log
+
+# the fill as the database's fill shapes, and the GDS streamed from that DEF
+$(FILL)/final/final.def: $(FILL)/fill/fill.txt flow/fill_insert.tcl
+	@mkdir -p $(@D)
+	BUILD_DIR=$(FILL) $(LAYOUT) flow/fill_insert.tcl 2>&1 | tee $(@D)/fill_insert.log
+$(FILL)/final/final.gds: $(FILL)/final/final.def flow/stream.py
+	$(STREAM) -rd def_file=$< -rd gds_file=$@ -r flow/stream.py 2>&1 | tee $(@D)/stream.log
+	grep -q '^stream: wrote' $(@D)/stream.log
+$(FILL)/fill.png: $(FILL)/final/final.def flow/picture.tcl
+	LAYOUT_DEF=$< LAYOUT_PICTURE=$@ $(PICTURE) flow/picture.tcl > $(FILL)/final/picture.log 2>&1
+$(FILL)/fill_close.png: $(FILL)/final/final.gds flow/fill_picture.py
+	$(STREAM) -rd gds_file=$< -rd picture_file=$@ -rd window=1200,800 -r flow/fill_picture.py > $(FILL)/final/fill_picture.log 2>&1
+
+# parasitics with the fill as grounded metal, and without it as the sign-off's extraction reads the layout;
+# the flow's timing of both modes at both corners on the first
+$(FILL)/route/final.spef: $(FILL)/final/final.def flow/extract.tcl
+	@mkdir -p $(@D)
+	LAYOUT_DEF=$< PARASITICS=$@ FILL_AS_GROUND=1 $(EXTRACT) flow/extract.tcl 2>&1 | tee $(@D)/extract.log
+	grep -q 'fill shapes as ground' $(@D)/extract.log
+$(FILL)/route/unfilled.spef: $(FILL)/final/final.def flow/extract.tcl
+	@mkdir -p $(@D)
+	LAYOUT_DEF=$< PARASITICS=$@ $(EXTRACT) flow/extract.tcl 2>&1 | tee $(@D)/extract_unfilled.log
+
+$(FILL)/route/mixed_fast.spef: $(FILL)/route/final.spef $(FILL)/route/unfilled.spef scripts/mix_parasitics.py
+	python3 scripts/mix_parasitics.py --base $(FILL)/route/unfilled_fast.spef --clock-from $(FILL)/route/final_fast.spef \
+	  --clock-nets $(FILL)/revision/clock_nets.txt --out $@
+
+fill-timing: $(FILL)/route/final.spef $(FILL)/route/unfilled.spef
+	@mkdir -p $(FILL)/hold
+	BUILD_DIR=$(FILL) $(LAYOUT) flow/route_timing.tcl 2>&1 | tee $(FILL)/route/route_timing.log
+	BUILD_DIR=$(FILL) $(LAYOUT) flow/shift_check.tcl 2>&1 | tee $(FILL)/route/shift_check.log
+	for mode in func shift; do \
+	  BUILD_DIR=$(FILL) TIMING_MODE=$$mode $(LAYOUT) flow/hold_timing.tcl > $(FILL)/hold/timing_$$mode.log 2>&1 || \
+	    { tail -n 5 $(FILL)/hold/timing_$$mode.log; exit 1; }; \
+	done
+	cat $(FILL)/route/timing.txt $(FILL)/route/timing_shift.txt $(FILL)/hold/timing_func.txt $(FILL)/hold/timing_shift.txt
+
+# density of every 800 um window of the 2.1 GDS at 64 offsets of the chip's window grid; the filled layers
+# must meet the kit's window rules at all of them, and Activ, a base layer, is reported
+.PHONY: density-sweep density-sweep-cases
+density-sweep: $(FILL)/final/final.gds scripts/density_sweep.py
+	@mkdir -p $(CHECKS)/density
+	$(PYTHON_EXE) scripts/density_sweep.py $< --threads 8 --must-pass Metal1 Metal2 Metal3 Metal4 Metal5 | \
+	  tee $(CHECKS)/density/sweep.txt
+
+# the unfilled 2.0 GDS must fail it
+density-sweep-cases: $(BUILD)/final/final.gds scripts/density_sweep.py
+	@mkdir -p $(CHECKS)/density
+	@if $(PYTHON_EXE) scripts/density_sweep.py $< --threads 8 --layers Metal2 --must-pass Metal2 > $(CHECKS)/density/case.txt 2>&1; then \
+	  echo "unfilled 2.0 GDS: passed the sweep, but must fail it"; exit 1; \
+	elif grep -q '^SWEEP FAIL' $(CHECKS)/density/case.txt; then \
+	  echo "unfilled 2.0 GDS: fails as it must"; grep '^FAIL' $(CHECKS)/density/case.txt; \
+	else \
+	  echo "unfilled 2.0 GDS: the sweep did not run"; exit 1; \
+	fi
+
+# power of the windows between dumps and over the dumps with the fill's parasitics, on the sign-off's own
+# activity of each 2.1 window, and with the sign-off's parasitics, which it must reproduce
+POWER_FILL = LAYOUT_DEF=$(FILL)/final/final.def POWER_ACTIVITY=build/signoff-2.1-power-$(1)/activity/activity.tcl \
+  POWER_SPEF=$(2) POWER_REPORT=$(FILL)/reports/power/$(1)_$(3).txt $(EXTRACT) flow/power_fill.tcl \
+  > $(FILL)/reports/power/$(1)_$(3).log 2>&1 || { tail -n 5 $(FILL)/reports/power/$(1)_$(3).log; exit 1; }
+.PHONY: power-fill check-fill-timing check-fill-timing-cases
+power-fill: $(FILL)/route/final.spef flow/power_fill.tcl
+	@mkdir -p $(FILL)/reports/power
+	for window in idle busy; do \
+	  $(call POWER_FILL,$$window,$(FILL)/route/final.spef,fill); \
+	  $(call POWER_FILL,$$window,build/signoff-2.1-power-$$window/parasitics/typ_1p20V_25C.spef,signoff); \
+	done
+	cat $(FILL)/reports/power/*.txt
+
+# the 2.1 layout's timing and power with fill against the targets and goals, which the sign-off judges
+# without fill only; and the reports that it must fail on
+CHECK_FILL_TIMING = python3 scripts/check_fill_timing.py --config signoff/cpt_2_1.toml --windows idle=signoff/cpt_2_1_power_idle.toml \
+  busy=signoff/cpt_2_1_power_busy.toml
+
+check-fill-timing:
+	$(CHECK_FILL_TIMING) --reports $(FILL)/reports --timing $(FILL)/hold
+
+check-fill-timing-cases:
+	@for case in tests/cases/fill_timing_*.sed; do \
+	  rm -rf $(CHECKS)/fill-timing/case; mkdir -p $(CHECKS)/fill-timing/case; \
+	  cp -r $(FILL)/reports/final $(FILL)/reports/final-mixed $(FILL)/reports/power $(FILL)/hold/timing_func.txt \
+	    $(FILL)/hold/timing_shift.txt $(CHECKS)/fill-timing/case/; \
+	  find $(CHECKS)/fill-timing/case -name '*.txt' -exec sed -i -f $$case {} +; \
+	  if $(CHECK_FILL_TIMING) --reports $(CHECKS)/fill-timing/case --timing $(CHECKS)/fill-timing/case \
+	      > $(CHECKS)/fill-timing/case.log 2>&1; then \
+	    echo "$$case: passed the fill timing check, but must fail it"; exit 1; \
+	  elif grep -q '^FILL TIMING FAIL' $(CHECKS)/fill-timing/case.log; then \
+	    echo "$$case: fails as it must"; grep '^FAIL' $(CHECKS)/fill-timing/case.log; \
+	  else \
+	    echo "$$case: the check did not run"; exit 1; \
+	  fi; \
+	done
+
+# the views and their checks of release 2.0 (the flow) and of release 2.1 (the metal-only stage)
+$(eval $(call view_rules,$(BUILD),))
+$(eval $(call view_rules,$(FILL),-2.1))
+
+# release 2.0 (ID[7:0] 0x03, the flow) and release 2.1 (0x04, the metal-only stage)
+$(eval $(call revision_rules,flow/revision.patch,build/revision,$(BUILD),,tests/cases/revision_tie_swapped.sed))
+$(eval $(call revision_rules,flow/revision_2_1.patch,build/revision-2.1,$(FILL),-2.1,tests/cases/revision_2_1_tie_swapped.sed))

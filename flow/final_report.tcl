@@ -142,5 +142,9 @@ if {$mode eq "func"} {
 }
 
 puts $out "worst_$check [path_line [worst_path -path_delay $side]]"
+
+# nets and pins over the libraries' and the constraints' slew, capacitance and fanout limits
+puts $out [format "electrical slew %d capacitance %d fanout %d" [sta::max_slew_violation_count] \
+  [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
 close $out
 puts "final report: wrote $report_dir/${mode}_$corner.txt"

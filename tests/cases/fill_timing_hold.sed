@@ -1,0 +1,1 @@
+s/^worst_hold\( *\)[0-9.-]*/worst_hold\10.049/

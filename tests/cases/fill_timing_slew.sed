@@ -1,0 +1,1 @@
+s/^electrical slew 0 /electrical slew 3 /
