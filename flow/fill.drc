@@ -30,11 +30,17 @@ keepout.insert(RBA::DBox.new(*keepout_box))
 macros = polygon_layer
 source.layout.top_cell.each_inst { |inst| macros.insert(inst.dbbox) if inst.cell.name.start_with?("RM_IHPSG13") }
 
-clock = Hash.new { |hash, key| hash[key] = polygon_layer }
-File.foreach($clock_shapes) do |line|
-  layer, *box = line.split
-  clock[layer].insert(RBA::DBox.new(*box.map(&:to_f)))
+# clock wires, and the wires of nets near a slew or capacitance limit (flow/fill_guard.tcl)
+def read_shapes(path)
+  shapes = Hash.new { |hash, key| hash[key] = polygon_layer }
+  File.foreach(path) do |line|
+    layer, *box = line.split
+    shapes[layer].insert(RBA::DBox.new(*box.map(&:to_f)))
+  end
+  shapes
 end
+clock = read_shapes($clock_shapes)
+guarded = read_shapes($guard_shapes)
 
 # squares of the largest fill width, spaced by the fill-to-fill rule, over the whole die
 def square_grid(die_box, size, space)
@@ -54,6 +60,8 @@ end
 edge_space = 3.0
 clock_space = 2.0
 clock_cover = 0.6
+guard_space = 2.0
+guard_cover = 1.0
 metal_layers = [["Metal1", 8], ["Metal2", 10], ["Metal3", 30], ["Metal4", 50], ["Metal5", 67]]
 layers = metal_layers.each_with_index.map do |(name, number), index|
   prefix = "M#{index + 1}Fil"
@@ -72,10 +80,14 @@ layers.each_with_index do |(name, number, width_min, width_max, fill_space, meta
               fill_space, metal_space)
   metal = input(number, 0) + input(number, 2)
 
-  # free area: away from the layer's metal, the clock wires on it and beside it, and the macros below Metal5
-  blocked = metal.sized(metal_space) + clock[name].sized(clock_space)
+  # free area: away from the layer's metal, the wires of clock and guarded nets on it and on the layers beside
+  # it, and the macros below Metal5
+  blocked = metal.sized(metal_space) + clock[name].sized(clock_space) + guarded[name].sized(guard_space)
   [index - 1, index + 1].each do |other|
     blocked += clock[metal_layers[other][0]].sized(clock_cover) if other >= 0 && other < metal_layers.size
+  end
+  [index - 1, index + 1].each do |other|
+    blocked += guarded[metal_layers[other][0]].sized(guard_cover) if other >= 0 && other < metal_layers.size
   end
   allowed = allowed_base
   allowed -= macros.sized(metal_space) if number < 67

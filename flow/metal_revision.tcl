@@ -51,6 +51,72 @@ for {set bit 0} {$bit < 8} {incr bit} {
 }
 puts [format "metal revision: ID\[7:0\] 0x%02x to 0x%02x, %d tie nets rerouted: %s" $start_revision $layout_revision \
   [llength $touched] [join $touched]]
+
+# the one net that fill takes over its capacitance limit at the slow corner (0.68 against 0.6 pF with the fill
+# grounded, runs/fill-1.rst): an inv_2 that drives 1.2 mm from the aiding table towards the hub. A spare buf_4
+# between the driver and the far sinks takes those sinks, and the driver keeps the near ones and the buffer.
+set driver [$block findInst rebuffer4093]
+set long_net [[$driver findITerm Y] getNet]
+proc center_of {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+lassign [center_of [$driver findITerm Y]] driver_x driver_y
+set dbu [$block getDbUnitsPerMicron]
+set far_sinks {}
+set far_x 0
+set far_y 0
+foreach iterm [$long_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  lassign [center_of $iterm] x y
+  if {abs($x - $driver_x) + abs($y - $driver_y) > 100 * $dbu} {
+    lappend far_sinks $iterm
+    incr far_x $x
+    incr far_y $y
+  }
+}
+if {[llength $far_sinks] == 0} {
+  error "net [$long_net getName] has no far sink"
+}
+set far_x [expr {$far_x / [llength $far_sinks]}]
+set far_y [expr {$far_y / [llength $far_sinks]}]
+
+# the nearest spare buffer that lies nearer to the far sinks than the driver does
+set spare ""
+set best 0
+foreach inst [$block getInsts] {
+  if {![string match spare_*_buf_4_* [$inst getName]]} continue
+  lassign [center_of [$inst findITerm A]] x y
+  if {abs($x - $far_x) + abs($y - $far_y) >= abs($driver_x - $far_x) + abs($driver_y - $far_y)} continue
+  set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+  if {$spare eq "" || $distance < $best} {
+    set spare $inst
+    set best $distance
+  }
+}
+if {$spare eq ""} {
+  error "no spare buf_4 between [$driver getName] and its far sinks"
+}
+$spare setDoNotTouch 0
+set spare_input [$spare findITerm A]
+set tie_net [$spare_input getNet]
+$spare_input disconnect
+$spare_input connect $long_net
+set buffered_net [odb::dbNet_create $block revision_net_buffered_[$long_net getName]]
+[$spare findITerm X] connect $buffered_net
+foreach iterm $far_sinks {
+  $iterm disconnect
+  $iterm connect $buffered_net
+}
+$spare setDoNotTouch 1
+foreach net [list $long_net $tie_net] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts [format "metal revision: %s takes %d far sinks of %s, %.0f um from its driver" [$spare getName] [llength $far_sinks] \
+  [$long_net getName] [expr {$best / double($dbu)}]]
 global_route -end_incremental
 
 detailed_route -output_drc $stage/route_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
