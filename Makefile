@@ -6,6 +6,8 @@ include tools/tools.mk
 
 TOP := cpt
 BUILD := build/flow
+# release 2.1's metal-only stage, which starts from the flow's final database
+FILL := build/fill
 DESIGN := design.json
 design_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' $(DESIGN) $(1) 2>/dev/null)
 RTL_FILES := $(call design_list,files)
@@ -600,7 +602,6 @@ gating-cases: $(REVISION_SOURCE)/design.json
 
 # release 2.1: release 2.0's routed database changed in metal only, with ID[7:0] at 0x04 and the block's
 # own metal fill (doc/plan.rst, "Metal fill"); the stages keep the flow's folder names below $(FILL)
-FILL := build/fill
 FILL_DRC = klayout -b -r flow/fill.drc
 $(BUILD)/route/final.spef: $(BUILD)/final/final.def ;
 
@@ -608,19 +609,26 @@ $(BUILD)/route/final.spef: $(BUILD)/final/final.def ;
 fill: $(FILL)/final/final.gds $(FILL)/route/final.spef $(FILL)/fill.png $(FILL)/fill_close.png
 
 # the three revision bits that change move to the other tie of their pairs, and their tie nets are routed again
-$(FILL)/revision/revision.stamp: $(BUILD)/final/final.def $(FLOW_COMMON) flow/metal_revision.tcl $(LAYOUT_HOOKS) FORCE
+# the nets that would break a slew or capacitance limit with half again their wire capacitance are listed too
+$(FILL)/revision/revision.stamp: $(BUILD)/final/final.def $(FLOW_COMMON) flow/metal_revision.tcl flow/fill_guard.tcl \
+  $(LAYOUT_HOOKS) FORCE
 	$(call stamp)
 $(FILL)/revision/revision.def: $(FILL)/revision/revision.stamp
 	BUILD_DIR=$(BUILD) STAGE_DIR=$(@D) $(LAYOUT) flow/metal_revision.tcl 2>&1 | tee $(@D)/revision.log
+	BUILD_DIR=$(BUILD) STAGE_DIR=$(@D) $(LAYOUT) flow/fill_guard.tcl 2>&1 | tee $(@D)/fill_guard.log
+	grep -q '^fill guard: ' $(@D)/fill_guard.log
 $(FILL)/revision/revision.gds: $(FILL)/revision/revision.def flow/stream.py
 	$(STREAM) -rd def_file=$< -rd gds_file=$@ -r flow/stream.py 2>&1 | tee $(@D)/stream.log
 	grep -q '^stream: wrote' $(@D)/stream.log
 
 # fill drawn on the routed layout's GDS, with the clock wires that it keeps its distance from
-$(FILL)/fill/fill.stamp: $(FILL)/revision/revision.gds flow/fill.drc FORCE
+$(FILL)/revision/clock_shapes.txt $(FILL)/revision/guard_shapes.txt: $(FILL)/revision/revision.def ;
+$(FILL)/fill/fill.stamp: $(FILL)/revision/revision.gds $(FILL)/revision/clock_shapes.txt $(FILL)/revision/guard_shapes.txt \
+  flow/fill.drc FORCE
 	$(call stamp)
 $(FILL)/fill/fill.txt: $(FILL)/fill/fill.stamp
 	$(FILL_DRC) -rd input=$(FILL)/revision/revision.gds -rd clock_shapes=$(FILL)/revision/clock_shapes.txt \
+	  -rd guard_shapes=$(FILL)/revision/guard_shapes.txt \
 	  -rd outline=$(OUTLINE) -rd fill_shapes=$@ -rd threads=8 2>&1 | tee $(@D)/fill.log
 	grep -q '^fill: wrote' $(@D)/fill.log
 
@@ -695,8 +703,8 @@ power-fill: $(FILL)/route/final.spef flow/power_fill.tcl
 
 # the 2.1 layout's timing and power with fill against the targets and goals, which the sign-off judges
 # without fill only; and the reports that it must fail on
-CHECK_FILL_TIMING = python3 scripts/check_fill_timing.py --config signoff/cpt_2_1.toml --windows idle=signoff/cpt_2_1_power_idle.toml \
-  busy=signoff/cpt_2_1_power_busy.toml
+CHECK_FILL_TIMING = python3 scripts/check_fill_timing.py --pending signoff/pending --config signoff/cpt_2_1.toml \
+  --windows idle=signoff/cpt_2_1_power_idle.toml busy=signoff/cpt_2_1_power_busy.toml
 
 check-fill-timing:
 	$(CHECK_FILL_TIMING) --reports $(FILL)/reports --timing $(FILL)/hold

@@ -52,20 +52,28 @@ def main():
     if names != name_map(clock_head):
         sys.exit("mix: the two parasitics name their nets differently, so their nets can't be paired")
 
+    # a clock net without wires, such as a clock gate's output that abuts its first buffer, has parasitics in
+    # neither extraction
     clock_nets = [line.strip() for line in open(args.clock_nets) if line.strip()]
-    taken = 0
+    taken, unwired = 0, 0
     for net in clock_nets:
         key = names.get(net, net)
+        if key not in base_blocks and key not in clock_blocks:
+            unwired += 1
+            continue
         if key not in base_blocks or key not in clock_blocks:
-            sys.exit(f"mix: clock net {net} is missing from one of the parasitics")
+            sys.exit(f"mix: clock net {net} is in only one of the parasitics")
         base_blocks[key] = clock_blocks[key]
         taken += 1
+    if taken == 0:
+        sys.exit("mix: no clock net of the list is in the parasitics")
 
     with open(args.out, "w") as out:
         out.writelines(base_head)
         for block in base_blocks.values():
             out.writelines(block)
-    print(f"mix: {taken} clock nets from {args.clock_from}, {len(base_blocks) - taken} nets from {args.base}")
+    print(f"mix: {taken} clock nets from {args.clock_from}, {len(base_blocks) - taken} nets from {args.base}, "
+          f"{unwired} clock nets without wires")
 
 
 if __name__ == "__main__":
