@@ -14,7 +14,7 @@ gds = "build/fill/final/final.gds"
 [frozen]
 start = "build/flow/final/final.def"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-reason = "a metal-only change: three revision mux inputs move to the other tie of their pairs, their six tie nets are routed again, and fill is added on Metal1 to Metal5 and TopMetal1; no cell is added, moved, resized or removed"
+reason = "a metal-only change: three revision mux inputs move to the other tie of their pairs, a spare buf_4 takes the far sinks of one net that fill took over its capacitance limit, the nets that these touch are routed again, and fill is added on Metal1 to Metal5 and TopMetal1; no cell is added, moved, resized or removed"
 
 [decks]
 extra_rules = false
