@@ -262,6 +262,14 @@ release-1.0). On the layout of views-1 it failed on two of them, because the flo
 constraints before the routed parasitics and counted its port delays from other reference registers; the final
 timing now has a session of its own that reads the parasitics first.
 
+On releases 2.0 and 2.1 the check differs from the flow by 6 ps on slow-corner hold, which ``signoff/pending`` lists
+with its cause. The layout tool's timer and OpenSTA read an output delay given with ``-reference_pin`` differently in
+a hold check: the first takes the reference register's clock as a capture clock, with the late derate and credit for
+the common clock path, and OpenSTA takes its early arrival with no credit. On 2.0, ``dl_data[10]`` has +0.3010 ns of
+slow-corner hold in the flow and +0.4508 ns in the hand-off SDC's OpenSTA session, so OpenSTA's worst there is another
+path. A top timed in OpenSTA therefore reads the block's output ports' hold about 0.15 ns more optimistically than the
+block's flow does; the fast-corner hold that binds agrees to 1 ps.
+
 Abstract
 ========
 
@@ -319,7 +327,7 @@ them but not the arrays.
 Layout revision and spare cells
 ===============================
 
-``ID[7:0]`` gives the layout revision (0x03 for release 2.0). Each bit comes from its own pair of tie cells
+``ID[7:0]`` gives the layout revision (0x03 for release 2.0, 0x04 for release 2.1). Each bit comes from its own pair of tie cells
 (``revision_high_N`` and ``revision_low_N``) through a mux (``revision_mux_N``) in front of the response register, so
 a later revision changes only Metal1 to Metal3 and their vias near the pair. The flow places them (doc/plan.rst,
 "Revision, spares and hold in the flow").
@@ -331,136 +339,107 @@ Release 2.0 carries 70 clusters of spare cells for later metal-only fixes, 1,260
 ``sg13g2_tiehi``, and four ``sg13g2_tielo`` that tie every input low. 62 clusters stand in proportion to the logic of
 each of 8 x 6 tiles of the core, at the tile's cell centroid, and 8 around the loop-state register file. Their outputs
 are open, the spare flops' clocks are tied low and they are on no scan chain. To use a spare, disconnect its input
-from the tie cell, connect it and its output by metal, and keep the cluster's other inputs tied.
+from the tie cell, connect it and its output by metal, and keep the cluster's other inputs tied. Release 2.1 uses one:
+``spare_58_buf_4_0`` drives the far sinks of ``net4093`` (doc/plan.rst, "Layout revision 0x04"), so 1,259 spares stay
+free.
 
 Fill and density
 ================
 
-The block is delivered unfilled. Its GDS holds the routed layout with the kit's cells and the SRAM macros' own
-layouts, and the standard-cell rows are completed with filler cells, but no fill shape is drawn on any layer. The
-block therefore does not meet the kit's density rules by itself, and the chip's fill must complete it.
+Release 2.1 carries its own metal fill on Metal1 to Metal5 and TopMetal1 inside the outline (doc/plan.rst, "Metal
+fill"). The fill is drawn on datatype 22 of each layer, connects to no net and floats. It stands in the database's
+fill shapes, the DEF's FILLS section and the GDS, so ``final.def``, ``final.gds`` and the database of release 2.1 hold
+the same 635,748 fill shapes. The fill keeps 0.42 um from every shape of its own layer, 2 um from clock wires on its
+layer, 0.6 um beyond clock wires on the layers above and below, 3 um from the die edge and from the keep-out, and
+stays off the SRAM macros below Metal5. Release 2.0 is delivered unfilled, as before.
 
-The kit's density rules were run on the block's GDS alone, in the run ``build/signoff-density-1.0`` on the 1.0 GDS
-(SHA-256 ``e2da696abc313caf``)::
-
-    signoff run signoff/cpt_density.toml --only drc --out build/signoff-density-1.0 -j 4
-
-``signoff/cpt_density.toml`` is the block's sign-off configuration with the density deck added. The run took 16
-minutes. The density rules ran again on the 1.1 GDS (run ``build/signoff-eco1-density``, configuration
-``signoff/cpt_eco1_density.toml`` at commit 14d3163), with the same rules failing and figures within 0.2 points of these (Metal4 fails
-in 22 windows there). The main deck ran clean in the same run (590 rules, no marker), so
-every one of its 101 markers comes from the density rules. The density deck measures the 2559.36 x 1708.56 um
-rectangle of the die (4,372,820 um2), in which the empty keep-out is included. Its windows are 800 x 800 um, stepped by
-400 um from the lower-left corner, with one more row and column flush with the top and right edges, which gives 24
-windows.
-
-.. list-table:: Density of the unfilled 1.0 GDS (run build/signoff-density-1.0)
+.. list-table:: Density of the 2.0 and 2.1 GDS (%), the kit's density rules
    :header-rows: 1
 
    * - Layer
-     - Global density (%)
-     - Global rule (%)
-     - Window rule (%)
-     - Windows failing, of 24
-     - Failing windows (%)
-     - Rules failed
+     - 2.0, global
+     - 2.1, global
+     - Global rule
+     - 2.1, lowest and highest window over 64 chip offsets
+     - Window rule
    * - Activ
-     - 33.46
-     - 35 to 55 (AFil.g, AFil.g1)
-     - 25 to 65 (AFil.g2, AFil.g3)
-     - 0
-     -
-     - AFil.g
+     - 33.66
+     - 33.66
+     - 35 to 55
+     - 28.86 to 38.12
+     - 25 to 65
    * - GatPoly
-     - 19.46
-     - at least 15 (GFil.g)
-     - none
-     -
+     - 19.32
+     - 19.32
+     - at least 15
      -
      - none
    * - Metal1
-     - 28.97
-     - 35 to 60 (M1.j, M1.k)
-     - 25 to 75 (M1Fil.h, M1Fil.k)
-     - 0
-     -
-     - M1.j
+     - 29.26
+     - 46.52
+     - 35 to 60
+     - 40.81 to 49.37
+     - 25 to 75
    * - Metal2
-     - 16.87
-     - 35 to 60 (M2.j, M2.k)
-     - 25 to 75 (M2Fil.h, M2Fil.k)
-     - 24
-     - 8.89 to 21.23
-     - M2.j, M2Fil.h
+     - 17.36
+     - 39.27
+     - 35 to 60
+     - 29.31 to 43.64
+     - 25 to 75
    * - Metal3
-     - 20.55
-     - 35 to 60 (M3.j, M3.k)
-     - 25 to 75 (M3Fil.h, M3Fil.k)
-     - 22
-     - 12.04 to 24.48
-     - M3.j, M3Fil.h
+     - 22.10
+     - 39.65
+     - 35 to 60
+     - 29.57 to 45.77
+     - 25 to 75
    * - Metal4
-     - 19.88
-     - 35 to 60 (M4.j, M4.k)
-     - 25 to 75 (M4Fil.h, M4Fil.k)
-     - 23
-     - 9.42 to 24.99
-     - M4.j, M4Fil.h
+     - 20.76
+     - 42.84
+     - 35 to 60
+     - 27.80 to 52.45
+     - 25 to 75
    * - Metal5
-     - 13.19
-     - 35 to 60 (M5.j, M5.k)
-     - 25 to 75 (M5Fil.h, M5Fil.k)
-     - 24
-     - 9.06 to 20.69
-     - M5.j, M5Fil.h
+     - 14.57
+     - 49.69
+     - 35 to 60
+     - 26.41 to 63.83
+     - 25 to 75
    * - TopMetal1
      - 11.95
-     - 25 to 70 (TM1.c, TM1.d)
+     - 37.12
+     - 25 to 70
+     -
      - none
-     -
-     -
-     - TM1.c
    * - TopMetal2
      - 0
-     - 25 to 70 (TM2.c, TM2.d)
+     - 0
+     - 25 to 70
+     -
      - none
-     -
-     -
-     - TM2.c
 
-On release 2.0's GDS (SHA-256 ``40fde0b434d35206``, run ``build/signoff-density`` of ``signoff/cpt_density.toml``, 18
-minutes) the same rules fail, with global densities of Activ 33.66%, GatPoly 19.32%, Metal1 29.26%, Metal2 17.36%,
-Metal3 22.10%, Metal4 20.76%, Metal5 14.57%, TopMetal1 11.95% and TopMetal2 0%. The failing windows are 24 of 24 on
-Metal2 and Metal5, 20 on Metal3 and 19 on Metal4. The table above is release 1.0's.
+The global figures of 2.0 and 2.1 are the kit's density rules on each GDS (runs ``build/signoff-density`` and
+``build/signoff-2.1-density``). The windows are ``make density-sweep`` on the 2.1 GDS: every 800 x 800 um window that
+lies wholly inside the block, stepped by 400 um from each of 64 offsets (0 to 350 um in 50 um steps in x and y), so
+that a chip whose window grid cuts the block at any of those offsets sees one of them. The lowest Metal5 window,
+26.41%, lies over the hub, 0.6 points below the plan's aim of 27% and 1.4 points above the rule.
 
-Every failure is a minimum. No layer is above a global or window maximum. The global rules apply to the whole chip, so
-the block's global figures show how far its 4.37 mm2 pulls the chip's average down. The window rules apply to every
-window of the chip, and a window that lies over the block sees the block's own density. On Metal2 to Metal5 the lowest
-windows lie over the west half between the macro rows, where the lanes are, and the worst of them needs about
-103,000 um2 more metal (Metal2, 16 points of its 640,000 um2) to reach 25%. The chip places its windows from its own
-origin, which shifts these figures but not the result, because every window of the block is below 25% on Metal2 and
-Metal5 and only one or two pass on Metal3 and Metal4.
+On the block alone, two of the kit's global rules still fail, both on layers that the block does not fill, and both
+stand in ``signoff/pending``:
 
-The chip's fill must therefore cover the block as follows:
+- Activ at 33.66% against 35% (AFil.g). Activ is a base layer that a metal-only release keeps, and the rows are full of
+  cells. The chip needs about 58,600 um2 of Activ beyond 35% of its own area outside the block to make up the 1.34
+  points over the block's 4.37 mm2.
+- TopMetal2 at 0% against 25% (TM2.c). TopMetal2 belongs to the top level, which routes and fills it over the block.
 
-- Metal1 to Metal5 are filled inside the block's outline, to at least 25% in every window and towards the chip's
-  global 35%. Metal1 meets the window rule already but not the global one.
-- TopMetal1 is filled between the block's supply stripes, which alone give 11.95% against the chip's global 25%.
-- TopMetal2 belongs to the top level. The block draws nothing on it, and the top's own grid and fill over the block
-  make up its density.
-- Activ and GatPoly need no fill inside the block, since their windows pass and the rows are full of cells. The
-  shortfall of global Activ (33.46% against 35%) is made up on the rest of the chip.
+The chip draws no fill inside the block's outline on Metal1 to Metal5 or TopMetal1: the block's own fill covers those
+layers, and the abstract obstructs them over the whole outline except the pins. The chip still must:
 
-Fill inside the outline must keep the kit's fill spacing to every wire, via and pin of the block and to the SRAM
-macros' metal, and must leave the block's own shapes as they are. The abstract can't serve as the fill tool's view of
-the block: ``cpt.lef`` obstructs Metal1 to TopMetal1 over the whole outline except the keep-out, with openings only at
-the pins, so a fill tool working on the abstract leaves the block empty on every layer it fills. Fill must be run on
-the merged GDS, in which the block's layout has replaced the abstract, or with the block's shapes read in as what it
-must keep clear of. The block's GDS carries no nofill shapes (datatype 23).
+- fill TopMetal2 over the block and elsewhere to the chip's density rules;
+- decide the fill of the 300 x 300 um keep-out at the northeast corner, which the block leaves empty on every layer and
+  which the process and total-dose monitor owns;
+- meet the global Activ rule with the rest of the chip, as above;
+- run the kit's density rules on the merged chip GDS, since global densities average over the whole chip and its
+  windows cross the block's edges.
 
-The 300 x 300 um keep-out at the northeast corner is outside the OVERLAP shape and has no obstruction, and the block
-draws nothing there on any layer. It belongs to the SoC's process and total-dose monitor, whose own needs decide the
-fill there. The density run counted it as empty area of the block.
-
-The block's timing and ``cpt.spef`` were extracted without fill, so the capacitance that fill adds to the block's
-wires is not in them. Density after fill is checked at the chip level, on the merged and filled GDS.
+The hand-off parasitics and timing models of release 2.1 come from the extraction with the fill as grounded metal
+(`Timing model`_); the sign-off's own timing and power read the block without fill.

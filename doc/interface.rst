@@ -443,7 +443,7 @@ crosses into the core domain.
      - ``ID``
      - RO
      - 0x435054nn
-     - [31:8] 0x435054, the block; [7:0] the layout revision (0x01 for release 1.0, 0x02 for release 1.1, 0x03 for release 2.0)
+     - [31:8] 0x435054, the block; [7:0] the layout revision (0x01 for release 1.0, 0x02 for release 1.1, 0x03 for release 2.0, 0x04 for release 2.1)
    * - 0x004
      - ``CTRL``
      - RW

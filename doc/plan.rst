@@ -840,6 +840,11 @@ Spacing and what stays empty
    * - clock wires on the layers above and below
      - 0.6 beyond the wire's edges
      - no fill plate directly over or under a clock wire
+   * - wires of the nets that would break a slew or capacitance limit at the slow corner with 40% more wire
+       capacitance (53 nets on the 2.0 layout), on their layer and on the layers above and below
+     - 2.0 on their layer, 1.0 beyond the wire's edges above and below
+     - fill added up to half again to the capacitance of a long wire, and eight slew and seven capacitance limits
+       broke without this space (runs/fill-1.rst)
    * - the die edge
      - 3.0
      - the top's own shapes keep their spacing from the outline, and the pins are 1.14 um deep
@@ -928,7 +933,11 @@ Layout revision 0x04
 0x03 to 0x04 changes bits 0, 1 and 2. The mux inputs of bits 0 and 1 move from the tie-high to the tie-low of their
 pairs, and that of bit 2 from the tie-low to the tie-high. The metal-only stage (``make fill``) reads release 2.0's
 final database, moves the three ``A1`` pins, takes the wires off the six tie nets and routes them again with every other
-wire in place, and then adds the fill. ``flow/revision_2_1.patch`` gives the RTL and testbench copy with ``ID`` at
+wire in place, and then adds the fill. One net broke its capacitance limit with fill even with that space: an
+``sg13g2_inv_2`` (``rebuffer4093``) that drives 1.2 mm from the aiding table towards the hub, at 0.57 pF against its
+0.6 pF limit at the slow corner without fill and 0.68 pF with it. The same stage wires in a spare ``sg13g2_buf_4`` of
+the nearest cluster between the driver and the far sinks, which then drives those three sinks, while the driver keeps
+the two near sinks and the buffer's input. The buffer's input comes off its cluster's tie net. ``flow/revision_2_1.patch`` gives the RTL and testbench copy with ``ID`` at
 0x43505404, against which the 2.1 netlist is proved, and which the stage's sign-off configuration
 (``signoff/cpt_2_1.toml``) takes as its design, so that its testbench runs on the netlist expect an ``ID`` of
 0x43505404. The configuration's frozen layout is release 2.0's final, hold-closed DEF, and it holds the base layers,
