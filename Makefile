@@ -642,7 +642,7 @@ $(FILL)/final/final.gds: $(FILL)/final/final.def flow/stream.py
 $(FILL)/fill.png: $(FILL)/final/final.def flow/picture.tcl
 	LAYOUT_DEF=$< LAYOUT_PICTURE=$@ $(PICTURE) flow/picture.tcl > $(FILL)/final/picture.log 2>&1
 $(FILL)/fill_close.png: $(FILL)/final/final.gds flow/fill_picture.py
-	$(STREAM) -rd gds_file=$< -rd picture_file=$@ -rd window=1200,800 -r flow/fill_picture.py > $(FILL)/final/fill_picture.log 2>&1
+	$(STREAM) -rd gds_file=$< -rd picture_file=$@ -rd window=600,600 -r flow/fill_picture.py > $(FILL)/final/fill_picture.log 2>&1
 
 # parasitics with the fill as grounded metal, and without it as the sign-off's extraction reads the layout;
 # the flow's timing of both modes at both corners on the first

@@ -2,7 +2,7 @@ import os
 
 import pya
 
-# a close view of the filled layout on Metal3, drawn and fill, over a window of the hub
+# a close view of the filled layout on Metal3, drawn and fill, over a window of the lanes
 platform = os.path.expandvars("$FLOW_HOME/platforms/ihp-sg13g2")
 shown = {(30, 0), (30, 22)}
 left, bottom = (float(value) for value in window.split(","))
