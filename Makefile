@@ -696,8 +696,8 @@ POWER_FILL = LAYOUT_DEF=$(FILL)/final/final.def POWER_ACTIVITY=build/signoff-2.1
 power-fill: $(FILL)/route/final.spef flow/power_fill.tcl
 	@mkdir -p $(FILL)/reports/power
 	for window in idle busy; do \
-	  $(call POWER_FILL,$$window,$(FILL)/route/final.spef,fill); \
-	  $(call POWER_FILL,$$window,build/signoff-2.1-power-$$window/parasitics/typ_1p20V_25C.spef,signoff); \
+	  $(call POWER_FILL,$${window},$(FILL)/route/final.spef,fill); \
+	  $(call POWER_FILL,$${window},build/signoff-2.1-power-$${window}/parasitics/typ_1p20V_25C.spef,signoff); \
 	done
 	cat $(FILL)/reports/power/*.txt
 
