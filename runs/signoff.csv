@@ -16,6 +16,23 @@ cpt,setup_slack_ns,0.620174
 cpt,synth_cells,89109
 cpt,timed_endpoints,69320
 cpt,wire_length_um,7.10412e+06
+cpt_2_1,bench_carrier_latency,18
+cpt_2_1,bench_epoch_cycles,384
+cpt_2_1,bench_lanes,4
+cpt_2_1,cell_area_um2,1.75126e+06
+cpt_2_1,core_area_um2,3.65644e+06
+cpt_2_1,die_area_um2,4.37282e+06
+cpt_2_1,excepted_endpoints,12702
+cpt_2_1,exceptions,22
+cpt_2_1,hold_slack_ns,0.060357
+cpt_2_1,lane_cycles_per_dump,1536
+cpt_2_1,max_delays_ns,67.6368
+cpt_2_1,period_ns,7.6368
+cpt_2_1,power_mw,112.993
+cpt_2_1,setup_slack_ns,0.620086
+cpt_2_1,synth_cells,89380
+cpt_2_1,timed_endpoints,69320
+cpt_2_1,wire_length_um,7.10053e+06
 cpt_eco1,bench_carrier_latency,18
 cpt_eco1,bench_epoch_cycles,384
 cpt_eco1,bench_lanes,4
