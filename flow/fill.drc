@@ -4,13 +4,14 @@ deep
 threads($threads.to_i)
 source($input)
 
-# the kit's fill rules, from its DRC rule tables; the value is the last column of the rule's row
+# the kit's fill rules, from its DRC rule tables (UTF-8, whatever the locale); the value is the last column of the
+# rule's row
 rule_tables = ["main_rules.md", "extra_rules.md"].map do |table|
   File.join(ENV["PDK_ROOT"], "ihp-sg13g2/libs.tech/klayout/tech/drc/docs", table)
 end
 kit_rules = {}
 rule_tables.each do |table|
-  File.foreach(table) do |line|
+  File.foreach(table, encoding: "UTF-8") do |line|
     cells = line.split("|").map(&:strip).reject(&:empty?)
     kit_rules[cells.first] = cells.last.to_f if cells.size >= 3 && cells.first =~ /^(M[1-5]|TM1)Fil\.[a-z0-9]+$/
   end
