@@ -809,14 +809,20 @@ layer's metal. No shape of the block is on the kit's TRANS layer, so the rules' 
 on datatype 22 of each layer, which the density rules count together with the drawn metal.
 
 The fill is the flow's own script on KLayout's DRC engine (``flow/fill.drc``). For each layer it takes the free area
-(the outline, less the layer's metal grown by its spacing and less the areas that stay empty below), removes every part
-narrower than the minimum width, and cuts the rest on a grid of 5 x 5 um squares 0.42 um apart (10 x 10 um squares
-3 um apart on TopMetal1). The cut leaves slivers where a free area ends just past a square's edge, so every piece is
-opened again at the minimum width and pieces under the minimum width squared are dropped. The fill therefore follows
-the wires instead of standing on a fixed pattern. The minimum width and the space between fill shapes are rules of
-the kit's extra rules, which the block's main sign-off leaves out at its size, so the extra rules run on the 2.1 GDS
-in a sign-off run of their own. The kit's own
-fill generator and the router's density fill were tried first on the 2.0 layout and fell short. The kit's generator
+(the outline, less the layer's metal grown by its spacing and less the areas that stay empty below), cuts it on a grid
+of 5 x 5 um squares 0.42 um apart (10 x 10 um squares 3 um apart on TopMetal1) and opens every part at the minimum
+width, so that no part is narrower than the rule. A second grid of 2.5 x 2.5 um squares (5 x 5 um on TopMetal1) does
+the same in what the first leaves at the fill-to-fill space from its parts. Where two free areas meet only at a
+corner, their parts can still come too close or too narrow there, so the script checks its own parts for width and
+space and drops those that fail, about 3% of them. Each part is written as the rectangles that tile it exactly, which
+the database's fill shapes need, and which merge back into the part in the GDS. The fill therefore follows the wires
+instead of standing on a fixed pattern. The first fill of release 2.1 wrote each trapezoid of a part as its bounding
+box and opened the parts with corner cuts, which left 2,870 slivers under the minimum width and 2,149 places under the
+fill-to-fill space in the kit's extra rules (run record fill-2), and the method above replaced it. The minimum width
+and the space between fill shapes are rules of the kit's extra rules, which the block's main sign-off leaves out at its
+size, so the extra rules run on the 2.1 GDS in a sign-off run of their own.
+
+The kit's own fill generator and the router's density fill were tried first on the 2.0 layout and fell short. The kit's generator
 places 1 x 1 and 3.5 x 3.5 um squares on a fixed pitch and needs a seal ring, and on a copy of the 2.0 GDS with a ring
 drawn around it added 4.46 points of fill on Metal2 and 5.24 on Metal5, which leaves both near 20%. The router's density fill, given the
 same rules and squares of 5, 2 and 1 um, reached 26.9% on Metal2 and 27.5% on Metal3 in a window over the lanes, where

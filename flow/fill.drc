@@ -43,17 +43,15 @@ end
 clock = read_shapes($clock_shapes)
 guarded = read_shapes($guard_shapes)
 
-# squares of the largest fill width, spaced by the fill-to-fill rule, over the whole die
-def square_grid(die_box, size, space)
+# squares of a fill width, spaced by the fill-to-fill rule, over the whole die, in database units so that every
+# gap is exactly the rule
+def square_grid(die_box, size, space, dbu)
   grid = polygon_layer
-  x = die_box[0]
-  while x < die_box[2]
-    y = die_box[1]
-    while y < die_box[3]
-      grid.insert(RBA::DBox.new(x, y, x + size, y + size))
-      y += size + space
-    end
-    x += size + space
+  side = (size / dbu).round
+  pitch = side + (space / dbu).round
+  left, bottom, right, top = die_box.map { |value| (value / dbu).round }
+  (left...right).step(pitch) do |x|
+    (bottom...top).step(pitch) { |y| grid.data.insert(RBA::Box.new(x, y, x + side, y + side)) }
   end
   grid
 end
@@ -71,6 +69,8 @@ layers = metal_layers.each_with_index.map do |(name, number), index|
 end
 layers << ["TopMetal1", 126, rule(kit_rules, "TM1Fil.a"), rule(kit_rules, "TM1Fil.a1"), rule(kit_rules, "TM1Fil.b"),
            rule(kit_rules, "TM1Fil.c")]
+
+dbu = source.layout.dbu
 
 output = File.open($fill_shapes, "w")
 shapes = 0
@@ -92,19 +92,50 @@ layers.each_with_index do |(name, number, width_min, width_max, fill_space, meta
   end
   allowed = allowed_base
   allowed -= macros.sized(metal_space) if number < 67
-  free = (allowed - blocked).sized(-width_min / 2).sized(width_min / 2)
+  free = allowed - blocked
+  space_dbu = (fill_space / dbu).round
+  half_width = (width_min / dbu / 2).round
 
-  # the cut on the square grid leaves slivers at the squares' edges, which the second opening removes
-  fill = (free & square_grid(die_box, width_max, fill_space)).sized(-width_min / 2).sized(width_min / 2)
-  fill = fill.with_area(width_min * width_min, nil)
-
-  fill.data.decompose_trapezoids_to_region(RBA::Polygon::TD_htrapezoids).each do |polygon|
-    box = polygon.bbox.to_dtype(source.layout.dbu)
-    output.puts format("%s %.3f %.3f %.3f %.3f", name, box.left, box.bottom, box.right, box.top)
-    shapes += 1
+  # the free area is cut on a grid of squares of the largest fill width, the fill-to-fill space apart, and each
+  # part is opened at the minimum width; a second, finer grid does the same in what is left at the fill-to-fill
+  # space from the first. Parts that meet only at a corner can still come too close or too narrow there, and
+  # those parts are dropped
+  pieces = RBA::Region.new
+  dropped = 0
+  [width_max, [width_max / 2.0, width_min].max].uniq.each do |size|
+    cut = (free & square_grid(die_box, size, fill_space, dbu)).data.dup
+    cut.flatten
+    parts = cut.sized(-half_width).sized(half_width)
+    conflicts = parts.width_check((width_min / dbu).round).polygons(1) + parts.space_check(space_dbu).polygons(1)
+    bad = parts.interacting(conflicts)
+    dropped += bad.count
+    parts -= bad
+    pieces += parts
+    taken = polygon_layer
+    taken.data.insert(parts.sized(space_dbu))
+    free -= taken
   end
+
+  # the script's own check of what it drew (the kit's decks judge the GDS): no part narrower than the minimum
+  # width or closer than the fill-to-fill space to another, and every part written as rectangles that tile it
+  narrow = pieces.width_check((width_min / dbu).round)
+  close = pieces.space_check(space_dbu)
+  raise "fill: #{name}: #{narrow.count} narrow and #{close.count} close places" unless narrow.is_empty? && close.is_empty?
+  merged = pieces.merged
+  rectangles = 0
+  merged.each do |polygon|
+    polygon.decompose_trapezoids(RBA::Polygon::TD_htrapezoids).each do |part|
+      raise "fill: #{name}: a part is not Manhattan at #{polygon.bbox.to_dtype(dbu)}" unless part.is_box?
+      box = part.bbox.to_dtype(dbu)
+      output.puts format("%s %.3f %.3f %.3f %.3f", name, box.left, box.bottom, box.right, box.top)
+      rectangles += 1
+    end
+  end
+  shapes += rectangles
+  puts format("fill: %s %d parts as %d rectangles, %d parts dropped", name, merged.count, rectangles, dropped)
+  filled_area = merged.area * dbu * dbu
   drawn = input(number, 0).area / die.area * 100
-  filled = fill.area / die.area * 100
+  filled = filled_area / die.area * 100
   puts format("fill: %s metal %.2f%% fill %.2f%% total %.2f%% (%d s)", name, drawn, filled, drawn + filled,
               Time.now - started)
 end
