@@ -132,9 +132,12 @@ $(1)/views/cpt.lef: $(1)/views/cpt_slow.lib $(OUTLINE) scripts/mark_keepout.py s
 $(1)/views/cpt.v: $(1)/final/final.def
 	@mkdir -p $$(@D)
 	cp $(1)/final/final.v $$@
+# the extraction writes the time of day on its *DATE line; the view carries a fixed one, so that a rebuild
+# repeats it byte for byte
 $(1)/views/cpt.spef: $(1)/route/final.spef
 	@mkdir -p $$(@D)
-	cp $(1)/route/final.spef $$@
+	sed '1,10s/^\*DATE .*/*DATE "00:00:00 Thursday January 1, 1970"/' $(1)/route/final.spef > $$@
+	grep -q '^\*DATE "00:00:00 Thursday January 1, 1970"' $$@
 
 # port delays count from a register's clock: the one that the sign-off's SDC helper picks on the routed block
 $(1)/views/arrivals_%.tcl: $(1)/views/views.stamp constraints/cpt_%.sdc flow/handoff_arrivals.tcl
