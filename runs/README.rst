@@ -198,3 +198,32 @@ the sign-off command's.
      - 0
      - 1,751,263
      - `release-2.0.rst`
+   * - fill-1
+     - release 2.1's metal-only stage on the 2.0 build: fill trials, the first fill, the guarded nets and the spare
+       buffer; density rules on its GDS
+     - +0.448 (with fill)
+     - 0
+     - +0.058 (with fill)
+     - 0
+     - 0
+     - 1,751,263
+     - `fill-1.rst`
+   * - signoff-7
+     - fresh clone of commit 01344a0, ``make signoff --record``: 2.0 and the first 2.1, both SIGNOFF PASS; status 2 from
+       a recipe fault in the last group, which then passed; the kit's extra rules failed on the first fill
+     - +0.620
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 1,751,263
+     - `signoff-7.rst`
+   * - fill-2
+     - the fill redrawn as opened parts tiled by rectangles; density rules and sweep on its GDS
+     -
+     -
+     -
+     -
+     -
+     - 1,751,263
+     - `fill-2.rst`
