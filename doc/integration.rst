@@ -2,11 +2,14 @@
 Integration notes
 =================
 
-``cpt`` is delivered as one flat hard macro. ``make views`` builds release 2.0's views from the flow's routed database
-into ``build/flow/views/``, and ``make gds`` its layout. None of them is committed, and the run records in ``runs/``
-name the layout they come from. Release 2.0 keeps the outline, pins and pin order of releases 1.0 and 1.1, so a top
-that was placed against them takes 2.0 without moving the block; its placement, clock tree and timing views are new.
-Release 1.1's views are built by ``make eco eco-views`` at commit 14d3163, release 1.0's by ``make views`` there.
+``cpt`` is delivered as one flat hard macro. Release 2.1 is the current one: ``make fill views-2.1`` builds its layout
+and views from release 2.0's routed database into ``build/fill/final/`` and ``build/fill/views/``. ``make views``
+builds release 2.0's views from the flow's routed database into ``build/flow/views/``, and ``make gds`` its layout.
+None of them is committed, and the run records in ``runs/`` name the layout they come from. Release 2.1 is a
+metal-only change of 2.0, with the same cells, places, clock tree, pins and abstract (``make check-abstract-unchanged``
+compares the two LEF files byte for byte). Release 2.0 keeps the outline, pins and pin order of releases 1.0 and 1.1,
+so a top that was placed against them takes 2.0 or 2.1 without moving the block. Release 1.1's views are built by
+``make eco eco-views`` at commit 14d3163, release 1.0's by ``make views`` there.
 
 .. list-table::
    :header-rows: 1
@@ -15,8 +18,9 @@ Release 1.1's views are built by ``make eco eco-views`` at commit 14d3163, relea
      - File
      - Notes
    * - Layout
-     - ``build/flow/final/final.gds``
-     - cells and SRAMs streamed from the kit's GDS; pins and labels on the kit's pin datatypes
+     - ``build/fill/final/final.gds`` (2.1), ``build/flow/final/final.gds`` (2.0)
+     - cells and SRAMs streamed from the kit's GDS; pins and labels on the kit's pin datatypes; 2.1's metal fill on
+       datatype 22 in the top cell
    * - Abstract
      - ``cpt.lef``
      - 2559.36 x 1708.56 um, CLASS BLOCK; the OVERLAP shape is the die less the keep-out; obstructions on Metal1 to
@@ -31,7 +35,7 @@ Release 1.1's views are built by ``make eco eco-views`` at commit 14d3163, relea
    * - Parasitics
      - ``cpt.spef``
      - the routed layout's extraction, the one that the flow's final timing and the timing models read; its rules
-       have one corner, so it serves both
+       have one corner, so it serves both. For 2.1 it holds the fill as grounded metal (`Fill and density`_)
    * - Constraints
      - ``cpt_func.sdc``, ``cpt_shift.sdc``
      - the block's modes in plain SDC, with every value resolved on the routed layout
@@ -203,6 +207,10 @@ top's tree is balanced against. The models and ``cpt.spef`` carry the flow's nom
 sign-off figures of `Clocks`_, which the sign-off's maximum RC gives at the slow corner. The mean register arrival
 that the port budgets count from is not in the model. It stands in the hand-off constraints.
 
+Release 2.1's models and ``cpt.spef`` come from the extraction with the fill as grounded metal, which the sign-off
+does not read, so they carry the fill's capacitance that the block's sign-off leaves out. ``make compare-models-2.1``
+compares them with flat timing on that same SPEF.
+
 The model leaves out:
 
 - every path inside the block, register to register and through the SRAMs, which the block's own sign-off covers;
@@ -349,9 +357,11 @@ Fill and density
 Release 2.1 carries its own metal fill on Metal1 to Metal5 and TopMetal1 inside the outline (doc/plan.rst, "Metal
 fill"). The fill is drawn on datatype 22 of each layer, connects to no net and floats. It stands in the database's
 fill shapes, the DEF's FILLS section and the GDS, so ``final.def``, ``final.gds`` and the database of release 2.1 hold
-the same 635,748 fill shapes. The fill keeps 0.42 um from every shape of its own layer, 2 um from clock wires on its
-layer, 0.6 um beyond clock wires on the layers above and below, 3 um from the die edge and from the keep-out, and
-stays off the SRAM macros below Metal5. Release 2.0 is delivered unfilled, as before.
+the same 642,424 rectangles of fill. The fill keeps 0.42 um from every shape of its own layer, 2 um from clock wires on its
+layer and 0.6 um beyond them on the layers above and below, 2 um and 1 um from the wires of 53 nets near a slew or
+capacitance limit, 3 um from the die edge and from the keep-out, and stays off the SRAM macros below Metal5. Each
+fill part is at least 1 um wide (5 um on TopMetal1) and 0.42 um (3 um) from every other part, and may be written as
+several abutting rectangles that merge into it. Release 2.0 is delivered unfilled, as before.
 
 .. list-table:: Density of the 2.0 and 2.1 GDS (%), the kit's density rules
    :header-rows: 1
@@ -376,37 +386,37 @@ stays off the SRAM macros below Metal5. Release 2.0 is delivered unfilled, as be
      - none
    * - Metal1
      - 29.26
-     - 46.52
+     - 46.42
      - 35 to 60
-     - 40.81 to 49.37
+     - 40.74 to 49.18
      - 25 to 75
    * - Metal2
      - 17.36
-     - 39.27
+     - 39.21
      - 35 to 60
-     - 29.31 to 43.64
+     - 29.04 to 43.75
      - 25 to 75
    * - Metal3
      - 22.10
-     - 39.65
+     - 39.44
      - 35 to 60
-     - 29.57 to 45.77
+     - 28.97 to 45.99
      - 25 to 75
    * - Metal4
      - 20.76
-     - 42.84
+     - 42.13
      - 35 to 60
-     - 27.80 to 52.45
+     - 26.45 to 52.44
      - 25 to 75
    * - Metal5
      - 14.57
-     - 49.69
+     - 49.22
      - 35 to 60
-     - 26.41 to 63.83
+     - 25.94 to 63.80
      - 25 to 75
    * - TopMetal1
      - 11.95
-     - 37.12
+     - 35.85
      - 25 to 70
      -
      - none
@@ -420,8 +430,9 @@ stays off the SRAM macros below Metal5. Release 2.0 is delivered unfilled, as be
 The global figures of 2.0 and 2.1 are the kit's density rules on each GDS (runs ``build/signoff-density`` and
 ``build/signoff-2.1-density``). The windows are ``make density-sweep`` on the 2.1 GDS: every 800 x 800 um window that
 lies wholly inside the block, stepped by 400 um from each of 64 offsets (0 to 350 um in 50 um steps in x and y), so
-that a chip whose window grid cuts the block at any of those offsets sees one of them. The lowest Metal5 window,
-26.41%, lies over the hub, 0.6 points below the plan's aim of 27% and 1.4 points above the rule.
+that a chip whose window grid cuts the block at any of those offsets sees one of them. The lowest windows lie over the
+hub: Metal5 at 25.94% and Metal4 at 26.45%, below the plan's aim of 27% and above the rule's 25%. A chip whose
+windows over the hub must have more margin than that cannot get it from the block as delivered.
 
 On the block alone, two of the kit's global rules still fail, both on layers that the block does not fill, and both
 stand in ``signoff/pending``:
