@@ -474,7 +474,7 @@ ci:
 	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out build/signoff-ci
 	$(MAKE) lockstep lockstep-cases peak-bench peak-bench-cases
 	$(MAKE) route check-flow check-flow-cases check-floorplan check-floorplan-cases
-	$(MAKE) fill equivalence-2.1 equivalence-case-2.1
+	$(MAKE) fill fill-timing equivalence-2.1 equivalence-case-2.1
 	$(SIGNOFF_RUN) --early $(BUILD)/place/place.def --out build/signoff-early
 	$(MAKE) check-xreset check-xreset-cases check-scan check-scan-cases report-regfile report-clock-tree
 	$(MAKE) check-handoff-2.1 check-handoff-cases-2.1 check-abstract-2.1 check-abstract-cases-2.1
