@@ -929,7 +929,9 @@ project's own (``make check-fill-timing``) reads the flow's timing with fill of 
 grounded and on the mixed parasitics, and fails on negative setup slack, on hold below 0.05 ns, on a slew, capacitance
 or fanout limit that a net breaks, and on a power window above its goal. The power of the two windows with fill comes
 from the sign-off's own pin activity of each window and the parasitics with fill, in a timer session of the project's
-(``flow/power_fill.tcl``), which gives the sign-off's figure to 1 uW when it reads the sign-off's parasitics. The
+(``flow/power_fill.tcl``). On the sign-off's own parasitics that session gives the sign-off's figure between dumps to
+1 uW and over the dumps 0.12 mW lower (152.99 against 153.11 mW in signoff-8), so the figures with fill are compared
+with the same session's figures without fill. The
 trial fill raised the power between dumps from 6.631 to 6.714 mW (goal at most 11.56 mW). The dumps window (153.11 mW
 on 2.0 against at most 159.5 mW) gains about the switching share of the added capacitance.
 
