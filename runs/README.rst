@@ -227,3 +227,22 @@ the sign-off command's.
      -
      - 1,751,263
      - `fill-2.rst`
+   * - signoff-8
+     - fresh clone of commit 416eb21, ``make signoff --record``: 2.0 and 2.1 with the redrawn fill, both SIGNOFF PASS,
+       status 0; timing, limits and power with fill (2.1 with fill: setup +0.462, hold +0.059)
+     - +0.620
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 1,751,263
+     - `signoff-8.rst`
+   * - release-2.1
+     - release run of ``signoff/cpt_2_1.toml`` on signoff-8's build; the kit's extra rules on the same GDS
+     - +0.620
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 1,751,263
+     - `release-2.1.rst`

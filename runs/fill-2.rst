@@ -117,4 +117,5 @@ rows that listed the first fill's markers no longer matched anything::
             fail pending/rule/M*Fil.a1: nothing fails under the pending row cpt_2_1_extra_rules:drc:rule/M*Fil.a1: remove the row
             fail pending/rule/M*Fil.b: nothing fails under the pending row cpt_2_1_extra_rules:drc:rule/M*Fil.b: remove the row
 
-Both rows were removed from ``signoff/pending``, and the same run was started again on the unchanged GDS.
+Both rows were removed from ``signoff/pending``, and the same run on the unchanged GDS then passed with no marker
+(runs/release-2.1.rst).

@@ -7,58 +7,84 @@ around it with slip detection, closes an aided second-order carrier loop per cha
 Phase records, accumulated lag power and rotated waveforms leave on a 64-bit downlink; configuration and loop state
 are reached over AHB-Lite.
 
-![Routed layout of release 2.0](runs/layout-2.0.png)
+![Routed layout of release 2.1](runs/layout-2.1.png)
 
-**Release 2.0** (commit 076066f and the record commits after it). **Status: signed off.** Release 2.0 is a new full build
-of changed RTL in the locked outline. Every unit's registers stand behind a clock gate of their own, with enables taken
-from registers, so that between the correlator's dumps only the port stages, the bridge and the clock trunk toggle
-(doc/plan.rst, "Clock gating"). The gates stand at the clock root, each driving its unit's own subtree, and the scan
-chains are stitched by clock-tree leaf. The flow itself ties in the layout revision (`ID[7:0]` = 0x03), places 70
-spare clusters and closes hold on the sign-off's own extraction of the detailed routes, so no ECO is needed
-(doc/plan.rst, "Revision, spares and hold in the flow"). The RTL keeps `ID` at 0x43505401, which the locked testbench
-reads; the sign-off judges the layout against a copy made by `flow/revision.patch`, which changes only the two ID
-constants. signoff-6, a fresh clone of commit 076066f with empty build and home folders, ran `make signoff SIGNOFF_OPTIONS=--record` as one command in 37 minutes and ended with status 0 and `SIGNOFF PASS cpt: 29 passed`; the release run on that build (`signoff run signoff/cpt.toml --release`) ended `SIGNOFF PASS cpt: 30 passed`, with the lock and the record judged (runs/release-2.0.rst). Later commits add records and documents, the power windows' goal checks and the hold goal of `signoff/cpt.toml` (at least 0.05 ns), which runs on the same layout judged afterwards (runs/release-2.0.rst).
+**Release 2.1** (the flow and configurations of commit 416eb21, with the records, documents, pending list and CI fix of the commits after it). **Status: signed off** by the sign-off command
+(`SIGNOFF PASS cpt_2_1`), with the kit's density rules open on two layers that the block does not fill (below).
+Release 2.1 is a metal-only change of release 2.0: the cells, their places, the clock tree, the pins and the outline
+stay as 2.0 built them, and only metal and via shapes change. It carries the block's own metal fill on Metal1 to
+Metal5 and TopMetal1 and the layout revision 0x04 (`ID` reads 0x43505404), and one spare buffer wired in to hold a
+long net's capacitance limit with fill (doc/plan.rst, "Metal fill"). The stage runs after 2.0's flow (`make fill`),
+and `signoff/cpt_2_1.toml` signs it off with a frozen section that holds 2.0's base layers, placement, clock tree,
+ports, pins, pin order and outline. signoff-8, a fresh clone of commit 416eb21 with empty build and home folders, ran
+`make signoff SIGNOFF_OPTIONS=--record` as one command, which built and signed off 2.0 and then 2.1
+(runs/signoff-8.rst). The release run on that build (`--release`) was stopped by the kernel when memory ran out beside
+other runs, and has not been run again (runs/release-2.1.rst).
 
-**Release 1.1** (commit c1b5f49, ECO 1 on release 1.0's routed database) and **release 1.0** (commit f93c193) are
-rebuilt from their commits: at commit 14d3163, the last with ECO 1 on main, `make signoff` builds release 1.0 through
-the flow, then ECO 1, and signs off both (runs/signoff-5.rst: every figure and the 1.1 GDS byte for byte as
-released). Main's `make signoff` builds release 2.0.
+![Fill in a 60 x 40 um window over the lanes, Metal3 drawn and fill](runs/fill-2.1.png)
+
+**Release 2.0** (commit 076066f and its record commits) is main's flow without the metal-only stage, and `make
+signoff` on main rebuilds and signs it off before 2.1 (signoff-8: the same GDS, SHA-256 `40fde0b434d35206`, and every
+figure as released; runs/release-2.0.rst). It gated every unit's clock and closed hold in the flow. **Release 1.1**
+(commit c1b5f49, ECO 1 on release 1.0's routed database) and **release 1.0** (commit f93c193) are rebuilt at commit
+14d3163, where `make signoff` builds release 1.0 through the flow, then ECO 1, and signs off both (runs/signoff-5.rst:
+every figure and the 1.1 GDS byte for byte as released).
+
+The RTL keeps `ID` at 0x43505401, which the locked testbench reads. Each release's sign-off judges its layout against
+a build copy whose two ID constants a committed patch changes (`flow/revision.patch` for 0x43505403,
+`flow/revision_2_1.patch` for 0x43505404), and the equivalence proof of each routed netlist runs against that copy.
 
 ## Targets and results
 
-Release 2.0's figures come from signoff-6 (runs/signoff-6.rst): a fresh clone of commit 076066f with empty build and
-home folders ran `make signoff SIGNOFF_OPTIONS=--record` as one command, which also ran the power windows, the gating
-check and the final reports. Release 1.0's come from signoff-3, 1.1's from signoff-4 and signoff-5.
+Release 2.1's and 2.0's figures come from signoff-8 (runs/signoff-8.rst), in which a fresh clone of commit 416eb21 ran
+`make signoff SIGNOFF_OPTIONS=--record` as one command. The sign-off's extraction leaves fill out, so its figures for
+2.1 are those of the layout without fill; the column "2.1 with fill" is the flow's timing and power on parasitics
+extracted with the fill as grounded metal (doc/plan.rst, "Metal fill"), from the same run. Release 1.0's figures come
+from signoff-3, 1.1's from signoff-4 and signoff-5.
 
-| Target | Specification | 1.0 | 1.1 | 2.0 | From (2.0) |
-| --- | --- | --- | --- | --- | --- |
-| Core clock, slow corner (1.08 V, 125 C), OCV 5% | 7.6368 ns, setup uncertainty 0.23 ns | +0.712 ns | +0.712 ns | +0.620 ns | signoff-6 |
-| Fabric clock, slow corner | 20 ns, setup uncertainty 0.40 ns | +8.478 ns | +8.478 ns | +8.837 ns | report-final (signoff-6) |
-| Hold, fast corner (1.32 V, -40 C) | not negative, uncertainty 0.05 ns; the project's goal at least 0.05 ns | +0.034 ns | +0.123 ns | +0.060 ns | signoff-6 |
-| Scan shift | 25 MHz | met | met | setup +5.810 ns, hold +0.060 ns; 16 chains shift their full length | signoff-6, `make check-scan` |
-| Port budgets | 3.1 / 3.8 / 4.2 / 9.0 ns from the mean clock arrival | met, port skew 0.115 ns | met | met, port skew 0.119 ns | signoff-6 |
-| Lane cycles per dump | at most 1,536 (384 cycles at 4 lanes) | 1,536 | 1,536 | 1,536 | bench run `workload` |
-| Carrier latency | at most 25 cycles | 18 | 18 | 18 | bench run `workload` |
-| Static IR drop | at most 2.5% per rail | 0.082% | 0.082% | 0.091% | signoff-6 (block alone, ideal supply at its TopMetal1 pins) |
-| Outline | 3:2, 300 x 300 um keep-out at the northeast corner | 2559.36 x 1708.56 um | the same | the same, 4,372,820 um2 | goals |
-| Routing layers | signals Metal1 to Metal5, nothing on TopMetal2 | met | met | met | routing check, `make check-abstract` |
-| Cells | about 115,000 (estimate) | 89,263 synthesized, 102,934 placed | 89,218, 106,642 | 89,109 synthesized, 105,664 placed | signoff-6 |
-| Hold cells added by the flow's repairs | | 2,350 by ECO 1 for 410 endpoints (1.1) | | 186 (78 at the tree, 74 at global route, 34 in the hold stage) | signoff-6 build logs |
-| Power, workload run (back-to-back dumps, typical corner) | | 124.2 mW | 124.4 mW | 113.0 mW | signoff-6 |
-| Power over dumps (dumps window); the project's goal at most 159.5 mW | | 159.3 mW | 159.5 mW | 153.1 mW | power windows (signoff-6) |
-| Power between dumps; the project's goal at most 11.56 mW | | 36.6 mW | 36.6 mW | 6.63 mW | power windows (signoff-6) |
-| Power at the 1 ms epoch; the project's target at most 12 mW | | 37.0 mW | 37.0 mW | 7.06 mW | doc/integration.rst, "Power" |
-| Clock insertion, `clk_core`, slow / fast | | mean 1.836 / 0.810 ns, skew 0.236 / 0.156 ns | 1.837 / 0.810, 0.239 / 0.156 | mean 1.839 / 0.855 ns, skew 0.258 / 0.229 ns | report-final (signoff-6) |
-| Clock insertion, `clk_fabric`, slow / fast | | mean 0.360 / 0.175 ns | the same | mean 0.374 / 0.180 ns | report-final (signoff-6) |
-| Density of the unfilled block | kit's density rules | minimums fail on Metal1 to Metal5, TopMetal1 | the same | the same rules fail (Metal2 17.36%, Metal5 14.57% global) | runs/release-2.0.rst |
-| Kit's extra DRC rules | no marker | not run | no marker | no marker (3,176 s) | runs/release-2.0.rst |
+| Target | Specification | 1.0 | 1.1 | 2.0 | 2.1 | 2.1 with fill |
+| --- | --- | --- | --- | --- | --- | --- |
+| Core clock, slow corner (1.08 V, 125 C), OCV 5% | 7.6368 ns, setup uncertainty 0.23 ns | +0.712 ns | +0.712 ns | +0.620 ns | +0.620 ns | +0.462 ns |
+| Fabric clock, slow corner | 20 ns, setup uncertainty 0.40 ns | +8.478 ns | +8.478 ns | +8.837 ns | +8.837 ns | +8.761 ns |
+| Hold, fast corner (1.32 V, -40 C) | not negative, uncertainty 0.05 ns; the project's goal at least 0.05 ns | +0.034 ns | +0.123 ns | +0.060 ns | +0.060 ns | +0.059 ns (clock nets with fill, other nets without: +0.057 ns) |
+| Scan shift | 25 MHz | met | met | setup +5.810 ns, hold +0.060 ns | the same | setup +5.790 ns, hold +0.059 ns |
+| Port budgets | 3.1 / 3.8 / 4.2 / 9.0 ns from the mean clock arrival | met, port skew 0.115 ns | met | met, port skew 0.119 ns | met | |
+| Lane cycles per dump | at most 1,536 (384 cycles at 4 lanes) | 1,536 | 1,536 | 1,536 | 1,536 | |
+| Carrier latency | at most 25 cycles | 18 | 18 | 18 | 18 | |
+| Static IR drop | at most 2.5% per rail | 0.082% | 0.082% | 0.091% | 0.091% | |
+| Outline | 3:2, 300 x 300 um keep-out at the northeast corner | 2559.36 x 1708.56 um | the same | the same | the same | |
+| Routing layers | signals Metal1 to Metal5, nothing on TopMetal2 | met | met | met | met, fill on Metal1 to Metal5 and TopMetal1 | |
+| Cells | about 115,000 (estimate) | 89,263 synthesized, 102,934 placed | 89,218, 106,642 | 89,109, 105,664 | 89,380 synthesized (revision copy), 105,664 placed | |
+| Power, workload run (typical corner) | | 124.2 mW | 124.4 mW | 113.0 mW | 113.0 mW | |
+| Power over dumps; the project's goal at most 159.5 mW | | 159.3 mW | 159.5 mW | 153.1 mW | 153.1 mW | 154.5 mW (152.99 without fill in the same session) |
+| Power between dumps; the project's goal at most 11.56 mW | | 36.6 mW | 36.6 mW | 6.63 mW | 6.63 mW | 6.69 mW (6.63 without fill) |
+| Power at the 1 ms epoch; the project's target at most 12 mW | | 37.0 mW | 37.0 mW | 7.06 mW | 7.06 mW | 7.12 mW |
+| Clock insertion, `clk_core`, slow / fast | | mean 1.836 / 0.810 ns, skew 0.236 / 0.156 ns | 1.837 / 0.810, 0.239 / 0.156 | mean 1.839 / 0.855 ns, skew 0.258 / 0.229 ns | the same | mean 1.858 / 0.862 ns, skew 0.230 / 0.218 ns |
+| Clock insertion, `clk_fabric`, slow / fast | | mean 0.360 / 0.175 ns | the same | mean 0.374 / 0.180 ns | the same | mean 0.381 / 0.182 ns |
+| Kit's density rules | global and 800 um windows | minimums fail | the same | minimums fail on Metal1 to Metal5, TopMetal1, TopMetal2 and Activ | pass on every filled layer; Activ (AFil.g) and TopMetal2 (TM2.c) listed | |
+| Kit's extra DRC rules | no marker | not run | no marker | no marker (3,176 s) | no marker (7,035 s, runs/release-2.1.rst) | |
 
-The power goals are the project's own, in the power-window configurations (`signoff/cpt_power_busy.toml`,
-`signoff/cpt_power_idle.toml`): with the dumps window at most 159.5 mW, a window between dumps at most 11.56 mW keeps
-the epoch average at 12 mW or below.
+The power goals are the project's own, in the power-window configurations (`signoff/cpt_2_1_power_busy.toml`,
+`signoff/cpt_2_1_power_idle.toml`, and 2.0's): with the dumps window at most 159.5 mW, a window between dumps at most
+11.56 mW keeps the epoch average at 12 mW or below (doc/integration.rst, "Power", gives the formula).
+
+Density of the block's GDS in %, global from the kit's density rules (signoff-density for 2.0, fill-2 for 2.1), and
+the lowest 800 x 800 um window of 2.1 over 64 offsets of the chip's window grid (`make density-sweep`, fill-2):
+
+| Layer | Global rule | 2.0, global | 2.1, global | 2.1, lowest window (rule 25) |
+| --- | --- | --- | --- | --- |
+| Activ (base layer, not filled) | 35 to 55 | 33.66 | 33.66 | 28.86 |
+| GatPoly (base layer, not filled) | at least 15 | 19.32 | 19.32 | |
+| Metal1 | 35 to 60 | 29.26 | 46.42 | 40.74 |
+| Metal2 | 35 to 60 | 17.36 | 39.21 | 29.04 |
+| Metal3 | 35 to 60 | 22.10 | 39.44 | 28.97 |
+| Metal4 | 35 to 60 | 20.76 | 42.13 | 26.45 |
+| Metal5 | 35 to 60 | 14.57 | 49.22 | 25.94 |
+| TopMetal1 | 25 to 70 | 11.95 | 35.85 | |
+| TopMetal2 (the top level's) | 25 to 70 | 0 | 0 | |
 
 Register file (`u_loop_state`), from `make report-final` on each sign-off run's parasitics: 245,699 um2 placed in 1.0
-and 1.1, 245,474 um2 in 2.0.
+and 1.1, 245,474 um2 in 2.0 and 2.1.
 
 | Read port | Setup, slow, 1.0 / 1.1 / 2.0 | Hold, fast, 1.0 / 1.1 / 2.0 |
 | --- | --- | --- |
@@ -71,11 +97,15 @@ The start and end point of each of these paths are in runs/signoff-6.rst (2.0) a
 
 ## Hand-off views
 
-`make views` builds the views for chip integration from the routed layout into `build/flow/views/`: the abstract
-`cpt.lef`, timing models `cpt_slow.lib` and `cpt_fast.lib`, the netlist `cpt.v`, parasitics `cpt.spef`, and the
-constraints `cpt_func.sdc` and `cpt_shift.sdc` as plain SDC with every value resolved. `make gds` writes the layout
-`build/flow/final/final.gds`. doc/integration.rst says what each view holds and leaves out, and how the block is
-placed, supplied, clocked, reset and tested at the top.
+`make fill views-2.1` builds release 2.1's layout and views from release 2.0's routed database: the GDS with the fill
+`build/fill/final/final.gds`, and in `build/fill/views/` the abstract `cpt.lef` (equal to 2.0's byte for byte, `make
+check-abstract-unchanged`), the timing models `cpt_slow.lib` and `cpt_fast.lib`, the netlist `cpt.v`, the parasitics
+`cpt.spef` and the constraints `cpt_func.sdc` and `cpt_shift.sdc` as plain SDC with every value resolved. The 2.1
+parasitics and timing models come from the extraction with the fill as grounded metal. `make views` and `make gds`
+build release 2.0's into `build/flow/views/` and `build/flow/final/final.gds`. The SPEF's `*DATE` line holds a fixed
+date, so that every view repeats byte for byte on a rebuild. doc/integration.rst says what each view holds and leaves
+out, what the chip still must do about fill and density, and how the block is placed, supplied, clocked, reset and
+tested at the top.
 
 ## Layout of the repository
 
@@ -104,24 +134,36 @@ The test command, run by CI on a clean checkout:
 
     make ci
 
-It makes the revision copy of the RTL, runs the sign-off command's function checks (lock, design, bench, coverage,
-mutants, with the peak bench as an extra bench), the lockstep bench against release 1.0's RTL and the peak bench with
-their bad inputs, the flow at full size through detailed routing and the hold stage with its checks (`check-flow`
-fails on router violations, unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies,
-unrouted nets or negative slack not in `signoff/pending`), the equivalence proof of the routed netlist against the
-revision copy, the sign-off's early check on the placed layout, the floorplan, clock-gate and scan target check, the
-reset and scan shift simulations, the register-file and clock-tree reports, the hand-off constraint check and the
-abstract check. Each own check is also run on a kept bad input and must fail there, the equivalence proof's too
-(`make equivalence-case`, a netlist copy with one revision bit on the other tie, found different in 5 minutes on the
-2.0 layout; runs/release-2.0.rst).
+It makes the revision copies of the RTL for 2.0 and 2.1, runs the sign-off command's function checks (lock, design,
+bench, coverage, mutants, with the peak bench as an extra bench), the lockstep bench against release 1.0's RTL and the
+peak bench with their bad inputs, the flow at full size through detailed routing and the hold stage with its checks
+(`check-flow` fails on router violations, unconstrained endpoints, unmatched constraints, illegal macros, unconnected
+supplies, unrouted nets or negative slack not in `signoff/pending`), release 2.1's metal-only stage with its fill, the
+equivalence proof of the 2.1 routed netlist against its revision copy and the proof's bad input (a revision tie on the
+wrong side, which must be found different), the sign-off's early check on the placed layout, the floorplan, clock-gate
+and scan target check, the reset and scan shift simulations, the register-file and clock-tree reports, and release
+2.1's hand-off constraint check and abstract check. Each own check is also run on a kept bad input and must fail
+there. On this machine CI on commit 9d26133 ran 73 minutes to the 2.1 hand-off check, which then failed because CI had
+not timed the layout with fill; with that step added (commit e68303b) the rest passed in the same clone in 6 minutes.
+Both ran beside sign-off runs, and CI is over its aim of 30 minutes but within its limit.
+
+`make signoff` deletes the flow's results and rebuilds release 2.0 through the flow and release 2.1 from its routed
+database, then runs the own checks of both, the whole sign-off of `signoff/cpt.toml` and `signoff/cpt_2_1.toml`, the
+final reports, the power windows and the gating check of each release, and the checks with fill: the power of the 2.1
+windows with fill (`make power-fill`), `make check-fill-timing`, which fails on negative setup, hold under 0.05 ns, a
+broken slew, capacitance or fanout limit or a power goal missed with fill, and `make density-sweep`, each with its bad
+input (`SIGNOFF_OPTIONS=--record` renews `runs/signoff.csv`). The kit's density rules and extra rules are sign-off runs
+of their own, outside `make signoff`:
+
+    signoff run signoff/cpt_2_1_density.toml -j 4 --only drc --out build/signoff-2.1-density
+    signoff run signoff/cpt_2_1_extra_rules.toml -j 4 --only drc --out build/signoff-2.1-extra-rules
 
 Other targets: `make bench` (the testbench in the simulator), `make synth`, `floorplan`, `place`, `cts`, `spares`,
-`route`, `gds`, `views`, `equivalence`, `revision-source`, `revision-synth`, `lockstep`, `peak-bench`, `gating` (after
-`make power-idle`), `check-handoff`, `check-abstract`, `compare-models`, `report-regfile`, `report-clock-tree`,
-`report-final` and `report-hold` (on the parasitics of the last sign-off run), `make -j 3 power-windows`, and `make
-signoff`, which deletes the flow's results, rebuilds everything to GDS and views, runs the own checks, the whole
-sign-off, the final reports, the power windows and the gating check (`SIGNOFF_OPTIONS=--record` renews
-`runs/signoff.csv`).
+`route`, `gds`, `views`, `equivalence`, `fill`, `fill-timing`, `views-2.1`, `equivalence-2.1`, `revision-source`,
+`revision-synth`, `revision-2.1-source`, `revision-2.1-synth`, `lockstep`, `peak-bench`, `gating` and `gating-2.1`
+(after the power windows), `check-handoff`, `check-abstract`, `compare-models` and their `-2.1` forms,
+`report-regfile`, `report-clock-tree`, `report-final`, `report-final-2.1` and `report-hold` (on the parasitics of the
+last sign-off run), and `make -j 3 power-windows` or `power-windows-2.1`.
 
 ## RTL freeze
 
@@ -131,33 +173,47 @@ The RTL was frozen at commit 7db1b59. The synthesized cell area at freeze, 1,395
 two array reads that could index past the end in unreachable states were bounded. Release 2.0 changes the RTL again,
 for power: the 1.1 power windows (runs/signoff-5.rst) showed 36.6 mW between dumps, 99.7% of each epoch, almost all of
 it in the 4,489 free-running flip-flops and the clock tree. The gating changes no port's behaviour (the lockstep bench
-against release 1.0's RTL, doc/verification.rst), and the outline stays as locked.
+against release 1.0's RTL, doc/verification.rst), and the outline stays as locked. Release 2.1 keeps 2.0's RTL.
 
 ## Closed and open
 
-Closed in release 2.0: the clock-gating plan and its review before the RTL (doc/design_review.rst, G1 to G5); the
-gated RTL with the locked testbench passing on the RTL, the synthesized and the final netlist; the gates at the clock
-root and the chains by leaf; the revision ties, spares and hold closure in the flow; the whole sign-off of release 2.0 (signoff-6) and its release run; the power windows with the epoch average at 7.06 mW against 37.0 mW; the gating check (22 gates closed between dumps); the lockstep bench against release 1.0 (40 seeds passed); the peak bench that kills the surviving peak mutant; the equivalence proof of the routed netlist against the revision copy; the hand-off views and their checks.
+Closed in release 2.1: the fill plan and its review before the fill script (doc/design_review.rst, "Metal fill of
+release 2.1", F1 to F6); the metal-only stage on 2.0's routed database with the revision ties, the spare buffer and
+the fill; the whole sign-off of 2.1 with its frozen section (signoff-8); the equivalence proof of
+the 2.1 netlist against the copy with ID 0x43505404 and its bad input found different; the kit's density rules on
+every filled layer and the 800 um windows at 64 offsets; the kit's extra rules with no marker (fill-2); the timing,
+limits and power windows with fill (`make check-fill-timing`); the hand-off views of 2.1 and their checks, with the
+abstract unchanged from 2.0; the fixed `*DATE` line of the SPEF view. Release 2.0 is rebuilt and signed off by the
+same command with its released GDS.
 
-Open, none of them a sign-off failure:
-- The block is delivered without metal fill, and its GDS fails the kit's density minimums on Metal1 to Metal5,
-  TopMetal1 and TopMetal2 (doc/integration.rst, "Fill and density", says what the chip's fill must do over it). The
-  density rules are not part of the block's sign-off configuration.
-- `signoff/pending` lists one own item: the hand-off SDC reads 6 ps more hold at the slow corner (+0.3069 ns) than the
-  flow's two-corner session (+0.301 ns), over the hand-off check's 1 ps; its cause is not found (runs/signoff-6.rst).
-  The sign-off reads +0.295 ns there, and the binding hold at the fast corner agrees to 1 ps.
-- The power windows of signoff-6 ran with `--only power`, so their power goals were judged on the working copy's build
-  of the same layout (runs/release-2.0.rst), not in that run; `make power-windows` now judges them. The hold goal of
-  `signoff/cpt.toml` joined after signoff-6 and was likewise judged by a later run on the same layout.
+Open, none of them a sign-off failure of the block:
+- Release 2.1 has no release run (`signoff run signoff/cpt_2_1.toml --release`): the one started on signoff-8's build
+  was stopped by the kernel when memory ran out beside other runs (runs/release-2.1.rst). It must run alone.
+- Two of the kit's global density rules fail on the block alone and stand in `signoff/pending`: Activ at 33.66%
+  against 35% (AFil.g), a base layer that a metal-only release keeps, and TopMetal2 at 0% against 25% (TM2.c), which
+  the top level routes and fills (doc/integration.rst, "Fill and density").
+- The lowest 800 um windows of Metal4 (26.45%) and Metal5 (25.94%), over the hub, stay below the plan's aim of 27% and
+  above the rule's 25%.
+- The sign-off's extraction leaves fill out, so the sign-off's timing and power of 2.1 are those of the block without
+  fill. The figures with fill come from the flow's own extraction with the fill as grounded metal, which the extractor
+  cannot float, so they are pessimistic for setup, and hold is also timed with fill on the clock nets only.
+- `signoff/pending` lists the hand-off check's 6 ps of slow-corner hold between the hand-off SDC's OpenSTA session
+  (+0.3069 ns) and the flow's timer (+0.301 ns). The cause is named there: the two timers treat an output delay's
+  `-reference_pin` differently for hold. The sign-off reads +0.295 ns there, and the binding hold at the fast corner
+  agrees to 1 ps.
 - Between dumps the clock tree draws 3.52 mW, nearly twice the plan's estimate, because the free trunk still reaches
-  the port stages, the bridge, the SRAMs and the 120 finer gates, which the tree builder will not put behind their
-  unit gates (doc/plan.rst, "Clock gating").
+  the port stages, the bridge, the SRAMs and the 120 finer gates (doc/plan.rst, "Clock gating").
 - Gates at the root cost setup: +0.620 ns against 1.1's +0.712 ns, since paths between units share only the trunk.
 - The IR figure assumes an ideal supply at every TopMetal1 pin of the block; the top level's drop adds to it.
-- Three mutants of the 2.0 draw survive with no port-visible effect (doc/verification.rst); one of them, the unwrap
-  read gate's enable held high, changes only power, which the gating check covers for every read gate but with a kept
-  bad input on a unit gate. At a release, where the peak bench does not count, 26 of 30 are caught (the bar is 85%).
+- Three mutants of the 2.0 draw survive with no port-visible effect (doc/verification.rst). At a release, where the
+  peak bench does not count, 26 of 30 are caught (the bar is 85%).
 - The lockstep bench compares RTL at zero delay; it cannot see a glitch on a gated clock, and the record ring never
   fills in it.
 - No top level has placed or routed to the abstract yet, so pin access through its openings is untested.
-- The extraction rules have one corner, so the hand-off SPEF and both timing models use the same parasitics.
+- The extraction rules have one corner, so the hand-off SPEF and both timing models use the same parasitics, scaled
+  per corner.
+- signoff-7, the first build of 2.1, ended with status 2 because of a recipe fault in `make power-fill`, fixed since;
+  its fill failed the kit's extra rules and was redrawn (runs/signoff-7.rst, runs/fill-2.rst).
+
+The figures in this file come from runs signoff-8 (commit 416eb21), fill-2 (commit d4eb936, the same fill) and release-2.1, and for earlier releases
+from the runs that each row names.
