@@ -221,8 +221,12 @@ at the hand-off. Cases F1 to F6 are its findings.
      - serious
      - Every piece is opened again at the minimum width after the cut, and pieces under the minimum width squared are
        dropped. The minimum width and fill-to-fill space are rules of the kit's extra rules (MnFil.a1, MnFil.b,
-       TM1Fil.a, TM1Fil.b), which run on the 2.1 GDS in a sign-off run of their own.
-     - extra-rules run on the 2.1 GDS (``signoff/cpt_2_1_extra_rules.toml``)
+       TM1Fil.a, TM1Fil.b), which run on the 2.1 GDS in a sign-off run of their own. That run still found 2,870 narrow
+       and 2,149 close places on the first fill, because each piece was written as the bounding boxes of its
+       trapezoids. The fill now writes each opened piece as the rectangles that tile it exactly and checks its own
+       pieces for width and space (run record fill-2).
+     - extra-rules run on the 2.1 GDS (``signoff/cpt_2_1_extra_rules.toml``): failed on the first fill, no marker on
+       the redrawn one
    * - F3
      - Grounded fill slows a hold path's data as well as its clocks, so the trial's +0.055 ns is no bound on hold: with
        floating fill the data gains less. The plan's mend (more space around the path's nets) would lower hold further
