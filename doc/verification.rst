@@ -194,8 +194,10 @@ opens when its work arrives. It reads the sign-off's own activity of the power c
 (27,300 to 34,300 ns of ``test=power``, ``make power-idle``) and a dump of every gate's clock and enable from the same
 bench run on the routed netlist, and fails if a gate's gated clock toggles in that window in either source, or never
 rises after it. The waveform memories' read gates open only for waveform frames, which ``test=power`` sends after the
-window. ``make gating-cases`` keeps four bad inputs: a netlist whose first unit gate has its enable tied high, a netlist
-with no gate of those names, an activity in which a gate toggles, and an activity line that cannot be read.
+window. ``make gating-cases`` (run by ``make signoff`` after ``make gating``) keeps five bad inputs: a netlist whose first unit
+gate has its enable tied high, the same for the loop filter's unit gate (the netlist form of a surviving control
+mutant, below), a netlist with no gate of those names, an activity in which a gate toggles, and an activity line that
+cannot be read.
 
 Peak bench
 ==========
@@ -239,6 +241,20 @@ The downlink's ``frame_truncated`` never reset
   and an all-zeros start in Verilator and in four states in the simulator; a probe beside the real register found
   them differing in up to 1,643 cycles of a run, never in a cycle where the flag is read. This is simulation evidence,
   not a proof.
+
+In run signoff-9, the sign-offs of 2.0 and 2.1 and the 2.1 release run each caught 19 of 20 control mutants, and
+the survivor is the one below; release 2.0's own record reads 20 of 20. Whether the draw or its judging differs on
+this machine was not looked into. The three survivors over all modules and the fourth at a release are those above.
+
+``w0_valid`` inverted in the loop filter's clock enable (control)
+  ``w0_valid`` and ``rec_valid`` are reset together and load ``unw_valid`` in the same cycle on the same gated clock,
+  so they always hold the same value, and ``rec_valid`` is another term of the same OR. With ``w0_valid`` inverted the
+  enable is high whenever ``w0_valid`` is low, and ``rec_valid`` holds it high whenever ``w0_valid`` is high, so the
+  gate never closes: the mutant acts as the netlist with the loop filter's gate enable tied to 1 (by this reading of
+  the RTL). It passes the locked bench; what changes is power. The gating check catches exactly that netlist:
+  ``tests/cases/gating_netlist_loop_filter_enable_tied_high.sed`` fails it with ``FAIL u_loop_filter.u_unit_gate.u_gate:
+  GCLK rises 917 times between dumps`` (``make gating-cases`` on signoff-9's release 2.0 build). The mutant itself was
+  not simulated.
 
 Release 1.0's draw left the three survivors below, each applied to a copy of the RTL outside the repository, where
 all twelve runs passed on it in Verilator.
