@@ -237,8 +237,19 @@ the sign-off command's.
      - 0
      - 1,751,263
      - `signoff-8.rst`
+   * - signoff-9
+     - fresh clone of commit ed7f31e, ``make signoff --record``, alone: 2.0 and 2.1 both SIGNOFF PASS, status 0, every
+       output byte-equal to signoff-8's
+     - +0.620
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 1,751,263
+     - `signoff-9.rst`
    * - release-2.1
-     - release run of ``signoff/cpt_2_1.toml`` on signoff-8's build; the kit's extra rules on the same GDS
+     - release run of ``signoff/cpt_2_1.toml`` on signoff-9's build, alone: SIGNOFF PASS, 31 passed; the kit's extra
+       rules on the same GDS (fill-2)
      - +0.620
      - 0
      - +0.060

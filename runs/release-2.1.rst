@@ -7,23 +7,35 @@ The release run of release 2.1 and the kit's extra DRC rules on its GDS.
 Release run
 ===========
 
-The release run of ``signoff/cpt_2_1.toml`` on signoff-8's build (``signoff run signoff/cpt_2_1.toml -j 8 --release
---out build/signoff-release-2.1``, empty home folder) was started at 17:18, while the tail of signoff-8's ``make
-signoff`` (three power windows side by side), a CI run and the extra rules below were running. After 10 minutes,
-with lock, design, size, structure, bench, placement, crossings and coverage passed, the kernel stopped it when memory
-ran out (exit 137)::
+The release run of ``signoff/cpt_2_1.toml`` ran alone on signoff-9's build (fresh clone of commit ed7f31e, runs/signoff-9.rst):
+``signoff run signoff/cpt_2_1.toml -j 8 --release --out build/signoff-release-2.1``, with an empty home folder, from
+22:17 to 23:00 (43 minutes), with no other run on the machine. It ended with status 0::
 
-    PASS  coverage     3 of 3 items passed, 544 s
-    bash: line 1: 12003 Killed                  signoff run signoff/cpt_2_1.toml -j 8 --release --out build/signoff-release-2.1
+    PASS  frozen       7 of 7 items passed, 1077 s
+    PASS  gatesim      24 of 24 items passed, 1454 s
+    PASS  mutants      2 of 2 items passed, 1572 s
+    PASS  routing      6 of 6 items passed, 1917 s
+    PASS  lvs          12 of 12 items passed, 2483 s
+    PASS  drc          3 of 3 items passed, 2577 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    figures: ... synth_cells=89380 ... power_mw=112.99 period_ns=7.6368 setup_slack_ns=0.62009 hold_slack_ns=0.060357
+             timed_endpoints=69320 exceptions=22 excepted_endpoints=12702 ...
+    SIGNOFF PASS cpt_2_1: 31 passed; not applicable: rebuilt, levels, faults
 
-It was not run again, so release 2.1 has no release run. signoff-7's release run of the first 2.1 layout (``SIGNOFF
-PASS cpt_2_1: 31 passed``) judged the same configuration and record, and signoff-8 wrote the same record values, but
-its GDS carried the first fill. The release run must run alone on a build of the current commit.
+Its report has ``release: true`` and nothing left unrun. At the release, where the peak bench does not count, 26 of
+the 30 mutants are caught (86.7%, the bar is 85%), and 19 of 20 in control logic (95%). The four survivors over all
+modules are those that doc/verification.rst lists for release 2.0; the control survivor, ``w0_valid`` inverted in the
+loop filter's clock enable, is listed there too, with the gating check's bad input that covers it.
+
+An earlier release run, started at 17:18 on signoff-8's build beside other runs, was stopped by the kernel after 10
+minutes when memory ran out (exit 137), with lock, design, size, structure, bench, placement, crossings and coverage
+passed. The run above replaces it.
 
 Views
 =====
 
-The hand-off views of signoff-8's build (``make views-2.1``, checked there by ``check-handoff-2.1``,
+The hand-off views of signoff-8's build, which signoff-9's rebuild repeated byte for byte (``make views-2.1``, checked in both by ``check-handoff-2.1``,
 ``check-abstract-2.1``, ``compare-models-2.1`` and ``check-abstract-unchanged``). SHA-256 sums, first 16 digits:
 
 .. list-table::

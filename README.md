@@ -9,23 +9,24 @@ are reached over AHB-Lite.
 
 ![Routed layout of release 2.1](runs/layout-2.1.png)
 
-**Release 2.1** (the flow and configurations of commit 416eb21, with the records, documents, pending list and CI fix of the commits after it). **Status: signed off** by the sign-off command
+**Release 2.1** (the flow and configurations of commit 416eb21, with the records, documents, pending list and CI fix of the commits up to ed7f31e, the commit that signoff-9 and the release run built). **Status: signed off** by the sign-off command
 (`SIGNOFF PASS cpt_2_1`), with the kit's density rules open on two layers that the block does not fill (below).
 Release 2.1 is a metal-only change of release 2.0: the cells, their places, the clock tree, the pins and the outline
 stay as 2.0 built them, and only metal and via shapes change. It carries the block's own metal fill on Metal1 to
 Metal5 and TopMetal1 and the layout revision 0x04 (`ID` reads 0x43505404), and one spare buffer wired in to hold a
 long net's capacitance limit with fill (doc/plan.rst, "Metal fill"). The stage runs after 2.0's flow (`make fill`),
 and `signoff/cpt_2_1.toml` signs it off with a frozen section that holds 2.0's base layers, placement, clock tree,
-ports, pins, pin order and outline. signoff-8, a fresh clone of commit 416eb21 with empty build and home folders, ran
-`make signoff SIGNOFF_OPTIONS=--record` as one command, which built and signed off 2.0 and then 2.1
-(runs/signoff-8.rst). The release run on that build (`--release`) was stopped by the kernel when memory ran out beside
-other runs, and has not been run again (runs/release-2.1.rst).
+ports, pins, pin order and outline. signoff-9, a fresh clone of commit ed7f31e with empty build and home folders, ran
+`make signoff SIGNOFF_OPTIONS=--record` as one command with no other run on the machine, which built and signed off
+2.0 and then 2.1 with every output byte-equal to signoff-8's (runs/signoff-9.rst, runs/signoff-8.rst). The release
+run on signoff-9's build (`signoff run signoff/cpt_2_1.toml -j 8 --release`) ended with `SIGNOFF PASS cpt_2_1: 31
+passed` (runs/release-2.1.rst).
 
 ![Fill in a 60 x 40 um window over the lanes, Metal3 drawn and fill](runs/fill-2.1.png)
 
 **Release 2.0** (commit 076066f and its record commits) is main's flow without the metal-only stage, and `make
-signoff` on main rebuilds and signs it off before 2.1 (signoff-8: the same GDS, SHA-256 `40fde0b434d35206`, and every
-figure as released; runs/release-2.0.rst). It gated every unit's clock and closed hold in the flow. **Release 1.1**
+signoff` on main rebuilds and signs it off before 2.1 (signoff-8 and signoff-9: the same GDS, SHA-256
+`40fde0b434d35206`, and every figure as released; runs/release-2.0.rst). It gated every unit's clock and closed hold in the flow. **Release 1.1**
 (commit c1b5f49, ECO 1 on release 1.0's routed database) and **release 1.0** (commit f93c193) are rebuilt at commit
 14d3163, where `make signoff` builds release 1.0 through the flow, then ECO 1, and signs off both (runs/signoff-5.rst:
 every figure and the 1.1 GDS byte for byte as released).
@@ -37,7 +38,7 @@ a build copy whose two ID constants a committed patch changes (`flow/revision.pa
 ## Targets and results
 
 Release 2.1's and 2.0's figures come from signoff-8 (runs/signoff-8.rst), in which a fresh clone of commit 416eb21 ran
-`make signoff SIGNOFF_OPTIONS=--record` as one command. The sign-off's extraction leaves fill out, so its figures for
+`make signoff SIGNOFF_OPTIONS=--record` as one command; signoff-9 (commit ed7f31e) repeated every figure and output. The sign-off's extraction leaves fill out, so its figures for
 2.1 are those of the layout without fill; the column "2.1 with fill" is the flow's timing and power on parasitics
 extracted with the fill as grounded metal (doc/plan.rst, "Metal fill"), from the same run. Release 1.0's figures come
 from signoff-3, 1.1's from signoff-4 and signoff-5.
@@ -179,16 +180,16 @@ against release 1.0's RTL, doc/verification.rst), and the outline stays as locke
 
 Closed in release 2.1: the fill plan and its review before the fill script (doc/design_review.rst, "Metal fill of
 release 2.1", F1 to F6); the metal-only stage on 2.0's routed database with the revision ties, the spare buffer and
-the fill; the whole sign-off of 2.1 with its frozen section (signoff-8); the equivalence proof of
+the fill; the whole sign-off of 2.1 with its frozen section (signoff-8, signoff-9) and its release run (`SIGNOFF PASS
+cpt_2_1: 31 passed`, on signoff-9's build); the equivalence proof of
 the 2.1 netlist against the copy with ID 0x43505404 and its bad input found different; the kit's density rules on
 every filled layer and the 800 um windows at 64 offsets; the kit's extra rules with no marker (fill-2); the timing,
 limits and power windows with fill (`make check-fill-timing`); the hand-off views of 2.1 and their checks, with the
-abstract unchanged from 2.0; the fixed `*DATE` line of the SPEF view. Release 2.0 is rebuilt and signed off by the
+abstract unchanged from 2.0; the fixed `*DATE` line of the SPEF view, with which every view of the release record
+repeated byte for byte on signoff-9's rebuild. Release 2.0 is rebuilt and signed off by the
 same command with its released GDS.
 
 Open, none of them a sign-off failure of the block:
-- Release 2.1 has no release run (`signoff run signoff/cpt_2_1.toml --release`): the one started on signoff-8's build
-  was stopped by the kernel when memory ran out beside other runs (runs/release-2.1.rst). It must run alone.
 - Two of the kit's global density rules fail on the block alone and stand in `signoff/pending`: Activ at 33.66%
   against 35% (AFil.g), a base layer that a metal-only release keeps, and TopMetal2 at 0% against 25% (TM2.c), which
   the top level routes and fills (doc/integration.rst, "Fill and density").
@@ -206,14 +207,20 @@ Open, none of them a sign-off failure of the block:
 - Gates at the root cost setup: +0.620 ns against 1.1's +0.712 ns, since paths between units share only the trunk.
 - The IR figure assumes an ideal supply at every TopMetal1 pin of the block; the top level's drop adds to it.
 - Three mutants of the 2.0 draw survive with no port-visible effect (doc/verification.rst). At a release, where the
-  peak bench does not count, 26 of 30 are caught (the bar is 85%).
+  peak bench does not count, 26 of 30 are caught (the bar is 85%). In signoff-9 and the 2.1 release run, one of 20
+  control mutants also survives (`w0_valid` inverted in the loop filter's clock enable, which leaves the gate open);
+  the gating check's bad input with that gate's enable tied high stands for it and fails as it must.
 - The lockstep bench compares RTL at zero delay; it cannot see a glitch on a gated clock, and the record ring never
   fills in it.
 - No top level has placed or routed to the abstract yet, so pin access through its openings is untested.
 - The extraction rules have one corner, so the hand-off SPEF and both timing models use the same parasitics, scaled
   per corner.
+- A whole `make signoff` took 164 minutes alone in signoff-9, against 69 minutes in signoff-7 on the earlier machine;
+  the cause was not looked into. CI (`make ci`) took 64 minutes on commit ed7f31e, inside its 180-minute limit but over
+  the 30-minute aim, since it routes the block.
 - signoff-7, the first build of 2.1, ended with status 2 because of a recipe fault in `make power-fill`, fixed since;
   its fill failed the kit's extra rules and was redrawn (runs/signoff-7.rst, runs/fill-2.rst).
 
-The figures in this file come from runs signoff-8 (commit 416eb21), fill-2 (commit d4eb936, the same fill) and release-2.1, and for earlier releases
+The figures in this file come from runs signoff-8 (commit 416eb21) and signoff-9 (commit ed7f31e), which gave the same
+outputs byte for byte, fill-2 (commit d4eb936, the same fill) and release-2.1 (on signoff-9's build), and for earlier releases
 from the runs that each row names.
