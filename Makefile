@@ -494,7 +494,8 @@ signoff:
 	$(SIGNOFF_RUN) $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) report-final report-hold report-clock-tree || status=1; \
 	$(MAKE) -j 3 power-windows || status=1; \
-	$(MAKE) gating gating-cases || status=1; \
+	$(MAKE) gating || status=1; \
+	$(MAKE) gating-cases || status=1; \
 	signoff run signoff/cpt_2_1.toml -j 8 $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) report-final-2.1 || status=1; \
 	$(MAKE) -j 3 power-windows-2.1 || status=1; \
