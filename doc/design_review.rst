@@ -262,3 +262,66 @@ at the hand-off. Cases F1 to F6 are its findings.
      - The configuration's design is the 0x43505404 copy (RTL and testbench), and its frozen layout is 2.0's final,
        hold-closed DEF.
      - 2.1 sign-off run (bench and netlist benches on the copy, frozen checks)
+
+Lock after a slip, release 2.2
+------------------------------
+
+The plan of the functional metal-only change (doc/plan.rst, "Lock after a slip") was reviewed before the stage was run
+by a reviewer who had no part in it and who read only the requirements, the plan and the interface specification,
+hunting faults at the change's limits and against the budgets. Cases L1 to L5 are its findings. The reviewer worked
+without a fault: the equation at ``unw_valid`` 0 and 1, a disabled channel, a commit and a capture meeting the update,
+a core reset during an update, scan shift with the cluster's tie loads (at most 8 after the change), setup at the
+slow corner, the fanout of the ``held_enable`` copy, the density lost to 1.2 mm of new wire (about 0.16 points of an
+800 um window), the revision bit and the LEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - L1
+     - With ``held_enable`` 0, a slip mask of 0x02 and ``held_lock`` 1, the netlist loads lock 1, and the reviewer read
+       the RTL line ``held_lock and not |slip_mask`` as loading 0, so the proof would fail. The reviewer also showed
+       the ``held_enable`` leg to be invisible at the ports, since a disabled channel flags no slip.
+     - serious, not upheld
+     - No change of logic. ``slip_mask`` in the RTL line is the merge's ``held_enable ? unw_slip_mask : 0``, so the RTL
+       also loads 1 in that case. The leg stays because the proof compares next-state functions with free registers,
+       where the case is reachable, and the plan now says both.
+     - ``make equivalence-2.2`` (EQUIVALENT); ``make equivalence-cases-2.2``
+   * - L2
+     - The plan named no sign-off configuration for 2.2. Reusing 2.1's fails its bench on the ID and on the lock after
+       a slip, and the extra rules, the density sweep, the timing with fill and the views were not listed for 2.2,
+       although the seam between kept and new fill is where the fill's width and space rules can fail.
+     - serious
+     - ``signoff/cpt_2_2.toml`` with the 2.2 copy as its design and 2.1's final DEF as its frozen start, and the
+       density, extra-rules, sweep, fill-timing, power, gating and hand-off checks on 2.2, listed in the plan's
+       "Sign-off".
+     - 2.2 sign-off run; extra-rules and density runs on the 2.2 GDS; ``make density-sweep-2.2``,
+       ``make check-fill-timing-2.2``
+   * - L3
+     - The hold figure of +0.059 ns had no source in the plan, the goal on the unfilled and mixed parasitics was not
+       mentioned, and "every new path is longer than the one it replaces" is wrong for the paths from ``held_enable``
+       and the slip mask, which replace nothing.
+     - minor
+     - The plan quotes 2.1's measured hold on all three parasitic sets and names every new path.
+     - ``make check-fill-timing-2.2`` (fast corner, both modes, three parasitic sets); the stage's run record
+   * - L4
+     - The coordinates in the plan sum to 1,210 um, not the 1,202 um given, and the chosen cluster puts about 0.93 mm
+       on ``held_lock``'s path, whose driver also carries its scan link.
+     - minor
+     - The plan says that the sum is taken between cell centres and that its coordinates are cell corners, and it
+       compares the two clusters' longest paths.
+     - the stage's log (cluster and sum)
+   * - L5
+     - The plan gave no slew or capacitance for the two 470 um nets driven by X1 cells, did not say whether the new
+       nets get 2.1's test of +40% capacitance that keeps fill away from nets near a limit, and its 1.1 mm path was not
+       broken down.
+     - minor
+     - The plan breaks the path down and states the load with the slow corner and fill (0.17 pF). The new nets are
+       judged with fill by the timing check with fill, which fails on any slew, capacitance or fanout violation; the
+       fill guard keeps 2.1's list, so that the fill away from the change stays as it was.
+     - ``make check-fill-timing-2.2``; the stage's run record (slew and capacitance of the two nets)

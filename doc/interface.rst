@@ -368,9 +368,14 @@ state of the channel:
 
   residual_phase' = (residual_phase + (frequency' >>> 2)) mod 2^16
 
-  lock' = abs(e) <= LOCK_THRESHOLD (sampled)
+  lock' = abs(e) <= LOCK_THRESHOLD (sampled), and the unwrap flagged no slip in the same update
 
   slip' = slip flag of the unwrap
+
+A channel is locked only when its phase error is within the threshold and its cycle count was measured: when the unwrap
+flags a slip, the update's cycle count is the unwrap's prediction, so the update clears lock. This rule holds from
+release 2.2 (``ID`` 0x43505405). Releases up to 2.1 set ``lock'`` from the phase error alone and flag a record that
+carries a slip as locked when its error is within the threshold.
 
 The residual phase wraps. Only the integrator and the frequency saturate. The frequency is in units of 2^-32 cycle per
 16.368 MHz sample, and frequency' >>> 2 approximates its phase advance over one epoch of 16,368 samples in units of
@@ -443,7 +448,7 @@ crosses into the core domain.
      - ``ID``
      - RO
      - 0x435054nn
-     - [31:8] 0x435054, the block; [7:0] the layout revision (0x01 for release 1.0, 0x02 for release 1.1, 0x03 for release 2.0, 0x04 for release 2.1)
+     - [31:8] 0x435054, the block; [7:0] the layout revision (0x01 for release 1.0, 0x02 for release 1.1, 0x03 for release 2.0, 0x04 for release 2.1, 0x05 for release 2.2)
    * - 0x004
      - ``CTRL``
      - RW
@@ -583,6 +588,8 @@ its epoch, with ``dl_ready`` high.
      - residual phase after the update
 
 For a disabled channel the cycle count, lock and residual phase are the unchanged loop state's, and the slip mask is 0.
+Bit 44 and ``LS_WORD2[14]`` carry the same lock, by the rule of "Carrier loop": from release 2.2 a record with a
+nonzero slip mask has bit 44 at 0.
 
 Record ring
 -----------

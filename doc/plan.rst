@@ -950,3 +950,134 @@ the two near sinks and the buffer's input. The buffer's input comes off its clus
 (``signoff/cpt_2_1.toml``) takes as its design, so that its testbench runs on the netlist expect an ``ID`` of
 0x43505404. The configuration's frozen layout is release 2.0's final, hold-closed DEF, and it holds the base layers,
 the placement, the clock tree, the ports, the pins, their order and the outline.
+
+Lock after a slip
+=================
+
+Release 2.2 changes the lock rule of doc/interface.rst, "Carrier loop": ``lock'`` is 1 only when the phase error is
+within ``LOCK_THRESHOLD`` and the unwrap flagged no slip in the same update. It is made as a metal-only change of
+release 2.1's routed and filled database, with two spare cells, and ``ID[7:0]`` becomes 0x05. The committed RTL and
+testbench stay as releases 2.0 and 2.1 build them. The change is the patches ``eco/lock_rule.patch`` (the RTL line of
+the rule in the loop filter's merge) and ``eco/revision_2_2.patch`` (the two ID constants at 0x43505405, the same rule
+in the testbench's reference model and in the Python model), which the build applies in that order to a copy of
+``rtl/``, ``tb/`` and ``model/``.
+
+The merge in the netlist
+------------------------
+
+In the RTL the merge loads ``held_lock`` into bit 78 of the loop-state word (``w0_data``) and into bit 44 of the record
+(``rec_data``) when ``unw_valid`` is 1. The 2.1 netlist builds both loads from one ``sg13g2_nand2_1``
+(``u_loop_filter._10599_``) of the buffered ``unw_valid`` and ``held_lock``, whose output feeds an ``o21ai`` hold mux in
+front of each of the two registers. The slip term that the loop-state slip bit takes is an ``sg13g2_o21ai_1``
+(``u_loop_filter._11778_``) of two ``or4`` cells over the eight ``u_unwrap_unit.slip_mask`` registers and of the
+buffered ``unw_valid``, so its output is not (any slip and ``unw_valid``). ``held_enable`` has inverted copies on its
+buffer tree.
+
+The change replaces the nand2's ``held_lock`` input by
+
+  lock_next = held_lock and (not held_enable or not (slip and unw_valid))
+
+which an unused ``sg13g2_o21ai_1`` (``A1`` not ``held_enable``, ``A2`` the slip term, ``B1`` ``held_lock``) and an
+unused ``sg13g2_inv_1`` of one spare cluster make. The nand2 ands ``unw_valid`` again, so while ``unw_valid`` is 1 the
+registers load ``held_lock and not (held_enable and any bit of unw_slip_mask)``. The patched RTL loads ``held_lock and
+not |slip_mask``, where ``slip_mask`` is the combinational ``held_enable ? unw_slip_mask : 0`` of the merge, which is
+the same function of the same registers. While ``unw_valid`` is 0 both registers hold, whatever the new net carries. A
+disabled channel therefore keeps its unchanged lock, and the slip mask of the record and the slip bit of the loop state
+stay as they were.
+
+The ``held_enable`` leg changes nothing that the ports can see, because a disabled channel's first beat clears its
+history bit and its unwrap then flags no slip. It is kept because the equivalence proof compares next-state functions
+with every register free, where ``held_enable`` at 0 and a nonzero mask can meet, and without the leg the netlist
+would differ from the RTL line there.
+
+The stage (``flow/lock_eco.tcl``) finds these cells by their function, not by position: the two lock registers by name,
+the nand2 as the driver that their two hold muxes share, its ``held_lock`` pin through buffers and inverter pairs, the
+slip term as the ``o21ai`` in front of the loop-state slip bit with its two ``or4`` cells over the eight slip-mask
+registers and its ``unw_valid`` pin, and the copies of not ``held_enable``. It stops with an error if any of these is
+not as described. Of the copies of not ``held_enable``, only nets with at most six loads are taken, so the net stays a
+load under the kit's fanout limit of 8.
+
+Spare cluster and wires
+-----------------------
+
+The four ends of the new logic lie far apart on 2.1 (lower-left corners of the cells): ``held_lock``'s register and
+the merge nand2 on the hub's east side at about (1,254, 998) and (1,268, 971) um, the slip term next to the unwrap's
+slip-mask registers at (1,798, 1,119) um, and the nearest copy of not ``held_enable`` at (1,729, 1,055) um. The stage
+takes the cluster whose unused ``o21ai`` needs the least wire to the four ends, as the sum of the Manhattan distances
+between cell centres: cluster 59 at (1,689, 1,024) um, with 1,202 um, against 1,234 um for cluster 2 next to the
+merge. The new wires are about 460 um from ``held_lock`` to the spare ``o21ai``, 470 um from the spare inverter back
+to the nand2, 200 um of the slip term and 70 um of not ``held_enable``. Cluster 2 would put about 250 um on
+``held_lock``'s path in place of 930 um, but 560 um on the slip term and 400 um on not ``held_enable``. Both choices
+leave the longest path, from the slip-mask registers to ``rec_data[44]``, within about 100 um of each other, and every
+path keeps several nanoseconds of setup slack (below), so the smaller sum decides.
+
+Nets routed again: ``held_lock`` (which loses the nand2 and gains the spare ``o21ai``), the slip term, the chosen copy
+of not ``held_enable``, the two new nets (``eco_net_lock_inverted`` and ``eco_net_lock``), the cluster's tie nets that
+the two spares leave, and the two tie nets of revision bit 0. No cell is added, moved, resized or removed.
+
+Timing of the new paths
+-----------------------
+
+Setup: the longest new path runs from a slip-mask register through an ``or4``, the slip term, the spare ``o21ai``,
+the spare inverter, the nand2 and a hold mux to ``rec_data[44]``: seven cells, 200 um of slip term, 470 um from the
+spare inverter to the nand2 and the 2.1 wire of about 450 um from the nand2's hold mux to ``rec_data[44]``, about
+1.1 mm in all. At the slow corner a cell with a few hundred micrometres of wire takes about 0.3 to 0.5 ns, so the path
+is expected below 4 ns against the period of 7.64 ns less 0.23 ns of uncertainty. The ``sdfrbpq_1`` that drives
+``held_lock`` (its scan link too) and the spare ``inv_1`` each drive about 470 um, about 0.1 pF, or 0.17 pF with the
+slow corner's 1.12 and half again for fill, against the kit's limits of 2.5 ns of slew and the cells' own capacitance
+limits. The stage's run record gives the measured slew and capacitance of both nets at the slow corner with fill.
+
+Hold: 2.1 read +0.0604 ns at the fast corner on the sign-off's extraction, +0.059 ns with grounded fill and +0.057 ns
+on the mixed parasitics (signoff-9), all at the aiding table's scan link, which the change does not touch. The new
+paths are the ``held_lock`` path, which gains two cells and about 0.9 mm of wire, and the new paths from the
+``held_enable`` copy (about 70 and 470 um of wire with the same two cells) and from the slip-mask registers into the
+lock registers. Each passes at least three cells and 500 um of wire, so its hold slack is expected above 0.3 ns. The
+new load of the slip term adds delay to the loop-state slip bit's path only. The hold goal of 0.05 ns must hold on all
+three parasitic sets, and the stage's run record gives the new endpoints' worst setup and hold at both corners.
+
+Revision, fill and masks
+------------------------
+
+0x04 to 0x05 changes bit 0 only: the mux input of bit 0 moves from the tie-low to the tie-high of its pair.
+
+The stage takes release 2.1's fill out of the database before it routes, since the router would route through it,
+and puts it back less what the changed wires need. Where the metal of a layer, or of the layers beside it, is the same
+as in 2.1, 2.1's fill part stays where it was. A part within a fill part's width and both spaces of changed metal
+(5.84 um on Metal1 to Metal5, 16 um on TopMetal1) is cleared, and the part that ``flow/fill.drc`` draws there on the
+changed layout takes its place (``scripts/fill_patch.py``). Because the fill script cuts the free area on a grid fixed
+to the die, it draws the same part wherever the free area did not change, so the seam between kept and new fill keeps
+the fill rules. The script checks width, fill-to-fill space and the space to metal of the result, and drops a new part
+that would come closer than the fill-to-fill space to a kept one.
+
+The change is expected to touch Metal1 to Metal5 and Via1 to Via4 along the new wires, with fill changing only within
+the clearance of them, and no base layer. A per-layer comparison of the 2.2 GDS against 2.1's (``make eco-masks``)
+gives the area that differs on each layer and fails on a base layer that differs. The LEF is expected to equal 2.0's.
+
+Limits and cases
+----------------
+
+Scan: the spares are combinational and on no chain, and their neighbours in the cluster keep their ties. In mode
+``shift`` the new logic reaches only the functional data pins of the lock registers, which the scan multiplexer does
+not select. A core reset in the middle of an update clears ``w0_valid`` and ``rec_valid``, so neither the loop state
+nor the record is written with a half-made lock. An AHB commit that meets an update is ordered as before (doc/interface.rst,
+"Loop state"), because the change is ahead of the ``w0_data`` register and not in the commit path. A capture made in
+the cycle of an update returns ``w0_data``, which holds the new lock.
+
+The patched testbench, run on the 2.2 RTL copy and on the routed 2.2 netlist, must pass, and it must fail on the lock
+bit alone on a copy with the ID patch but without the RTL line. The routed netlist is proved equal to the 2.2 copy, and
+two bad inputs must be found different: release 2.1's routed netlist, and the 2.2 netlist with the spare ``o21ai``'s
+``held_lock`` and slip-term inputs exchanged (with ``A1`` on not ``held_enable`` the gate is not symmetric in ``A2``
+and ``B1``).
+
+Sign-off
+--------
+
+Release 2.2 has its own sign-off configuration, ``signoff/cpt_2_2.toml``, with the locked limits and the hold goal of
+0.05 ns, whose design is the 2.2 copy (``ID`` 0x43505405 and the new rule). Its ``[frozen]`` table starts from release
+2.1's final DEF and keeps the base layers, the placement, the clock tree, the ports, the pins, their order and the
+outline. As for 2.1, the kit's density rules (``signoff/cpt_2_2_density.toml``) and its extra rules
+(``signoff/cpt_2_2_extra_rules.toml``), which hold the fill's minimum width and fill-to-fill space across the seam
+between kept and new fill, run on the 2.2 GDS in sign-off runs of their own, and the density sweep, the timing and
+power with fill (``make check-fill-timing-2.2``), the power windows and the gating check run on 2.2. The hand-off
+views are built from the 2.2 database and its extraction with fill, and ``make signoff`` builds and judges 2.0, 2.1
+and 2.2.
