@@ -232,16 +232,16 @@ check-flow-cases:
 	done
 
 # the RTL and testbench with ID[7:0] at the layout revision that a layout ties in, a copy made by patch
-# with its own design.json; the routed layout is proved and judged against it. $(1) is the patch, $(2) the
+# with its own design.json; the routed layout is proved and judged against it. $(1) is the patches, $(2) the
 # copy's folder, $(3) the layout's build folder, $(4) the suffix of the targets and $(5) the netlist case
 # that the proof must find different
 define revision_rules
 revision$(4)-source: $(2)/src/design.json
-$(2)/src/design.json: $(1) $(RTL_FILES) tb/cpt_model_pkg.sv tb/cpt_tb.sv $(DESIGN)
+$(2)/src/design.json: $(1) $(RTL_FILES) tb/cpt_model_pkg.sv tb/cpt_tb.sv model/cpt_model.py $(DESIGN)
 	rm -rf $(2)/src
 	mkdir -p $(2)/src
-	cp -r rtl tb $(2)/src/
-	patch -d $(2)/src -p1 --no-backup-if-mismatch < $(1)
+	cp -r rtl tb model $(2)/src/
+	for patch in $(1); do patch -d $(2)/src -p1 --no-backup-if-mismatch < $$$$patch || exit 1; done
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
 	  d["files"] = [sys.argv[2] + "/" + f for f in d["files"]]; \
 	  d["bench"]["files"] = [sys.argv[2] + "/" + f for f in d["bench"]["files"]]; \
@@ -470,14 +470,14 @@ $(POWER_WINDOWS_2_1): power-2.1-%:
 SIGNOFF_RUN = signoff run signoff/cpt.toml -j 8
 
 ci:
-	$(MAKE) revision-source revision-2.1-source
+	$(MAKE) revision-source revision-2.1-source revision-2.2-source
 	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out build/signoff-ci
-	$(MAKE) lockstep lockstep-cases peak-bench peak-bench-cases
+	$(MAKE) lockstep lockstep-cases peak-bench peak-bench-cases eco-bench
 	$(MAKE) route check-flow check-flow-cases check-floorplan check-floorplan-cases
-	$(MAKE) fill fill-timing equivalence-2.1 equivalence-case-2.1
+	$(MAKE) fill eco eco-timing equivalence-2.2 equivalence-cases-2.2
 	$(SIGNOFF_RUN) --early $(BUILD)/place/place.def --out build/signoff-early
 	$(MAKE) check-xreset check-xreset-cases check-scan check-scan-cases report-regfile report-clock-tree
-	$(MAKE) check-handoff-2.1 check-handoff-cases-2.1 check-abstract-2.1 check-abstract-cases-2.1
+	$(MAKE) check-handoff-2.2 check-handoff-cases-2.2 check-abstract-2.2 check-abstract-cases-2.2
 
 # everything from an empty build folder: release 2.0 through the flow and release 2.1 from its routed
 # database, then the own checks, the whole sign-off of both, the final reports, the power windows and the
@@ -503,10 +503,11 @@ signoff:
 	$(MAKE) power-fill check-fill-timing check-fill-timing-cases density-sweep density-sweep-cases || status=1; \
 	exit $$status
 
-# release 2.1 keeps release 2.0's abstract: pins, openings, obstructions and size
+# releases 2.1 and 2.2 keep release 2.0's abstract: pins, openings, obstructions and size
 .PHONY: check-abstract-unchanged
-check-abstract-unchanged: views views-2.1
+check-abstract-unchanged: views views-2.1 views-2.2
 	cmp $(BUILD)/views/cpt.lef $(FILL)/views/cpt.lef && echo "abstract: release 2.1's cpt.lef equals release 2.0's"
+	cmp $(BUILD)/views/cpt.lef $(ECO)/views/cpt.lef && echo "abstract: release 2.2's cpt.lef equals release 2.0's"
 
 .PHONY: bench ci signoff
 
@@ -693,15 +694,15 @@ density-sweep-cases: $(BUILD)/final/final.gds scripts/density_sweep.py
 
 # power of the windows between dumps and over the dumps with the fill's parasitics, on the sign-off's own
 # activity of each 2.1 window, and with the sign-off's parasitics, which it must reproduce
-POWER_FILL = LAYOUT_DEF=$(FILL)/final/final.def POWER_ACTIVITY=build/signoff-2.1-power-$(1)/activity/activity.tcl \
-  POWER_SPEF=$(2) POWER_REPORT=$(FILL)/reports/power/$(1)_$(3).txt $(EXTRACT) flow/power_fill.tcl \
-  > $(FILL)/reports/power/$(1)_$(3).log 2>&1 || { tail -n 5 $(FILL)/reports/power/$(1)_$(3).log; exit 1; }
+POWER_FILL = LAYOUT_DEF=$(4)/final/final.def POWER_ACTIVITY=build/signoff-$(5)-power-$(1)/activity/activity.tcl \
+  POWER_SPEF=$(2) POWER_REPORT=$(4)/reports/power/$(1)_$(3).txt $(EXTRACT) flow/power_fill.tcl \
+  > $(4)/reports/power/$(1)_$(3).log 2>&1 || { tail -n 5 $(4)/reports/power/$(1)_$(3).log; exit 1; }
 .PHONY: power-fill check-fill-timing check-fill-timing-cases
 power-fill: $(FILL)/route/final.spef flow/power_fill.tcl
 	@mkdir -p $(FILL)/reports/power
 	for window in idle busy; do \
-	  $(call POWER_FILL,$${window},$(FILL)/route/final.spef,fill); \
-	  $(call POWER_FILL,$${window},build/signoff-2.1-power-$${window}/parasitics/typ_1p20V_25C.spef,signoff); \
+	  $(call POWER_FILL,$${window},$(FILL)/route/final.spef,fill,$(FILL),2.1); \
+	  $(call POWER_FILL,$${window},build/signoff-2.1-power-$${window}/parasitics/typ_1p20V_25C.spef,signoff,$(FILL),2.1); \
 	done
 	cat $(FILL)/reports/power/*.txt
 
@@ -736,3 +737,193 @@ $(eval $(call view_rules,$(FILL),-2.1))
 # release 2.0 (ID[7:0] 0x03, the flow) and release 2.1 (0x04, the metal-only stage)
 $(eval $(call revision_rules,flow/revision.patch,build/revision,$(BUILD),,tests/cases/revision_tie_swapped.sed))
 $(eval $(call revision_rules,flow/revision_2_1.patch,build/revision-2.1,$(FILL),-2.1,tests/cases/revision_2_1_tie_swapped.sed))
+
+# release 2.2: release 2.1's routed and filled database changed in metal only, with the lock rule of
+# doc/interface.rst made by two spare cells and ID[7:0] at 0x05 (doc/plan.rst, "Lock after a slip"); the stages
+# keep the flow's folder names below $(ECO)
+ECO := build/eco
+ECO_PATCHES := eco/lock_rule.patch eco/revision_2_2.patch
+
+.PHONY: eco eco-timing eco-masks
+eco: $(ECO)/final/final.gds $(ECO)/route/final.spef $(ECO)/eco.png $(ECO)/eco_close.png $(ECO)/fill_report.txt
+
+# the spare cells wired in, the revision tie moved and the nets that these touch routed again, with the fill
+# taken out
+$(ECO)/revision/revision.stamp: $(FILL)/final/final.def $(FLOW_COMMON) flow/lock_eco.tcl $(LAYOUT_HOOKS) FORCE
+	$(call stamp)
+$(ECO)/revision/revision.def: $(ECO)/revision/revision.stamp
+	BUILD_DIR=$(FILL) STAGE_DIR=$(@D) GUARD_LOG=$(FILL)/revision/fill_guard.log $(LAYOUT) flow/lock_eco.tcl 2>&1 | \
+	  tee $(@D)/eco.log
+	grep -q '^lock eco: ID' $(@D)/eco.log
+$(ECO)/revision/revision.gds: $(ECO)/revision/revision.def flow/stream.py
+	$(STREAM) -rd def_file=$< -rd gds_file=$@ -r flow/stream.py 2>&1 | tee $(@D)/stream.log
+	grep -q '^stream: wrote' $(@D)/stream.log
+
+# release 2.1's fill kept wherever the metal of the layout and of the layers beside it is unchanged, and the
+# fill of flow/fill.drc, drawn on the changed layout, taken where it changed
+$(ECO)/revision/clock_shapes.txt $(ECO)/revision/guard_shapes.txt: $(ECO)/revision/revision.def ;
+$(ECO)/fill/drawn.stamp: $(ECO)/revision/revision.gds $(ECO)/revision/clock_shapes.txt $(ECO)/revision/guard_shapes.txt \
+  flow/fill.drc FORCE
+	$(call stamp)
+$(ECO)/fill/drawn.txt: $(ECO)/fill/drawn.stamp
+	$(FILL_DRC) -rd input=$(ECO)/revision/revision.gds -rd clock_shapes=$(ECO)/revision/clock_shapes.txt \
+	  -rd guard_shapes=$(ECO)/revision/guard_shapes.txt \
+	  -rd outline=$(OUTLINE) -rd fill_shapes=$@ -rd threads=8 2>&1 | tee $(@D)/fill.log
+	grep -q '^fill: wrote' $(@D)/fill.log
+$(ECO)/fill/fill.txt: $(ECO)/fill/drawn.txt $(FILL)/fill/fill.txt $(FILL)/revision/revision.gds scripts/fill_patch.py
+	$(PYTHON_EXE) scripts/fill_patch.py --start-layout $(FILL)/revision/revision.gds --start-fill $(FILL)/fill/fill.txt \
+	  --layout $(ECO)/revision/revision.gds --fill $(ECO)/fill/drawn.txt --out $@ --report $(ECO)/fill_report.txt
+$(ECO)/fill_report.txt: $(ECO)/fill/fill.txt ;
+
+$(ECO)/final/final.def: $(ECO)/fill/fill.txt flow/fill_insert.tcl
+	@mkdir -p $(@D)
+	BUILD_DIR=$(ECO) $(LAYOUT) flow/fill_insert.tcl 2>&1 | tee $(@D)/fill_insert.log
+$(ECO)/final/final.gds: $(ECO)/final/final.def flow/stream.py
+	$(STREAM) -rd def_file=$< -rd gds_file=$@ -r flow/stream.py 2>&1 | tee $(@D)/stream.log
+	grep -q '^stream: wrote' $(@D)/stream.log
+
+# the whole layout, and a close view of the changed cells and of the metal that differs from release 2.1
+$(ECO)/eco.png: $(ECO)/final/final.def flow/picture.tcl
+	LAYOUT_DEF=$< LAYOUT_PICTURE=$@ $(PICTURE) flow/picture.tcl > $(ECO)/final/picture.log 2>&1
+$(ECO)/eco_close.png: $(ECO)/final/final.gds $(FILL)/final/final.gds flow/eco_picture.py scripts/layout_difference.py
+	$(STREAM) -rd gds_file=$< -rd start_gds=$(FILL)/final/final.gds -rd area_file=$(ECO)/revision/eco_area.txt \
+	  -rd cells_file=$(ECO)/revision/eco_cells.txt -rd picture_file=$@ -r flow/eco_picture.py > $(ECO)/final/eco_picture.log 2>&1
+
+# parasitics with the fill as grounded metal and without it, and the flow's timing on the first
+$(ECO)/route/final.spef: $(ECO)/final/final.def flow/extract.tcl
+	@mkdir -p $(@D)
+	LAYOUT_DEF=$< PARASITICS=$@ FILL_AS_GROUND=1 $(EXTRACT) flow/extract.tcl 2>&1 | tee $(@D)/extract.log
+	grep -q 'fill shapes as ground' $(@D)/extract.log
+$(ECO)/route/unfilled.spef: $(ECO)/final/final.def flow/extract.tcl
+	@mkdir -p $(@D)
+	LAYOUT_DEF=$< PARASITICS=$@ $(EXTRACT) flow/extract.tcl 2>&1 | tee $(@D)/extract_unfilled.log
+$(ECO)/route/mixed_fast.spef: $(ECO)/route/final.spef $(ECO)/route/unfilled.spef scripts/mix_parasitics.py
+	python3 scripts/mix_parasitics.py --base $(ECO)/route/unfilled_fast.spef --clock-from $(ECO)/route/final_fast.spef \
+	  --clock-nets $(ECO)/revision/clock_nets.txt --out $@
+
+eco-timing: $(ECO)/route/final.spef $(ECO)/route/unfilled.spef
+	@mkdir -p $(ECO)/hold
+	BUILD_DIR=$(ECO) $(LAYOUT) flow/route_timing.tcl 2>&1 | tee $(ECO)/route/route_timing.log
+	BUILD_DIR=$(ECO) $(LAYOUT) flow/shift_check.tcl 2>&1 | tee $(ECO)/route/shift_check.log
+	for mode in func shift; do \
+	  BUILD_DIR=$(ECO) TIMING_MODE=$$mode $(LAYOUT) flow/hold_timing.tcl > $(ECO)/hold/timing_$$mode.log 2>&1 || \
+	    { tail -n 5 $(ECO)/hold/timing_$$mode.log; exit 1; }; \
+	done
+	cat $(ECO)/route/timing.txt $(ECO)/route/timing_shift.txt $(ECO)/hold/timing_func.txt $(ECO)/hold/timing_shift.txt
+
+# the worst setup and hold through every net that the change routed again, both modes and corners, with fill
+.PHONY: eco-paths
+eco-paths: $(ECO)/route/final.spef flow/eco_paths.tcl
+	@mkdir -p $(ECO)/reports
+	for mode in func shift; do \
+	  BUILD_DIR=$(ECO) TIMING_MODE=$$mode REPORT=$(ECO)/reports/eco_paths_$$mode.txt ECO_NETS="$$(grep -v '^revision_net_\|^spare_net_' \
+	    $(ECO)/revision/eco_nets.txt | tr '\n' ' ')" $(LAYOUT) flow/eco_paths.tcl > $(ECO)/reports/eco_paths_$$mode.log 2>&1 || \
+	    { tail -n 5 $(ECO)/reports/eco_paths_$$mode.log; exit 1; }; \
+	  cat $(ECO)/reports/eco_paths_$$mode.txt; \
+	done
+
+# the masks that the change touches: each layer of the 2.2 GDS against release 2.1's; a base layer that differs fails
+eco-masks: $(ECO)/final/final.gds $(FILL)/final/final.gds scripts/mask_compare.py
+	@mkdir -p $(CHECKS)/masks
+	$(PYTHON_EXE) scripts/mask_compare.py --start $(FILL)/final/final.gds --final $(ECO)/final/final.gds \
+	  --metal-only | tee $(CHECKS)/masks/masks-2.2.txt
+
+# a 2.2 GDS with one Activ rectangle more must fail the mask comparison, and fill drawn on release 2.1's layout in
+# place of the changed one must fail the fill patch's own check, because its parts stand on the new wires
+.PHONY: eco-masks-cases eco-fill-cases
+eco-masks-cases: $(ECO)/final/final.gds tests/cases/masks_activ_added.py scripts/mask_compare.py
+	@mkdir -p $(CHECKS)/masks
+	$(PYTHON_EXE) tests/cases/masks_activ_added.py $< $(CHECKS)/masks/case.gds
+	@if $(PYTHON_EXE) scripts/mask_compare.py --start $(FILL)/final/final.gds --final $(CHECKS)/masks/case.gds --metal-only \
+	    > $(CHECKS)/masks/case.txt 2>&1; then \
+	  echo "GDS with Activ added: passed the mask comparison, but must fail it"; exit 1; \
+	elif grep -q '^MASKS FAIL' $(CHECKS)/masks/case.txt; then \
+	  echo "GDS with Activ added: fails as it must"; grep '^MASKS FAIL' $(CHECKS)/masks/case.txt; \
+	else \
+	  echo "GDS with Activ added: the comparison did not run"; exit 1; \
+	fi
+
+eco-fill-cases: $(ECO)/fill/fill.txt
+	@mkdir -p $(CHECKS)/eco-fill
+	@if $(PYTHON_EXE) scripts/fill_patch.py --start-layout $(FILL)/revision/revision.gds --start-fill $(FILL)/fill/fill.txt \
+	    --layout $(ECO)/revision/revision.gds --fill $(FILL)/fill/fill.txt --out $(CHECKS)/eco-fill/fill.txt \
+	    --report $(CHECKS)/eco-fill/report.txt > $(CHECKS)/eco-fill/case.log 2>&1; then \
+	  echo "2.1 fill as the changed layout's: passed the fill patch, but must fail it"; exit 1; \
+	elif grep -q 'places near metal' $(CHECKS)/eco-fill/case.log; then \
+	  echo "2.1 fill as the changed layout's: fails as it must"; grep 'fill patch:' $(CHECKS)/eco-fill/case.log; \
+	else \
+	  echo "2.1 fill as the changed layout's: the patch did not run"; exit 1; \
+	fi
+
+$(eval $(call view_rules,$(ECO),-2.2))
+$(eval $(call revision_rules,$(ECO_PATCHES),build/revision-2.2,$(ECO),-2.2,tests/cases/revision_2_2_tie_swapped.sed))
+
+# the testbench on the 2.2 copy, which must pass, and on the copy with the 2.2 ID but without the lock rule,
+# which must fail on the lock bit alone
+.PHONY: eco-bench
+eco-bench: $(ECO_PATCHES) tests/eco_bench.sh tests/lock_probe.sv
+	tests/eco_bench.sh -o build/eco-bench
+
+# the proof must find two netlists different from the 2.2 copy: release 2.1's routed netlist with revision bit 0 moved
+# as 2.2 moves it, which lacks only the lock change, and the 2.2 netlist with the spare o21ai's held_lock and slip
+# inputs exchanged
+ECO_EQUIVALENCE_CASES := tests/cases/release_2_1_at_revision_0x05.sed tests/cases/eco_gate_inputs_exchanged.sed
+.PHONY: equivalence-cases-2.2
+equivalence-cases-2.2: $(ECO)/final/final.def $(FILL)/final/final.def build/revision-2.2/src/design.json
+	@mkdir -p $(ECO)/equivalence-cases
+	@for case in $(ECO_EQUIVALENCE_CASES); do \
+	  case $$case in *release_2_1*) netlist=$(FILL)/final/final.v;; *) netlist=$(ECO)/final/final.v;; esac; \
+	  sed -f $$case $$netlist > $(ECO)/equivalence-cases/case.v; \
+	  if cmp -s $(ECO)/equivalence-cases/case.v $$netlist; then echo "$$case: changes nothing"; exit 1; fi; \
+	  $(EQUIVALENCE) $(ECO)/equivalence-cases/case.v $(BUILD)/synth/stages $(ECO)/equivalence-cases/run \
+	    $(addprefix build/revision-2.2/src/,$(RTL_FILES)) > $(ECO)/equivalence-cases/$$(basename $$case).log 2>&1; \
+	  status=$$?; tail -n 1 $(ECO)/equivalence-cases/$$(basename $$case).log; \
+	  if [ $$status -eq 1 ]; then echo "$$case: fails as it must"; \
+	  else echo "$$case: status $$status, no difference found"; exit 1; fi; \
+	done
+
+report-final-2.2: $(ECO)/route/mixed_fast.spef
+	$(MAKE) report-final REPORT_DB=$(ECO)/final/final.odb SIGNOFF_DIR=build/signoff/cpt_2_2 \
+	  FINAL_REPORTS=$(ECO)/reports/final-unfilled
+	$(MAKE) report-final REPORT_DB=$(ECO)/final/final.odb REPORT_SPEF_slow=$(ECO)/route/final_slow.spef \
+	  REPORT_SPEF_fast=$(ECO)/route/final_fast.spef FINAL_REPORTS=$(ECO)/reports/final
+	$(MAKE) report-final REPORT_DB=$(ECO)/final/final.odb REPORT_SPEF_fast=$(ECO)/route/mixed_fast.spef \
+	  REPORT_CORNERS=fast FINAL_REPORTS=$(ECO)/reports/final-mixed
+
+POWER_WINDOWS_2_2 := $(addprefix power-2.2-,busy idle frame)
+.PHONY: report-final-2.2 power-windows-2.2 $(POWER_WINDOWS_2_2) gating-2.2 power-fill-2.2 check-fill-timing-2.2 density-sweep-2.2
+power-windows-2.2: $(POWER_WINDOWS_2_2)
+$(POWER_WINDOWS_2_2): power-2.2-%:
+	signoff run signoff/cpt_2_2_power_$*.toml -j 4 --only bench,size,placement,slack,power,goals --out build/signoff-2.2-power-$* \
+	  > build/signoff-2.2-power-$*.log 2>&1; status=$$?; tail -n 3 build/signoff-2.2-power-$*.log; exit $$status
+
+gating-2.2:
+	$(MAKE) gating GATING=build/gating-2.2 GATING_NETLIST=$(ECO)/final/final.v GATING_SIGNOFF=build/signoff-2.2-power-idle \
+	  REVISION_SOURCE=build/revision-2.2/src
+
+power-fill-2.2: $(ECO)/route/final.spef flow/power_fill.tcl
+	@mkdir -p $(ECO)/reports/power
+	for window in idle busy; do \
+	  $(call POWER_FILL,$${window},$(ECO)/route/final.spef,fill,$(ECO),2.2); \
+	  $(call POWER_FILL,$${window},build/signoff-2.2-power-$${window}/parasitics/typ_1p20V_25C.spef,signoff,$(ECO),2.2); \
+	done
+	cat $(ECO)/reports/power/*.txt
+
+check-fill-timing-2.2:
+	python3 scripts/check_fill_timing.py --pending signoff/pending --config signoff/cpt_2_2.toml \
+	  --windows idle=signoff/cpt_2_2_power_idle.toml busy=signoff/cpt_2_2_power_busy.toml \
+	  --reports $(ECO)/reports --timing $(ECO)/hold
+
+density-sweep-2.2: $(ECO)/final/final.gds scripts/density_sweep.py
+	@mkdir -p $(CHECKS)/density
+	$(PYTHON_EXE) scripts/density_sweep.py $< --threads 8 --must-pass Metal1 Metal2 Metal3 Metal4 Metal5 | \
+	  tee $(CHECKS)/density/sweep-2.2.txt
+
+# the spare cells of the latest release by cluster, free and used (doc/integration.rst, "Layout revision and spare
+# cells"); runs/spares.tsv is this report of release 2.2
+.PHONY: spare-inventory
+spare-inventory: $(ECO)/final/final.def flow/spare_inventory.tcl
+	@mkdir -p $(ECO)/reports
+	LAYOUT_DB=$(ECO)/final/final.odb REPORT=$(ECO)/reports/spares.tsv $(LAYOUT) flow/spare_inventory.tcl \
+	  > $(ECO)/reports/spares.log 2>&1 || { tail -n 5 $(ECO)/reports/spares.log; exit 1; }
+	grep '^spare inventory:' $(ECO)/reports/spares.log

@@ -16,3 +16,9 @@ extra_rules = false
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.05
+
+# close and equal lag powers, each peak checked on the record frames, against the committed reference model, whose lock rule is release 2.0's
+[[extra_bench]]
+top = "peak_tb"
+files = ["tb/cpt_model_pkg.sv", "tests/peak_scenes_pkg.sv", "tests/peak_tb.sv"]
+plusargs = ["+test=margins", "+test=ties"]

@@ -59,12 +59,6 @@ from = ["u_bridge.response_rdata", "u_bridge.response_error"]
 to = ["u_ahb.ahb_hrdata", "u_ahb.ahb_hreadyout", "u_ahb.ahb_hresp", "u_ahb.state"]
 reason = "response held stable by the core half while the acknowledge level is high; the fabric half takes it only once the synchronized acknowledge is seen"
 
-# close and equal lag powers, each peak checked on the record frames
-[[extra_bench]]
-top = "peak_tb"
-files = ["tb/cpt_model_pkg.sv", "tests/peak_scenes_pkg.sv", "tests/peak_tb.sv"]
-plusargs = ["+test=margins", "+test=ties"]
-
 [[allow]]
 what = "unread_input"
 names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hburst", "ahb_hprot", "ahb_hmastlock"]

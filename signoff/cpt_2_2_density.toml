@@ -1,0 +1,4 @@
+include = ["signoff/cpt.limits.toml", "signoff/cpt_2_2.toml"]
+
+[decks]
+density = true
