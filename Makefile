@@ -479,30 +479,6 @@ ci:
 	$(MAKE) check-xreset check-xreset-cases check-scan check-scan-cases report-regfile report-clock-tree
 	$(MAKE) check-handoff-2.2 check-handoff-cases-2.2 check-abstract-2.2 check-abstract-cases-2.2
 
-# everything from an empty build folder: release 2.0 through the flow and release 2.1 from its routed
-# database, then the own checks, the whole sign-off of both, the final reports, the power windows and the
-# gating check; a failing check stops none of the later ones, and the target fails at the end;
-# SIGNOFF_OPTIONS=--record renews runs/signoff.csv from this run
-signoff:
-	rm -rf $(BUILD) $(FILL) build/revision build/revision-2.1 build/checks build/signoff build/signoff-power-* \
-	  build/signoff-2.1-power-* build/gating build/gating-2.1
-	$(MAKE) lockstep revision-synth revision-2.1-synth route gds views equivalence
-	$(MAKE) fill fill-timing views-2.1 equivalence-2.1
-	status=0; \
-	$(MAKE) -k check-flow check-floorplan check-xreset check-scan report-regfile check-handoff check-abstract \
-	  compare-models check-handoff-2.1 check-abstract-2.1 compare-models-2.1 check-abstract-unchanged || status=1; \
-	$(SIGNOFF_RUN) $(SIGNOFF_OPTIONS) || status=1; \
-	$(MAKE) report-final report-hold report-clock-tree || status=1; \
-	$(MAKE) -j 3 power-windows || status=1; \
-	$(MAKE) gating || status=1; \
-	$(MAKE) gating-cases || status=1; \
-	signoff run signoff/cpt_2_1.toml -j 8 $(SIGNOFF_OPTIONS) || status=1; \
-	$(MAKE) report-final-2.1 || status=1; \
-	$(MAKE) -j 3 power-windows-2.1 || status=1; \
-	$(MAKE) gating-2.1 || status=1; \
-	$(MAKE) power-fill check-fill-timing check-fill-timing-cases density-sweep density-sweep-cases || status=1; \
-	exit $$status
-
 # releases 2.1 and 2.2 keep release 2.0's abstract: pins, openings, obstructions and size
 .PHONY: check-abstract-unchanged
 check-abstract-unchanged: views views-2.1 views-2.2
@@ -918,6 +894,9 @@ density-sweep-2.2: $(ECO)/final/final.gds scripts/density_sweep.py
 	@mkdir -p $(CHECKS)/density
 	$(PYTHON_EXE) scripts/density_sweep.py $< --threads 8 --must-pass Metal1 Metal2 Metal3 Metal4 Metal5 | \
 	  tee $(CHECKS)/density/sweep-2.2.txt
+
+# make signoff: every release rebuilt, checked and signed off
+include mk/signoff.mk
 
 # the spare cells of the latest release by cluster, free and used (doc/integration.rst, "Layout revision and spare
 # cells"); runs/spares.tsv is this report of release 2.2
