@@ -2,14 +2,16 @@
 Integration notes
 =================
 
-``cpt`` is delivered as one flat hard macro. Release 2.1 is the current one: ``make fill views-2.1`` builds its layout
-and views from release 2.0's routed database into ``build/fill/final/`` and ``build/fill/views/``. ``make views``
-builds release 2.0's views from the flow's routed database into ``build/flow/views/``, and ``make gds`` its layout.
-None of them is committed, and the run records in ``runs/`` name the layout they come from. Release 2.1 is a
-metal-only change of 2.0, with the same cells, places, clock tree, pins and abstract (``make check-abstract-unchanged``
-compares the two LEF files byte for byte). Release 2.0 keeps the outline, pins and pin order of releases 1.0 and 1.1,
-so a top that was placed against them takes 2.0 or 2.1 without moving the block. Release 1.1's views are built by
-``make eco eco-views`` at commit 14d3163, release 1.0's by ``make views`` there.
+``cpt`` is delivered as one flat hard macro. Release 2.2 is the current one: ``make eco views-2.2`` builds its layout
+and views from release 2.1's routed and filled database into ``build/eco/final/`` and ``build/eco/views/``. ``make
+fill views-2.1`` builds release 2.1's from release 2.0's routed database into ``build/fill/final/`` and
+``build/fill/views/``, ``make views`` release 2.0's views from the flow's routed database into ``build/flow/views/``,
+and ``make gds`` its layout. None of them is committed, and the run records in ``runs/`` name the layout they come
+from. Releases 2.1 and 2.2 are metal-only changes, with the cells, places, clock tree, pins and abstract of 2.0
+(``make check-abstract-unchanged`` compares the three LEF files byte for byte). Release 2.0 keeps the outline, pins and
+pin order of releases 1.0 and 1.1, so a top that was placed against them takes 2.0, 2.1 or 2.2 without moving the
+block. Release 1.1's views are built by ``make eco eco-views`` at commit 14d3163, release 1.0's by ``make views``
+there.
 
 .. list-table::
    :header-rows: 1
@@ -18,9 +20,10 @@ so a top that was placed against them takes 2.0 or 2.1 without moving the block.
      - File
      - Notes
    * - Layout
-     - ``build/fill/final/final.gds`` (2.1), ``build/flow/final/final.gds`` (2.0)
-     - cells and SRAMs streamed from the kit's GDS; pins and labels on the kit's pin datatypes; 2.1's metal fill on
-       datatype 22 in the top cell
+     - ``build/eco/final/final.gds`` (2.2), ``build/fill/final/final.gds`` (2.1), ``build/flow/final/final.gds``
+       (2.0)
+     - cells and SRAMs streamed from the kit's GDS; pins and labels on the kit's pin datatypes; the metal fill of 2.1
+       and 2.2 on datatype 22 in the top cell
    * - Abstract
      - ``cpt.lef``
      - 2559.36 x 1708.56 um, CLASS BLOCK; the OVERLAP shape is the die less the keep-out; obstructions on Metal1 to
@@ -35,10 +38,27 @@ so a top that was placed against them takes 2.0 or 2.1 without moving the block.
    * - Parasitics
      - ``cpt.spef``
      - the routed layout's extraction, the one that the flow's final timing and the timing models read; its rules
-       have one corner, so it serves both. For 2.1 it holds the fill as grounded metal (`Fill and density`_)
+       have one corner, so it serves both. For 2.1 and 2.2 it holds the fill as grounded metal (`Fill and density`_)
    * - Constraints
      - ``cpt_func.sdc``, ``cpt_shift.sdc``
      - the block's modes in plain SDC, with every value resolved on the routed layout
+
+Release 2.2 against 2.1
+=======================
+
+Release 2.2 changes one rule of the function and the layout revision, in metal only:
+
+- ``ID`` reads 0x43505405.
+- Lock follows doc/interface.rst, "Carrier loop": an update whose unwrap flags a slip clears lock, in the loop state
+  (``LS_WORD2[14]``) and in the record (bit 44), however small the phase error. Software that read a record with a
+  nonzero slip mask as locked under 2.1 reads it as unlocked under 2.2. Every other field, the record layout, the AHB
+  map, the ports and their timing budgets are as in 2.1.
+- The abstract (``cpt.lef``) is 2.1's and 2.0's byte for byte. The GDS differs from 2.1's only on Metal2 to Metal5 and
+  Via1 to Via4 along about 1.2 mm of new wire, and in the fill beside it (``make eco-masks``). The netlist, the SPEF,
+  both timing models and both SDC files are new files, because the netlist has the two spares wired in and the
+  extraction sees the new wires. No number in the two timing models' tables moves by more than 0.0013 at the slow
+corner or 0.0003 at the fast corner against 2.1's (ns for delays and slews), since the change has no path to a port
+but through the loop state and the records.
 
 Placement at the top
 ====================
@@ -335,7 +355,7 @@ them but not the arrays.
 Layout revision and spare cells
 ===============================
 
-``ID[7:0]`` gives the layout revision (0x03 for release 2.0, 0x04 for release 2.1). Each bit comes from its own pair of tie cells
+``ID[7:0]`` gives the layout revision (0x03 for release 2.0, 0x04 for release 2.1, 0x05 for release 2.2). Each bit comes from its own pair of tie cells
 (``revision_high_N`` and ``revision_low_N``) through a mux (``revision_mux_N``) in front of the response register, so
 a later revision changes only Metal1 to Metal3 and their vias near the pair. The flow places them (doc/plan.rst,
 "Revision, spares and hold in the flow").
@@ -347,9 +367,29 @@ Release 2.0 carries 70 clusters of spare cells for later metal-only fixes, 1,260
 ``sg13g2_tiehi``, and four ``sg13g2_tielo`` that tie every input low. 62 clusters stand in proportion to the logic of
 each of 8 x 6 tiles of the core, at the tile's cell centroid, and 8 around the loop-state register file. Their outputs
 are open, the spare flops' clocks are tied low and they are on no scan chain. To use a spare, disconnect its input
-from the tie cell, connect it and its output by metal, and keep the cluster's other inputs tied. Release 2.1 uses one:
-``spare_58_buf_4_0`` drives the far sinks of ``net4093`` (doc/plan.rst, "Layout revision 0x04"), so 1,259 spares stay
-free.
+from the tie cell, connect it and its output by metal, and keep the cluster's other inputs tied.
+
+.. list-table:: Spare cells used after release 2.2
+   :header-rows: 1
+
+   * - Release
+     - Cluster, place (um)
+     - Cells
+     - Use
+   * - 2.1
+     - 58, (2,427, 442)
+     - ``spare_58_buf_4_0``
+     - drives the far sinks of ``net4093`` (doc/plan.rst, "Layout revision 0x04")
+   * - 2.2
+     - 59, (1,694, 1,019)
+     - ``spare_59_o21ai_1_0``, ``spare_59_inv_1_0``
+     - the lock rule at the loop filter's merge (doc/plan.rst, "Lock after a slip")
+
+After release 2.2, 977 of the 980 spares (the logic cells, flops and ``tiehi`` of the 70 clusters) stay free, beside
+the 280 ``tielo`` cells that hold their inputs. ``make spare-inventory`` lists every cluster with its place, its free
+cells and its used ones, and ``runs/spares-2.2.tsv`` is that list for release 2.2, from which the next change starts.
+Cluster 59 still holds two inverters, two ``a22oi``, a ``nand2``, a ``nor2``, an ``a21oi``, an ``xnor2``, a ``mux2``, a
+``buf_4``, a scan flop and its ``tiehi``, and cluster 58 all but its ``buf_4``.
 
 Fill and density
 ================

@@ -1066,8 +1066,13 @@ the cycle of an update returns ``w0_data``, which holds the new lock.
 The patched testbench, run on the 2.2 RTL copy and on the routed 2.2 netlist, must pass, and it must fail on the lock
 bit alone on a copy with the ID patch but without the RTL line. The routed netlist is proved equal to the 2.2 copy, and
 two bad inputs must be found different: release 2.1's routed netlist, and the 2.2 netlist with the spare ``o21ai``'s
-``held_lock`` and slip-term inputs exchanged (with ``A1`` on not ``held_enable`` the gate is not symmetric in ``A2``
-and ``B1``).
+not ``held_enable`` and ``held_lock`` inputs exchanged (``A1`` and ``B1``), which sets lock for a disabled channel
+whose stored lock is 0 and clears it for every enabled one. The proof searches for a difference from reset. It finds
+2.1's netlist different at the ID bit, a few cycles after an AHB read. 2.1's netlist with revision bit 0 moved as 2.2
+moves it differs only after a slip, which takes two epochs of one channel, and exchanging ``held_lock`` with the slip
+term (``A2`` and ``B1``) changes the function only for a disabled channel with a slip, which no state reached from
+reset holds: the proof gave no verdict on either within 25 and 30 minutes, so neither is a bad input of the check. The
+bench on the copy without the RTL line shows the lock difference itself.
 
 Sign-off
 --------

@@ -202,13 +202,53 @@ cannot be read.
 Peak bench
 ==========
 
-``tests/peak_tb.sv`` (``make peak-bench``, an ``[[extra_bench]]`` of ``signoff/cpt.toml``) drives two back-to-back
+``tests/peak_tb.sv`` (``make peak-bench``, an ``[[extra_bench]]`` of each release's sign-off configuration) drives two back-to-back
 dumps through the ports in each of two runs. ``margins`` puts a rival exactly 1 below the peak for every power bit 0 to
 15, in an earlier and a later beat, and margins under 64 across the step of bit 6; ``ties`` has ties across and within
 beats, in all slot pairs, all 48 lags equal, all zero, three-way ties, and ties at full scale and at power 1. Lags are
 built so that their powers are exact, and every record frame, peak lag and carrier is checked against the reference
 model. The loop gains are 0 and no aiding is sent, so the rotation angle stays 0. ``make peak-bench-cases`` applies
 the bit-6 mutant to a copy of the RTL, and both runs fail.
+
+Lock after a slip, release 2.2
+==============================
+
+Release 2.2's lock rule (doc/interface.rst, "Carrier loop") is tested on build copies, since the committed RTL and
+testbench stay as releases 2.0 and 2.1 build them. ``eco/lock_rule.patch`` is the RTL line, and
+``eco/revision_2_2.patch`` sets both ID constants to 0x43505405 and gives the reference model and the Python model
+the same rule (``lock`` only when ``abs(e) <= LOCK_THRESHOLD`` and the update's slip mask is 0). ``make eco-bench``
+(``tests/eco_bench.sh``) runs every run of design.json on two copies: the 2.2 copy with both patches, which must pass
+every run, and a copy with the ID patch alone, which is release 2.1's logic answering 0x43505405 and must fail exactly
+the runs where the rule changes an update, on the lock bit and nothing else. A probe beside the bench
+(``tests/lock_probe.sv``) counts the updates of enabled channels with a nonzero slip mask and the error within the
+threshold, and traces both copies at the merge, so that the script also checks that only bit 78 of the loop-state word
+and bit 44 of the record differ.
+
+.. list-table:: Updates that the 2.2 rule changes, by run (make eco-bench)
+   :header-rows: 1
+
+   * - Run
+     - Changed updates
+     - The copy without the rule
+   * - ``loop``
+     - 25 of 576
+     - fails: 22 records and 2 ``LS_WORD2`` reads on the lock bit
+   * - ``slip``
+     - 199 of 512
+     - fails: 33 records on the lock bit, then the bench's error limit
+   * - ``config``
+     - 5 of 480
+     - fails: 5 records on the lock bit
+   * - the other nine
+     - 0
+     - passes
+
+The count is large enough that no directed case was added. Two cases are not reached by any run: a loop-state capture
+in the cycle of an update (the bench captures only quiet channels), and a disabled channel whose unwrap flags a slip,
+which cannot happen because a disabled channel's first beat clears its history bit; the ``config`` run checks a
+disabled channel with a committed lock of 1 in records and captures. The peak bench runs against the 2.2 copy's model
+in 2.2's sign-off, where its ``margins`` run has slips with small errors: with the committed model it failed on bit 44
+of a record, which is how the sign-off first showed that the extra bench needed the copy's model.
 
 Not covered
 ===========
