@@ -474,7 +474,7 @@ ci:
 	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out build/signoff-ci
 	$(MAKE) lockstep lockstep-cases peak-bench peak-bench-cases eco-bench
 	$(MAKE) route check-flow check-flow-cases check-floorplan check-floorplan-cases
-	$(MAKE) fill eco eco-timing equivalence-2.2 equivalence-cases-2.2
+	$(MAKE) fill eco eco-timing equivalence-2.2 equivalence-cases-2.2 eco-netlist-bench eco-netlist-bench-cases
 	$(SIGNOFF_RUN) --early $(BUILD)/place/place.def --out build/signoff-early
 	$(MAKE) check-xreset check-xreset-cases check-scan check-scan-cases report-regfile report-clock-tree
 	$(MAKE) check-handoff-2.2 check-handoff-cases-2.2 check-abstract-2.2 check-abstract-cases-2.2
@@ -840,13 +840,14 @@ $(eval $(call revision_rules,$(ECO_PATCHES),build/revision-2.2,$(ECO),-2.2,tests
 eco-bench: $(ECO_PATCHES) tests/eco_bench.sh tests/lock_probe.sv
 	tests/eco_bench.sh -o build/eco-bench
 
-# the proof must find two netlists different from the 2.2 copy: release 2.1's routed netlist (the proof finds it at
-# the ID bit), and the 2.2 netlist with the spare o21ai's not held_enable and held_lock inputs exchanged (the sed
-# swaps A1 and B1 of every spare o21ai, and only the used one has them on different nets). 2.1's netlist with bit 0
-# moved to 0x05 differs only after a slip, which needs two epochs of one channel, and held_lock exchanged with the
-# slip term only for a disabled channel with a slip, which no state reached from reset holds; the proof, which
-# searches from reset, gave no verdict on either in 25 and 30 minutes
-ECO_EQUIVALENCE_CASES := release-2.1 tests/cases/eco_gate_inputs_exchanged.sed
+# the proof must find release 2.1's routed netlist different from the 2.2 copy, which it does at the ID bit. The 2.2
+# netlist with the spare o21ai's not held_enable and held_lock inputs exchanged (the sed swaps A1 and B1 of every
+# spare o21ai, and only the used one has them on different nets) is the second bad input; the proof gave no verdict
+# on it within its budget (exit 2, run eco2-1), so it stands apart as equivalence-case-gate-2.2, a listed miss, and
+# the netlist bench (eco-netlist-bench) finds it. 2.1's netlist with bit 0 moved to 0x05 differs only after a slip,
+# which takes two epochs of one channel, and held_lock exchanged with the slip term only for a disabled channel with
+# a slip, which no state reached from reset holds; the proof gave no verdict on them either
+ECO_EQUIVALENCE_CASES := release-2.1
 .PHONY: equivalence-cases-2.2
 equivalence-cases-2.2: $(ECO)/final/final.def $(FILL)/final/final.def build/revision-2.2/src/design.json
 	@mkdir -p $(ECO)/equivalence-cases
@@ -860,6 +861,39 @@ equivalence-cases-2.2: $(ECO)/final/final.def $(FILL)/final/final.def build/revi
 	  if [ $$status -eq 1 ]; then echo "$$case: fails as it must"; \
 	  else echo "$$case: status $$status, no difference found"; exit 1; fi; \
 	done
+
+.PHONY: equivalence-case-gate-2.2
+equivalence-case-gate-2.2: $(ECO)/final/final.def build/revision-2.2/src/design.json
+	$(MAKE) equivalence-cases-2.2 ECO_EQUIVALENCE_CASES=tests/cases/eco_gate_inputs_exchanged.sed
+
+# the 2.2 bench on the routed 2.2 netlist in the runs that meet the lock rule, which must pass, and on the netlist
+# with the spare o21ai's A1 and B1 exchanged, which must fail
+ECO_NETLIST_RUNS := loop slip config
+ECO_NETLIST_SIM = $(SIMULATE) $(1)/$(3).log cpt_tb -DFUNCTIONAL $(CELL_MODELS) $(SRAM_MODELS) $(filter %_pkg.sv,$(RTL_FILES)) \
+  $(2) build/revision-2.2/src/tb/cpt_model_pkg.sv build/revision-2.2/src/tb/cpt_tb.sv +test=$(3) +period_ns=7.6368
+
+.PHONY: eco-netlist-bench eco-netlist-bench-cases
+eco-netlist-bench: $(ECO)/final/final.def build/revision-2.2/src/design.json
+	@status=0; for run in $(ECO_NETLIST_RUNS); do \
+	  $(call ECO_NETLIST_SIM,$(CHECKS)/eco-netlist,$(ECO)/final/final.v,$$run) > /dev/null; \
+	  result=$$(grep -E '^BENCH (PASS|FAIL)' $(CHECKS)/eco-netlist/$$run.log | tail -n 1); \
+	  printf '%-8s %s\n' $$run "$${result:-no result}"; \
+	  [ "$$result" = "BENCH PASS" ] || status=1; \
+	done; exit $$status
+
+eco-netlist-bench-cases: $(ECO)/final/final.def build/revision-2.2/src/design.json
+	@mkdir -p $(CHECKS)/eco-netlist/case
+	@sed -f tests/cases/eco_gate_inputs_exchanged.sed $(ECO)/final/final.v > $(CHECKS)/eco-netlist/case/netlist.v
+	@if cmp -s $(ECO)/final/final.v $(CHECKS)/eco-netlist/case/netlist.v; then echo "the case changes nothing"; exit 1; fi
+	@failed=0; for run in $(ECO_NETLIST_RUNS); do \
+	  $(call ECO_NETLIST_SIM,$(CHECKS)/eco-netlist/case,$(CHECKS)/eco-netlist/case/netlist.v,$$run) > /dev/null; \
+	  if grep -q '^BENCH FAIL' $(CHECKS)/eco-netlist/case/$$run.log; then \
+	    failed=1; echo "o21ai inputs exchanged: run $$run fails as it must"; grep '^BENCH FAIL' $(CHECKS)/eco-netlist/case/$$run.log | head -n 2; \
+	  elif ! grep -q '^BENCH PASS' $(CHECKS)/eco-netlist/case/$$run.log; then \
+	    echo "o21ai inputs exchanged: run $$run did not run"; exit 1; \
+	  fi; \
+	done; \
+	[ $$failed = 1 ] || { echo "o21ai inputs exchanged: passed the netlist bench, but must fail it"; exit 1; }
 
 report-final-2.2: $(ECO)/route/mixed_fast.spef
 	$(MAKE) report-final REPORT_DB=$(ECO)/final/final.odb SIGNOFF_DIR=build/signoff/cpt_2_2 \
