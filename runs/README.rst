@@ -257,3 +257,19 @@ the sign-off command's.
      - 0
      - 1,751,263
      - `release-2.1.rst`
+   * - eco2-1
+     - release 2.2's stage on 2.1's routed and filled database: two spares wired in, 9 nets routed again, fill cleared
+       and drawn again only near changed metal; with fill setup +0.462, hold +0.058
+     - +0.620
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 1,751,263
+     - `eco2-1.rst`
+
+``spares-2.2.tsv`` is generated: ``make spare-inventory`` (``flow/spare_inventory.tcl``) wrote it from release 2.2's
+final database in run eco2-1, one line per spare cluster with its place, its free cells and its used ones.
+``layout-2.2.png`` and ``eco-2.2.png`` are ``make eco``'s pictures of the same run: the whole layout, and the metal
+that differs from release 2.1 by layer (Metal2 blue, Metal3 green, Metal4 orange, Metal5 red) over the cells' Metal1,
+with the changed cells framed.
