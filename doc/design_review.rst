@@ -291,7 +291,9 @@ slow corner, the fanout of the ``held_enable`` copy, the density lost to 1.2 mm 
      - No change of logic. ``slip_mask`` in the RTL line is the merge's ``held_enable ? unw_slip_mask : 0``, so the RTL
        also loads 1 in that case. The leg stays because the proof compares next-state functions with free registers,
        where the case is reachable, and the plan now says both.
-     - ``make equivalence-2.2`` (EQUIVALENT); ``make equivalence-cases-2.2``
+     - ``make equivalence-2.2`` (EQUIVALENT, run eco2-1). The proof, which searches from reset, gave no verdict on
+       a netlist with the leg's effect changed (``A2`` and ``B1`` exchanged), which confirms the reviewer's second
+       point; ``make eco-netlist-bench-cases`` fails the ``A1`` and ``B1`` exchange on the lock bit
    * - L2
      - The plan named no sign-off configuration for 2.2. Reusing 2.1's fails its bench on the ID and on the lock after
        a slip, and the extra rules, the density sweep, the timing with fill and the views were not listed for 2.2,
