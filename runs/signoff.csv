@@ -33,6 +33,23 @@ cpt_2_1,setup_slack_ns,0.620086
 cpt_2_1,synth_cells,89380
 cpt_2_1,timed_endpoints,69320
 cpt_2_1,wire_length_um,7.10053e+06
+cpt_2_2,bench_carrier_latency,18
+cpt_2_2,bench_epoch_cycles,384
+cpt_2_2,bench_lanes,4
+cpt_2_2,cell_area_um2,1.75126e+06
+cpt_2_2,core_area_um2,3.65644e+06
+cpt_2_2,die_area_um2,4.37282e+06
+cpt_2_2,excepted_endpoints,12702
+cpt_2_2,exceptions,22
+cpt_2_2,hold_slack_ns,0.060322
+cpt_2_2,lane_cycles_per_dump,1536
+cpt_2_2,max_delays_ns,67.6368
+cpt_2_2,period_ns,7.6368
+cpt_2_2,power_mw,112.994
+cpt_2_2,setup_slack_ns,0.620086
+cpt_2_2,synth_cells,88712
+cpt_2_2,timed_endpoints,69320
+cpt_2_2,wire_length_um,7.10168e+06
 cpt_eco1,bench_carrier_latency,18
 cpt_eco1,bench_epoch_cycles,384
 cpt_eco1,bench_lanes,4
