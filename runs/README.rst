@@ -267,6 +267,26 @@ the sign-off command's.
      - 0
      - 1,751,263
      - `eco2-1.rst`
+   * - signoff-10
+     - fresh clone of commit 3b152be, ``make signoff --record`` as steps side by side: 2.0, 2.1 and 2.2 all SIGNOFF
+       PASS, status 0, 86 minutes, machine peak 33.15 GiB, every output byte-equal to eco2-1's
+     - +0.620
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 1,751,263
+     - `signoff-10.rst`
+   * - release-2.2
+     - release run of ``signoff/cpt_2_2.toml`` on signoff-10's build: SIGNOFF PASS, 31 passed; the kit's density and
+       extra rules on the same GDS
+     - +0.620
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 1,751,263
+     - `release-2.2.rst`
 
 ``spares-2.2.tsv`` is generated: ``make spare-inventory`` (``flow/spare_inventory.tcl``) wrote it from release 2.2's
 final database in run eco2-1, one line per spare cluster with its place, its free cells and its used ones.
