@@ -257,8 +257,9 @@ Open:
   that cut release 2.1, which ran the same command 2.1 times slower, that is about 180 minutes, at the three-hour aim
   and not inside it. The nine power windows run one after another in one lane and end the run 13 minutes after the
   last sign-off; a second power lane was not tried.
-- CI (`make ci`) took 64 minutes on commit ed7f31e on the machine that cut release 2.1; with 2.2's stage and checks it
-  has not yet been timed to the end here. It aims at 30 minutes and routes the block.
+- CI: `.ci/run` in a fresh clone of commit 442539e with an empty home folder ended with status 0 in 51 minutes on
+  this machine, beside a whole `make signoff` run; it aims at 30 minutes and routes the block and both metal-only
+  stages. On commit ed7f31e it took 64 minutes on the machine that cut release 2.1.
 - In eco2-1 a whole sign-off of 2.2 beside the extra rules, two proofs and a power window was stopped by the kernel
   when memory ran out, and an earlier one failed on the peak bench's model (runs/eco2-1.rst); both were run again.
 
