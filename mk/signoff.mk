@@ -31,12 +31,13 @@ $(STEPS)/$(1).done: $(foreach name,$(3) $(4),$(STEPS)/$(name).done)
 	$$(STEP_RUN) $(1) $(if $(5),$$($(5)),$$(STEP_MAKE) $(2)); echo $$$$? > $$@
 endef
 
-# Heavy steps take turns in two lanes, so that at most two run at once: the whole sign-offs, and the layout
-# stages followed by the power windows. A whole sign-off plans its tool runs against 80% of the machine's memory
-# without seeing other processes, and one started beside other runs was stopped by the kernel. The lanes and
-# STEP_JOBS rest on the machine's peak in memory.tsv (the "Machine peak" column of steps.rst) while a whole
-# sign-off runs beside a layout stage or a power window and two light steps, which must stay below 47 GB. A
-# lane's next turn waits for the previous one only to end, so that a failed sign-off holds back no other.
+# Heavy steps take turns in lanes: the whole sign-offs in one, the layout stages and then the idle and busy power
+# windows in a second, and the frame windows in a third, which starts with the idle windows. A whole sign-off plans its
+# tool runs against 80% of the machine's memory without seeing other processes, and one started beside the extra
+# rules, two proofs and a power window was stopped by the kernel. In signoff-10, with the power windows in the
+# second lane alone, the machine's peak was 33.15 GiB of 47 while 2.0's sign-off ran beside the 2.1 and 2.2 stages,
+# and a power window's own peak was 1.78 GiB, so the third lane adds about 2 GiB. A lane's next turn waits for the
+# previous one only to end, so that a failed sign-off holds back no other.
 #
 # Steps kept in order because the later one reads or writes what the earlier one writes:
 #   gating and gating-cases, both in build/gating, since the cases read the dump that gating leaves
@@ -79,7 +80,7 @@ $(eval $(call step,report-final,report-final,flow,signoff-2.0))
 $(eval $(call step,report-hold,report-hold,flow,signoff-2.0))
 $(eval $(call step,power-idle,power-idle,sources revision-synth flow gds,eco))
 $(eval $(call step,power-busy,power-busy,sources revision-synth flow gds,power-idle))
-$(eval $(call step,power-frame,power-frame,sources revision-synth flow gds,power-busy))
+$(eval $(call step,power-frame,power-frame,sources revision-synth flow gds,eco))
 $(eval $(call step,gating,gating,sources flow,power-idle))
 $(eval $(call step,gating-cases,gating-cases,sources flow,gating))
 $(eval $(call step,density-sweep-cases,density-sweep-cases,gds))
@@ -94,9 +95,9 @@ $(eval $(call step,check-abstract-2.1,check-abstract-2.1,views-2.1))
 $(eval $(call step,compare-models-2.1,compare-models-2.1,views-2.1))
 $(eval $(call step,signoff-2.1,,sources revision-2.1-synth fill,signoff-2.0,SIGNOFF_2_1))
 $(eval $(call step,report-final-2.1,report-final-2.1,fill fill-timing,signoff-2.1))
-$(eval $(call step,power-2.1-idle,power-2.1-idle,sources revision-2.1-synth fill,power-frame))
+$(eval $(call step,power-2.1-idle,power-2.1-idle,sources revision-2.1-synth fill,power-busy))
 $(eval $(call step,power-2.1-busy,power-2.1-busy,sources revision-2.1-synth fill,power-2.1-idle))
-$(eval $(call step,power-2.1-frame,power-2.1-frame,sources revision-2.1-synth fill,power-2.1-busy))
+$(eval $(call step,power-2.1-frame,power-2.1-frame,sources revision-2.1-synth fill,power-frame))
 $(eval $(call step,gating-2.1,gating-2.1,sources fill,power-2.1-idle))
 $(eval $(call step,power-fill,power-fill,fill,power-2.1-idle power-2.1-busy))
 $(eval $(call step,check-fill-timing,check-fill-timing,fill fill-timing,power-fill report-final-2.1))
@@ -119,9 +120,9 @@ $(eval $(call step,compare-models-2.2,compare-models-2.2,views-2.2))
 $(eval $(call step,check-abstract-unchanged,check-abstract-unchanged,views views-2.1 views-2.2))
 $(eval $(call step,signoff-2.2,,sources revision-2.2-synth eco,signoff-2.1,SIGNOFF_2_2))
 $(eval $(call step,report-final-2.2,report-final-2.2,eco eco-timing,signoff-2.2))
-$(eval $(call step,power-2.2-idle,power-2.2-idle,sources revision-2.2-synth eco,power-2.1-frame))
+$(eval $(call step,power-2.2-idle,power-2.2-idle,sources revision-2.2-synth eco,power-2.1-busy))
 $(eval $(call step,power-2.2-busy,power-2.2-busy,sources revision-2.2-synth eco,power-2.2-idle))
-$(eval $(call step,power-2.2-frame,power-2.2-frame,sources revision-2.2-synth eco,power-2.2-busy))
+$(eval $(call step,power-2.2-frame,power-2.2-frame,sources revision-2.2-synth eco,power-2.1-frame))
 $(eval $(call step,gating-2.2,gating-2.2,sources eco,power-2.2-idle))
 $(eval $(call step,power-fill-2.2,power-fill-2.2,eco,power-2.2-idle power-2.2-busy))
 $(eval $(call step,check-fill-timing-2.2,check-fill-timing-2.2,eco eco-timing,power-fill-2.2 report-final-2.2))
