@@ -287,6 +287,16 @@ the sign-off command's.
      - 0
      - 1,751,263
      - `release-2.2.rst`
+   * - signoff-11
+     - fresh clone of commit e82bf82 (frame power windows in a lane of their own), ``make signoff --record`` beside CI:
+       2.0, 2.1 and 2.2 SIGNOFF PASS, status 0, 71 minutes, machine peak 37.94 GiB, outputs byte-equal to signoff-10's
+     - +0.620
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 1,751,263
+     - `signoff-11.rst`
 
 ``spares-2.2.tsv`` is generated: ``make spare-inventory`` (``flow/spare_inventory.tcl``) wrote it from release 2.2's
 final database in run eco2-1, one line per spare cluster with its place, its free cells and its used ones.

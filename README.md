@@ -215,7 +215,8 @@ the spare inventory after 2.2; the netlist bench of the three runs that meet the
 its bad input; the whole sign-off of 2.2 (`SIGNOFF PASS cpt_2_2: 30 passed`, signoff-10) and its release run (`SIGNOFF PASS
 cpt_2_2: 31 passed`, release-2.2); the kit's
 extra rules on the 2.2 GDS with no marker (3,724 s, eco2-1); `make signoff` for 2.0, 2.1 and 2.2 as steps side by side
-with each step's time and memory recorded (86 minutes, machine peak 33.15 GiB, signoff-10).
+with each step's time and memory recorded (86 minutes, machine peak 33.15 GiB, signoff-10; 71 minutes beside CI with
+the frame windows in a lane of their own, signoff-11).
 
 Open:
 - The proof's second bad input: the 2.2 netlist with the new gate's `A1` and `B1` exchanged gave no verdict from the
@@ -253,10 +254,10 @@ Open:
 - No top level has placed or routed to the abstract yet, so pin access through its openings is untested.
 - The extraction rules have one corner, so the hand-off SPEF and both timing models use the same parasitics, scaled
   per corner.
-- `make signoff` took 86.4 minutes here (signoff-10), and the sum of its steps' walls is 212 minutes. On the machine
-  that cut release 2.1, which ran the same command 2.1 times slower, that is about 180 minutes, at the three-hour aim
-  and not inside it. The nine power windows run one after another in one lane and end the run 13 minutes after the
-  last sign-off; a second power lane was not tried.
+- `make signoff` took 86.4 minutes here in signoff-10 (commit 3b152be), with the nine power windows in one lane after
+  the last sign-off. With the frame windows in a lane of their own (commit e82bf82), signoff-11 took 71.3 minutes
+  beside CI, status 0, with the same outputs byte for byte (runs/signoff-11.rst). At the 2.1 times of the machine that
+  cut release 2.1 that is about 150 minutes, inside three hours, but it was not run there.
 - CI: `.ci/run` in a fresh clone of commit 442539e with an empty home folder ended with status 0 in 51 minutes on
   this machine, beside a whole `make signoff` run; it aims at 30 minutes and routes the block and both metal-only
   stages. On commit ed7f31e it took 64 minutes on the machine that cut release 2.1.
