@@ -17,6 +17,9 @@ EXTRACT = openroad -exit -no_init -no_splash
 # equivalence of the routed netlist and the RTL: eqcheck, on a reference that gatesyn writes
 EQUIVALENCE = tools/equivalence.sh
 
+# register-by-register equivalence of the routed netlist and the RTL: eqcheck with paired registers
+EQUIVALENCE_PAIRED = tools/equivalence_paired.sh
+
 # GDS merge: KLayout, on the script in flow/
 STREAM = klayout -zz
 
