@@ -327,3 +327,104 @@ slow corner, the fanout of the ``held_enable`` copy, the density lost to 1.2 mm 
        judged with fill by the timing check with fill, which fails on any slew, capacitance or fanout violation; the
        fill guard keeps 2.1's list, so that the fill away from the change stays as it was.
      - ``make check-fill-timing-2.2``; the stage's run record (slew and capacitance of the two nets)
+
+Speed grade, release 3.0
+------------------------
+
+The speed-grade plan (doc/plan.rst, "Speed grade") was reviewed before any RTL change by a reviewer who had no part in
+it and who read only the requirements, the speed grade's limits and the plan, hunting faults at the carrier deadline,
+the register file's bypass, a commit or a core reset meeting an update, scan shift, fill, and against the setup, hold,
+power, IR and outline budgets. Cases S1 to S14 are its findings. The reviewer found the carrier latency, the held
+channels, the units' overlap, the same-entry bypass, a commit and a core reset meeting an update, scan shift, the
+bridge's bound, the port budgets, IR drop, the outline and the power arithmetic sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - S1
+     - With the core period at 6.7883 ns and the patched RTL in the flow, a clean checkout no longer rebuilds release
+       2.0's database, so 2.1's and 2.2's metal-only stages and their frozen tables no longer match it.
+     - serious
+     - Not upheld as a fault of 3.0: releases 2.0 to 2.2 are rebuilt and signed off from the commit that copied the
+       speed grade's limits, and the repository builds 3.0 from the next commit. The plan and README say so.
+     - the make signoff run on that commit (runs/signoff-12.rst)
+   * - S2
+     - ``flow/revision.patch`` of 2.0 sets only the ID; a 3.0 build with the lock rule's RTL line and that patch has a
+       reference model without the rule, which mismatches for a locked channel that slips.
+     - serious
+     - ``flow/revision.patch`` now carries the 3.0 ID with the rule in the testbench's and the Python model, as
+       2.2's revision patch did; 2.0's patch stays in the history of its release.
+     - sign-off bench on the 3.0 copy (``signoff/cpt147.toml``, ``signoff/cpt.toml``)
+   * - S3
+     - The trial with the lock rule ended at +0.046 ns of hold, below the goal of 0.05 ns, before fill took a few more
+       picoseconds.
+     - serious
+     - Hold repair on the extracted routes aims 0.07 ns (plan fix 3).
+     - ``make check-fill-timing`` (three parasitic sets) and the sign-off's hold goal at both grades
+   * - S4
+     - A repair margin of 0.2 ns less fill's 0.16 ns leaves +0.04 ns, not +0.05 ns, and the two trials differ by as
+       much as fill costs.
+     - serious
+     - The plan says +0.04 ns and grows the margin to 0.3 ns if the filled layout misses; the first 3.0 build with
+       fill is quoted in its run record.
+     - ``make check-fill-timing`` at 6.7883 ns
+   * - S5
+     - A dumps goal of 172.25 mW equals the expected figure and leaves no room for the extra repair and fill.
+     - serious
+     - The goals scale release 2.0's goals: 179.4 mW over the dumps and 11.56 mW between dumps.
+     - ``signoff/cpt147_power_busy.toml``, ``signoff/cpt147_power_idle.toml``
+   * - S6
+     - The longer SRAM clock lead moves no listed class, since these launch at the read registers, and its tree is
+       not shown to be buildable.
+     - minor
+     - Dropped; a trial could not build it.
+     - the plan's "Fixes by class"
+   * - S7
+     - One extra CORDIC stage at the end relieves only the last stage, not the two-iteration stages that miss.
+     - minor
+     - The reserve names the split of the two-iteration stages (six cycles, 24 of 25) or carry-save iterations.
+     - the plan's "Fixes by class"
+   * - S8
+     - The carrier copies move the fanout into the stage before them, whose slack is not given.
+     - minor
+     - Upheld by a trial: the copies cost setup there (+0.043 ns against +0.257 ns without them), so they were
+       dropped and the RTL is unchanged.
+     - the plan's "Fixes by class"; ``make grade-paths``
+   * - S9
+     - ``dl_ready`` has 2.358 ns inside the block at 6.7883 ns and relies on generic repair.
+     - minor
+     - A skid register stays in reserve; the 3.0 build's class figure shows whether it is needed.
+     - ``make grade-paths``; the sign-off's port budgets
+   * - S10
+     - The release of the synchronized core reset is a recovery check that tightens with the period, and the reset
+       wire's bound follows the core period; the plan said a core reset does not depend on it.
+     - minor
+     - The plan says both follow the period.
+     - the sign-off's setup checks at both grades
+   * - S11
+     - The SRAMs' read access is close to the new period and their minimum period and pulse widths are not quoted.
+     - minor
+     - The sign-off's clock checks judge the macros' minimum period and pulse widths at 6.7883 ns.
+     - the sign-off's clocks check (``signoff/cpt147.toml``)
+   * - S12
+     - The carrier latency in time was given as 2.65 and 2.36 us.
+     - minor
+     - 122.2 ns at 6.7883 ns and 137.5 ns at 7.6368 ns, inside 169.7 ns.
+     - the bench's carrier latency figure
+   * - S13
+     - The plan gave 0.09 ns for the gates' early clock, where the plan's clock-gating section gives 0.13 ns, and said
+       the fill margin covers it.
+     - minor
+     - 0.13 ns, as an ordinary setup cost that repair sees.
+     - the plan's "Fixes by class"
+   * - S14
+     - The trial's area and utilization were not given.
+     - minor
+     - The plan quotes them (1,752,837 um2, 70.6%).
+     - the flow's area report

@@ -1086,3 +1086,153 @@ between kept and new fill, run on the 2.2 GDS in sign-off runs of their own, and
 power with fill (``make check-fill-timing-2.2``), the power windows and the gating check run on 2.2. The hand-off
 views are built from the 2.2 database and its extraction with fill, and ``make signoff`` builds and judges 2.0, 2.1
 and 2.2.
+
+Speed grade
+===========
+
+Release 3.0 adds a speed grade: ``clk_core`` at 147.312 MHz (6.7883 ns), nine times the 16.368 MHz front-end sample
+rate. Every other limit is the specification's, including the port budgets in nanoseconds, the fabric clock, scan
+shift, the 25-cycle carrier deadline and the outline. The chip keeps its floorplan, so the block keeps release 2.2's
+outline, keep-out and pins (names, layers and shapes of its abstract), and one layout is signed off at both clocks:
+``signoff/cpt147.toml`` with the speed grade's limits and ``signoff/cpt.toml`` with the specification's. Release 3.0
+has release 2.2's function, built in full: the committed RTL with ``eco/lock_rule.patch`` and ``flow/revision.patch``
+(``ID`` 0x43505406, the lock rule in the testbench's and the Python model), synthesized, laid out and filled by the
+flow. The constraints take the core period from one variable (``core_period_ns``), 6.7883 ns unless a sign-off mode
+sets it, so the flow, the speed grade, the bridge's crossing bound of one core period and the bound on the
+``rst_core_n`` wire all follow it; ``signoff/cpt.toml`` sets it to 7.6368 ns in both modes. From release 3.0 the
+repository builds release 3.0 only. Releases 2.0 to 2.2 are rebuilt from the commit that copied the speed grade's
+limits, whose build is the one that signed them off, and ``flow/revision.patch`` is the layout revision patch of the
+release that the repository builds.
+
+Paths of release 2.2 at 6.7883 ns
+---------------------------------
+
+Release 2.2's layout, timed at 6.7883 ns at the slow corner on the flow's extraction with fill (``make grade-paths``
+on that database), misses on 251 endpoints, worst -0.386 ns, total -24.1 ns. One worst path per endpoint, by class:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Endpoints
+     - Worst (ns)
+     - Depth
+     - Cause
+   * - unwrap SRAM read register (``u_unwrap.a_rdata``) to the step (``u_unwrap_unit.step_high``)
+     - 5
+     - -0.386
+     - 18
+     - an ``sdfrbpq_1`` read register drives the step's adders through one ``buf_1``: 2.5 ns of clock-to-output and
+       buffer, sized at 7.6368 ns where the path had slack
+   * - aiding table's carrier propagation add (``u_aiding.read_carrier`` to ``used_carrier``)
+     - 2
+     - -0.339
+     - 43
+     - a 32-bit add after the table read, logic depth
+   * - carrier to the rotators (``u_input.lane_sine``, ``lane_cosine`` to the products in all four lanes)
+     - 56
+     - -0.323
+     - 33 to 39
+     - each carrier bit drives the multipliers of four lanes (fanout and wire) ahead of a 16 x 14 product
+   * - lane internal (CORDIC stage to stage, rotated lag to power)
+     - 127
+     - -0.302
+     - 27 to 37
+     - two CORDIC iterations in a stage, logic depth
+   * - power SRAM read registers (``u_pow*.a_rdata``) to the accumulation
+     - 12
+     - -0.229
+     - 25 to 29
+     - weak read registers, as for the unwrap
+   * - phase buffer to the unit clock gate's enable, loop state to an entry gate
+     - 3
+     - -0.250
+     - 17 to 18
+     - clock gate: the enable must arrive before the gate's early clock
+   * - lane power to the peak unit, phase buffer to the loop filter, register-file reads
+     - 32
+     - -0.173
+     - 14 to 33
+     - depth and wire across the block
+   * - AHB register read mux (``u_bridge.reg_addr`` to ``response_rdata``)
+     - 1
+     - -0.158
+     - 15
+     - 1.24 ns of wire between the bridge and the registers
+   * - ``dl_ready`` to the downlink registers
+     - 17
+     - -0.138
+     - 11
+     - port budget: 4.2 ns of the 6.7883 ns outside the block
+
+Release 2.0's known worst paths stay in their places: the carrier propagation add (+0.620 ns at 7.6368 ns) misses
+by 0.339 ns and the unwrap's SRAM read into the step (+0.462 ns with fill) by 0.386 ns, both about the 0.849 ns
+that the period loses, less what repair had left in hand.
+
+Fixes by class
+--------------
+
+Most of the miss is the margin that the 7.6368 ns layout did not need: the layout was sized and repaired against
+7.6368 ns and keeps no more slack than that clock asks. A trial build of the committed RTL at 6.7883 ns (synthesis,
+placement, tree, repair and routing to the new period, nothing else changed) met +0.264 ns at the slow corner and
++0.059 ns of hold at the fast corner before fill. The build with the lock rule and 0x06 met +0.104 ns and +0.046 ns,
+with 106,444 cells, 1,752,837 um2 of cells and 70.6% utilization of the fixed core. The two differ by as much as fill
+costs, so the build must keep margin beyond it. The classes are fixed in this order:
+
+1. Synthesis and repair to 6.7883 ns (every class). The read registers of the SRAMs are resized and buffered as soon
+   as their paths miss, and the lanes' depth is mapped for the shorter clock. Expected: every class above 0 ns before
+   fill.
+2. Setup repair aims 0.2 ns past 0 (``setup_margin``) at placement, after the tree and on the global routes, because
+   fill took 0.16 ns of setup from the routed layout in release 2.1 and a layout repaired to 0 ns would miss by that
+   much once filled. Expected: about +0.2 ns before fill and about +0.04 ns with it, at some more area and power in
+   the lanes. If the filled layout misses, the margin grows to 0.3 ns.
+3. Hold repair on the extracted routes aims 0.07 ns in place of 0.06 ns, because the build with the lock rule lost
+   0.019 ns between that repair and the final extraction and ended at +0.046 ns, below the goal of 0.05 ns.
+4. One copy of the carrier register for each lane (``u_input.lane_sine`` and ``lane_cosine``), so that each copy
+   drives one lane's multipliers and is placed beside them, with no change of function or latency. It was tried and
+   dropped: with fixes 1 to 3, trial builds met +0.257 ns at the slow corner on the detailed routes without the
+   copies and +0.043 ns with them, because the fanout then lands in the stage before them (residual plus aided
+   phase, sine and cosine lookup), and the copies' first trial stopped in the tree builder (CTS-0900). The committed
+   RTL is therefore unchanged.
+5. Held in reserve, if the layout still misses with fill: for the downlink, a skid register so that ``dl_ready`` ends
+   in one register at the pin; for the lanes, the CORDIC's two-iteration stages split (six more cycles, carrier
+   latency 24 of 25) or made with carry-save iterations; a register after the aiding table's read (one more cycle).
+
+A longer SRAM clock lead (1.2 ns in place of 1.0 ns) was considered and dropped. The classes above launch at the read
+registers, which the lead does not move, and the clock tree could not reach it: the SRAM clock pins would have to be
+clocked at 0.47 ns for a register mean of 1.67 ns, and no tap of the core trunk lies that early (a trial stopped with
+"no tap on the core trunk has room for an SRAM clock").
+
+The slip-checked unwrap step stays a one-cycle recurrence, and the register file's read paths keep no exception.
+No multicycle or false path is added. The clock gates stay at the root as in release 2.0. Their early clock costs
+about 0.13 ns of setup on the enable paths (`Clock tree of the gates`_), which repair sees as ordinary setup checks.
+The release of the synchronized core reset to the registers' reset pins is a recovery check on ``clk_core`` and
+tightens with the period like any other path. The SRAMs' minimum clock period and pulse widths at the slow corner are
+judged by the sign-off's clock checks against 6.7883 ns.
+
+Carrier latency, power and hold
+-------------------------------
+
+Fixes 1 to 3 keep every pipeline edge of `Data flow and pipeline`_, so the carrier latency stays 18 cycles of 25:
+122.2 ns at 6.7883 ns against 137.5 ns at 7.6368 ns, inside a deadline of 169.7 ns. The correlator bank reloads the
+carrier a fixed number of ``clk_core`` cycles after its dump, so the deadline is counted in cycles. Each reserve fix
+adds its cycles.
+
+Power rises with the clock, since nearly all of it is dynamic: 147.312 / 130.944 = 1.125. The dumps window is
+expected near 153.1 x 1.125 = 172 mW and the window between dumps near 6.63 x 1.125 = 7.5 mW. In a 1 ms epoch the
+lanes work 384 of 147,312 cycles, so the epoch averages about 7.9 mW, inside the project's 12 mW. The goals at the
+speed grade scale release 2.0's goals, not its measurements: 159.5 x 1.125 = 179.4 mW over the dumps, and
+(12 - 179.4 x 384 / 147,312) / (1 - 384 / 147,312) = 11.56 mW between dumps, which keep the epoch at 12 mW. Static IR
+drop scales with the same factor, from 0.091% to about 0.10%.
+
+Hold is repaired at both corners in the flow and on the sign-off's extraction as in release 2.0, now to 0.07 ns
+(fix 3). It does not depend on the period, but the larger setup repair moves cells and the tree's arrivals, so the
+hold figure is measured again. Scan shift (40 ns) and the AHB side (20 ns) do not depend on the core period.
+
+Outline, pins and fill
+----------------------
+
+The floorplan scripts and the outline derived from the frozen cell area are unchanged, and ``make check-pins``
+compares the abstract's pins with release 2.2's (``tests/cases/pins_release_2_2.tsv``): name, direction, layer and
+shape of every pin, and the size. Fill is drawn by release 2.1's fill script on the routed layout, and the timing
+with fill (``make check-fill-timing``) is judged at 6.7883 ns.
