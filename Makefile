@@ -6,7 +6,7 @@ include tools/tools.mk
 
 TOP := cpt
 BUILD := build/flow
-# release 2.1's metal-only stage, which starts from the flow's final database
+# the metal fill stage, which starts from the flow's final database
 FILL := build/fill
 DESIGN := design.json
 design_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' $(DESIGN) $(1) 2>/dev/null)
@@ -33,12 +33,19 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# the layout's RTL: a copy of the committed RTL with the lock rule of release 2.2 and the ID of the layout
+# revision, made by patch, since the committed RTL and testbench stay as release 1.0 locked them
+REVISION_PATCHES := eco/lock_rule.patch flow/revision.patch
+REVISION_SOURCE := build/revision/src
+REVISION_RTL := $(addprefix $(REVISION_SOURCE)/,$(RTL_FILES))
+
 # synthesis
 synth: $(BUILD)/synth/synth.v
-$(BUILD)/synth/synth.stamp: $(RTL_FILES) constraints/cpt_func.sdc tools/synth.tcl FORCE
+$(REVISION_RTL): $(REVISION_SOURCE)/design.json ;
+$(BUILD)/synth/synth.stamp: $(REVISION_RTL) constraints/cpt_func.sdc tools/synth.tcl FORCE
 	$(call stamp,$(TOP) $(RTL_FILES) $(RTL_INCLUDES))
 $(BUILD)/synth/synth.v: $(BUILD)/synth/synth.stamp
-	RTL_INCLUDES="$(RTL_INCLUDES)" $(SYNTHESIZE) $@ $(TOP) $(RTL_FILES) 2>&1 | tee $(@D)/synth.log
+	RTL_INCLUDES="$(RTL_INCLUDES)" $(SYNTHESIZE) $@ $(TOP) $(REVISION_RTL) 2>&1 | tee $(@D)/synth.log
 	$(CELLS_BY_MODULE) $(@D)/synth.log $(TOP) | tee $(@D)/cells_by_module.txt
 
 # floorplan, power grid and scan swap
@@ -121,7 +128,7 @@ OUTLINE := $(BUILD)/floorplan/outline.tcl
 
 define view_rules
 views$(2): $(1)/views/cpt.lef $(1)/views/cpt_slow.lib $(1)/views/cpt_fast.lib $(1)/views/cpt.v $(1)/views/cpt.spef \
-  $(HANDOFF_MODES:%=$(1)/views/cpt_%.sdc)
+  $(HANDOFF_MODES:%=$(1)/views/cpt_%.sdc) $(1)/views/cpt_func_130.sdc
 $(1)/views/views.stamp: $(1)/final/final.def $(1)/route/final.spef flow/views.tcl constraints/cpt_func.sdc FORCE
 	$$(call stamp)
 $(1)/views/cpt_%.lib: $(1)/views/views.stamp
@@ -143,6 +150,9 @@ $(1)/views/cpt.spef: $(1)/route/final.spef
 $(1)/views/arrivals_%.tcl: $(1)/views/views.stamp constraints/cpt_%.sdc flow/handoff_arrivals.tcl
 	BUILD_DIR=$(1) HANDOFF_MODE=$$* $$(LAYOUT) flow/handoff_arrivals.tcl 2>&1 | tee $$(@D)/arrivals_$$*.log
 .SECONDARY: $(HANDOFF_MODES:%=$(1)/views/arrivals_%.tcl)
+# mode func at 130.944 MHz, from the same SDC with the core period set
+$(1)/views/cpt_func_130.sdc: constraints/cpt_func.sdc $(1)/views/arrivals_func.tcl scripts/handoff_sdc.tcl
+	tclsh scripts/handoff_sdc.tcl $$< $(1)/views/arrivals_func.tcl $$@ 7.6368
 $(1)/views/cpt_%.sdc: constraints/cpt_%.sdc $(1)/views/arrivals_%.tcl scripts/handoff_sdc.tcl
 	tclsh scripts/handoff_sdc.tcl $$< $(1)/views/arrivals_$$*.tcl $$@
 
@@ -155,7 +165,7 @@ check-handoff$(2): views$(2)
 check-handoff-cases$(2): views$(2)
 	@for case in tests/cases/handoff_*.sed; do \
 	  mkdir -p $(CHECKS)/handoff$(2)/case; \
-	  for mode in $(HANDOFF_MODES); do sed -f $$$$case $(1)/views/cpt_$$$$mode.sdc > $(CHECKS)/handoff$(2)/case/cpt_$$$$mode.sdc; done; \
+	  for mode in $(HANDOFF_MODES) func_130; do sed -f $$$$case $(1)/views/cpt_$$$$mode.sdc > $(CHECKS)/handoff$(2)/case/cpt_$$$$mode.sdc; done; \
 	  if python3 scripts/check_handoff.py --pending signoff/pending --netlist $(1)/views/cpt.v --spef $(1)/views/cpt.spef \
 	      --flow $(1)/route --sdc-dir $(CHECKS)/handoff$(2)/case --out $(CHECKS)/handoff$(2)/case > $(CHECKS)/handoff$(2)/case.log 2>&1; then \
 	    echo "$$$$case: passed the hand-off check, but must fail it"; exit 1; \
@@ -276,9 +286,6 @@ equivalence-case$(4): $(3)/final/final.def $(2)/src/design.json
 
 .PHONY: revision$(4)-source revision$(4)-synth equivalence$(4) equivalence-case$(4)
 endef
-
-REVISION_SOURCE := build/revision/src
-REVISION_RTL := $(addprefix $(REVISION_SOURCE)/,$(RTL_FILES))
 
 clean:
 	rm -rf $(BUILD)
@@ -406,14 +413,14 @@ peak-bench-cases:
 # worst paths, clock arrivals, SRAM reads and register file of the signed-off layout, one corner
 # and one mode to a session, on the sign-off run's own extraction at each corner; the layout, the
 # parasitics and the report folder can be given on the command line
-SIGNOFF_DIR := build/signoff/cpt
-REPORT_DB = $(BUILD)/final/final.odb
+SIGNOFF_DIR := build/signoff/cpt147
+REPORT_DB = $(FILL)/final/final.odb
 REPORT_SPEF_slow = $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef
 REPORT_SPEF_fast = $(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef
 REPORT_CORNERS = slow fast
-FINAL_REPORTS = $(BUILD)/reports/final
+FINAL_REPORTS = $(FILL)/reports/final-unfilled
 
-.PHONY: report-final report-final-2.1
+.PHONY: report-final report-final-fill
 report-final: flow/final_report.tcl scripts/path_summary.py
 	@mkdir -p $(FINAL_REPORTS)
 	@rm -f $(FINAL_REPORTS)/*
@@ -428,12 +435,11 @@ report-final: flow/final_report.tcl scripts/path_summary.py
 	  done; \
 	done
 
-# release 2.1 three times: on the sign-off's extraction, which reads no fill; on the flow's extraction with
-# the fill as grounded metal; and, for hold, on the mixed parasitics, whose clock nets have the fill and whose
-# other nets have none
-report-final-2.1: $(FILL)/route/mixed_fast.spef
-	$(MAKE) report-final REPORT_DB=$(FILL)/final/final.odb SIGNOFF_DIR=build/signoff/cpt_2_1 \
-	  FINAL_REPORTS=$(FILL)/reports/final-unfilled
+# the filled layout three times at the speed grade: on the sign-off's extraction, which reads no fill; on the
+# flow's extraction with the fill as grounded metal; and, for hold, on the mixed parasitics, whose clock nets have
+# the fill and whose other nets have none
+report-final-fill: $(FILL)/route/mixed_fast.spef
+	$(MAKE) report-final
 	$(MAKE) report-final REPORT_DB=$(FILL)/final/final.odb REPORT_SPEF_slow=$(FILL)/route/final_slow.spef \
 	  REPORT_SPEF_fast=$(FILL)/route/final_fast.spef FINAL_REPORTS=$(FILL)/reports/final
 	$(MAKE) report-final REPORT_DB=$(FILL)/final/final.odb REPORT_SPEF_fast=$(FILL)/route/mixed_fast.spef \
@@ -443,47 +449,58 @@ report-final-2.1: $(FILL)/route/mixed_fast.spef
 # hold at the fast corner by the kind of endpoint, on the sign-off's own extraction
 .PHONY: report-hold
 report-hold: flow/hold_classes.tcl
-	@mkdir -p $(BUILD)/reports
-	LAYOUT_DB=$(BUILD)/final/final.odb REPORT_SPEF=$(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef REPORT_SLACK_MAX=0.2 \
-	  REPORT=$(BUILD)/reports/hold_classes.txt $(LAYOUT) flow/hold_classes.tcl > $(BUILD)/reports/hold_classes.log 2>&1
-	cat $(BUILD)/reports/hold_classes.txt
+	@mkdir -p $(FILL)/reports
+	LAYOUT_DB=$(FILL)/final/final.odb REPORT_SPEF=$(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef REPORT_SLACK_MAX=0.2 \
+	  REPORT=$(FILL)/reports/hold_classes.txt $(LAYOUT) flow/hold_classes.tcl > $(FILL)/reports/hold_classes.log 2>&1
+	cat $(FILL)/reports/hold_classes.txt
 
 # power in windows of the bench runs, over back-to-back dumps, between dumps and over a power frame, on
-# the layout that the last make signoff built (doc/integration.rst, "Power"); each window is a
-# configuration of its own with its own output folder, and make -j 3 runs three at a time
+# the filled layout at the speed grade (power147-*) and at 130.944 MHz (power-*) (doc/integration.rst, "Power");
+# each window is a configuration of its own with its own output folder
 POWER_WINDOWS := $(addprefix power-,busy idle frame)
-.PHONY: power-windows $(POWER_WINDOWS)
-power-windows: $(POWER_WINDOWS)
+POWER_WINDOWS_147 := $(addprefix power147-,busy idle frame)
+.PHONY: power-windows $(POWER_WINDOWS) $(POWER_WINDOWS_147)
+power-windows: $(POWER_WINDOWS_147) $(POWER_WINDOWS)
 $(POWER_WINDOWS): power-%:
-	signoff run signoff/cpt_power_$*.toml -j 4 --only bench,size,placement,slack,power,goals --out build/signoff-power-$* > build/signoff-power-$*.log 2>&1; \
-	  status=$$?; tail -n 3 build/signoff-power-$*.log; exit $$status
-
-# the same windows on release 2.1's layout, whose configurations read it as signoff/cpt_2_1.toml does
-POWER_WINDOWS_2_1 := $(addprefix power-2.1-,busy idle frame)
-.PHONY: power-windows-2.1 $(POWER_WINDOWS_2_1)
-power-windows-2.1: $(POWER_WINDOWS_2_1)
-$(POWER_WINDOWS_2_1): power-2.1-%:
-	signoff run signoff/cpt_2_1_power_$*.toml -j 4 --only bench,size,placement,slack,power,goals --out build/signoff-2.1-power-$* \
-	  > build/signoff-2.1-power-$*.log 2>&1; status=$$?; tail -n 3 build/signoff-2.1-power-$*.log; exit $$status
+	signoff run signoff/cpt_power_$*.toml -j 4 --only bench,size,placement,slack,power,goals --out build/signoff-power-$* \
+	  > build/signoff-power-$*.log 2>&1; status=$$?; tail -n 3 build/signoff-power-$*.log; exit $$status
+$(POWER_WINDOWS_147): power147-%:
+	signoff run signoff/cpt147_power_$*.toml -j 4 --only bench,size,placement,slack,power,goals --out build/signoff-power147-$* \
+	  > build/signoff-power147-$*.log 2>&1; status=$$?; tail -n 3 build/signoff-power147-$*.log; exit $$status
 
 # what CI runs on every landing
-SIGNOFF_RUN = signoff run signoff/cpt.toml -j 8
+SIGNOFF_RUN = signoff run signoff/cpt147.toml -j 8
 
 ci:
-	$(MAKE) revision-source revision-2.1-source revision-2.2-source
+	$(MAKE) revision-source
 	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out build/signoff-ci
-	$(MAKE) lockstep lockstep-cases peak-bench peak-bench-cases eco-bench
+	$(MAKE) lockstep lockstep-cases peak-bench peak-bench-cases
 	$(MAKE) route check-flow check-flow-cases check-floorplan check-floorplan-cases
-	$(MAKE) fill eco eco-timing equivalence-2.2 equivalence-cases-2.2 eco-netlist-bench eco-netlist-bench-cases
 	$(SIGNOFF_RUN) --early $(BUILD)/place/place.def --out build/signoff-early
+	$(MAKE) fill equivalence equivalence-case
 	$(MAKE) check-xreset check-xreset-cases check-scan check-scan-cases report-regfile report-clock-tree
-	$(MAKE) check-handoff-2.2 check-handoff-cases-2.2 check-abstract-2.2 check-abstract-cases-2.2
+	$(MAKE) check-handoff check-handoff-cases check-abstract check-abstract-cases check-pins check-pins-cases
 
-# releases 2.1 and 2.2 keep release 2.0's abstract: pins, openings, obstructions and size
-.PHONY: check-abstract-unchanged
-check-abstract-unchanged: views views-2.1 views-2.2
-	cmp $(BUILD)/views/cpt.lef $(FILL)/views/cpt.lef && echo "abstract: release 2.1's cpt.lef equals release 2.0's"
-	cmp $(BUILD)/views/cpt.lef $(ECO)/views/cpt.lef && echo "abstract: release 2.2's cpt.lef equals release 2.0's"
+# the abstract's pins against release 2.2's, which the chip's floorplan holds: names, directions, layers and
+# shapes, and the size; and a copy with one pin moved, which must fail
+PIN_REFERENCE := tests/cases/pins_release_2_2.tsv
+.PHONY: check-pins check-pins-cases
+check-pins: $(FILL)/views/cpt.lef
+	python3 scripts/check_pins.py $< --reference $(PIN_REFERENCE)
+
+check-pins-cases: $(FILL)/views/cpt.lef
+	@mkdir -p $(CHECKS)/pins
+	@for case in tests/cases/pins_*.sed; do \
+	  sed -f $$case $< > $(CHECKS)/pins/case.lef; \
+	  if cmp -s $< $(CHECKS)/pins/case.lef; then echo "$$case: changes nothing in the abstract"; exit 1; fi; \
+	  if python3 scripts/check_pins.py $(CHECKS)/pins/case.lef --reference $(PIN_REFERENCE) > $(CHECKS)/pins/case.log 2>&1; then \
+	    echo "$$case: passed the pin check, but must fail it"; exit 1; \
+	  elif grep -q '^PINS FAIL' $(CHECKS)/pins/case.log; then \
+	    echo "$$case: fails as it must"; grep '^FAIL' $(CHECKS)/pins/case.log; \
+	  else \
+	    echo "$$case: the check did not run"; exit 1; \
+	  fi; \
+	done
 
 .PHONY: bench ci signoff
 
@@ -529,22 +546,19 @@ lockstep-cases: lockstep-release
 # arrives in the power run; the sign-off's own activity of its idle window (make power-idle) and a dump
 # of the gates from the same run on the routed netlist
 GATING := build/gating
-GATING_NETLIST := $(BUILD)/final/final.v
-GATING_SIGNOFF := build/signoff-power-idle
-GATING_IDLE := 27300:34300
+GATING_NETLIST := $(FILL)/final/final.v
+GATING_SIGNOFF := build/signoff-power147-idle
+GATING_IDLE := 24520:30741
 GATING_GATES := '*u_unit_gate*' '*u_read_gate*'
 GATING_SIM = python3 tests/check_gating.py probe --netlist $(2) --vcd $(1)/power.vcd --out $(1)/probe.sv $(GATING_GATES) && \
   $(SIMULATE) $(1)/power.log gating_probe -DFUNCTIONAL $(CELL_MODELS) $(SRAM_MODELS) $(filter %_pkg.sv,$(RTL_FILES)) \
-  $(2) $(REVISION_SOURCE)/tb/cpt_model_pkg.sv $(REVISION_SOURCE)/tb/cpt_tb.sv $(1)/probe.sv +test=power +period_ns=7.6368 \
+  $(2) $(REVISION_SOURCE)/tb/cpt_model_pkg.sv $(REVISION_SOURCE)/tb/cpt_tb.sv $(1)/probe.sv +test=power +period_ns=6.7883 \
   > /dev/null && \
   { grep -q '^BENCH PASS' $(1)/power.log || { echo "GATING FAIL: the power run did not pass, see $(1)/power.log"; false; }; }
 GATING_CHECK = python3 tests/check_gating.py check --netlist $(2) --vcd $(1)/power.vcd --idle $(GATING_IDLE)
 GATING_ACTIVITY = --activity $(1) --report $(GATING_SIGNOFF)/report.json
 
-.PHONY: gating gating-cases gating-2.1
-gating-2.1:
-	$(MAKE) gating GATING=build/gating-2.1 GATING_NETLIST=$(FILL)/final/final.v GATING_SIGNOFF=build/signoff-2.1-power-idle \
-	  REVISION_SOURCE=build/revision-2.1/src
+.PHONY: gating gating-cases
 gating: $(REVISION_SOURCE)/design.json
 	@mkdir -p $(GATING)
 	@$(call GATING_SIM,$(GATING),$(GATING_NETLIST))
@@ -581,35 +595,34 @@ gating-cases: $(REVISION_SOURCE)/design.json
 	  fi; \
 	done
 
-# release 2.1: release 2.0's routed database changed in metal only, with ID[7:0] at 0x04 and the block's
-# own metal fill (doc/plan.rst, "Metal fill"); the stages keep the flow's folder names below $(FILL)
+# the block's own metal fill on the flow's routed database (doc/plan.rst, "Metal fill"); the stages keep the
+# flow's folder names below $(FILL)
 FILL_DRC = klayout -b -r flow/fill.drc
 $(BUILD)/route/final.spef: $(BUILD)/final/final.def ;
 
 .PHONY: fill fill-timing
 fill: $(FILL)/final/final.gds $(FILL)/route/final.spef $(FILL)/fill.png $(FILL)/fill_close.png
 
-# the three revision bits that change move to the other tie of their pairs, and their tie nets are routed again
-# the nets that would break a slew or capacitance limit with half again their wire capacitance are listed too
-$(FILL)/revision/revision.stamp: $(BUILD)/final/final.def $(FLOW_COMMON) flow/metal_revision.tcl flow/fill_guard.tcl \
-  $(LAYOUT_HOOKS) FORCE
+# the flow's routed database as the fill's start, with the clock wires that the fill keeps its distance from; the
+# nets that would break a slew or capacitance limit with half again their wire capacitance are listed too
+$(FILL)/start/start.stamp: $(BUILD)/final/final.def $(FLOW_COMMON) flow/fill_start.tcl flow/fill_guard.tcl FORCE
 	$(call stamp)
-$(FILL)/revision/revision.def: $(FILL)/revision/revision.stamp
-	BUILD_DIR=$(BUILD) STAGE_DIR=$(@D) $(LAYOUT) flow/metal_revision.tcl 2>&1 | tee $(@D)/revision.log
+$(FILL)/start/start.def: $(FILL)/start/start.stamp
+	BUILD_DIR=$(BUILD) STAGE_DIR=$(@D) $(LAYOUT) flow/fill_start.tcl 2>&1 | tee $(@D)/start.log
 	BUILD_DIR=$(BUILD) STAGE_DIR=$(@D) $(LAYOUT) flow/fill_guard.tcl 2>&1 | tee $(@D)/fill_guard.log
 	grep -q '^fill guard: ' $(@D)/fill_guard.log
-$(FILL)/revision/revision.gds: $(FILL)/revision/revision.def flow/stream.py
+$(FILL)/start/start.gds: $(FILL)/start/start.def flow/stream.py
 	$(STREAM) -rd def_file=$< -rd gds_file=$@ -r flow/stream.py 2>&1 | tee $(@D)/stream.log
 	grep -q '^stream: wrote' $(@D)/stream.log
 
 # fill drawn on the routed layout's GDS, with the clock wires that it keeps its distance from
-$(FILL)/revision/clock_shapes.txt $(FILL)/revision/guard_shapes.txt: $(FILL)/revision/revision.def ;
-$(FILL)/fill/fill.stamp: $(FILL)/revision/revision.gds $(FILL)/revision/clock_shapes.txt $(FILL)/revision/guard_shapes.txt \
+$(FILL)/start/clock_shapes.txt $(FILL)/start/guard_shapes.txt: $(FILL)/start/start.def ;
+$(FILL)/fill/fill.stamp: $(FILL)/start/start.gds $(FILL)/start/clock_shapes.txt $(FILL)/start/guard_shapes.txt \
   flow/fill.drc FORCE
 	$(call stamp)
 $(FILL)/fill/fill.txt: $(FILL)/fill/fill.stamp
-	$(FILL_DRC) -rd input=$(FILL)/revision/revision.gds -rd clock_shapes=$(FILL)/revision/clock_shapes.txt \
-	  -rd guard_shapes=$(FILL)/revision/guard_shapes.txt \
+	$(FILL_DRC) -rd input=$(FILL)/start/start.gds -rd clock_shapes=$(FILL)/start/clock_shapes.txt \
+	  -rd guard_shapes=$(FILL)/start/guard_shapes.txt \
 	  -rd outline=$(OUTLINE) -rd fill_shapes=$@ -rd threads=8 2>&1 | tee $(@D)/fill.log
 	grep -q '^fill: wrote' $(@D)/fill.log
 
@@ -637,19 +650,34 @@ $(FILL)/route/unfilled.spef: $(FILL)/final/final.def flow/extract.tcl
 
 $(FILL)/route/mixed_fast.spef: $(FILL)/route/final.spef $(FILL)/route/unfilled.spef scripts/mix_parasitics.py
 	python3 scripts/mix_parasitics.py --base $(FILL)/route/unfilled_fast.spef --clock-from $(FILL)/route/final_fast.spef \
-	  --clock-nets $(FILL)/revision/clock_nets.txt --out $@
+	  --clock-nets $(FILL)/start/clock_nets.txt --out $@
 
 fill-timing: $(FILL)/route/final.spef $(FILL)/route/unfilled.spef
 	@mkdir -p $(FILL)/hold
 	BUILD_DIR=$(FILL) $(LAYOUT) flow/route_timing.tcl 2>&1 | tee $(FILL)/route/route_timing.log
+	BUILD_DIR=$(FILL) CORE_PERIOD_NS=7.6368 TIMING_NAME=timing_130 $(LAYOUT) flow/route_timing.tcl 2>&1 | \
+	  tee $(FILL)/route/route_timing_130.log
 	BUILD_DIR=$(FILL) $(LAYOUT) flow/shift_check.tcl 2>&1 | tee $(FILL)/route/shift_check.log
 	for mode in func shift; do \
 	  BUILD_DIR=$(FILL) TIMING_MODE=$$mode $(LAYOUT) flow/hold_timing.tcl > $(FILL)/hold/timing_$$mode.log 2>&1 || \
 	    { tail -n 5 $(FILL)/hold/timing_$$mode.log; exit 1; }; \
 	done
-	cat $(FILL)/route/timing.txt $(FILL)/route/timing_shift.txt $(FILL)/hold/timing_func.txt $(FILL)/hold/timing_shift.txt
+	cat $(FILL)/route/timing.txt $(FILL)/route/timing_130.txt $(FILL)/route/timing_shift.txt $(FILL)/hold/timing_func.txt \
+	  $(FILL)/hold/timing_shift.txt
 
-# density of every 800 um window of the 2.1 GDS at 64 offsets of the chip's window grid; the filled layers
+# the endpoints within 0.3 ns of the speed grade's period at the slow corner, on the extraction with fill, one
+# worst path each, sorted into classes by start and end unit (doc/plan.rst, "Speed grade")
+GRADE_MARGIN := 0.3
+.PHONY: grade-paths
+grade-paths: $(FILL)/route/final.spef flow/grade_paths.tcl scripts/grade_classes.py
+	@mkdir -p $(FILL)/reports
+	LAYOUT_DB=$(FILL)/final/final.odb PARASITICS=$(FILL)/route/final_slow.spef SLACK_MAX=$(GRADE_MARGIN) \
+	  REPORT=$(FILL)/reports/grade_paths.rpt $(LAYOUT) flow/grade_paths.tcl > $(FILL)/reports/grade_paths.log 2>&1 || \
+	  { tail -n 5 $(FILL)/reports/grade_paths.log; exit 1; }
+	python3 scripts/grade_classes.py $(FILL)/reports/grade_paths.rpt --tsv $(FILL)/reports/grade_paths.tsv | \
+	  tee $(FILL)/reports/grade_classes.txt
+
+# density of every 800 um window of the filled GDS at 64 offsets of the chip's window grid; the filled layers
 # must meet the kit's window rules at all of them, and Activ, a base layer, is reported
 .PHONY: density-sweep density-sweep-cases
 density-sweep: $(FILL)/final/final.gds scripts/density_sweep.py
@@ -657,35 +685,35 @@ density-sweep: $(FILL)/final/final.gds scripts/density_sweep.py
 	$(PYTHON_EXE) scripts/density_sweep.py $< --threads 8 --must-pass Metal1 Metal2 Metal3 Metal4 Metal5 | \
 	  tee $(CHECKS)/density/sweep.txt
 
-# the unfilled 2.0 GDS must fail it
+# the flow's unfilled GDS must fail it
 density-sweep-cases: $(BUILD)/final/final.gds scripts/density_sweep.py
 	@mkdir -p $(CHECKS)/density
 	@if $(PYTHON_EXE) scripts/density_sweep.py $< --threads 8 --layers Metal2 --must-pass Metal2 > $(CHECKS)/density/case.txt 2>&1; then \
-	  echo "unfilled 2.0 GDS: passed the sweep, but must fail it"; exit 1; \
+	  echo "unfilled GDS: passed the sweep, but must fail it"; exit 1; \
 	elif grep -q '^SWEEP FAIL' $(CHECKS)/density/case.txt; then \
-	  echo "unfilled 2.0 GDS: fails as it must"; grep '^FAIL' $(CHECKS)/density/case.txt; \
+	  echo "unfilled GDS: fails as it must"; grep '^FAIL' $(CHECKS)/density/case.txt; \
 	else \
-	  echo "unfilled 2.0 GDS: the sweep did not run"; exit 1; \
+	  echo "unfilled GDS: the sweep did not run"; exit 1; \
 	fi
 
-# power of the windows between dumps and over the dumps with the fill's parasitics, on the sign-off's own
-# activity of each 2.1 window, and with the sign-off's parasitics, which it must reproduce
-POWER_FILL = LAYOUT_DEF=$(4)/final/final.def POWER_ACTIVITY=build/signoff-$(5)-power-$(1)/activity/activity.tcl \
+# power of the windows between dumps and over the dumps at the speed grade with the fill's parasitics, on the
+# sign-off's own activity of each window, and with the sign-off's parasitics, which it must reproduce
+POWER_FILL = LAYOUT_DEF=$(4)/final/final.def POWER_ACTIVITY=build/signoff-power147-$(1)/activity/activity.tcl \
   POWER_SPEF=$(2) POWER_REPORT=$(4)/reports/power/$(1)_$(3).txt $(EXTRACT) flow/power_fill.tcl \
   > $(4)/reports/power/$(1)_$(3).log 2>&1 || { tail -n 5 $(4)/reports/power/$(1)_$(3).log; exit 1; }
 .PHONY: power-fill check-fill-timing check-fill-timing-cases
 power-fill: $(FILL)/route/final.spef flow/power_fill.tcl
 	@mkdir -p $(FILL)/reports/power
 	for window in idle busy; do \
-	  $(call POWER_FILL,$${window},$(FILL)/route/final.spef,fill,$(FILL),2.1); \
-	  $(call POWER_FILL,$${window},build/signoff-2.1-power-$${window}/parasitics/typ_1p20V_25C.spef,signoff,$(FILL),2.1); \
+	  $(call POWER_FILL,$${window},$(FILL)/route/final.spef,fill,$(FILL)); \
+	  $(call POWER_FILL,$${window},build/signoff-power147-$${window}/parasitics/typ_1p20V_25C.spef,signoff,$(FILL)); \
 	done
 	cat $(FILL)/reports/power/*.txt
 
-# the 2.1 layout's timing and power with fill against the targets and goals, which the sign-off judges
-# without fill only; and the reports that it must fail on
-CHECK_FILL_TIMING = python3 scripts/check_fill_timing.py --pending signoff/pending --config signoff/cpt_2_1.toml \
-  --windows idle=signoff/cpt_2_1_power_idle.toml busy=signoff/cpt_2_1_power_busy.toml
+# the filled layout's timing and power at the speed grade with fill against the targets and goals, which the
+# sign-off judges without fill only; and the reports that it must fail on
+CHECK_FILL_TIMING = python3 scripts/check_fill_timing.py --pending signoff/pending --config signoff/cpt147.toml \
+  --windows idle=signoff/cpt147_power_idle.toml busy=signoff/cpt147_power_busy.toml
 
 check-fill-timing:
 	$(CHECK_FILL_TIMING) --reports $(FILL)/reports --timing $(FILL)/hold
@@ -706,240 +734,26 @@ check-fill-timing-cases:
 	  fi; \
 	done
 
-# the views and their checks of release 2.0 (the flow) and of release 2.1 (the metal-only stage)
-$(eval $(call view_rules,$(BUILD),))
-$(eval $(call view_rules,$(FILL),-2.1))
+# the views and their checks of the filled layout
+$(eval $(call view_rules,$(FILL),))
 
-# release 2.0 (ID[7:0] 0x03, the flow) and release 2.1 (0x04, the metal-only stage)
-$(eval $(call revision_rules,flow/revision.patch,build/revision,$(BUILD),,tests/cases/revision_tie_swapped.sed))
-$(eval $(call revision_rules,flow/revision_2_1.patch,build/revision-2.1,$(FILL),-2.1,tests/cases/revision_2_1_tie_swapped.sed))
+# the filled layout's RTL copy, its synthesis and its proof
+$(eval $(call revision_rules,$(REVISION_PATCHES),build/revision,$(FILL),,tests/cases/revision_tie_swapped.sed))
 
-# release 2.2: release 2.1's routed and filled database changed in metal only, with the lock rule of
-# doc/interface.rst made by two spare cells and ID[7:0] at 0x05 (doc/plan.rst, "Lock after a slip"); the stages
-# keep the flow's folder names below $(ECO)
-ECO := build/eco
-ECO_PATCHES := eco/lock_rule.patch eco/revision_2_2.patch
+# register-by-register proof of the filled layout's netlist, and its bad input
+PAIRED_NETLIST := $(FILL)/final/final.v
+PAIRED_SOURCE := $(REVISION_SOURCE)
+PAIRED_STAGES := $(BUILD)/synth/stages
+include mk/paired.mk
 
-.PHONY: eco eco-timing eco-masks
-eco: $(ECO)/final/final.gds $(ECO)/route/final.spef $(ECO)/eco.png $(ECO)/eco_close.png $(ECO)/fill_report.txt
-
-# the spare cells wired in, the revision tie moved and the nets that these touch routed again, with the fill
-# taken out
-$(ECO)/revision/revision.stamp: $(FILL)/final/final.def $(FLOW_COMMON) flow/lock_eco.tcl $(LAYOUT_HOOKS) FORCE
-	$(call stamp)
-$(ECO)/revision/revision.def: $(ECO)/revision/revision.stamp
-	BUILD_DIR=$(FILL) STAGE_DIR=$(@D) GUARD_LOG=$(FILL)/revision/fill_guard.log $(LAYOUT) flow/lock_eco.tcl 2>&1 | \
-	  tee $(@D)/eco.log
-	grep -q '^lock eco: ID' $(@D)/eco.log
-$(ECO)/revision/revision.gds: $(ECO)/revision/revision.def flow/stream.py
-	$(STREAM) -rd def_file=$< -rd gds_file=$@ -r flow/stream.py 2>&1 | tee $(@D)/stream.log
-	grep -q '^stream: wrote' $(@D)/stream.log
-
-# release 2.1's fill kept wherever the metal of the layout and of the layers beside it is unchanged, and the
-# fill of flow/fill.drc, drawn on the changed layout, taken where it changed
-$(ECO)/revision/clock_shapes.txt $(ECO)/revision/guard_shapes.txt: $(ECO)/revision/revision.def ;
-$(ECO)/fill/drawn.stamp: $(ECO)/revision/revision.gds $(ECO)/revision/clock_shapes.txt $(ECO)/revision/guard_shapes.txt \
-  flow/fill.drc FORCE
-	$(call stamp)
-$(ECO)/fill/drawn.txt: $(ECO)/fill/drawn.stamp
-	$(FILL_DRC) -rd input=$(ECO)/revision/revision.gds -rd clock_shapes=$(ECO)/revision/clock_shapes.txt \
-	  -rd guard_shapes=$(ECO)/revision/guard_shapes.txt \
-	  -rd outline=$(OUTLINE) -rd fill_shapes=$@ -rd threads=8 2>&1 | tee $(@D)/fill.log
-	grep -q '^fill: wrote' $(@D)/fill.log
-$(ECO)/fill/fill.txt: $(ECO)/fill/drawn.txt $(FILL)/fill/fill.txt $(FILL)/revision/revision.gds scripts/fill_patch.py
-	$(PYTHON_EXE) scripts/fill_patch.py --start-layout $(FILL)/revision/revision.gds --start-fill $(FILL)/fill/fill.txt \
-	  --layout $(ECO)/revision/revision.gds --fill $(ECO)/fill/drawn.txt --out $@ --report $(ECO)/fill_report.txt
-$(ECO)/fill_report.txt: $(ECO)/fill/fill.txt ;
-
-$(ECO)/final/final.def: $(ECO)/fill/fill.txt flow/fill_insert.tcl
-	@mkdir -p $(@D)
-	BUILD_DIR=$(ECO) $(LAYOUT) flow/fill_insert.tcl 2>&1 | tee $(@D)/fill_insert.log
-$(ECO)/final/final.gds: $(ECO)/final/final.def flow/stream.py
-	$(STREAM) -rd def_file=$< -rd gds_file=$@ -r flow/stream.py 2>&1 | tee $(@D)/stream.log
-	grep -q '^stream: wrote' $(@D)/stream.log
-
-# the whole layout, and a close view of the changed cells and of the metal that differs from release 2.1
-$(ECO)/eco.png: $(ECO)/final/final.def flow/picture.tcl
-	LAYOUT_DEF=$< LAYOUT_PICTURE=$@ $(PICTURE) flow/picture.tcl > $(ECO)/final/picture.log 2>&1
-$(ECO)/eco_close.png: $(ECO)/final/final.gds $(FILL)/final/final.gds flow/eco_picture.py scripts/layout_difference.py
-	$(STREAM) -rd gds_file=$< -rd start_gds=$(FILL)/final/final.gds -rd area_file=$(ECO)/revision/eco_area.txt \
-	  -rd cells_file=$(ECO)/revision/eco_cells.txt -rd picture_file=$@ -r flow/eco_picture.py > $(ECO)/final/eco_picture.log 2>&1
-
-# parasitics with the fill as grounded metal and without it, and the flow's timing on the first
-$(ECO)/route/final.spef: $(ECO)/final/final.def flow/extract.tcl
-	@mkdir -p $(@D)
-	LAYOUT_DEF=$< PARASITICS=$@ FILL_AS_GROUND=1 $(EXTRACT) flow/extract.tcl 2>&1 | tee $(@D)/extract.log
-	grep -q 'fill shapes as ground' $(@D)/extract.log
-$(ECO)/route/unfilled.spef: $(ECO)/final/final.def flow/extract.tcl
-	@mkdir -p $(@D)
-	LAYOUT_DEF=$< PARASITICS=$@ $(EXTRACT) flow/extract.tcl 2>&1 | tee $(@D)/extract_unfilled.log
-$(ECO)/route/mixed_fast.spef: $(ECO)/route/final.spef $(ECO)/route/unfilled.spef scripts/mix_parasitics.py
-	python3 scripts/mix_parasitics.py --base $(ECO)/route/unfilled_fast.spef --clock-from $(ECO)/route/final_fast.spef \
-	  --clock-nets $(ECO)/revision/clock_nets.txt --out $@
-
-eco-timing: $(ECO)/route/final.spef $(ECO)/route/unfilled.spef
-	@mkdir -p $(ECO)/hold
-	BUILD_DIR=$(ECO) $(LAYOUT) flow/route_timing.tcl 2>&1 | tee $(ECO)/route/route_timing.log
-	BUILD_DIR=$(ECO) $(LAYOUT) flow/shift_check.tcl 2>&1 | tee $(ECO)/route/shift_check.log
-	for mode in func shift; do \
-	  BUILD_DIR=$(ECO) TIMING_MODE=$$mode $(LAYOUT) flow/hold_timing.tcl > $(ECO)/hold/timing_$$mode.log 2>&1 || \
-	    { tail -n 5 $(ECO)/hold/timing_$$mode.log; exit 1; }; \
-	done
-	cat $(ECO)/route/timing.txt $(ECO)/route/timing_shift.txt $(ECO)/hold/timing_func.txt $(ECO)/hold/timing_shift.txt
-
-# the worst setup and hold through every net that the change routed again, both modes and corners, with fill
-.PHONY: eco-paths
-eco-paths: $(ECO)/route/final.spef flow/eco_paths.tcl
-	@mkdir -p $(ECO)/reports
-	for mode in func shift; do \
-	  BUILD_DIR=$(ECO) TIMING_MODE=$$mode REPORT=$(ECO)/reports/eco_paths_$$mode.txt ECO_NETS="$$(grep -v '^revision_net_\|^spare_net_' \
-	    $(ECO)/revision/eco_nets.txt | tr '\n' ' ')" $(LAYOUT) flow/eco_paths.tcl > $(ECO)/reports/eco_paths_$$mode.log 2>&1 || \
-	    { tail -n 5 $(ECO)/reports/eco_paths_$$mode.log; exit 1; }; \
-	  cat $(ECO)/reports/eco_paths_$$mode.txt; \
-	done
-
-# the masks that the change touches: each layer of the 2.2 GDS against release 2.1's; a base layer that differs fails
-eco-masks: $(ECO)/final/final.gds $(FILL)/final/final.gds scripts/mask_compare.py
-	@mkdir -p $(CHECKS)/masks
-	$(PYTHON_EXE) scripts/mask_compare.py --start $(FILL)/final/final.gds --final $(ECO)/final/final.gds \
-	  --metal-only | tee $(CHECKS)/masks/masks-2.2.txt
-
-# a 2.2 GDS with one Activ rectangle more must fail the mask comparison, and fill drawn on release 2.1's layout in
-# place of the changed one must fail the fill patch's own check, because its parts stand on the new wires
-.PHONY: eco-masks-cases eco-fill-cases
-eco-masks-cases: $(ECO)/final/final.gds tests/cases/masks_activ_added.py scripts/mask_compare.py
-	@mkdir -p $(CHECKS)/masks
-	$(PYTHON_EXE) tests/cases/masks_activ_added.py $< $(CHECKS)/masks/case.gds
-	@if $(PYTHON_EXE) scripts/mask_compare.py --start $(FILL)/final/final.gds --final $(CHECKS)/masks/case.gds --metal-only \
-	    > $(CHECKS)/masks/case.txt 2>&1; then \
-	  echo "GDS with Activ added: passed the mask comparison, but must fail it"; exit 1; \
-	elif grep -q '^MASKS FAIL' $(CHECKS)/masks/case.txt; then \
-	  echo "GDS with Activ added: fails as it must"; grep '^MASKS FAIL' $(CHECKS)/masks/case.txt; \
-	else \
-	  echo "GDS with Activ added: the comparison did not run"; exit 1; \
-	fi
-
-eco-fill-cases: $(ECO)/fill/fill.txt
-	@mkdir -p $(CHECKS)/eco-fill
-	@if $(PYTHON_EXE) scripts/fill_patch.py --start-layout $(FILL)/revision/revision.gds --start-fill $(FILL)/fill/fill.txt \
-	    --layout $(ECO)/revision/revision.gds --fill $(FILL)/fill/fill.txt --out $(CHECKS)/eco-fill/fill.txt \
-	    --report $(CHECKS)/eco-fill/report.txt > $(CHECKS)/eco-fill/case.log 2>&1; then \
-	  echo "2.1 fill as the changed layout's: passed the fill patch, but must fail it"; exit 1; \
-	elif grep -q 'places near metal' $(CHECKS)/eco-fill/case.log; then \
-	  echo "2.1 fill as the changed layout's: fails as it must"; grep 'fill patch:' $(CHECKS)/eco-fill/case.log; \
-	else \
-	  echo "2.1 fill as the changed layout's: the patch did not run"; exit 1; \
-	fi
-
-$(eval $(call view_rules,$(ECO),-2.2))
-$(eval $(call revision_rules,$(ECO_PATCHES),build/revision-2.2,$(ECO),-2.2,tests/cases/revision_2_2_tie_swapped.sed))
-
-# the testbench on the 2.2 copy, which must pass, and on the copy with the 2.2 ID but without the lock rule,
-# which must fail on the lock bit alone
-.PHONY: eco-bench
-eco-bench: $(ECO_PATCHES) tests/eco_bench.sh tests/lock_probe.sv
-	tests/eco_bench.sh -o build/eco-bench
-
-# the proof must find release 2.1's routed netlist different from the 2.2 copy, which it does at the ID bit. The 2.2
-# netlist with the spare o21ai's not held_enable and held_lock inputs exchanged (the sed swaps A1 and B1 of every
-# spare o21ai, and only the used one has them on different nets) is the second bad input; the proof gave no verdict
-# on it within its budget (exit 2, run eco2-1), so it stands apart as equivalence-case-gate-2.2, a listed miss, and
-# the netlist bench (eco-netlist-bench) finds it. 2.1's netlist with bit 0 moved to 0x05 differs only after a slip,
-# which takes two epochs of one channel, and held_lock exchanged with the slip term only for a disabled channel with
-# a slip, which no state reached from reset holds; the proof gave no verdict on them either
-ECO_EQUIVALENCE_CASES := release-2.1
-.PHONY: equivalence-cases-2.2
-equivalence-cases-2.2: $(ECO)/final/final.def $(FILL)/final/final.def build/revision-2.2/src/design.json
-	@mkdir -p $(ECO)/equivalence-cases
-	@for case in $(ECO_EQUIVALENCE_CASES); do \
-	  if [ $$case = release-2.1 ]; then cp $(FILL)/final/final.v $(ECO)/equivalence-cases/case.v; \
-	  else sed -f $$case $(ECO)/final/final.v > $(ECO)/equivalence-cases/case.v; fi; \
-	  if cmp -s $(ECO)/equivalence-cases/case.v $(ECO)/final/final.v; then echo "$$case: changes nothing"; exit 1; fi; \
-	  $(EQUIVALENCE) $(ECO)/equivalence-cases/case.v $(BUILD)/synth/stages $(ECO)/equivalence-cases/run \
-	    $(addprefix build/revision-2.2/src/,$(RTL_FILES)) > $(ECO)/equivalence-cases/$$(basename $$case).log 2>&1; \
-	  status=$$?; tail -n 1 $(ECO)/equivalence-cases/$$(basename $$case).log; \
-	  if [ $$status -eq 1 ]; then echo "$$case: fails as it must"; \
-	  else echo "$$case: status $$status, no difference found"; exit 1; fi; \
-	done
-
-.PHONY: equivalence-case-gate-2.2
-equivalence-case-gate-2.2: $(ECO)/final/final.def build/revision-2.2/src/design.json
-	$(MAKE) equivalence-cases-2.2 ECO_EQUIVALENCE_CASES=tests/cases/eco_gate_inputs_exchanged.sed
-
-# the 2.2 bench on the routed 2.2 netlist in the runs that meet the lock rule, which must pass, and on the netlist
-# with the spare o21ai's A1 and B1 exchanged, which must fail
-ECO_NETLIST_RUNS := loop slip config
-ECO_NETLIST_SIM = $(SIMULATE) $(1)/$(3).log cpt_tb -DFUNCTIONAL $(CELL_MODELS) $(SRAM_MODELS) $(filter %_pkg.sv,$(RTL_FILES)) \
-  $(2) build/revision-2.2/src/tb/cpt_model_pkg.sv build/revision-2.2/src/tb/cpt_tb.sv +test=$(3) +period_ns=7.6368
-
-.PHONY: eco-netlist-bench eco-netlist-bench-cases
-eco-netlist-bench: $(ECO)/final/final.def build/revision-2.2/src/design.json
-	@status=0; for run in $(ECO_NETLIST_RUNS); do \
-	  $(call ECO_NETLIST_SIM,$(CHECKS)/eco-netlist,$(ECO)/final/final.v,$$run) > /dev/null; \
-	  result=$$(grep -E '^BENCH (PASS|FAIL)' $(CHECKS)/eco-netlist/$$run.log | tail -n 1); \
-	  printf '%-8s %s\n' $$run "$${result:-no result}"; \
-	  [ "$$result" = "BENCH PASS" ] || status=1; \
-	done; exit $$status
-
-eco-netlist-bench-cases: $(ECO)/final/final.def build/revision-2.2/src/design.json
-	@mkdir -p $(CHECKS)/eco-netlist/case
-	@sed -f tests/cases/eco_gate_inputs_exchanged.sed $(ECO)/final/final.v > $(CHECKS)/eco-netlist/case/netlist.v
-	@if cmp -s $(ECO)/final/final.v $(CHECKS)/eco-netlist/case/netlist.v; then echo "the case changes nothing"; exit 1; fi
-	@failed=0; for run in $(ECO_NETLIST_RUNS); do \
-	  $(call ECO_NETLIST_SIM,$(CHECKS)/eco-netlist/case,$(CHECKS)/eco-netlist/case/netlist.v,$$run) > /dev/null; \
-	  if grep -q '^BENCH FAIL' $(CHECKS)/eco-netlist/case/$$run.log; then \
-	    failed=1; echo "o21ai inputs exchanged: run $$run fails as it must"; grep '^BENCH FAIL' $(CHECKS)/eco-netlist/case/$$run.log | head -n 2; \
-	  elif ! grep -q '^BENCH PASS' $(CHECKS)/eco-netlist/case/$$run.log; then \
-	    echo "o21ai inputs exchanged: run $$run did not run"; exit 1; \
-	  fi; \
-	done; \
-	[ $$failed = 1 ] || { echo "o21ai inputs exchanged: passed the netlist bench, but must fail it"; exit 1; }
-
-report-final-2.2: $(ECO)/route/mixed_fast.spef
-	$(MAKE) report-final REPORT_DB=$(ECO)/final/final.odb SIGNOFF_DIR=build/signoff/cpt_2_2 \
-	  FINAL_REPORTS=$(ECO)/reports/final-unfilled
-	$(MAKE) report-final REPORT_DB=$(ECO)/final/final.odb REPORT_SPEF_slow=$(ECO)/route/final_slow.spef \
-	  REPORT_SPEF_fast=$(ECO)/route/final_fast.spef FINAL_REPORTS=$(ECO)/reports/final
-	$(MAKE) report-final REPORT_DB=$(ECO)/final/final.odb REPORT_SPEF_fast=$(ECO)/route/mixed_fast.spef \
-	  REPORT_CORNERS=fast FINAL_REPORTS=$(ECO)/reports/final-mixed
-
-POWER_WINDOWS_2_2 := $(addprefix power-2.2-,busy idle frame)
-.PHONY: report-final-2.2 power-windows-2.2 $(POWER_WINDOWS_2_2) gating-2.2 power-fill-2.2 check-fill-timing-2.2 density-sweep-2.2
-power-windows-2.2: $(POWER_WINDOWS_2_2)
-$(POWER_WINDOWS_2_2): power-2.2-%:
-	signoff run signoff/cpt_2_2_power_$*.toml -j 4 --only bench,size,placement,slack,power,goals --out build/signoff-2.2-power-$* \
-	  > build/signoff-2.2-power-$*.log 2>&1; status=$$?; tail -n 3 build/signoff-2.2-power-$*.log; exit $$status
-
-gating-2.2:
-	$(MAKE) gating GATING=build/gating-2.2 GATING_NETLIST=$(ECO)/final/final.v GATING_SIGNOFF=build/signoff-2.2-power-idle \
-	  REVISION_SOURCE=build/revision-2.2/src
-
-power-fill-2.2: $(ECO)/route/final.spef flow/power_fill.tcl
-	@mkdir -p $(ECO)/reports/power
-	for window in idle busy; do \
-	  $(call POWER_FILL,$${window},$(ECO)/route/final.spef,fill,$(ECO),2.2); \
-	  $(call POWER_FILL,$${window},build/signoff-2.2-power-$${window}/parasitics/typ_1p20V_25C.spef,signoff,$(ECO),2.2); \
-	done
-	cat $(ECO)/reports/power/*.txt
-
-check-fill-timing-2.2:
-	python3 scripts/check_fill_timing.py --pending signoff/pending --config signoff/cpt_2_2.toml \
-	  --windows idle=signoff/cpt_2_2_power_idle.toml busy=signoff/cpt_2_2_power_busy.toml \
-	  --reports $(ECO)/reports --timing $(ECO)/hold
-
-density-sweep-2.2: $(ECO)/final/final.gds scripts/density_sweep.py
-	@mkdir -p $(CHECKS)/density
-	$(PYTHON_EXE) scripts/density_sweep.py $< --threads 8 --must-pass Metal1 Metal2 Metal3 Metal4 Metal5 | \
-	  tee $(CHECKS)/density/sweep-2.2.txt
-
-# make signoff: every release rebuilt, checked and signed off
+# make signoff: the release rebuilt, checked and signed off at both grades
 include mk/signoff.mk
 
 # the spare cells of the latest release by cluster, free and used (doc/integration.rst, "Layout revision and spare
-# cells"); runs/spares.tsv is this report of release 2.2
+# cells"); runs/spares.tsv is this report of the latest release
 .PHONY: spare-inventory
-spare-inventory: $(ECO)/final/final.def flow/spare_inventory.tcl
-	@mkdir -p $(ECO)/reports
-	LAYOUT_DB=$(ECO)/final/final.odb REPORT=$(ECO)/reports/spares.tsv $(LAYOUT) flow/spare_inventory.tcl \
-	  > $(ECO)/reports/spares.log 2>&1 || { tail -n 5 $(ECO)/reports/spares.log; exit 1; }
-	grep '^spare inventory:' $(ECO)/reports/spares.log
+spare-inventory: $(FILL)/final/final.def flow/spare_inventory.tcl
+	@mkdir -p $(FILL)/reports
+	LAYOUT_DB=$(FILL)/final/final.odb REPORT=$(FILL)/reports/spares.tsv $(LAYOUT) flow/spare_inventory.tcl \
+	  > $(FILL)/reports/spares.log 2>&1 || { tail -n 5 $(FILL)/reports/spares.log; exit 1; }
+	grep '^spare inventory:' $(FILL)/reports/spares.log

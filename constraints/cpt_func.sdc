@@ -1,5 +1,10 @@
 # clocks
-create_clock -name clk_core -period 7.6368 [get_ports clk_core]
+# the core clock's period: the 147.312 MHz speed grade (6.7883 ns) unless a sign-off mode sets
+# core_period_ns, as the 130.944 MHz configuration does (7.6368 ns)
+if {![info exists core_period_ns]} {
+  set core_period_ns 6.7883
+}
+create_clock -name clk_core -period $core_period_ns [get_ports clk_core]
 create_clock -name clk_fabric -period 20.0 [get_ports clk_fabric]
 set_clock_uncertainty -setup 0.23 [get_clocks clk_core]
 set_clock_uncertainty -setup 0.40 [get_clocks clk_fabric]
@@ -71,7 +76,7 @@ set_output_delay {*}$fabric_outside -max 9.0 $ahb_outputs
 # resets
 # rst_core_n is asserted asynchronously and only reaches its two-stage synchronizer here, so it has
 # no input delay. Its wire is bounded to one core period and its removal check is not timed.
-set_max_delay 7.6368 -ignore_clock_latency -from [get_ports rst_core_n]
+set_max_delay $core_period_ns -ignore_clock_latency -from [get_ports rst_core_n]
 # the synchronizer absorbs the release, so the raw reset has no hold requirement
 set_false_path -hold -from [get_ports rst_core_n]
 # rst_fabric_n is the fabric side's asynchronous reset, bounded to one fabric period like rst_core_n
@@ -82,9 +87,9 @@ set_false_path -hold -from [get_ports rst_fabric_n]
 # clock domain crossing
 # the AHB bridge hands words across with synchronized handshakes. Each crossing path is bounded to
 # one core period, the shorter of the two, so that a held word settles before the far side samples it.
-set_max_delay 7.6368 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
+set_max_delay $core_period_ns -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
 # same bound for the fabric-to-core direction of the bridge
-set_max_delay 7.6368 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+set_max_delay $core_period_ns -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 # the clocks are asynchronous, so hold between them means nothing and the synchronizers take the metastability
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]
 # as above, fabric to core

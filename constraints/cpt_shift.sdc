@@ -60,10 +60,14 @@ set_false_path -hold -from [get_ports rst_fabric_n]
 
 # clock domain crossing
 # the AHB bridge hands words across with synchronized handshakes. Each crossing path keeps the
-# functional bound of one core period, so that shift timing never hides a longer bridge path.
-set_max_delay 7.6368 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
+# functional bound of one core period, so that shift timing never hides a longer bridge path. The
+# period is the speed grade's unless a sign-off mode sets core_period_ns.
+if {![info exists core_period_ns]} {
+  set core_period_ns 6.7883
+}
+set_max_delay $core_period_ns -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
 # same bound for the fabric-to-core direction of the bridge
-set_max_delay 7.6368 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+set_max_delay $core_period_ns -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 # the clocks are asynchronous, so hold between them means nothing and the synchronizers take the metastability
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]
 # as above, fabric to core

@@ -552,7 +552,7 @@ read_sdc constraints/cpt_func.sdc
 unset_case_analysis [get_ports {scan_en scan_mode}]
 estimate_parasitics -placement
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # repair may take a port buffer out again, so a port that meets logic gets one back

@@ -24,7 +24,7 @@ fcopy $input $output
 close $input
 close $output
 
-read_db $stage/revision.odb
+read_db $stage/start.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_spef $stage/guard_slow.spef

@@ -3,9 +3,9 @@ source flow/libraries.tcl
 set build $::env(BUILD_DIR)
 set_thread_count $thread_count
 
-# the metal revision's routed database and the fill that flow/fill.drc drew for it, as the database's
+# the flow's routed database and the fill that flow/fill.drc drew for it, as the database's
 # fill shapes, so that the DEF, the GDS streamed from it and the sign-off's routing trace all hold them
-read_db $build/revision/revision.odb
+read_db $build/start/start.odb
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]

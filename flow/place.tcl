@@ -115,7 +115,7 @@ global_placement -incremental -density $place_density -timing_driven
 
 estimate_parasitics -placement
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 improve_placement
 check_placement

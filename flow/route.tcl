@@ -27,7 +27,7 @@ report_timing_summary global_route $build/route/timing_global.txt
 # repair on the global routes, both corners
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 set overflow [route_overflow {global_route -end_incremental} $build/route/overflow_repaired.txt]

@@ -46,11 +46,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# the aim is 0.05 ns as the sign-off reads hold, and 0.01 ns for the new nets, which the repair sees
-# only as placement estimates: these came within 0.002 ns of their extraction on the 1.0 RTL. Each
-# repair leaves 0.1 ns of setup on its path.
+# the aim is 0.07 ns: the goal of 0.05 ns as the sign-off reads hold, 0.01 ns for the new nets, which
+# the repair sees only as placement estimates (these came within 0.002 ns of their extraction on the
+# 1.0 RTL), and 0.01 ns that the final extraction took in the first build at 6.7883 ns. Each repair
+# leaves 0.1 ns of setup on its path.
 global_route -start_incremental
-repair_timing -hold -hold_margin 0.06 -setup_margin 0.1 {*}[hold_repair_options]
+repair_timing -hold -hold_margin 0.07 -setup_margin 0.1 {*}[hold_repair_options]
 foreach inst $held {
   $inst setDoNotTouch 0
 }

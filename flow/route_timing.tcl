@@ -10,8 +10,12 @@ read_db $build/final/final.odb
 set ::clock_tree_built 1
 source $platform/setRC.tcl
 read_spef $build/route/final.spef
+if {[info exists ::env(CORE_PERIOD_NS)]} {
+  set core_period_ns $::env(CORE_PERIOD_NS)
+}
 read_sdc constraints/cpt_func.sdc
-report_timing_summary route $build/route/timing.txt
+set timing_name [expr {[info exists ::env(TIMING_NAME)] ? $::env(TIMING_NAME) : "timing"}]
+report_timing_summary route $build/route/$timing_name.txt
 report_clock_arrivals $build/route/clock_arrivals.txt [sram_clock_pin_names]
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -scenes slow
 report_checks -path_delay min -group_path_count 5 -scenes fast

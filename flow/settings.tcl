@@ -28,6 +28,8 @@ set macro_strap_pitch 15.12
 # placement
 set thread_count 8
 set sram_clock_lead 1.0
+# setup repair aims past the fill's cost, which took 0.16 ns of setup slack from the routed layout in release 2.1
+set setup_margin 0.2
 set place_density 0.70
 set dont_use_cells {sg13g2_slgcp_1 sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*
   sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}

@@ -41,6 +41,11 @@ def goal(path, figure):
     for entry in config.get("goal", []):
         if entry.get("figure") == figure:
             return entry
+    for included in config.get("include", []):
+        try:
+            return goal(included, figure)
+        except SystemExit:
+            continue
     sys.exit(f"fill timing: {path} has no goal on {figure}")
 
 

@@ -8,7 +8,7 @@ import re
 import subprocess
 import sys
 
-MODES = {"func": "timing.txt", "shift": "timing_shift.txt"}
+MODES = {"func": "timing.txt", "func_130": "timing_130.txt", "shift": "timing_shift.txt"}
 CORNERS = ["slow", "fast"]
 CHECKS = ["setup", "hold"]
 SDC_COMMANDS = {

@@ -1,7 +1,7 @@
 #!/usr/bin/env tclsh
-# usage: handoff_sdc.tcl MODE_SDC ARRIVALS OUTPUT
+# usage: handoff_sdc.tcl MODE_SDC ARRIVALS OUTPUT ?CORE_PERIOD_NS?
 
-lassign $argv sdc_file arrivals_file output_file
+lassign $argv sdc_file arrivals_file output_file core_period
 set source [open $sdc_file]
 set text [read $source]
 close $source
@@ -124,6 +124,9 @@ foreach command $object_commands {
 interp alias $sdc at_mean_arrival {} at_mean_arrival
 interp alias $sdc source {} helper
 $sdc eval {set ::clock_tree_built 1}
+if {$core_period ne ""} {
+  $sdc eval [list set core_period_ns $core_period]
+}
 
 # statements in order, comments and single blank lines kept
 set statement ""

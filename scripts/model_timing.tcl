@@ -42,7 +42,9 @@ if {$view eq "flat"} {
 }
 
 # every port against the clock edge at the port, with ideal input edges and the hand-off load
-set period [expr {$mode eq "func" ? 7.6368 : 40.0}]
+# the speed grade's core period, as the hand-off SDC of mode func gives it
+set core_period 6.7883
+set period [expr {$mode eq "func" ? $core_period : 40.0}]
 create_clock -name clk_core -period $period [get_ports clk_core]
 create_clock -name clk_fabric -period [expr {$mode eq "func" ? 20.0 : 40.0}] [get_ports clk_fabric]
 set_propagated_clock [all_clocks]
@@ -55,8 +57,8 @@ set_output_delay -clock clk_core 0.0 [get_ports $core_outputs]
 set_input_delay -clock clk_fabric 0.0 [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*]
   ahb_hburst[*] ahb_hprot[*] ahb_hmastlock ahb_hready ahb_hwdata[*]}]
 set_output_delay -clock clk_fabric 0.0 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
-set_max_delay 7.6368 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
-set_max_delay 7.6368 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]
 set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 

@@ -1,24 +1,34 @@
 include = ["signoff/cpt.limits.toml", "signoff/cpt_block.toml"]
-# the RTL and testbench with ID[7:0] at the layout revision that the flow ties in (flow/revision.patch),
-# and that copy synthesized; make revision-source and revision-synth build them
+# release 3.0 at the specification's 130.944 MHz: the same copy, netlist and layout as signoff/cpt147.toml, with the
+# core clock's period set to 7.6368 ns in both modes
 design = "build/revision/src/design.json"
 patience = 3
 
 [files]
 synth = "build/revision/synth/synth.v"
-def = "build/flow/final/final.def"
-gds = "build/flow/final/final.gds"
+def = "build/fill/final/final.def"
+gds = "build/fill/final/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cpt_func.sdc"]
+vars = { core_period_ns = "7.6368" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cpt_shift.sdc"]
+vars = { core_period_ns = "7.6368" }
 
 [decks]
 extra_rules = false
 
-# release 2.0: hold closed in the flow on the sign-off's extraction, to the margin the block keeps for the top
+# hold of at least 0.05 ns on the sign-off's extraction, the margin the block keeps for the top
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.05
 
-# close and equal lag powers, each peak checked on the record frames, against the committed reference model, whose lock rule is release 2.0's
+# close and equal lag powers, each peak checked on the record frames, against the copy's reference model
 [[extra_bench]]
 top = "peak_tb"
-files = ["tb/cpt_model_pkg.sv", "tests/peak_scenes_pkg.sv", "tests/peak_tb.sv"]
+files = ["build/revision/src/tb/cpt_model_pkg.sv", "tests/peak_scenes_pkg.sv", "tests/peak_tb.sv"]
 plusargs = ["+test=margins", "+test=ties"]

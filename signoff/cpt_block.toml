@@ -1,13 +1,5 @@
-# what every sign-off configuration of the block shares: modes, port drivers and budgets, macros, the
+# what every sign-off configuration of the block shares: port drivers and budgets, macros, the
 # scan that layout inserts, crossings, the peak bench and the AHB inputs that the slave ignores
-[[mode]]
-name = "func"
-sdc = ["constraints/cpt_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/cpt_shift.sdc"]
-
 # drivers and loads at every port, as doc/plan.rst gives them
 [[timing.port]]
 name = "*"

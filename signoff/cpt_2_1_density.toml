@@ -1,4 +1,0 @@
-include = ["signoff/cpt.limits.toml", "signoff/cpt_2_1.toml"]
-
-[decks]
-density = true

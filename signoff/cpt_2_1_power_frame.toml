@@ -1,7 +1,0 @@
-include = ["signoff/cpt.limits.toml", "signoff/cpt_2_1.toml"]
-
-# the complete power frame that follows the last dump of the workload run
-[power]
-workload = "test=workload"
-from_ns = 37900
-to_ns = 43650

@@ -1,4 +1,0 @@
-include = ["signoff/cpt.limits.toml", "signoff/cpt.toml"]
-
-[decks]
-density = true

@@ -1,20 +1,0 @@
-include = ["signoff/cpt.limits.toml", "signoff/cpt_block.toml"]
-name = "cpt_extra_rules"
-# signoff/cpt.toml with the kit's extra DRC rules, run on its own with --only drc
-# the RTL and testbench with ID[7:0] at the layout revision that the flow ties in (flow/revision.patch),
-# and that copy synthesized; make revision-source and revision-synth build them
-design = "build/revision/src/design.json"
-patience = 3
-
-[files]
-synth = "build/revision/synth/synth.v"
-def = "build/flow/final/final.def"
-gds = "build/flow/final/final.gds"
-
-[decks]
-extra_rules = true
-
-# release 2.0: hold closed in the flow on the sign-off's extraction, to the margin the block keeps for the top
-[[goal]]
-figure = "hold_slack_ns"
-min = 0.05
