@@ -53,7 +53,7 @@ $(eval $(call step,check-xreset,check-xreset))
 $(eval $(call step,revision-synth,revision-synth,sources))
 
 # the flow, the fill and the views
-$(eval $(call step,flow,route))
+$(eval $(call step,flow,route,sources))
 $(eval $(call step,gds,gds,flow))
 $(eval $(call step,fill,fill,flow))
 $(eval $(call step,fill-timing,fill-timing,fill))
