@@ -474,7 +474,7 @@ SIGNOFF_RUN = signoff run signoff/cpt147.toml -j 8
 ci:
 	$(MAKE) revision-source
 	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out build/signoff-ci
-	$(MAKE) lockstep lockstep-cases peak-bench peak-bench-cases
+	$(MAKE) lockstep lockstep-cases peak-bench peak-bench-cases lock-bench
 	$(MAKE) route check-flow check-flow-cases check-floorplan check-floorplan-cases
 	$(SIGNOFF_RUN) --early $(BUILD)/place/place.def --out build/signoff-early
 	$(MAKE) fill equivalence equivalence-case
@@ -501,6 +501,12 @@ check-pins-cases: $(FILL)/views/cpt.lef
 	    echo "$$case: the check did not run"; exit 1; \
 	  fi; \
 	done
+
+# the testbench on the RTL copy, which must pass every run, and on the copy with the ID patch but without the lock
+# rule's RTL line, which must fail on the lock bit alone
+.PHONY: lock-bench
+lock-bench: $(REVISION_PATCHES) tests/lock_bench.sh tests/lock_probe.sv
+	tests/lock_bench.sh -o build/lock-bench
 
 .PHONY: bench ci signoff
 
