@@ -477,7 +477,7 @@ ci:
 	$(MAKE) lockstep lockstep-cases peak-bench peak-bench-cases lock-bench
 	$(MAKE) route check-flow check-flow-cases check-floorplan check-floorplan-cases
 	$(SIGNOFF_RUN) --early $(BUILD)/place/place.def --out build/signoff-early
-	$(MAKE) fill equivalence equivalence-case
+	$(MAKE) fill fill-timing equivalence equivalence-case
 	$(MAKE) check-xreset check-xreset-cases check-scan check-scan-cases report-regfile report-clock-tree
 	$(MAKE) check-handoff check-handoff-cases check-abstract check-abstract-cases check-pins check-pins-cases
 
