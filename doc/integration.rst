@@ -2,16 +2,14 @@
 Integration notes
 =================
 
-``cpt`` is delivered as one flat hard macro. Release 2.2 is the current one: ``make eco views-2.2`` builds its layout
-and views from release 2.1's routed and filled database into ``build/eco/final/`` and ``build/eco/views/``. ``make
-fill views-2.1`` builds release 2.1's from release 2.0's routed database into ``build/fill/final/`` and
-``build/fill/views/``, ``make views`` release 2.0's views from the flow's routed database into ``build/flow/views/``,
-and ``make gds`` its layout. None of them is committed, and the run records in ``runs/`` name the layout they come
-from. Releases 2.1 and 2.2 are metal-only changes, with the cells, places, clock tree, pins and abstract of 2.0
-(``make check-abstract-unchanged`` compares the three LEF files byte for byte). Release 2.0 keeps the outline, pins and
-pin order of releases 1.0 and 1.1, so a top that was placed against them takes 2.0, 2.1 or 2.2 without moving the
-block. Release 1.1's views are built by ``make eco eco-views`` at commit 14d3163, release 1.0's by ``make views``
-there.
+``cpt`` is delivered as one flat hard macro. Release 3.0 is the current one, a speed grade of release 2.2's function
+for a core clock of 147.312 MHz, also signed off at 130.944 MHz: ``make fill views`` builds its layout and views into
+``build/fill/final/`` and ``build/fill/views/``. None of them is committed, and the run records in ``runs/`` name the
+layout they come from. Release 3.0 is a new full build in release 2.2's outline, keep-out and pins, so a top that was
+placed against releases 1.0 to 2.2 takes it without moving the block (``make check-pins`` compares every pin's name,
+direction, layer and shape, and the size, with release 2.2's abstract). Releases 2.0 to 2.2 are rebuilt by ``make
+signoff`` at commit f980852 (their views by ``make views``, ``make fill views-2.1`` and ``make eco views-2.2`` there),
+and releases 1.0 and 1.1 at commit 14d3163.
 
 .. list-table::
    :header-rows: 1
@@ -20,10 +18,9 @@ there.
      - File
      - Notes
    * - Layout
-     - ``build/eco/final/final.gds`` (2.2), ``build/fill/final/final.gds`` (2.1), ``build/flow/final/final.gds``
-       (2.0)
-     - cells and SRAMs streamed from the kit's GDS; pins and labels on the kit's pin datatypes; the metal fill of 2.1
-       and 2.2 on datatype 22 in the top cell
+     - ``build/fill/final/final.gds``
+     - cells and SRAMs streamed from the kit's GDS; pins and labels on the kit's pin datatypes; the metal fill on
+       datatype 22 in the top cell
    * - Abstract
      - ``cpt.lef``
      - 2559.36 x 1708.56 um, CLASS BLOCK; the OVERLAP shape is the die less the keep-out; obstructions on Metal1 to
@@ -38,10 +35,31 @@ there.
    * - Parasitics
      - ``cpt.spef``
      - the routed layout's extraction, the one that the flow's final timing and the timing models read; its rules
-       have one corner, so it serves both. For 2.1 and 2.2 it holds the fill as grounded metal (`Fill and density`_)
+       have one corner, so it serves both. It holds the fill as grounded metal (`Fill and density`_)
    * - Constraints
-     - ``cpt_func.sdc``, ``cpt_shift.sdc``
-     - the block's modes in plain SDC, with every value resolved on the routed layout
+     - ``cpt_func.sdc``, ``cpt_func_130.sdc``, ``cpt_shift.sdc``
+     - the block's modes in plain SDC, with every value resolved on the routed layout: ``func`` at 147.312 MHz and at
+       130.944 MHz, and ``shift``
+
+Release 3.0 against 2.2
+=======================
+
+Release 3.0 is a speed grade: the same function as release 2.2, built anew for a core clock of up to 147.312 MHz, and
+signed off at 147.312 MHz (``signoff/cpt147.toml``) and at 130.944 MHz (``signoff/cpt.toml``). What an integrator sees
+change from 2.2:
+
+- ``ID`` reads 0x43505406. The lock rule, the record layout, the AHB map, the ports and their timing budgets in ns are
+  as in 2.2.
+- Every latency in cycles is 2.2's: the carrier leaves 18 cycles after the channel's last lag is accepted (122.2 ns at
+  147.312 MHz, 137.5 ns at 130.944 MHz), a dump takes 384 cycles at four lanes, and the AHB side, which runs on
+  ``clk_fabric``, is unchanged.
+- The abstract keeps 2.2's outline, keep-out, pins, pin layers and pin shapes (``make check-pins``), so a top placed
+  against 2.2 takes 3.0 in place. It differs from 2.2's LEF only in the pins' antenna figures, which follow the new
+  netlist. The GDS, netlist, SPEF and both timing models are new files. The timing models are written for mode ``func``
+  at 147.312 MHz, and ``cpt_func_130.sdc`` gives the constraints of the 130.944 MHz grade, which differ from
+  ``cpt_func.sdc`` only in the core period and in the bridge's and the core reset's bounds of one core period.
+- Power rises with the clock. `Power`_ gives the windows at both grades.
+- The spare clusters are placed anew, and every spare cell of 3.0 is free (`Layout revision and spare cells`_).
 
 Release 2.2 against 2.1
 =======================
@@ -101,43 +119,45 @@ Power
 
 Power comes from the sign-off's power check (mode ``func``, the typical corner at 1.20 V and 25 C, clocks at their
 specified periods, activity of a zero-delay simulation of the final netlist, so glitch power is not included). On the
-whole workload run (``test=workload``, 47,973 ns), whose 12 dumps come back to back so that the lanes work for 35 of
-its 48 us, release 2.0 draws 113.0 mW (1.0: 124.2 mW, 1.1: 124.4 mW). In flight the lanes work 384 of the 130,944 cycles
-of a 1 ms epoch, so the block's power is given by windows of the bench runs, each a configuration of its own that
-includes ``signoff/cpt.toml`` and adds a ``[power]`` window (``make -j 3 power-windows``, output in
-``build/signoff-power-WINDOW``).
+whole workload run, whose 12 dumps come back to back so that the lanes work for most of it, release 3.0 draws
+124.3 mW at 147.312 MHz and 112.2 mW at 130.944 MHz (release 2.0: 113.0 mW). In flight the lanes work 384 cycles of a
+1 ms epoch, so the block's power is given by windows of the bench runs, each a configuration of its own that adds a
+``[power]`` window: ``signoff/cpt147_power_*.toml`` at 147.312 MHz, whose workloads run the bench at 6.7883 ns, and
+``signoff/cpt_power_*.toml`` at 130.944 MHz (``make -j 3 power-windows``, output in ``build/signoff-power147-WINDOW``
+and ``build/signoff-power-WINDOW``). At 6.7883 ns the start-up's AHB accesses, which run on the 20 ns fabric clock,
+take more core cycles, so the dumps start 35 cycles later and the speed grade's windows are placed on the same events.
 
-.. list-table:: Power in windows of the bench runs, release 2.0 (mW; release 1.1 in brackets, runs/signoff-5.rst)
+.. list-table:: Power in windows of the bench runs, release 3.0 at 147.312 MHz (at 130.944 MHz in brackets), mW (signoff-13)
    :header-rows: 1
 
    * - Window
-     - Run and time (ns)
+     - Run and time (ns) at 147.312 MHz
      - Macros
      - Flip-flops
      - Clock tree and gates
      - Combinational
      - Total
    * - dumps
-     - ``test=workload``, 5,385.3 to 34,783.9
-     - 66.17 (66.17)
-     - 46.30 (54.46)
-     - 17.61 (16.54)
-     - 23.03 (22.37)
-     - 153.11 (159.54)
+     - ``test=workload``, 5,024.9 to 31,159.3
+     - 74.44 (66.17)
+     - 51.74 (46.02)
+     - 19.13 (17.02)
+     - 25.69 (22.84)
+     - 171.00 (152.05)
    * - between dumps
-     - ``test=power``, 27,300 to 34,300
-     - 0.70 (0.70)
-     - 2.40 (24.97)
-     - 3.52 (10.97)
+     - ``test=power``, 24,520 to 30,741
+     - 0.79 (0.70)
+     - 2.67 (2.40)
+     - 3.78 (3.37)
      - 0.01 (0.01)
-     - 6.63 (36.65)
+     - 7.25 (6.48)
    * - power frame
-     - ``test=workload``, 37,900 to 43,650
-     - 10.09 (10.09)
-     - 6.78 (25.23)
-     - 5.35 (10.97)
-     - 1.39 (1.47)
-     - 23.61 (47.75)
+     - ``test=workload``, 33,928.9 to 39,040.3
+     - 11.35 (10.09)
+     - 7.59 (6.77)
+     - 5.67 (5.06)
+     - 1.54 (1.37)
+     - 26.15 (23.29)
 
 The dump window runs from the first beat of the second dump to that of the twelfth. It holds ten dumps of 385 cycles,
 because the testbench leaves one cycle between dumps, and each carries the loop updates, carriers, aiding transfers and
@@ -149,16 +169,19 @@ tree, the 484 flip-flops that stay on the free clock (the correlator and direct-
 samples, the bridge, the AHB slave and the reset synchronizers; doc/plan.rst, "Clock gating"), the 142 gates' own
 clock pins and the SRAM macros' idle clock pins.
 
-At a 1 ms epoch the lanes work d = 384 / 130,944 = 0.293% of the cycles, and the average power is
+At a 1 ms epoch the lanes work d = 384 / 147,312 = 0.261% of the cycles at 147.312 MHz (384 / 130,944 = 0.293% at
+130.944 MHz), and the average power is
 
 ::
 
-    P = d x P_dumps + (1 - d) x P_between = 0.00293 x 153.11 + 0.99707 x 6.63 = 7.06 mW
+    P = d x P_dumps + (1 - d) x P_between = 0.00261 x 171.00 + 0.99739 x 7.25 = 7.68 mW   (147.312 MHz)
+    P = 0.00293 x 152.05 + 0.99707 x 6.48 = 6.91 mW                                     (130.944 MHz)
 
-against 37.0 mW for releases 1.0 and 1.1. The project's target for release 2.0 is at most 12 mW, held by two goals of
-the window configurations: at most 159.5 mW over dumps (1.1's figure) and at most 11.56 mW between them, which
-together give 12 mW at most. The work that every epoch adds outside the lanes (32 loop updates with their carriers and
-aiding, and one record frame) is counted with the dumps. A complete power frame adds 17.0 mW above the idle level for
+against 7.06 mW for release 2.0 and 37.0 mW for releases 1.0 and 1.1. The project's target is at most 12 mW, held by two goals of the window
+configurations: at most 159.5 mW over dumps (1.1's figure) and at most 11.56 mW between them at 130.944 MHz, and at
+147.312 MHz the dumps goal scaled by the clock ratio, 179.4 mW, with 11.56 mW between dumps, which together give
+12 mW at most. The work that every epoch adds outside the lanes (32 loop updates with their carriers and
+aiding, and one record frame) is counted with the dumps. In release 2.0 a complete power frame added 17.0 mW above the idle level for
 its 770 cycles, so power frames every N epochs add 0.100 / N mW more; waveform frames, sent only on request, were not
 measured. Over dumps the gated tree costs more clock power than release 1.1's, since the inverter chains that balance
 the gates' subtrees switch with them, and the flip-flops cost less, since the units' registers stop between channels.
@@ -355,41 +378,25 @@ them but not the arrays.
 Layout revision and spare cells
 ===============================
 
-``ID[7:0]`` gives the layout revision (0x03 for release 2.0, 0x04 for release 2.1, 0x05 for release 2.2). Each bit comes from its own pair of tie cells
-(``revision_high_N`` and ``revision_low_N``) through a mux (``revision_mux_N``) in front of the response register, so
-a later revision changes only Metal1 to Metal3 and their vias near the pair. The flow places them (doc/plan.rst,
-"Revision, spares and hold in the flow").
+``ID[7:0]`` gives the layout revision (0x03 for release 2.0, 0x04 for release 2.1, 0x05 for release 2.2, 0x06 for
+release 3.0). Each bit comes from its own pair of tie cells (``revision_high_N`` and ``revision_low_N``) through a mux
+(``revision_mux_N``) in front of the response register, so a later revision changes only Metal1 to Metal3 and their
+vias near the pair. The flow places them (doc/plan.rst, "Revision, spares and hold in the flow").
 
-Release 2.0 carries 70 clusters of spare cells for later metal-only fixes, 1,260 cells in all, named
-``spare_C_CELL_N``, with the count and mix derived by the flow from 2.0's 98,577 design cells. Each cluster holds three
+Release 3.0 carries 72 clusters of spare cells for later metal-only fixes, 1,296 cells in all, named
+``spare_C_CELL_N``, with the count and mix derived by the flow from 3.0's 100,215 design cells. Each cluster holds three
 ``sg13g2_inv_1``, two ``sg13g2_a22oi_1``, one each of ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_o21ai_1``,
 ``sg13g2_a21oi_1``, ``sg13g2_xnor2_1``, ``sg13g2_mux2_1``, ``sg13g2_buf_4`` and ``sg13g2_sdfrbpq_1``, one
-``sg13g2_tiehi``, and four ``sg13g2_tielo`` that tie every input low. 62 clusters stand in proportion to the logic of
-each of 8 x 6 tiles of the core, at the tile's cell centroid, and 8 around the loop-state register file. Their outputs
+``sg13g2_tiehi``, and four ``sg13g2_tielo`` that tie every input low. The clusters stand in proportion to the logic of
+each of 8 x 6 tiles of the core, at the tile's cell centroid, and around the loop-state register file. Their outputs
 are open, the spare flops' clocks are tied low and they are on no scan chain. To use a spare, disconnect its input
 from the tie cell, connect it and its output by metal, and keep the cluster's other inputs tied.
 
-.. list-table:: Spare cells used after release 2.2
-   :header-rows: 1
-
-   * - Release
-     - Cluster, place (um)
-     - Cells
-     - Use
-   * - 2.1
-     - 58, (2,427, 442)
-     - ``spare_58_buf_4_0``
-     - drives the far sinks of ``net4093`` (doc/plan.rst, "Layout revision 0x04")
-   * - 2.2
-     - 59, (1,694, 1,019)
-     - ``spare_59_o21ai_1_0``, ``spare_59_inv_1_0``
-     - the lock rule at the loop filter's merge (doc/plan.rst, "Lock after a slip")
-
-After release 2.2, 977 of the 980 spares (the logic cells, flops and ``tiehi`` of the 70 clusters) stay free, beside
-the 280 ``tielo`` cells that hold their inputs. ``make spare-inventory`` lists every cluster with its place, its free
-cells and its used ones, and ``runs/spares-2.2.tsv`` is that list for release 2.2, from which the next change starts.
-Cluster 59 still holds two inverters, two ``a22oi``, a ``nand2``, a ``nor2``, an ``a21oi``, an ``xnor2``, a ``mux2``, a
-``buf_4``, a scan flop and its ``tiehi``, and cluster 58 all but its ``buf_4``.
+Every one of 3.0's 1,008 spares (the logic cells, flops and ``tiehi`` of the 72 clusters) is free, beside the 288
+``tielo`` cells that hold their inputs. ``make spare-inventory`` lists every cluster with its place, its free cells and
+its used ones, and ``runs/spares-3.0.tsv`` is that list for release 3.0, from which the next change starts. Releases
+2.0 to 2.2 carried 70 clusters, of which 2.1 used one ``buf_4`` of cluster 58 and 2.2 an ``o21ai`` and an inverter of
+cluster 59 (``runs/spares-2.2.tsv``).
 
 Fill and density
 ================

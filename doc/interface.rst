@@ -19,8 +19,8 @@ Clocks and resets
    * - Port
      - Description
    * - ``clk_core``
-     - Core clock, 130.944 MHz. Every port except the AHB ports and ``clk_fabric``/``rst_fabric_n`` is sampled and
-       driven on its rising edge.
+     - Core clock, 130.944 MHz, or up to 147.312 MHz for release 3.0, the speed grade. Every port except the AHB
+       ports and ``clk_fabric``/``rst_fabric_n`` is sampled and driven on its rising edge.
    * - ``rst_core_n``
      - Core reset, active low. Asserted asynchronously, released through a two-stage synchronizer on ``clk_core``.
    * - ``clk_fabric``
@@ -374,7 +374,7 @@ state of the channel:
 
 A channel is locked only when its phase error is within the threshold and its cycle count was measured: when the unwrap
 flags a slip, the update's cycle count is the unwrap's prediction, so the update clears lock. This rule holds from
-release 2.2 (``ID`` 0x43505405). Releases up to 2.1 set ``lock'`` from the phase error alone and flag a record that
+release 2.2 (``ID`` 0x43505405) and in release 3.0 (0x43505406). Releases up to 2.1 set ``lock'`` from the phase error alone and flag a record that
 carries a slip as locked when its error is within the threshold.
 
 The residual phase wraps. Only the integrator and the frequency saturate. The frequency is in units of 2^-32 cycle per
@@ -448,7 +448,7 @@ crosses into the core domain.
      - ``ID``
      - RO
      - 0x435054nn
-     - [31:8] 0x435054, the block; [7:0] the layout revision (0x01 for release 1.0, 0x02 for release 1.1, 0x03 for release 2.0, 0x04 for release 2.1, 0x05 for release 2.2)
+     - [31:8] 0x435054, the block; [7:0] the layout revision (0x01 for release 1.0, 0x02 for release 1.1, 0x03 for release 2.0, 0x04 for release 2.1, 0x05 for release 2.2, 0x06 for release 3.0)
    * - 0x004
      - ``CTRL``
      - RW

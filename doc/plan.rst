@@ -21,7 +21,8 @@ Clocks, resets and modes
      - Setup / hold uncertainty
      - Domain
    * - ``clk_core``
-     - 7.6368 ns (130.944 MHz, eight times the 16.368 MHz front-end sample rate)
+     - 7.6368 ns (130.944 MHz, eight times the 16.368 MHz front-end sample rate); 6.7883 ns (147.312 MHz, nine times)
+       in the speed grade of release 3.0 (`Speed grade`_)
      - 0.23 / 0.05 ns
      - everything except the AHB side
    * - ``clk_fabric``

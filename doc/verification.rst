@@ -250,6 +250,33 @@ disabled channel with a committed lock of 1 in records and captures. The peak be
 in 2.2's sign-off, where its ``margins`` run has slips with small errors: with the committed model it failed on bit 44
 of a record, which is how the sign-off first showed that the extra bench needed the copy's model.
 
+Speed grade, release 3.0
+========================
+
+Release 3.0 builds release 2.2's function anew at 147.312 MHz, with the committed RTL unchanged (doc/plan.rst, "Speed
+grade"). The sign-off runs the testbench on the 3.0 copy, which carries the lock rule and ``ID`` 0x43505406
+(``eco/lock_rule.patch`` and ``flow/revision.patch``). ``make lock-bench`` (``tests/lock_bench.sh``, 2.2's bench
+check with 3.0's patches, in CI) runs every run on that copy, which passes, and on a copy with ``flow/revision.patch``
+alone, which fails ``loop``, ``slip`` and ``config`` on the lock bit and nothing else (25, 199 and 5 changed updates, as
+for 2.2). No latency moves, so the lockstep bench against release 1.0 compares every port as before, and the
+testbench's workload run gives a carrier latency of 18 cycles on the 3.0 copy. The bench runs at the design's 7.6368
+ns; the power windows of the speed grade run it at 6.7883 ns (``+period_ns``), which changes only when the AHB
+accesses of the start-up land against the dumps.
+
+The routed and filled netlist is proved equal to the 3.0 copy from reset (``make equivalence``), and revision bit 0
+on the other tie is found different (``make equivalence-case``). Beside it, the register-by-register proof (``make
+equivalence-paired``, paired registers) compares every register's next-state function with registers paired by name.
+It needs two preparations of the copies, which ``tools/equivalence_paired.sh`` makes: three registers that reset to 1
+sit on flops that only clear and hold the complement (``u_ahb.ahb_hreadyout``, ``u_downlink.a_beat[0]`` and
+``a_beat[2]``), and are taken as flops with a set, and the RTL register bits that synthesis dropped because nothing
+reads them are read as unknown in the reference. The proof passes on 3.0 (EQUIVALENT). Its bad input (``make
+equivalence-paired-case``, ``scripts/lock_gate_case.py``) exchanges two inputs of an ``o21ai`` in the data cone of the
+loop-state lock bit ``u_loop_filter.w0_data[78]``. The checker finds the difference at that register, and then gives
+no verdict: "registers do not pair one to one: u_loop_filter.w0_data[78]:data differs, with registers that no name
+pairs" (INCONCLUSIVE, exit 2). It reports a register difference as a fault only when the names pair every register,
+and in trials it did not pair the single-bit registers of the reference by name. The case is therefore a listed miss,
+outside CI and ``make signoff``; the lock bench shows the difference by simulation.
+
 Not covered
 ===========
 

@@ -297,6 +297,39 @@ the sign-off command's.
      - 0
      - 1,751,263
      - `signoff-11.rst`
+   * - signoff-12
+     - fresh clone of commit f980852 (the speed grade's limits copied), ``make signoff --record``: 2.0, 2.1 and 2.2
+       SIGNOFF PASS, status 0, 103 minutes, machine peak 39.40 GiB, GDS and 2.2's views byte-equal to their records
+     - +0.620
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 1,751,263
+     - `signoff-12.rst`
+   * - grade-1
+     - trials at 6.7883 ns: release 2.2's layout misses by 0.386 ns; full builds with the repair margin, effort,
+       carrier copies and SRAM lead; try-a kept (setup repair 0.2 ns past 0, hold to 0.07 ns)
+     - +0.286
+     - 0
+     - +0.065
+     - 0
+     - 0
+     - 1,758,856
+     - `grade-1.rst`
+   * - signoff-13
+     - fresh clone of commit c2244a9, release 3.0 at 6.7883 ns: SIGNOFF PASS at 147.312 and 130.944 MHz, status 2 on
+       one capacitance limit reached with fill (0.3020 against 0.3000 pF); fill-guard trials
+     - +0.258
+     - 0
+     - +0.0725
+     - 0
+     - 0
+     - 1,758,856
+     - `signoff-13.rst`
+
+``spares-3.0.tsv`` is generated the same way from release 3.0's filled database (signoff-13's build), and
+``layout-3.0.png`` is ``make fill``'s picture of that layout.
 
 ``spares-2.2.tsv`` is generated: ``make spare-inventory`` (``flow/spare_inventory.tcl``) wrote it from release 2.2's
 final database in run eco2-1, one line per spare cluster with its place, its free cells and its used ones.
