@@ -197,18 +197,21 @@ of each clock pin, so the top's clock tree is balanced against them.
    :header-rows: 1
 
    * - Clock
-     - Slow (1.08 V, 125 C), 1.0 / 1.1 / 2.0
-     - Fast (1.32 V, -40 C), 1.0 / 1.1 / 2.0
+     - Slow (1.08 V, 125 C), 1.0 / 1.1 / 2.0 / 3.0
+     - Fast (1.32 V, -40 C), 1.0 / 1.1 / 2.0 / 3.0
    * - ``clk_core``
-     - 1.836 / 1.837 / 1.839
-     - 0.810 / 0.810 / 0.855
+     - 1.836 / 1.837 / 1.839 / 2.250
+     - 0.810 / 0.810 / 0.855 / 1.002
    * - ``clk_fabric``
-     - 0.360 / 0.359 / 0.374
-     - 0.175 / 0.175 / 0.180
+     - 0.360 / 0.359 / 0.374 / 0.355
+     - 0.175 / 0.175 / 0.180 / 0.173
 
-The 2.0 figures come from ``make report-final`` in signoff-6 (runs/signoff-6.rst), over 13,763 ``clk_core`` registers
-(the 70 spare flops have their clock pins tied low): skew 0.258 ns at slow and 0.229 ns at fast, SRAM clock pins 1.01
-to 1.16 ns ahead of the register mean at slow. The 1.1 figures come from the ECO layout (runs/signoff-5.rst).
+The 3.0 figures come from ``make report-final-fill`` in signoff-13 on the sign-off's parasitics, over 13,763
+``clk_core`` registers (the 72 spare flops have their clock pins tied low): skew 0.333 ns at slow and 0.181 ns at fast,
+SRAM clock pins 1.10 to 1.45 ns ahead of the register mean at slow. The tree of 3.0 is 0.41 ns longer at slow than
+2.0's; why was not looked into, and the Liberty views carry the new insertion delays. The 2.0 figures come from
+``make report-final`` in signoff-6 (runs/signoff-6.rst), with skew 0.258 ns at slow and 0.229 ns at fast, and the 1.1
+figures from the ECO layout (runs/signoff-5.rst).
 
 Timing model
 ============

@@ -955,6 +955,9 @@ the placement, the clock tree, the ports, the pins, their order and the outline.
 Lock after a slip
 =================
 
+The stages, patches and configurations of releases 2.1 and 2.2 named in this section and in `Metal fill`_ are kept at
+commit f980852, which rebuilds those releases; the repository builds release 3.0 from the commits after it.
+
 Release 2.2 changes the lock rule of doc/interface.rst, "Carrier loop": ``lock'`` is 1 only when the phase error is
 within ``LOCK_THRESHOLD`` and the unwrap flagged no slip in the same update. It is made as a metal-only change of
 release 2.1's routed and filled database, with two spare cells, and ``ID[7:0]`` becomes 0x05. The committed RTL and

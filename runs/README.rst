@@ -327,9 +327,30 @@ the sign-off command's.
      - 0
      - 1,758,856
      - `signoff-13.rst`
+   * - signoff-14
+     - fresh clone of commit 1540d8a, ``make signoff --record``: release 3.0 SIGNOFF PASS at 147.312 and 130.944 MHz,
+       status 0, 58 minutes, machine peak 44.10 GiB, outputs byte-equal to signoff-13's; the capacitance limit with
+       fill listed
+     - +0.258
+     - 0
+     - +0.0725
+     - 0
+     - 0
+     - 1,758,856
+     - `signoff-14.rst`
+   * - release-3.0
+     - release runs of ``signoff/cpt147.toml`` and ``signoff/cpt.toml`` on signoff-14's build: SIGNOFF PASS, 30 passed
+       each; the kit's density rules (AFil.g and TM2.c listed) and extra rules (no marker) on the same GDS
+     - +0.258
+     - 0
+     - +0.0725
+     - 0
+     - 0
+     - 1,758,856
+     - `release-3.0.rst`
 
-``spares-3.0.tsv`` is generated the same way from release 3.0's filled database (signoff-13's build), and
-``layout-3.0.png`` is ``make fill``'s picture of that layout.
+``spares-3.0.tsv`` is generated the same way from release 3.0's filled database (signoff-13's build, which signoff-14
+repeated byte for byte), and ``layout-3.0.png`` is ``make fill``'s picture of that layout.
 
 ``spares-2.2.tsv`` is generated: ``make spare-inventory`` (``flow/spare_inventory.tcl``) wrote it from release 2.2's
 final database in run eco2-1, one line per spare cluster with its place, its free cells and its used ones.

@@ -1,59 +1,105 @@
 # cpt: coherent phase tracker
 
 `cpt` is the carrier-phase tracker of the reflected channels in a spaceborne GNSS-R altimetry receiver, built as one
-flat hard macro in IHP SG13G2 at 130.944 MHz. Each 1 ms epoch it takes the correlator bank's dump of 32 channels of 48
-complex lags, counter-rotates and measures every lag in four lanes, picks each channel's peak lag, unwraps phase
-around it with slip detection, closes an aided second-order carrier loop per channel and returns the next carrier.
-Phase records, accumulated lag power and rotated waveforms leave on a 64-bit downlink; configuration and loop state
-are reached over AHB-Lite.
+flat hard macro in IHP SG13G2 for a core clock of 130.944 MHz and, from release 3.0, 147.312 MHz. Each 1 ms epoch it
+takes the correlator bank's dump of 32 channels of 48 complex lags, counter-rotates and measures every lag in four
+lanes, picks each channel's peak lag, unwraps phase around it with slip detection, closes an aided second-order
+carrier loop per channel and returns the next carrier. Phase records, accumulated lag power and rotated waveforms
+leave on a 64-bit downlink; configuration and loop state are reached over AHB-Lite.
 
-![Routed layout of release 2.2](runs/layout-2.2.png)
+![Routed and filled layout of release 3.0](runs/layout-3.0.png)
 
-**Release 2.2** (the flow, stage and configurations of commit 3b152be, with the records and documents of the commits
-after it). **Status: signed off** by the sign-off command (`SIGNOFF PASS cpt_2_2`), with the kit's density rules open
-on the two layers that the block does not fill, as for 2.1. signoff-10, a fresh clone of commit 3b152be with empty
-build and home folders, ran `make signoff SIGNOFF_OPTIONS=--record` as one command in 86 minutes and ended with status
-0: `SIGNOFF PASS cpt: 29 passed`, `SIGNOFF PASS cpt_2_1: 30 passed` and `SIGNOFF PASS cpt_2_2: 30 passed`, with every
-output byte-equal to run eco2-1's step-by-step build (runs/signoff-10.rst). The release run on its build
-(`signoff run signoff/cpt_2_2.toml -j 8 --release`) ended with `SIGNOFF PASS cpt_2_2: 31 passed` (runs/release-2.2.rst).
+**Release 3.0** (the flow and configurations of commit 1e45b95, signed off from a clone of 1540d8a, with the records
+and documents of the commits after it) is the block's 147.312 MHz speed grade: release 2.2's function built anew for a core period of
+6.7883 ns, in 2.2's outline, keep-out and pins, and signed off at both clocks.
 
-Release 2.2 is the block's first functional change in metal only: on release 2.1's routed and filled
-database, a spare `o21ai` and a spare inverter of one cluster make the new lock rule of doc/interface.rst, "Carrier
-loop" (an update whose unwrap flags a slip clears lock), and revision bit 0 moves to the tie-high of its pair (`ID`
-reads 0x43505405). No cell is added, moved, resized or removed, only the 9 nets that the change touches are routed
-again, and 2.1's fill stays where it was except within 5.84 um of changed metal, where the fill script's parts on the
-changed layout take its place (doc/plan.rst, "Lock after a slip"; runs/eco2-1.rst). The stage runs after 2.1's
-(`make eco`), and `signoff/cpt_2_2.toml` signs it off with a frozen section that holds 2.1's base layers, placement,
-clock tree, ports, pins, pin order and outline.
+**Status: signed off at both grades** by the sign-off command. signoff-14, a fresh clone of commit 1540d8a with empty
+build and home folders, ran `make signoff SIGNOFF_OPTIONS=--record` as one command in 58 minutes
+and ended with status 0: `SIGNOFF PASS cpt147: 29 passed` and `SIGNOFF PASS cpt: 29 passed` (runs/signoff-14.rst).
+The release runs on its build ended with `SIGNOFF PASS cpt147: 30 passed` and `SIGNOFF PASS cpt: 30 passed`
+(runs/release-3.0.rst). Open with fill: one capacitance limit is reached by 0.002 pF with the fill as grounded metal,
+and listed (Closed and open).
 
-![The change of release 2.2: metal that differs from release 2.1 by layer (Metal2 blue, Metal3 green, Metal4 orange, Metal5 red), with the two spare cells, the merge nand2 and the drivers framed](runs/eco-2.2.png)
+Release 3.0 has release 2.2's function: the committed RTL with the lock rule's line (`eco/lock_rule.patch`) and the
+layout revision's patch (`flow/revision.patch`, `ID` 0x43505406), applied by the build to a copy, since the committed
+RTL and testbench stay as release 1.0 locked them. No RTL change was needed for the clock. Synthesis, placement,
+clock tree, repair and routing run to 6.7883 ns, setup repair aims 0.2 ns past 0 to leave room for the fill, and hold
+repair on the extracted routes aims 0.07 ns (doc/plan.rst, "Speed grade"; runs/grade-1.rst). The block's own fill is
+drawn on the routed layout by release 2.1's fill stage. `signoff/cpt147.toml` signs the layout off with the speed
+grade's locked limits (`signoff/cpt147.limits.toml`), and `signoff/cpt.toml` signs off the same layout with the
+specification's (`signoff/cpt.limits.toml`), with the constraints' core period set to 7.6368 ns.
 
-Only Metal2 to Metal5 and Via1 to Via4 differ from 2.1's GDS, with 275 um2 of wire and 531 um2 of fill on the four
-metal layers, and every base layer, Metal1, TopVia1 and TopMetal1 are unchanged (`make eco-masks`).
-
-**Release 2.1** (the flow and configurations of commit 416eb21, with the records up to ed7f31e) carries the block's
-own metal fill and revision 0x04; signoff-8 and signoff-9 signed it off and its release run passed
-(runs/release-2.1.rst). **Release 2.0** (commit 076066f) gated every unit's clock and closed hold in the flow. On main,
-`make signoff` rebuilds 2.0 through the flow, 2.1 from 2.0's routed database and 2.2 from 2.1's, and signs off all
-three; the 2.0 and 2.1 GDS and every 2.1 view came out byte-equal to their release records on this machine (run
-eco2-1's build). **Release 1.1** (commit c1b5f49, ECO 1 on release 1.0's routed database) and **release 1.0** (commit
-f93c193) are rebuilt at commit 14d3163, where `make signoff` builds release 1.0 through the flow, then ECO 1, and signs
-off both (runs/signoff-5.rst).
-
-The RTL keeps `ID` at 0x43505401 and release 2.0's lock rule, which the locked testbench reads. Each later release's
-sign-off judges its layout against a build copy that committed patches make: `flow/revision.patch` (0x43505403),
-`flow/revision_2_1.patch` (0x43505404), and for 2.2 `eco/lock_rule.patch` (the RTL line of the rule) with
-`eco/revision_2_2.patch` (0x43505405 and the rule in the reference model and the Python model). The equivalence proof
-of each routed netlist runs against that copy.
+**Earlier releases.** Release 2.2 (a functional metal-only change of 2.1, `ID` 0x43505405), release 2.1 (the block's
+own metal fill, 0x04) and release 2.0 (clock gating, 0x03) are rebuilt and signed off by `make signoff` at commit
+f980852, which copied the speed grade's limits and changed nothing else: signoff-12, a fresh clone of that commit,
+ended with status 0 and `SIGNOFF PASS` for all three, with their GDS and 2.2's views byte-equal to their release
+records (runs/signoff-12.rst). Releases 1.1 (ECO 1 on 1.0's routed database) and 1.0 are rebuilt by `make signoff` at
+commit 14d3163 (runs/signoff-5.rst). The README of each of those commits describes its releases. The sign-off's lock
+check of such a rebuild compares the locked files of that commit's time, so an older commit lacks the files that were
+locked after it, such as the speed grade's limits at 14d3163.
 
 ## Targets and results
 
-Release 2.2's figures come from the sign-off of run eco2-1's build (runs/eco2-1.rst), and release 2.1's and 2.0's from
-signoff-8 (runs/signoff-8.rst), repeated by signoff-9 (commit ed7f31e). The sign-off's extraction leaves fill out, so
-its figures for 2.1 and 2.2 are those of the layout without fill; the column "2.2 with fill" is the flow's timing and
-power on parasitics extracted with the fill as grounded metal (doc/plan.rst, "Metal fill"), from run eco2-1. 2.1 with
-fill gave the same figures but hold (+0.059 ns, mixed +0.057 ns) and the Metal5 window (below). Release 1.0's figures
-come from signoff-3, 1.1's from signoff-4 and signoff-5.
+Release 3.0's figures come from signoff-14, a fresh clone of commit 1540d8a (runs/signoff-14.rst), whose outputs
+equal signoff-13's byte for byte: the whole
+sign-offs of `signoff/cpt147.toml` and `signoff/cpt.toml`, the power windows, and the flow's timing and power with the
+fill as grounded metal (`make check-fill-timing`, `make grade-paths`). The sign-off's extraction leaves fill out, so
+its columns are the layout without fill. The same layout serves both grades.
+
+| Target | Specification | 3.0 at 147.312 MHz | 3.0 at 130.944 MHz | 3.0 with fill, 147.312 MHz | 2.2 (130.944 MHz) |
+| --- | --- | --- | --- | --- | --- |
+| Core clock, slow corner (1.08 V, 125 C), OCV 5% | 6.7883 ns at the speed grade, 7.6368 ns; setup uncertainty 0.23 ns | +0.258 ns | +1.106 ns | +0.049 ns | +0.620 ns (+0.462 with fill) |
+| Fabric clock, slow corner | 20 ns, setup uncertainty 0.40 ns | +8.730 ns | +8.730 ns | | +8.837 ns |
+| Hold, fast corner (1.32 V, -40 C) | not negative, uncertainty 0.05 ns; the project's goal at least 0.05 ns | +0.073 ns | +0.073 ns | +0.061 ns (clock nets with fill, other nets without: +0.054 ns) | +0.060 ns (+0.058 with fill) |
+| Scan shift | 25 MHz | setup +5.147 ns, hold +0.073 ns | setup +5.995 ns, hold +0.073 ns | setup +5.125 ns, hold +0.061 ns | setup +5.810 ns, hold +0.060 ns |
+| Port budgets | 3.1 / 3.8 / 4.2 / 9.0 ns from the mean clock arrival | met, port skew 0.148 ns | met | | met, port skew 0.121 ns |
+| Lane cycles per dump | at most 1,536 (384 cycles at 4 lanes) | 1,536 | 1,536 | | 1,536 |
+| Carrier latency | at most 25 cycles | 18 (122.2 ns) | 18 (137.5 ns) | | 18 |
+| Static IR drop | at most 2.5% per rail | 0.064% | 0.057% | | 0.091% |
+| Outline | 3:2, 300 x 300 um keep-out at the northeast corner | 2559.36 x 1708.56 um, 2.2's pins | the same | | the same |
+| Routing layers | signals Metal1 to Metal5, nothing on TopMetal2 | met, fill on Metal1 to Metal5 and TopMetal1 | the same | | the same |
+| Cells | about 115,000 (estimate) | 90,238 synthesized, 107,693 placed | the same | | 88,712, 105,664 |
+| Power, workload run (typical corner) | | 124.3 mW | 112.2 mW | | 113.0 mW |
+| Power over dumps; the project's goal 179.4 mW at 147.312 MHz, 159.5 mW at 130.944 MHz | | 171.0 mW | 152.1 mW | 172.6 mW (170.9 without fill in the same session) | 153.1 mW |
+| Power between dumps; the project's goal at most 11.56 mW | | 7.25 mW | 6.48 mW | 7.31 mW (7.25 without fill) | 6.63 mW |
+| Power at the 1 ms epoch; the project's target at most 12 mW | | 7.68 mW | 6.91 mW | | 7.06 mW |
+| Power over a power frame | | 26.1 mW | 23.3 mW | | 23.6 mW |
+| Kit's density rules | global and 800 um windows | pass on every filled layer; Activ (AFil.g, 33.64%) and TopMetal2 (TM2.c) listed | | | pass on every filled layer; AFil.g and TM2.c listed |
+| Kit's extra DRC rules | no marker | no marker (4,443 s, runs/release-3.0.rst) | | | no marker |
+
+Power is the sign-off's, at the typical corner on the workload and windows of the bench runs. At 147.312 MHz the
+lanes work 384 of 147,312 cycles of a 1 ms epoch, so the epoch averages 0.0026 x 171.0 + 0.9974 x 7.25 = 7.68 mW; the
+goals of the speed grade's windows scale the 130.944 MHz goals by 1.125 and keep the epoch at 12 mW or below
+(doc/integration.rst, "Power"). Mutants: 27 of 30 caught (90%) and 20 of 20 in control logic; coverage 99.6% of lines
+and 98.7% of branches (signoff-14, `signoff/cpt147.toml`); 26 of 30 (86.7%) at the release, where the peak bench
+does not count.
+
+Worst setup paths at 6.7883 ns with fill, by class (`make grade-paths`, endpoints within 0.3 ns, one path each):
+
+| Start unit | End unit | Endpoints | Worst (ns) | Logic depth | Worst path |
+| --- | --- | --- | --- | --- | --- |
+| `u_input` | `g_lane[3]` | 21 | +0.049 | 30 | `u_input.lane_sine[0] -> g_lane[3].u_lane.u_rotator.q_sine[28]` |
+| `u_input` | `g_lane[1]` | 16 | +0.080 | 32 | `u_input.lane_sine[3] -> g_lane[1].u_lane.u_rotator.q_sine[28]` |
+| `u_input` | `g_lane[2]` | 18 | +0.123 | 31 | `u_input.lane_sine[0] -> g_lane[2].u_lane.u_rotator.q_sine[28]` |
+| `g_lane[2]` | `g_lane[2]` | 9 | +0.158 | 33 | `g_lane[2].u_lane.u_cordic.stage_q[5][35] -> g_lane[2].u_lane.u_cordic.phase[15]` |
+| `u_input` | `u_phase_buffer` | 3 | +0.201 | 22 | `u_input.tag_position[93] -> u_phase_buffer.win_phase[7]` |
+| `u_phase_buffer` | `u_loop_filter` | 1 | +0.207 | 26 | `u_phase_buffer.pk_channel[0] -> u_loop_filter.s1_ki_high[21]` |
+| `g_lane[1]` | `g_lane[1]` | 10 | +0.213 | 24 | `g_lane[1].u_lane.u_rotator.rotated_i[2] -> g_lane[1].u_lane.u_cordic.stage_q[0][34]` |
+| `g_lane[0]` | `g_lane[0]` | 13 | +0.214 | 27 | `g_lane[0].u_lane.u_cordic.stage_q[2][29] -> g_lane[0].u_lane.u_cordic.stage_q[3][35]` |
+| `g_lane[3]` | `g_lane[3]` | 7 | +0.233 | 30 | `g_lane[3].u_lane.u_cordic.stage_q[0][35] -> g_lane[3].u_lane.u_cordic.stage_q[1][34]` |
+| `u_unwrap_unit` | `u_unwrap_unit` | 2 | +0.257 | 26 | `u_unwrap_unit.delay_channel[1][0] -> u_unwrap_unit.step_low[15]` |
+
+105 endpoints lie within 0.3 ns of the period with fill, and none misses. The carrier registers of `u_input` into the
+rotators' products of all four lanes are the worst class, as in release 2.2's timing at this period, then the CORDIC
+stages. Release 2.0's known worst paths, the aiding table's carrier propagation add and the unwrap's SRAM read into
+the step, keep more than 0.3 ns each.
+
+### Releases 1.0 to 2.2
+
+Release 2.2's figures come from the sign-off of run eco2-1's build (runs/eco2-1.rst), repeated by signoff-10 and
+signoff-12, and the column "2.2 with fill" from the flow's timing and power with the fill as grounded metal in run
+eco2-1. Release 2.1's and 2.0's come from signoff-8 and signoff-9, 1.0's from signoff-3 and 1.1's from signoff-4 and
+signoff-5.
 
 | Target | Specification | 1.0 | 1.1 | 2.0 | 2.1 | 2.2 | 2.2 with fill |
 | --- | --- | --- | --- | --- | --- | --- | --- |
@@ -77,9 +123,11 @@ come from signoff-3, 1.1's from signoff-4 and signoff-5.
 | Kit's density rules | global and 800 um windows | minimums fail | the same | minimums fail on Metal1 to Metal5, TopMetal1, TopMetal2 and Activ | pass on every filled layer; Activ (AFil.g) and TopMetal2 (TM2.c) listed | the same (2.2 density run, 1,283 s) | |
 | Kit's extra DRC rules | no marker | not run | no marker | no marker (3,176 s) | no marker (7,035 s, runs/release-2.1.rst) | no marker (3,724 s, runs/eco2-1.rst) | |
 
-The power goals are the project's own, in the power-window configurations (`signoff/cpt_2_1_power_busy.toml`,
-`signoff/cpt_2_1_power_idle.toml`, and 2.0's): with the dumps window at most 159.5 mW, a window between dumps at most
-11.56 mW keeps the epoch average at 12 mW or below (doc/integration.rst, "Power", gives the formula).
+The power goals of releases 2.0 to 2.2 are the project's own, in their power-window configurations at commit f980852:
+with the dumps window at most 159.5 mW, a window between dumps at most 11.56 mW keeps the epoch average at 12 mW or
+below (doc/integration.rst, "Power", gives the formula). Files that this section and the documents' sections on
+releases 1.1 to 2.2 name, such as the 2.x configurations, stages and patches, are kept at the commits that rebuild
+those releases (14d3163 and f980852).
 
 Density of the block's GDS in %, global from the kit's density rules (signoff-density for 2.0, fill-2 for 2.1, the 2.2 density run of run eco2-1
 for 2.2), and the lowest 800 x 800 um window over 64 offsets of the chip's window grid (`make density-sweep` and
@@ -111,17 +159,16 @@ The start and end point of each of these paths are in runs/signoff-6.rst (2.0) a
 
 ## Hand-off views
 
-`make eco views-2.2` builds release 2.2's layout and views from release 2.1's routed and filled database: the GDS with
-the fill `build/eco/final/final.gds`, and in `build/eco/views/` the abstract `cpt.lef` (equal to 2.0's and 2.1's byte
-for byte, `make check-abstract-unchanged`), the timing models `cpt_slow.lib` and `cpt_fast.lib`, the netlist `cpt.v`,
-the parasitics `cpt.spef` and the constraints `cpt_func.sdc` and `cpt_shift.sdc` as plain SDC with every value
-resolved. The 2.2 parasitics and timing models come from the extraction with the fill as grounded metal.
-`check-handoff-2.2`, `check-abstract-2.2` and `compare-models-2.2` pass on them (run eco2-1). `make fill views-2.1`
-and `make views` build release 2.1's and 2.0's the same way into `build/fill/` and `build/flow/`. The SPEF's `*DATE`
-line holds a fixed date, so that every view repeats byte for byte on a rebuild. doc/integration.rst says what each
-view holds, what an integrator sees change from 2.1 to 2.2 (`ID` 0x43505405, the lock rule, which views differ), the
-spare cells left after 2.2 (`runs/spares-2.2.tsv`), what the chip still must do about fill and density, and how the
-block is placed, supplied, clocked, reset and tested at the top.
+`make fill views` builds release 3.0's layout and views: the GDS with the fill `build/fill/final/final.gds`, and in
+`build/fill/views/` the abstract `cpt.lef`, the timing models `cpt_slow.lib` and `cpt_fast.lib` (mode `func` at
+147.312 MHz), the netlist `cpt.v`, the parasitics `cpt.spef`, and the constraints `cpt_func.sdc` (147.312 MHz),
+`cpt_func_130.sdc` (130.944 MHz) and `cpt_shift.sdc` as plain SDC with every value resolved. The parasitics and timing
+models come from the extraction with the fill as grounded metal, and the SPEF's `*DATE` line holds a fixed date, so
+that every view repeats byte for byte on a rebuild. `check-handoff` (all three SDC files), `check-abstract`,
+`compare-models` and `check-pins` (every pin's name, direction, layer and shape, and the size, against release 2.2's
+abstract) pass on them. doc/integration.rst says what each view holds, what an integrator sees change from 2.2, the
+spare cells left, what the chip still must do about fill and density, and how the block is placed, supplied, clocked,
+reset and tested at the top.
 
 ## Layout of the repository
 
@@ -131,10 +178,10 @@ block is placed, supplied, clocked, reset and tested at the top.
 | `tb/` | self-checking top-level testbench and bit-exact reference model (locked) |
 | `model/` | lane arithmetic and loop in Python, used to check the SystemVerilog model |
 | `constraints/` | SDC of the modes `func` and `shift` |
-| `flow/` | floorplan, pins, power grid, placement, clock tree, scan, revision and spares, routing, hold, extraction, reports, streaming and view scripts, the revision patches, the 2.1 fill stage and the 2.2 lock change |
-| `eco/` | release 2.2's patches of the RTL, the testbench model and the Python model, which make applies to a build copy |
-| `mk/` | the steps of `make signoff` and their order |
-| `scripts/` | own checks, the hand-off SDC writer, the abstract fix, the path summary, the fill patch and mask comparison of a metal-only change, and the step timer and memory sampler of `make signoff` |
+| `flow/` | floorplan, pins, power grid, placement, clock tree, scan, revision and spares, routing, hold, extraction, fill, reports, streaming and view scripts, and the layout revision patch |
+| `eco/` | the lock rule's RTL line of release 2.2 (`eco/lock_rule.patch`), which the build applies to its copy of the RTL |
+| `mk/` | the steps of `make signoff` and their order, and the register-by-register proof |
+| `scripts/` | own checks (hand-off, abstract, pins, fill timing, floorplan, flow, models), the hand-off SDC writer, the abstract fix, the path summaries, the density sweep, the lock-gate case of the paired proof, and the step timer and memory sampler of `make signoff` |
 | `tests/` | the lockstep bench against release 1.0, the peak bench, the gating check, the reset and scan checks, and the bad inputs that each own check must fail on |
 | `tools/` | the tool layer: synthesis script, make include, hooks, tool versions and which tool runs each step |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
@@ -152,42 +199,38 @@ The test command, run by CI on a clean checkout:
 
     make ci
 
-It makes the revision copies of the RTL for 2.0, 2.1 and 2.2, runs the sign-off command's function checks (lock,
-design, bench, coverage, mutants, with the peak bench as an extra bench), the lockstep bench against release 1.0's RTL
-and the peak bench with their bad inputs, the 2.2 bench check (`make eco-bench`: every run passes on the 2.2 copy and
-the copy without the RTL line fails on the lock bit alone), the flow at full size through detailed routing and the
-hold stage with its checks (`check-flow` fails on router violations, unconstrained endpoints, unmatched constraints,
-illegal macros, unconnected supplies, unrouted nets or negative slack not in `signoff/pending`), the metal-only stages
-of 2.1 and 2.2 with their fill, the equivalence proof of the 2.2 routed netlist against its copy and the proof's bad
-input (release 2.1's netlist), the 2.2 bench on the routed 2.2 netlist and its bad input (the new gate's inputs
-exchanged), the sign-off's early check on the placed layout, the floorplan, clock-gate and scan target check, the
-reset and scan shift simulations, the register-file and clock-tree reports, and release 2.2's hand-off constraint
-check and abstract check. Each own check is also run on a kept bad input and must fail there.
+It makes the RTL copy of release 3.0, runs the sign-off command's function checks on it (lock, design, bench,
+coverage, mutants, with the peak bench as an extra bench), the lockstep bench against release 1.0's RTL and the peak
+bench with their bad inputs, the lock bench (`make lock-bench`: every run passes on the copy, and the copy without the
+lock rule's RTL line fails on the lock bit alone), the flow at full size through detailed routing and the hold stage with its checks
+(`check-flow` fails on router violations, unconstrained endpoints, unmatched constraints, illegal macros, unconnected
+supplies, unrouted nets or negative slack not in `signoff/pending`), the sign-off's early check on the placed layout,
+the fill, the equivalence proof of the filled layout's netlist against its copy with its bad input (revision bit 0 on
+the other tie), the floorplan, clock-gate and scan target check, the reset and scan shift simulations, the
+register-file and clock-tree reports, and the hand-off constraint check, the abstract check and the pin comparison
+with release 2.2's abstract. Each own check is also run on a kept bad input and must fail there.
 
-`make signoff` deletes every result and rebuilds release 2.0 through the flow, 2.1 from 2.0's routed database and 2.2
-from 2.1's, then runs the own checks, the whole sign-off of `signoff/cpt.toml`, `signoff/cpt_2_1.toml` and
-`signoff/cpt_2_2.toml`, the final reports, the power windows and the gating check of each release, and the checks with
-fill of 2.1 and 2.2 (`make power-fill`, `make check-fill-timing`, `make density-sweep` and their 2.2 forms), each with
-its bad input (`SIGNOFF_OPTIONS=--record` renews `runs/signoff.csv`). It runs them as steps (`mk/signoff.mk`) that make
-starts side by side as soon as the steps whose results they read have passed, at most four at once: the whole
-sign-offs take turns in one lane and the layout stages, then the power windows, in another, because a whole sign-off
-beside other large runs was stopped by the kernel when memory ran out (signoff-7, release-2.1 and eco2-1). Each step's
-time and peak memory and the machine's memory every 5 s go to `build/steps/`, and `build/steps/steps.rst` tabulates
-them. The kit's density rules and extra rules are sign-off runs of their own, outside `make signoff`:
+`make signoff` deletes every result and rebuilds release 3.0: the flow, the fill and the views, then runs the own
+checks, the whole sign-offs of `signoff/cpt147.toml` (147.312 MHz) and `signoff/cpt.toml` (130.944 MHz) on the same
+layout, the final reports, the power windows at both grades and the gating check, the timing and power with fill
+(`make power-fill`, `make check-fill-timing`) and the density sweep, each with its bad input, the worst paths by class
+(`make grade-paths`) and the proofs from reset and register by register (`SIGNOFF_OPTIONS=--record` renews
+`runs/signoff.csv`). It runs them as steps (`mk/signoff.mk`) that make starts side by side as soon as the steps whose
+results they read have passed, at most four at once: the two whole sign-offs take turns in one lane, and the power
+windows of each grade in a lane of their own, because a whole sign-off beside other large runs was stopped by the
+kernel when memory ran out (signoff-7, release-2.1 and eco2-1). Each step's time and peak memory and the machine's
+memory every 5 s go to `build/steps/`, and `build/steps/steps.rst` tabulates them. The kit's density rules and extra
+rules are sign-off runs of their own, outside `make signoff`:
 
-    signoff run signoff/cpt_2_2_density.toml -j 4 --only drc --out build/signoff-2.2-density
-    signoff run signoff/cpt_2_2_extra_rules.toml -j 4 --only drc --out build/signoff-2.2-extra-rules
-
-and the same with `cpt_2_1_` for release 2.1.
+    signoff run signoff/cpt147_density.toml -j 4 --only drc --out build/signoff-density
+    signoff run signoff/cpt147_extra_rules.toml -j 4 --only drc --out build/signoff-extra-rules
 
 Other targets: `make bench` (the testbench in the simulator), `make synth`, `floorplan`, `place`, `cts`, `spares`,
-`route`, `gds`, `views`, `equivalence`, `fill`, `fill-timing`, `eco`, `eco-timing`, `eco-paths` (the changed nets'
-worst paths), `eco-masks` (the 2.2 GDS against 2.1's by layer), `spare-inventory`, `views-2.1`, `views-2.2`,
-`equivalence-2.1`, `equivalence-2.2`, `equivalence-cases-2.2`, `revision-source`, `revision-synth` and their `-2.1` and
-`-2.2` forms, `lockstep`, `peak-bench`, `eco-bench`, `gating`, `gating-2.1` and `gating-2.2` (after the power windows),
-`check-handoff`, `check-abstract`, `compare-models` and their `-2.1` and `-2.2` forms, `report-regfile`,
-`report-clock-tree`, `report-final` and its `-2.1` and `-2.2` forms and `report-hold` (on the parasitics of the last
-sign-off run), and `make -j 3 power-windows`, `power-windows-2.1` or `power-windows-2.2`.
+`route`, `gds`, `fill`, `fill-timing`, `views`, `equivalence`, `equivalence-case`, `equivalence-paired`,
+`equivalence-paired-case` (a listed miss), `revision-source`, `revision-synth`, `lockstep`, `peak-bench`,
+`grade-paths`, `spare-inventory`, `gating` (after the speed grade's idle window), `check-handoff`, `check-abstract`,
+`check-pins`, `compare-models`, `report-regfile`, `report-clock-tree`, `report-final-fill` and `report-hold` (on the
+parasitics of the last sign-off run of `signoff/cpt147.toml`), `density-sweep`, and `make -j 3 power-windows`.
 
 ## RTL freeze
 
@@ -203,68 +246,60 @@ only.
 
 ## Closed and open
 
-Closed in release 2.2: the lock rule in the interface specification and the gate-level plan of the change, reviewed
-before the stage ran (doc/design_review.rst, "Lock after a slip, release 2.2", L1 to L5); the patches in `eco/` and the
-bench check that the 2.2 copy passes every run and the copy without the RTL line fails on the lock bit alone in the
-three runs that meet the rule (229 changed updates); the stage on 2.1's routed and filled database with two spare
-cells, no cell added or moved, 9 nets routed again and no other wire moved, the fill kept except near the changed
-metal; the per-layer comparison with 2.1 (base layers unchanged); the proof of the 2.2 netlist against its copy
-(EQUIVALENT); the timing, limits and power with fill (`make check-fill-timing-2.2`); the density sweep; the power
-windows and the gating check on 2.2; the hand-off views of 2.2 and their checks, with the abstract unchanged since 2.0;
-the spare inventory after 2.2; the netlist bench of the three runs that meet the rule on the routed 2.2 netlist, with
-its bad input; the whole sign-off of 2.2 (`SIGNOFF PASS cpt_2_2: 30 passed`, signoff-10) and its release run (`SIGNOFF PASS
-cpt_2_2: 31 passed`, release-2.2); the kit's
-extra rules on the 2.2 GDS with no marker (3,724 s, eco2-1); `make signoff` for 2.0, 2.1 and 2.2 as steps side by side
-with each step's time and memory recorded (86 minutes, machine peak 33.15 GiB, signoff-10; 71 minutes beside CI with
-the frame windows in a lane of their own, signoff-11).
+Closed in release 3.0: the speed grade's limits copied unchanged, and releases 2.0 to 2.2 rebuilt and signed off at
+that commit (signoff-12, with the lock check run beside it); the plan of the speed grade with release 2.2's failing
+endpoints at 6.7883 ns by class, reviewed before any RTL change (doc/design_review.rst, S1 to S14); the flow at
+6.7883 ns with setup repair past the fill's cost and hold repair to 0.07 ns, with no RTL change, in 2.2's outline and
+pins (`make check-pins` against 2.2's abstract, with its bad input); the fill by 2.1's fill stage, with the fill guard
+widened after the first build's fill put one 740 um net at its capacitance limit; the whole sign-offs at 147.312 MHz
+and 130.944 MHz (`SIGNOFF PASS cpt147: 29 passed` and `SIGNOFF PASS cpt: 29 passed`, signoff-14); the timing, limits and power with fill at 6.7883 ns (`make check-fill-timing`); the power
+windows at both grades and the gating check; the density sweep; the proof of the filled layout's netlist from reset
+(EQUIVALENT, and its bad input found different) and register by register (EQUIVALENT); the lock bench on the 3.0
+copy; the hand-off views with the constraints of both grades and their checks; the worst paths by class; `make
+signoff` for 3.0 as steps side by side (58 minutes, status 0, machine peak 44.10 GiB beside the extra rules, signoff-14).
 
 Open:
-- The proof's second bad input: the 2.2 netlist with the new gate's `A1` and `B1` exchanged gave no verdict from the
-  proof within its budget (INCONCLUSIVE, run eco2-1), because the lock logic is reached from reset only through an
-  AHB write, a dump and an update. It stays as `make equivalence-case-gate-2.2`, outside CI and `make signoff`, and
-  the netlist bench (`make eco-netlist-bench-cases`) finds it. The first bad input, release 2.1's netlist, is found
-  different at the ID bit, not at the lock. The lock difference itself is shown by simulation only: the bench on the
-  copy without the RTL line and on the exchanged netlist.
-- The bench never takes a loop-state capture in the cycle of an update, and a disabled channel whose unwrap flags a
-  slip cannot occur, so neither case of the rule is simulated (doc/verification.rst).
-- Two of the kit's global density rules fail on the block alone and stand in `signoff/pending` for 2.1 and 2.2:
-  Activ at 33.66% against 35% (AFil.g), a base layer that a metal-only release keeps, and TopMetal2 at 0% against 25%
-  (TM2.c), which the top level routes and fills (doc/integration.rst, "Fill and density").
-- The lowest 800 um windows of Metal4 (26.45%) and Metal5 (25.92% in 2.2, 25.94% in 2.1), over the hub, stay below the
-  plan's aim of 27% and above the rule's 25%.
-- The sign-off's extraction leaves fill out, so the sign-off's timing and power of 2.1 and 2.2 are those of the block
-  without fill. The figures with fill come from the flow's own extraction with the fill as grounded metal, which the
-  extractor cannot float, so they are pessimistic for setup, and hold is also timed with fill on the clock nets only.
-- `signoff/pending` lists the hand-off check's slow-corner hold difference between the hand-off SDC's OpenSTA session
-  and the flow's timer (6 ps on 2.0; on 2.2 +0.3197 ns against the flow's +0.298 ns with fill). The cause is named
-  there: the two timers treat an output delay's `-reference_pin` differently for hold. The binding hold at the fast
-  corner agrees to 1 ps.
-- The sign-off's frozen check counts 10 rerouted nets on 2.2, and the comparison of the DEF's wires finds 9; the
-  difference was not looked into.
-- Between dumps the clock tree draws 3.52 mW, nearly twice the plan's estimate, because the free trunk still reaches
-  the port stages, the bridge, the SRAMs and the 120 finer gates (doc/plan.rst, "Clock gating").
-- Gates at the root cost setup: +0.620 ns against 1.1's +0.712 ns, since paths between units share only the trunk.
+- The register-by-register proof's bad input (two inputs of an `o21ai` in the lock bit's data cone exchanged, `make
+  equivalence-paired-case`) is found different at its register, `u_loop_filter.w0_data[78]`, but the checker gives no
+  verdict: "registers do not pair one to one: u_loop_filter.w0_data[78]:data differs, with registers that no name
+  pairs" (INCONCLUSIVE, exit 2). It reports a register difference as a fault only when every register pairs by name,
+  and it did not pair the reference's single-bit registers in any trial. The case stays outside CI and `make signoff`
+  as a listed miss; the lock bench shows the difference by simulation (doc/verification.rst, "Speed grade, release
+  3.0").
+- The setup margin with fill at 6.7883 ns is small: +0.049 ns at the slow corner on the flow's extraction with the fill
+  as grounded metal, which the extractor cannot float, so the figure is pessimistic. The fill took 0.24 ns from the
+  layout, more than the 0.2 ns that repair kept in hand. The worst class is the carrier registers of `u_input` into
+  the rotators of all four lanes; per-lane copies were tried and cost setup (runs/grade-1.rst).
+- Two of the kit's global density rules fail on the block alone and stand in `signoff/pending`: Activ at 33.64%
+  against 35% (AFil.g), a base layer drawn by the cells, and TopMetal2 at 0% against 25% (TM2.c), which the top level
+  routes and fills (doc/integration.rst, "Fill and density"). One capacitance limit is reached with fill
+  (`fill-timing/func/slow/electrical` and its `shift` twin): max_cap24023/X drives 740 um to the unwrap's read gate,
+  0.3020 pF against 0.3000 pF with the fill as grounded metal. The fill guard, which keeps fill from nets that would
+  break a limit with 40% more wire capacitance, missed it; a guard at 80% cleared it but left a Metal5 window at
+  24.39%, below the rule (runs/signoff-13.rst). No ECO on the routed database was made for it.
+- The sign-off's extraction leaves fill out, so its timing and power are those of the block without fill; the figures
+  with fill come from the flow's own extraction.
+- The bench runs at the design's 7.6368 ns in the sign-off's function checks; only the power windows and the gating
+  check run it at 6.7883 ns.
+- Between dumps the clock tree draws 3.78 mW at 147.312 MHz (3.37 mW at 130.944 MHz), about twice the plan's estimate of
+  release 2.0, because the free trunk still reaches the port stages, the bridge, the SRAMs and the 120 finer gates
+  (doc/plan.rst, "Clock gating").
 - The IR figure assumes an ideal supply at every TopMetal1 pin of the block; the top level's drop adds to it.
-- Mutants: three of the 2.0 draw survive with no port-visible effect (doc/verification.rst). In signoff-9 and the 2.1
-  release run one of 20 control mutants also survived (`w0_valid` inverted in the loop filter's clock enable); the
-  gating check's bad input stands for it. On this machine the sign-offs of 2.0, 2.1 and 2.2 in signoff-10 caught 20 of
-  20 in control logic; why the two machines differ was not looked into.
+- Mutants: three of the 30 survive with no port-visible effect (doc/verification.rst).
 - The lockstep bench compares RTL at zero delay; it cannot see a glitch on a gated clock, and the record ring never
-  fills in it. It runs the committed RTL, not the 2.2 copy.
+  fills in it. It runs the committed RTL, not the 3.0 copy.
 - No top level has placed or routed to the abstract yet, so pin access through its openings is untested.
 - The extraction rules have one corner, so the hand-off SPEF and both timing models use the same parasitics, scaled
   per corner.
-- `make signoff` took 86.4 minutes here in signoff-10 (commit 3b152be), with the nine power windows in one lane after
-  the last sign-off. With the frame windows in a lane of their own (commit e82bf82), signoff-11 took 71.3 minutes
-  beside CI, status 0, with the same outputs byte for byte (runs/signoff-11.rst). At the 2.1 times of the machine that
-  cut release 2.1 that is about 150 minutes, inside three hours, but it was not run there.
-- CI: `.ci/run` in a fresh clone of commit 442539e with an empty home folder ended with status 0 in 51 minutes on
-  this machine, beside a whole `make signoff` run; it aims at 30 minutes and routes the block and both metal-only
-  stages. On commit ed7f31e it took 64 minutes on the machine that cut release 2.1.
-- In eco2-1 a whole sign-off of 2.2 beside the extra rules, two proofs and a power window was stopped by the kernel
-  when memory ran out, and an earlier one failed on the peak bench's model (runs/eco2-1.rst); both were run again.
+- `make signoff` took 58 minutes here in signoff-14 (75 minutes in signoff-13, beside more runs), with the two whole
+  sign-offs in one lane and at most four steps at once; at the slower machine's pace that is about two hours. It was not run on the slower machine that cut release 2.1.
+- CI: `.ci/run` in a fresh clone of commit 1540d8a with an empty home folder ended with status 0 in 43 minutes on
+  this machine, beside a release run, the extra rules and a `make signoff` run; it routes, fills and proves the block. It aims at 30 minutes.
+- Release 2.2's frozen check counts 10 rerouted nets where the comparison of the DEF's wires finds 9 (signoff-12 repeats
+  the figure); the sign-off's own summaries of the start and final layouts are equal line for line, so the tenth net
+  was not found.
+- In signoff-12 the clone was made away from the folder that holds the specification's locked files, so its sign-offs
+  read the lock check as not applicable; the check was run again beside it and passed (runs/signoff-12.rst).
 
-The figures in this file come from run eco2-1 (the working copy's build of commit bb7806c, whose outputs signoff-10
-repeated byte for byte), signoff-10 (commit 3b152be) and release-2.2 (on signoff-10's build) for release 2.2, from
-signoff-8 (commit 416eb21) and signoff-9 (commit ed7f31e), which gave the same outputs byte for byte, fill-2 (commit d4eb936, the same fill) and release-2.1 (on signoff-9's
-build) for release 2.1, and for earlier releases from the runs that each row names.
+The figures in this file come from signoff-14 (commit 1540d8a), signoff-13 (the same outputs) and release-3.0 for release 3.0, and for earlier
+releases from the runs that each row or paragraph names.
