@@ -250,9 +250,10 @@ Closed in release 3.0: the speed grade's limits copied unchanged, and releases 2
 that commit (signoff-12, with the lock check run beside it); the plan of the speed grade with release 2.2's failing
 endpoints at 6.7883 ns by class, reviewed before any RTL change (doc/design_review.rst, S1 to S14); the flow at
 6.7883 ns with setup repair past the fill's cost and hold repair to 0.07 ns, with no RTL change, in 2.2's outline and
-pins (`make check-pins` against 2.2's abstract, with its bad input); the fill by 2.1's fill stage, with the fill guard
-widened after the first build's fill put one 740 um net at its capacitance limit; the whole sign-offs at 147.312 MHz
-and 130.944 MHz (`SIGNOFF PASS cpt147: 29 passed` and `SIGNOFF PASS cpt: 29 passed`, signoff-14); the timing, limits and power with fill at 6.7883 ns (`make check-fill-timing`); the power
+pins (`make check-pins` against 2.2's abstract, with its bad input); the fill by 2.1's fill stage; the whole sign-offs at 147.312 MHz
+and 130.944 MHz (`SIGNOFF PASS cpt147: 29 passed` and `SIGNOFF PASS cpt: 29 passed`, signoff-14); the release runs at both grades
+(`SIGNOFF PASS cpt147: 30 passed`, `SIGNOFF PASS cpt: 30 passed`, release-3.0); the kit's extra rules with no marker;
+the timing and power with fill at 6.7883 ns (`make check-fill-timing`, with its one capacitance limit listed); the power
 windows at both grades and the gating check; the density sweep; the proof of the filled layout's netlist from reset
 (EQUIVALENT, and its bad input found different) and register by register (EQUIVALENT); the lock bench on the 3.0
 copy; the hand-off views with the constraints of both grades and their checks; the worst paths by class; `make
