@@ -609,13 +609,34 @@ $(BUILD)/route/final.spef: $(BUILD)/final/final.def ;
 .PHONY: fill fill-timing
 fill: $(FILL)/final/final.gds $(FILL)/route/final.spef $(FILL)/fill.png $(FILL)/fill_close.png
 
-# the flow's routed database as the fill's start, with the clock wires that the fill keeps its distance from; the
-# nets that would break a slew or capacitance limit with half again their wire capacitance are listed too
-$(FILL)/start/start.stamp: $(BUILD)/final/final.def $(FLOW_COMMON) flow/fill_start.tcl flow/fill_guard.tcl FORCE
+# electrical ECO on the flow's routed database ahead of the fill: the drivers of nets that would break a slew or
+# capacitance limit with twice their wire capacitance are sized up in place, their nets routed again; the result is
+# extracted as the flow's final layout is, and timed in both modes (doc/plan.rst, "Metal fill")
+FILL_ECO := $(FILL)/eco
+$(FILL_ECO)/eco.stamp: $(BUILD)/final/final.def $(BUILD)/route/final.spef $(FLOW_COMMON) flow/fill_eco.tcl \
+  flow/extract.tcl flow/route_timing.tcl flow/hold_timing.tcl flow/report.tcl FORCE
+	$(call stamp)
+$(FILL_ECO)/final/final.def: $(FILL_ECO)/eco.stamp
+	@mkdir -p $(@D) $(FILL_ECO)/route $(FILL_ECO)/hold
+	BUILD_DIR=$(BUILD) STAGE_DIR=$(FILL_ECO) $(LAYOUT) flow/fill_eco.tcl 2>&1 | tee $(FILL_ECO)/fill_eco.log
+	grep -q '^fill eco: nets_rerouted' $(FILL_ECO)/fill_eco.log
+	LAYOUT_DEF=$@ PARASITICS=$(FILL_ECO)/route/final.spef $(EXTRACT) flow/extract.tcl 2>&1 | tee $(FILL_ECO)/extract.log
+	BUILD_DIR=$(FILL_ECO) $(LAYOUT) flow/route_timing.tcl > $(FILL_ECO)/route/route_timing.log 2>&1 || \
+	  { tail -n 5 $(FILL_ECO)/route/route_timing.log; exit 1; }
+	for mode in func shift; do \
+	  BUILD_DIR=$(FILL_ECO) TIMING_MODE=$$mode $(LAYOUT) flow/hold_timing.tcl > $(FILL_ECO)/hold/timing_$$mode.log 2>&1 || \
+	    { tail -n 5 $(FILL_ECO)/hold/timing_$$mode.log; exit 1; }; \
+	done
+	cat $(FILL_ECO)/final/fill_eco.txt $(FILL_ECO)/route/timing.txt $(FILL_ECO)/hold/timing_func.txt
+$(FILL_ECO)/route/final.spef: $(FILL_ECO)/final/final.def ;
+
+# the ECO's database as the fill's start, with the clock wires that the fill keeps its distance from; the nets
+# that would still break a slew or capacitance limit with 40% more wire capacitance are listed too
+$(FILL)/start/start.stamp: $(FILL_ECO)/final/final.def $(FLOW_COMMON) flow/fill_start.tcl flow/fill_guard.tcl FORCE
 	$(call stamp)
 $(FILL)/start/start.def: $(FILL)/start/start.stamp
-	BUILD_DIR=$(BUILD) STAGE_DIR=$(@D) $(LAYOUT) flow/fill_start.tcl 2>&1 | tee $(@D)/start.log
-	BUILD_DIR=$(BUILD) STAGE_DIR=$(@D) $(LAYOUT) flow/fill_guard.tcl 2>&1 | tee $(@D)/fill_guard.log
+	BUILD_DIR=$(FILL_ECO) STAGE_DIR=$(@D) $(LAYOUT) flow/fill_start.tcl 2>&1 | tee $(@D)/start.log
+	BUILD_DIR=$(FILL_ECO) STAGE_DIR=$(@D) $(LAYOUT) flow/fill_guard.tcl 2>&1 | tee $(@D)/fill_guard.log
 	grep -q '^fill guard: ' $(@D)/fill_guard.log
 $(FILL)/start/start.gds: $(FILL)/start/start.def flow/stream.py
 	$(STREAM) -rd def_file=$< -rd gds_file=$@ -r flow/stream.py 2>&1 | tee $(@D)/stream.log

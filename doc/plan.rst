@@ -1240,3 +1240,31 @@ The floorplan scripts and the outline derived from the frozen cell area are unch
 compares the abstract's pins with release 2.2's (``tests/cases/pins_release_2_2.tsv``): name, direction, layer and
 shape of every pin, and the size. Fill is drawn by release 2.1's fill script on the routed layout, and the timing
 with fill (``make check-fill-timing``) is judged at 6.7883 ns.
+
+Electrical ECO ahead of the fill
+--------------------------------
+
+Release 3.0's first layout met every slew, capacitance and fanout limit on the sign-off's extraction, but with the
+fill as grounded metal one net reached a capacitance limit: ``max_cap24023/X`` (``sg13g2_buf_1``, 740 um of wire to
+the enable of the unwrap's read gate), 0.3020 pF against 0.3000 pF at the slow corner, its wire capacitance raised by
+65% (runs/signoff-13.rst). Keeping fill away from every net that could grow so far broke a Metal5 density window.
+The fix is at the driver: a scripted ECO stage (``flow/fill_eco.tcl``) on the flow's routed, hold-closed database,
+ahead of the fill stage:
+
+* The flow's extraction at the slow corner is read with every wire capacitance doubled. In the first fill of 3.0 the
+  largest growth of a net with more than 0.1 pF of wire was 65%, and of any net 106% (a net of 0.02 pF).
+* The driver of each net over a slew or capacitance limit so is replaced in place by the next larger cell of the
+  same function and the same pins, outside the cells the flow bars; up to four rounds, since a larger cell loads the
+  net before it. Registers, macros, clock nets, dont_touch cells (revision ties, spares, scan-input delays) and cells
+  with no larger size are left alone and named in the stage's report.
+* Every other cell stays LOCKED where it is; the resized cells are legalized and the nets on their pins routed again.
+  No cell is added or removed.
+* The result is extracted and timed in both modes as the flow's final layout is, and is the fill stage's start. The
+  fill guard (40% more wire capacitance) then names the nets that the ECO could not mend and that would break a limit
+  with that growth; the fill keeps clear of their wires.
+
+``make check-fill-timing`` judges the outcome on the filled layout as before. Trial fill-eco-1 (runs/fill-eco-1.rst)
+on release 3.0's routed database resized 231 drivers, moved 117 of them, routed 458 nets again and left 113 nets over
+a limit at doubled capacitance (92 driven by registers, 19 by cells with no larger size, 2 by dont_touch cells); the
+fill guard then named one net, and the filled layout met every slew, capacitance and fanout limit in both modes at
+both corners with setup +0.052 ns and hold +0.061 ns (+0.054 ns on the mixed parasitics).

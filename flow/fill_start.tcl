@@ -4,7 +4,7 @@ set build $::env(BUILD_DIR)
 set stage $::env(STAGE_DIR)
 set_thread_count $thread_count
 
-# the flow's routed and hold-closed database, which the fill stage leaves as it is
+# the routed database after the electrical ECO (flow/fill_eco.tcl), which the fill stage leaves as it is
 read_db $build/final/final.odb
 set block [ord::get_db_block]
 write_db $stage/start.odb
