@@ -3,7 +3,8 @@
 # Compares the netlist with the RTL register by register, in functional mode (scan_en held at 0, and the
 # scan outputs left out of both sides). Each register is paired with its own by name and its next state is
 # proved equal from any state, with no reset, so that a fault deep behind the reset is found at its register.
-# Exit 0 is a proof and exit 1 a difference found; any other status is no answer.
+# Exit 0 is a proof and exit 1 a difference found (NOT-EQUIVALENT, or a register that eqcheck names as differing);
+# any other status is no answer.
 set -euo pipefail
 trap 'exit 3' ERR
 netlist=$1
@@ -177,6 +178,24 @@ verdict=$(python3 -c 'import json; print(json.load(open("report.json"))["verdict
 why=$(python3 -c 'import json; print(json.load(open("report.json")).get("why") or "")' 2>/dev/null || true)
 [ -z "$why" ] || echo "equivalence: $why"
 echo "equivalence: eqcheck exit $status, verdict $verdict (only 0 passes)"
+# With paired registers, eqcheck names a register whose next state differs ("unmatched-registers R:data
+# differs, with registers that no name pairs") and gives no verdict (INCONCLUSIVE, exit 2), even where every
+# register pairs by name: a netlist copy with one flop's D inverted and nothing else changed ended so. That
+# reason is taken as a difference at R (exit 1); any other INCONCLUSIVE stays no answer.
+if [ "$status:$verdict" = "2:INCONCLUSIVE" ]; then
+  register=$(python3 -c '
+import json, re
+for reason in json.load(open("report.json")).get("reasons") or []:
+    match = re.match(r"(\S+):(\w+) differs", reason.get("detail") or "")
+    if reason.get("code") == "unmatched-registers" and match:
+        print(match.group(1), match.group(2))
+        break
+' 2>/dev/null || true)
+  if [ -n "$register" ]; then
+    echo "equivalence: difference at register ${register% *}, pin ${register#* } (eqcheck names it, with no verdict)"
+    exit 1
+  fi
+fi
 case "$status:$verdict" in
   0:EQUIVALENT) exit 0 ;;
   1:NOT-EQUIVALENT) exit 1 ;;
