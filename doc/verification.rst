@@ -271,11 +271,14 @@ sit on flops that only clear and hold the complement (``u_ahb.ahb_hreadyout``, `
 ``a_beat[2]``), and are taken as flops with a set, and the RTL register bits that synthesis dropped because nothing
 reads them are read as unknown in the reference. The proof passes on 3.0 (EQUIVALENT). Its bad input (``make
 equivalence-paired-case``, ``scripts/lock_gate_case.py``) exchanges two inputs of an ``o21ai`` in the data cone of the
-loop-state lock bit ``u_loop_filter.w0_data[78]``. The checker finds the difference at that register, and then gives
-no verdict: "registers do not pair one to one: u_loop_filter.w0_data[78]:data differs, with registers that no name
-pairs" (INCONCLUSIVE, exit 2). It reports a register difference as a fault only when the names pair every register,
-and in trials it did not pair the single-bit registers of the reference by name. The case is therefore a listed miss,
-outside CI and ``make signoff``; the lock bench shows the difference by simulation.
+loop-state lock bit ``u_loop_filter.w0_data[78]``. The checker finds the difference at that register and gives no
+verdict: "registers do not pair one to one: u_loop_filter.w0_data[78]:data differs, with registers that no name
+pairs" (INCONCLUSIVE, exit 2). It gives the same where every register pairs by exact name, and for a netlist copy with
+nothing changed but one flop's ``D`` inverted (runs/paired-1.rst), so in this mode that is how it reports a register
+whose next state differs. The wrapper reports it as a difference at the named register (exit 1), and the case passes
+only when that register is the one the case changed: "difference at register u_loop_filter.w0_data[78], pin data",
+"lock gate case: fails as it must". ``make signoff`` runs the case after the proof; neither is in CI. The lock bench
+shows the same difference by simulation.
 
 Not covered
 ===========

@@ -26,8 +26,14 @@ equivalence-paired:
 
 equivalence-paired-case: scripts/lock_gate_case.py
 	$(call paired_inputs,$(PAIRED_NETLIST) $(PAIRED_LIBERTY))
-	python3 scripts/lock_gate_case.py --netlist $(PAIRED_NETLIST) --liberty $(PAIRED_LIBERTY) --output $(PAIRED_DIR)/case.v
-	@$(EQUIVALENCE_PAIRED) $(PAIRED_DIR)/case.v $(PAIRED_STAGES) $(PAIRED_DIR)/case $(PAIRED_RTL) > $(PAIRED_DIR)/case.log 2>&1; \
+	python3 scripts/lock_gate_case.py --netlist $(PAIRED_NETLIST) --liberty $(PAIRED_LIBERTY) --output $(PAIRED_DIR)/case.v | \
+	  tee $(PAIRED_DIR)/case_made.log
+	@register=$$(sed -n 's/^lock gate case: register \\\{0,1\}\([^ $$]*\).*/\1/p' $(PAIRED_DIR)/case_made.log); \
+	  test -n "$$register" || { echo "lock gate case: the case names no register"; exit 1; }; \
+	  $(EQUIVALENCE_PAIRED) $(PAIRED_DIR)/case.v $(PAIRED_STAGES) $(PAIRED_DIR)/case $(PAIRED_RTL) > $(PAIRED_DIR)/case.log 2>&1; \
 	  status=$$?; grep '^equivalence:' $(PAIRED_DIR)/case.log | grep -v 'register bits\|holds the complement'; \
-	  if [ $$status -eq 1 ]; then echo "lock gate case: fails as it must"; \
-	  else echo "lock gate case: status $$status, no difference found"; exit 1; fi
+	  if [ $$status -ne 1 ]; then echo "lock gate case: status $$status, no difference found"; exit 1; \
+	  elif grep -qF "difference at register $$register," $(PAIRED_DIR)/case.log || \
+	       ! grep -q '^equivalence: difference at register' $(PAIRED_DIR)/case.log; then \
+	    echo "lock gate case: fails as it must"; \
+	  else echo "lock gate case: a difference was found, but not at $$register"; exit 1; fi

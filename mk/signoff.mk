@@ -72,11 +72,11 @@ $(eval $(call step,compare-models,compare-models,views))
 $(eval $(call step,density-sweep,density-sweep,fill))
 $(eval $(call step,density-sweep-cases,density-sweep-cases,gds))
 
-# proofs of the filled layout's netlist: from reset with its bad input, and register by register. The register-by-register
-# proof's bad input (make equivalence-paired-case) ends with no verdict, so it stays outside as a listed miss
+# proofs of the filled layout's netlist: from reset and register by register, each with its bad input
 $(eval $(call step,equivalence,equivalence,sources fill))
 $(eval $(call step,equivalence-case,equivalence-case,sources fill,equivalence))
 $(eval $(call step,equivalence-paired,equivalence-paired,sources fill,equivalence-case))
+$(eval $(call step,equivalence-paired-case,equivalence-paired-case,sources fill,equivalence-paired))
 
 # the whole sign-offs, at the speed grade and at 130.944 MHz, and the reports on the first one's parasitics
 $(eval $(call step,signoff-147,,sources revision-synth fill,,SIGNOFF_147))
