@@ -120,14 +120,14 @@ Power
 Power comes from the sign-off's power check (mode ``func``, the typical corner at 1.20 V and 25 C, clocks at their
 specified periods, activity of a zero-delay simulation of the final netlist, so glitch power is not included). On the
 whole workload run, whose 12 dumps come back to back so that the lanes work for most of it, release 3.0 draws
-124.3 mW at 147.312 MHz and 112.2 mW at 130.944 MHz (release 2.0: 113.0 mW). In flight the lanes work 384 cycles of a
+124.2 mW at 147.312 MHz and @W130@ mW at 130.944 MHz (release 2.0: 113.0 mW). In flight the lanes work 384 cycles of a
 1 ms epoch, so the block's power is given by windows of the bench runs, each a configuration of its own that adds a
 ``[power]`` window: ``signoff/cpt147_power_*.toml`` at 147.312 MHz, whose workloads run the bench at 6.7883 ns, and
 ``signoff/cpt_power_*.toml`` at 130.944 MHz (``make -j 3 power-windows``, output in ``build/signoff-power147-WINDOW``
 and ``build/signoff-power-WINDOW``). At 6.7883 ns the start-up's AHB accesses, which run on the 20 ns fabric clock,
 take more core cycles, so the dumps start 35 cycles later and the speed grade's windows are placed on the same events.
 
-.. list-table:: Power in windows of the bench runs, release 3.0 at 147.312 MHz (at 130.944 MHz in brackets), mW (signoff-13)
+.. list-table:: Power in windows of the bench runs, release 3.0 at 147.312 MHz (at 130.944 MHz in brackets), mW (signoff-15)
    :header-rows: 1
 
    * - Window
@@ -140,10 +140,10 @@ take more core cycles, so the dumps start 35 cycles later and the speed grade's 
    * - dumps
      - ``test=workload``, 5,024.9 to 31,159.3
      - 74.44 (66.17)
-     - 51.74 (46.02)
-     - 19.13 (17.02)
-     - 25.69 (22.84)
-     - 171.00 (152.05)
+     - 51.72 (46.00)
+     - 19.12 (17.01)
+     - 25.63 (22.79)
+     - 170.91 (151.98)
    * - between dumps
      - ``test=power``, 24,520 to 30,741
      - 0.79 (0.70)
@@ -155,9 +155,9 @@ take more core cycles, so the dumps start 35 cycles later and the speed grade's 
      - ``test=workload``, 33,928.9 to 39,040.3
      - 11.35 (10.09)
      - 7.59 (6.77)
-     - 5.67 (5.06)
-     - 1.54 (1.37)
-     - 26.15 (23.29)
+     - 5.67 (5.05)
+     - 1.52 (1.36)
+     - 26.12 (23.26)
 
 The dump window runs from the first beat of the second dump to that of the twelfth. It holds ten dumps of 385 cycles,
 because the testbench leaves one cycle between dumps, and each carries the loop updates, carriers, aiding transfers and
@@ -174,8 +174,8 @@ At a 1 ms epoch the lanes work d = 384 / 147,312 = 0.261% of the cycles at 147.3
 
 ::
 
-    P = d x P_dumps + (1 - d) x P_between = 0.00261 x 171.00 + 0.99739 x 7.25 = 7.68 mW   (147.312 MHz)
-    P = 0.00293 x 152.05 + 0.99707 x 6.48 = 6.91 mW                                     (130.944 MHz)
+    P = d x P_dumps + (1 - d) x P_between = 0.00261 x 170.91 + 0.99739 x 7.25 = 7.67 mW   (147.312 MHz)
+    P = 0.00293 x 151.98 + 0.99707 x 6.48 = 6.91 mW                                     (130.944 MHz)
 
 against 7.06 mW for release 2.0 and 37.0 mW for releases 1.0 and 1.1. The project's target is at most 12 mW, held by two goals of the window
 configurations: at most 159.5 mW over dumps (1.1's figure) and at most 11.56 mW between them at 130.944 MHz, and at
@@ -200,16 +200,20 @@ of each clock pin, so the top's clock tree is balanced against them.
      - Slow (1.08 V, 125 C), 1.0 / 1.1 / 2.0 / 3.0
      - Fast (1.32 V, -40 C), 1.0 / 1.1 / 2.0 / 3.0
    * - ``clk_core``
-     - 1.836 / 1.837 / 1.839 / 2.250
-     - 0.810 / 0.810 / 0.855 / 1.002
+     - 1.836 / 1.837 / 1.839 / 2.248
+     - 0.810 / 0.810 / 0.855 / 1.001
    * - ``clk_fabric``
      - 0.360 / 0.359 / 0.374 / 0.355
      - 0.175 / 0.175 / 0.180 / 0.173
 
-The 3.0 figures come from ``make report-final-fill`` in signoff-13 on the sign-off's parasitics, over 13,763
-``clk_core`` registers (the 72 spare flops have their clock pins tied low): skew 0.333 ns at slow and 0.181 ns at fast,
-SRAM clock pins 1.10 to 1.45 ns ahead of the register mean at slow. The tree of 3.0 is 0.41 ns longer at slow than
-2.0's; why was not looked into, and the Liberty views carry the new insertion delays. The 2.0 figures come from
+The 3.0 figures come from ``make report-final-fill`` in signoff-15 on the sign-off's parasitics, over 13,763
+``clk_core`` registers (the 72 spare flops have their clock pins tied low): skew 0.342 ns at slow and 0.181 ns at fast,
+SRAM clock pins 1.10 to 1.44 ns ahead of the register mean at slow. The tree of 3.0 is 0.41 ns longer at slow than
+2.0's, and the Liberty views carry the new insertion delays. What was read of the cause: the tree stage pads every
+gated group with inverter pairs to the latest one (up to 15 pairs in 3.0, the latest group being ``g_lane[1]``'s unit
+gate), and the register mean of 3.0 rose from 1.791 ns on the tree stage's placement estimate to 2.190 ns on the
+routed extraction (``build/flow/cts/cts.log``, ``build/flow/reports/clock_tree.txt``). 2.0's tree-stage log was not
+kept, so the two trees were not compared stage by stage. The 2.0 figures come from
 ``make report-final`` in signoff-6 (runs/signoff-6.rst), with skew 0.258 ns at slow and 0.229 ns at fast, and the 1.1
 figures from the ECO layout (runs/signoff-5.rst).
 

@@ -42,7 +42,8 @@ the one that the case changed. The preparations above changed no verdict and are
 Runs
 ====
 
-On main's build of commit 824fd7b's layout (the fill ECO), with the wrapper of commit 6b14cf6:
+On a build of commit 824fd7b's layout (the fill ECO) whose netlist and GDS are byte-equal to signoff-15's (SHA-256
+``35155d3db26917df`` and ``a1e60599681a5c14``), with the wrapper of commit 6b14cf6 and the make rule of b7025ae:
 
 - ``make equivalence-paired``: EQUIVALENT (exit 0).
 - ``make equivalence-paired-case``: "equivalence: difference at register u_loop_filter.w0_data[78], pin data" and
