@@ -1267,4 +1267,6 @@ ahead of the fill stage:
 on release 3.0's routed database resized 231 drivers, moved 117 of them, routed 458 nets again and left 113 nets over
 a limit at doubled capacitance (92 driven by registers, 19 by cells with no larger size, 2 by dont_touch cells); the
 fill guard then named one net, and the filled layout met every slew, capacitance and fanout limit in both modes at
-both corners with setup +0.052 ns and hold +0.061 ns (+0.054 ns on the mixed parasitics).
+both corners with setup +0.052 ns and hold +0.061 ns (+0.054 ns on the mixed parasitics). signoff-15, a fresh
+clone of the commit that adds the stage, gave the same layout byte for byte and passed ``make check-fill-timing``
+with nothing listed (runs/signoff-15.rst).

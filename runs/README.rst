@@ -338,19 +338,50 @@ the sign-off command's.
      - 0
      - 1,758,856
      - `signoff-14.rst`
+   * - fill-eco-1
+     - trial of the electrical ECO ahead of the fill on signoff-14's routed database: 231 drivers sized up, every
+       slew, capacitance and fanout limit met with fill, setup +0.052 ns with fill
+     - +0.286
+     - 0
+     - +0.066
+     - 0
+     - 0
+     -
+     - `fill-eco-1.rst`
+   * - signoff-15
+     - fresh clone of commit 824fd7b (the ECO ahead of the fill), ``make signoff --record``: release 3.0 SIGNOFF PASS
+       at 147.312 and 130.944 MHz, status 0, 65 minutes, machine peak 35.16 GiB; nothing listed with fill
+     - +0.261
+     - 0
+     - +0.0747
+     - 0
+     - 0
+     - 1,759,620
+     - `signoff-15.rst`
+   * - paired-1
+     - probes of the paired-register proof's bad input (no verdict also with every register paired by name); the
+       wrapper reports the named register, and the case is found at ``u_loop_filter.w0_data[78]``
+     -
+     -
+     -
+     -
+     -
+     -
+     - `paired-1.rst`
    * - release-3.0
-     - release runs of ``signoff/cpt147.toml`` and ``signoff/cpt.toml`` on signoff-14's build: SIGNOFF PASS, 30 passed
-       each; the kit's density rules (AFil.g and TM2.c listed) and extra rules (no marker) on the same GDS
-     - +0.258
+     - release runs of ``signoff/cpt147.toml`` and ``signoff/cpt.toml`` on signoff-15's build: SIGNOFF PASS, 30 passed each; the kit's
+       density rules (AFil.g and TM2.c listed) and extra rules (no marker) on the same GDS
+     - +0.261
      - 0
-     - +0.0725
+     - +0.0747
      - 0
      - 0
-     - 1,758,856
+     - 1,759,620
      - `release-3.0.rst`
 
-``spares-3.0.tsv`` is generated the same way from release 3.0's filled database (signoff-13's build, which signoff-14
-repeated byte for byte), and ``layout-3.0.png`` is ``make fill``'s picture of that layout.
+``spares-3.0.tsv`` is generated the same way from release 3.0's filled database (signoff-15's build; the ECO ahead of
+the fill left every spare as signoff-13's list has it, byte for byte), and ``layout-3.0.png`` is ``make fill``'s picture
+of signoff-15's layout.
 
 ``spares-2.2.tsv`` is generated: ``make spare-inventory`` (``flow/spare_inventory.tcl``) wrote it from release 2.2's
 final database in run eco2-1, one line per spare cluster with its place, its free cells and its used ones.

@@ -2,56 +2,61 @@
 release-3.0
 ===========
 
-The release runs of release 3.0 at both grades, the kit's density and extra rules on its GDS, and its views.
+The release runs of release 3.0 at both grades, the kit's density and extra rules on its GDS, and its views. Release
+3.0 is signoff-15's build (fresh clone of commit 824fd7b, runs/signoff-15.rst), whose layout has the electrical ECO
+ahead of the fill. It replaces the first cut of 3.0 from signoff-14's build (commit 1540d8a, GDS
+``220bff4856196720``), which reached one capacitance limit with fill and was not released; that cut's release runs
+(SIGNOFF PASS cpt147 and cpt, 30 passed each), density rules and extra rules (no marker, 4,443 s) are in this file's
+history at commit 8483fa4.
 
 Release runs
 ============
 
-On signoff-14's build (fresh clone of commit 1540d8a, runs/signoff-14.rst), with an empty home folder, both at once,
-from 18:57 to 19:22, once signoff-14 had ended:
+On signoff-15's build, with an empty home folder, one at a time beside the kit's extra rules and a CI run, once
+signoff-15 had ended:
 
-- ``signoff run signoff/cpt147.toml -j 8 --release --out build/signoff-release-cpt147`` (25 minutes), status 0::
+- ``signoff run signoff/cpt147.toml -j 8 --release --out build/signoff-release-cpt147``, 22:30 to 22:55 (25
+  minutes), status 0::
 
-      PASS  gatesim      24 of 24 items passed, 1273 s
-      PASS  lvs          12 of 12 items passed, 1286 s
-      PASS  mutants      2 of 2 items passed, 1327 s
-      PASS  drc          3 of 3 items passed, 1350 s
-      PASS  rtl          7 of 7 items passed, 1550 s
+      PASS  gatesim      24 of 24 items passed, 1027 s
+      PASS  mutants      2 of 2 items passed, 1117 s
+      PASS  lvs          12 of 12 items passed, 1240 s
+      PASS  drc          3 of 3 items passed, 1285 s
+      PASS  rtl          7 of 7 items passed, 1490 s
       PASS  goals        5 of 5 items passed, 0 s
       PASS  record       19 of 19 items passed, 0 s
       SIGNOFF PASS cpt147: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-- ``signoff run signoff/cpt.toml -j 8 --release --out build/signoff-release-cpt`` (23 minutes), status 0::
+- ``signoff run signoff/cpt.toml -j 8 --release --out build/signoff-release-cpt``, 22:57 to 23:22 (25 minutes),
+  status 0::
 
-      PASS  lvs          12 of 12 items passed, 1242 s
-      PASS  mutants      2 of 2 items passed, 1330 s
-      PASS  drc          3 of 3 items passed, 1418 s
+      PASS  lvs          12 of 12 items passed, 1143 s
       PASS  record       19 of 19 items passed, 0 s
       SIGNOFF PASS cpt: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-Each report has ``release: true`` and nothing left unrun, and the record check found signoff-14's rows in
+Each report has ``release: true`` and nothing left unrun, and the record check found signoff-15's rows in
 ``runs/signoff.csv``. At the release, where the peak bench does not count, 26 of the 30 mutants are caught (86.7%, the
-bar is 85%), and every control mutant, as for release 2.2. At their peak the two runs left 1 GiB of the machine's
-memory free, so release runs go one at a time from here on.
+bar is 85%), and every control mutant.
 
 Density and extra rules
 =======================
 
-On signoff-13's GDS, which signoff-14 repeated byte for byte (``220bff4856196720``):
+On signoff-15's GDS (``a1e60599681a5c14``):
 
-- ``signoff run signoff/cpt147_density.toml -j 4 --only drc --out build/signoff-density`` (1,322 s) failed only the
-  two rules that ``signoff/pending`` lists, AFil.g (Activ 33.64%) and TM2.c (TopMetal2 0%). Global densities: Metal1
-  46.50%, Metal2 39.61%, Metal3 40.41%, Metal4 43.41%, Metal5 51.08%, TopMetal1 37.50%, GatPoly 19.25%.
-- ``signoff run signoff/cpt147_extra_rules.toml -j 4 --only drc --out build/signoff-extra-rules`` (4,447 s, beside
-  other runs) passed with no marker.
-- ``make density-sweep`` (signoff-14) passed every filled layer at 64 offsets; the lowest windows are Metal4 27.55% and
-  Metal5 26.04%.
+- ``signoff run signoff/cpt147_density.toml -j 4 --only drc --out build/signoff-density``, 23:24 to 23:44 (1,208 s),
+  failed only the two rules that ``signoff/pending`` lists, AFil.g (Activ 33.64%) and TM2.c (TopMetal2 0%), and
+  ended OPEN on them. Global densities: Activ 33.64%, GatPoly 19.25%, Metal1 46.52%, Metal2 39.62%, Metal3 40.48%,
+  Metal4 43.67%, Metal5 51.28%, TopMetal1 37.76%.
+- ``signoff run signoff/cpt147_extra_rules.toml -j 4 --only drc --out build/signoff-extra-rules``, 22:30 to 23:27
+  (3,429 s, beside the release runs and CI) ran 862 rules and passed with no marker.
+- ``make density-sweep`` (signoff-15) passed every filled layer at 64 offsets; the lowest windows are Metal3 29.78%,
+  Metal4 28.49% and Metal5 27.00%.
 
 Views
 =====
 
-The hand-off views of signoff-14's build, the same bytes as signoff-13's (``make views``, checked by
-``check-handoff``, ``check-abstract``, ``check-pins`` and ``compare-models``). SHA-256 sums, first 16 digits:
+The hand-off views of signoff-15's build (``make views``, checked by ``check-handoff``, ``check-abstract``,
+``check-pins`` and ``compare-models`` in signoff-15). SHA-256 sums, first 16 digits:
 
 .. list-table::
    :header-rows: 1
@@ -59,16 +64,16 @@ The hand-off views of signoff-14's build, the same bytes as signoff-13's (``make
    * - View
      - SHA-256
    * - ``final.gds``
-     - ``220bff4856196720``
+     - ``a1e60599681a5c14``
    * - ``final.def``
-     - ``d02c993edf4783d4``
+     - ``16a53751a609ffa5`` (the same as trial fill-eco-1's)
    * - ``cpt.lef``
-     - ``c137396974333c66`` (release 2.2's pins; only the antenna figures differ)
+     - ``c137396974333c66`` (the same as the first cut's: release 2.2's pins; only the antenna figures differ from 2.2)
    * - ``cpt_slow.lib`` / ``cpt_fast.lib``
-     - ``697200c84baa8919`` / ``5b0079f89c6e989f``
+     - ``060c24507391e780`` / ``2a03924b1caf88a2``
    * - ``cpt.v``
-     - ``e925bab962e49ee0``
+     - ``35155d3db26917df``
    * - ``cpt.spef``
-     - ``eb34aaddfec53a78`` (with the fixed ``*DATE`` line)
+     - ``1734828e156d3cad`` (with the fixed ``*DATE`` line)
    * - ``cpt_func.sdc`` / ``cpt_func_130.sdc`` / ``cpt_shift.sdc``
-     - ``eefdd5a6830ab8ca`` / ``266b667a3bcbbcf9`` / ``d2f135b6cddb45dd``
+     - ``4570eea9085959db`` / ``b7de3cff24ae3737`` / ``cb3bb875cb73dae6``

@@ -9,23 +9,26 @@ leave on a 64-bit downlink; configuration and loop state are reached over AHB-Li
 
 ![Routed and filled layout of release 3.0](runs/layout-3.0.png)
 
-**Release 3.0** (the flow and configurations of commit 1e45b95, signed off from a clone of 1540d8a, with the records
-and documents of the commits after it) is the block's 147.312 MHz speed grade: release 2.2's function built anew for a core period of
-6.7883 ns, in 2.2's outline, keep-out and pins, and signed off at both clocks.
+**Release 3.0** (the flow and configurations of commit 824fd7b, signed off from a clone of that commit, with the
+paired proof's bad input of b7025ae and the records and documents of the commits after it) is the block's 147.312 MHz
+speed grade: release 2.2's function built anew for a core period of 6.7883 ns, in 2.2's outline, keep-out and pins,
+and signed off at both clocks.
 
-**Status: signed off at both grades** by the sign-off command. signoff-14, a fresh clone of commit 1540d8a with empty
-build and home folders, ran `make signoff SIGNOFF_OPTIONS=--record` as one command in 58 minutes
-and ended with status 0: `SIGNOFF PASS cpt147: 29 passed` and `SIGNOFF PASS cpt: 29 passed` (runs/signoff-14.rst).
+**Status: signed off at both grades** by the sign-off command. signoff-15, a fresh clone of commit 824fd7b with empty
+build and home folders, ran `make signoff SIGNOFF_OPTIONS=--record` as one command in 65 minutes
+and ended with status 0: `SIGNOFF PASS cpt147: 29 passed` and `SIGNOFF PASS cpt: 29 passed` (runs/signoff-15.rst).
 The release runs on its build ended with `SIGNOFF PASS cpt147: 30 passed` and `SIGNOFF PASS cpt: 30 passed`
-(runs/release-3.0.rst). Open with fill: one capacitance limit is reached by 0.002 pF with the fill as grounded metal,
-and listed (Closed and open).
+(runs/release-3.0.rst). With the fill as grounded metal every setup, hold, slew, capacitance and fanout limit is met
+too (`make check-fill-timing`, nothing listed).
 
 Release 3.0 has release 2.2's function: the committed RTL with the lock rule's line (`eco/lock_rule.patch`) and the
 layout revision's patch (`flow/revision.patch`, `ID` 0x43505406), applied by the build to a copy, since the committed
 RTL and testbench stay as release 1.0 locked them. No RTL change was needed for the clock. Synthesis, placement,
 clock tree, repair and routing run to 6.7883 ns, setup repair aims 0.2 ns past 0 to leave room for the fill, and hold
-repair on the extracted routes aims 0.07 ns (doc/plan.rst, "Speed grade"; runs/grade-1.rst). The block's own fill is
-drawn on the routed layout by release 2.1's fill stage. `signoff/cpt147.toml` signs the layout off with the speed
+repair on the extracted routes aims 0.07 ns (doc/plan.rst, "Speed grade"; runs/grade-1.rst). A scripted ECO on the
+routed database then sizes up the drivers of nets that would break a slew or capacitance limit if the fill doubled
+their wire capacitance (231 cells, no cell added; doc/plan.rst, "Electrical ECO ahead of the fill"), and the block's
+own fill is drawn on that layout by release 2.1's fill stage. `signoff/cpt147.toml` signs the layout off with the speed
 grade's locked limits (`signoff/cpt147.limits.toml`), and `signoff/cpt.toml` signs off the same layout with the
 specification's (`signoff/cpt.limits.toml`), with the constraints' core period set to 7.6368 ns.
 
@@ -40,56 +43,55 @@ locked after it, such as the speed grade's limits at 14d3163.
 
 ## Targets and results
 
-Release 3.0's figures come from signoff-14, a fresh clone of commit 1540d8a (runs/signoff-14.rst), whose outputs
-equal signoff-13's byte for byte: the whole
+Release 3.0's figures come from signoff-15, a fresh clone of commit 824fd7b (runs/signoff-15.rst): the whole
 sign-offs of `signoff/cpt147.toml` and `signoff/cpt.toml`, the power windows, and the flow's timing and power with the
 fill as grounded metal (`make check-fill-timing`, `make grade-paths`). The sign-off's extraction leaves fill out, so
 its columns are the layout without fill. The same layout serves both grades.
 
 | Target | Specification | 3.0 at 147.312 MHz | 3.0 at 130.944 MHz | 3.0 with fill, 147.312 MHz | 2.2 (130.944 MHz) |
 | --- | --- | --- | --- | --- | --- |
-| Core clock, slow corner (1.08 V, 125 C), OCV 5% | 6.7883 ns at the speed grade, 7.6368 ns; setup uncertainty 0.23 ns | +0.258 ns | +1.106 ns | +0.049 ns | +0.620 ns (+0.462 with fill) |
+| Core clock, slow corner (1.08 V, 125 C), OCV 5% | 6.7883 ns at the speed grade, 7.6368 ns; setup uncertainty 0.23 ns | +0.261 ns | +1.110 ns | +0.052 ns | +0.620 ns (+0.462 with fill) |
 | Fabric clock, slow corner | 20 ns, setup uncertainty 0.40 ns | +8.730 ns | +8.730 ns | | +8.837 ns |
-| Hold, fast corner (1.32 V, -40 C) | not negative, uncertainty 0.05 ns; the project's goal at least 0.05 ns | +0.073 ns | +0.073 ns | +0.061 ns (clock nets with fill, other nets without: +0.054 ns) | +0.060 ns (+0.058 with fill) |
-| Scan shift | 25 MHz | setup +5.147 ns, hold +0.073 ns | setup +5.995 ns, hold +0.073 ns | setup +5.125 ns, hold +0.061 ns | setup +5.810 ns, hold +0.060 ns |
-| Port budgets | 3.1 / 3.8 / 4.2 / 9.0 ns from the mean clock arrival | met, port skew 0.148 ns | met | | met, port skew 0.121 ns |
+| Hold, fast corner (1.32 V, -40 C) | not negative, uncertainty 0.05 ns; the project's goal at least 0.05 ns | +0.075 ns | +0.075 ns | +0.061 ns (clock nets with fill, other nets without: +0.054 ns) | +0.060 ns (+0.058 with fill) |
+| Scan shift | 25 MHz | setup +5.146 ns, hold +0.075 ns | setup +5.995 ns, hold +0.075 ns | setup +5.125 ns, hold +0.061 ns | setup +5.810 ns, hold +0.060 ns |
+| Port budgets | 3.1 / 3.8 / 4.2 / 9.0 ns from the mean clock arrival | met, port skew 0.155 ns | met | | met, port skew 0.121 ns |
 | Lane cycles per dump | at most 1,536 (384 cycles at 4 lanes) | 1,536 | 1,536 | | 1,536 |
 | Carrier latency | at most 25 cycles | 18 (122.2 ns) | 18 (137.5 ns) | | 18 |
 | Static IR drop | at most 2.5% per rail | 0.064% | 0.057% | | 0.091% |
 | Outline | 3:2, 300 x 300 um keep-out at the northeast corner | 2559.36 x 1708.56 um, 2.2's pins | the same | | the same |
 | Routing layers | signals Metal1 to Metal5, nothing on TopMetal2 | met, fill on Metal1 to Metal5 and TopMetal1 | the same | | the same |
 | Cells | about 115,000 (estimate) | 90,238 synthesized, 107,693 placed | the same | | 88,712, 105,664 |
-| Power, workload run (typical corner) | | 124.3 mW | 112.2 mW | | 113.0 mW |
-| Power over dumps; the project's goal 179.4 mW at 147.312 MHz, 159.5 mW at 130.944 MHz | | 171.0 mW | 152.1 mW | 172.6 mW (170.9 without fill in the same session) | 153.1 mW |
+| Power, workload run (typical corner) | | 124.2 mW | 112.1 mW | | 113.0 mW |
+| Power over dumps; the project's goal 179.4 mW at 147.312 MHz, 159.5 mW at 130.944 MHz | | 170.9 mW | 152.0 mW | 172.5 mW (170.8 without fill in the same session) | 153.1 mW |
 | Power between dumps; the project's goal at most 11.56 mW | | 7.25 mW | 6.48 mW | 7.31 mW (7.25 without fill) | 6.63 mW |
-| Power at the 1 ms epoch; the project's target at most 12 mW | | 7.68 mW | 6.91 mW | | 7.06 mW |
+| Power at the 1 ms epoch; the project's target at most 12 mW | | 7.67 mW | 6.91 mW | | 7.06 mW |
 | Power over a power frame | | 26.1 mW | 23.3 mW | | 23.6 mW |
 | Kit's density rules | global and 800 um windows | pass on every filled layer; Activ (AFil.g, 33.64%) and TopMetal2 (TM2.c) listed | | | pass on every filled layer; AFil.g and TM2.c listed |
-| Kit's extra DRC rules | no marker | no marker (4,443 s, runs/release-3.0.rst) | | | no marker |
+| Kit's extra DRC rules | no marker | no marker (3,429 s, runs/release-3.0.rst) | | | no marker |
 
 Power is the sign-off's, at the typical corner on the workload and windows of the bench runs. At 147.312 MHz the
-lanes work 384 of 147,312 cycles of a 1 ms epoch, so the epoch averages 0.0026 x 171.0 + 0.9974 x 7.25 = 7.68 mW; the
+lanes work 384 of 147,312 cycles of a 1 ms epoch, so the epoch averages 0.0026 x 170.9 + 0.9974 x 7.25 = 7.67 mW; the
 goals of the speed grade's windows scale the 130.944 MHz goals by 1.125 and keep the epoch at 12 mW or below
 (doc/integration.rst, "Power"). Mutants: 27 of 30 caught (90%) and 20 of 20 in control logic; coverage 99.6% of lines
-and 98.7% of branches (signoff-14, `signoff/cpt147.toml`); 26 of 30 (86.7%) at the release, where the peak bench
+and 98.7% of branches (signoff-15, `signoff/cpt147.toml`); 26 of 30 (86.7%) at the release, where the peak bench
 does not count.
 
 Worst setup paths at 6.7883 ns with fill, by class (`make grade-paths`, endpoints within 0.3 ns, one path each):
 
 | Start unit | End unit | Endpoints | Worst (ns) | Logic depth | Worst path |
 | --- | --- | --- | --- | --- | --- |
-| `u_input` | `g_lane[3]` | 21 | +0.049 | 30 | `u_input.lane_sine[0] -> g_lane[3].u_lane.u_rotator.q_sine[28]` |
-| `u_input` | `g_lane[1]` | 16 | +0.080 | 32 | `u_input.lane_sine[3] -> g_lane[1].u_lane.u_rotator.q_sine[28]` |
-| `u_input` | `g_lane[2]` | 18 | +0.123 | 31 | `u_input.lane_sine[0] -> g_lane[2].u_lane.u_rotator.q_sine[28]` |
+| `u_input` | `g_lane[3]` | 20 | +0.052 | 30 | `u_input.lane_sine[0] -> g_lane[3].u_lane.u_rotator.q_sine[28]` |
+| `u_input` | `g_lane[1]` | 16 | +0.081 | 32 | `u_input.lane_sine[3] -> g_lane[1].u_lane.u_rotator.q_sine[28]` |
+| `u_input` | `g_lane[2]` | 18 | +0.122 | 31 | `u_input.lane_sine[0] -> g_lane[2].u_lane.u_rotator.q_sine[28]` |
 | `g_lane[2]` | `g_lane[2]` | 9 | +0.158 | 33 | `g_lane[2].u_lane.u_cordic.stage_q[5][35] -> g_lane[2].u_lane.u_cordic.phase[15]` |
-| `u_input` | `u_phase_buffer` | 3 | +0.201 | 22 | `u_input.tag_position[93] -> u_phase_buffer.win_phase[7]` |
+| `u_input` | `u_phase_buffer` | 3 | +0.196 | 22 | `u_input.tag_position[93] -> u_phase_buffer.win_phase[7]` |
 | `u_phase_buffer` | `u_loop_filter` | 1 | +0.207 | 26 | `u_phase_buffer.pk_channel[0] -> u_loop_filter.s1_ki_high[21]` |
 | `g_lane[1]` | `g_lane[1]` | 10 | +0.213 | 24 | `g_lane[1].u_lane.u_rotator.rotated_i[2] -> g_lane[1].u_lane.u_cordic.stage_q[0][34]` |
 | `g_lane[0]` | `g_lane[0]` | 13 | +0.214 | 27 | `g_lane[0].u_lane.u_cordic.stage_q[2][29] -> g_lane[0].u_lane.u_cordic.stage_q[3][35]` |
-| `g_lane[3]` | `g_lane[3]` | 7 | +0.233 | 30 | `g_lane[3].u_lane.u_cordic.stage_q[0][35] -> g_lane[3].u_lane.u_cordic.stage_q[1][34]` |
-| `u_unwrap_unit` | `u_unwrap_unit` | 2 | +0.257 | 26 | `u_unwrap_unit.delay_channel[1][0] -> u_unwrap_unit.step_low[15]` |
+| `g_lane[3]` | `g_lane[3]` | 7 | +0.232 | 30 | `g_lane[3].u_lane.u_cordic.stage_q[0][35] -> g_lane[3].u_lane.u_cordic.stage_q[1][34]` |
+| `u_unwrap_unit` | `u_unwrap_unit` | 2 | +0.243 | 26 | `u_unwrap_unit.delay_channel[1][0] -> u_unwrap_unit.step_low[15]` |
 
-105 endpoints lie within 0.3 ns of the period with fill, and none misses. The carrier registers of `u_input` into the
+104 endpoints lie within 0.3 ns of the period with fill, and none misses. The carrier registers of `u_input` into the
 rotators' products of all four lanes are the worst class, as in release 2.2's timing at this period, then the CORDIC
 stages. Release 2.0's known worst paths, the aiding table's carrier propagation add and the unwrap's SRAM read into
 the step, keep more than 0.3 ns each.
@@ -205,16 +207,18 @@ bench with their bad inputs, the lock bench (`make lock-bench`: every run passes
 lock rule's RTL line fails on the lock bit alone), the flow at full size through detailed routing and the hold stage with its checks
 (`check-flow` fails on router violations, unconstrained endpoints, unmatched constraints, illegal macros, unconnected
 supplies, unrouted nets or negative slack not in `signoff/pending`), the sign-off's early check on the placed layout,
-the fill, the equivalence proof of the filled layout's netlist against its copy with its bad input (revision bit 0 on
+the ECO ahead of the fill and the fill, the equivalence proof of the filled layout's netlist against its copy with its bad input (revision bit 0 on
 the other tie), the floorplan, clock-gate and scan target check, the reset and scan shift simulations, the
 register-file and clock-tree reports, and the hand-off constraint check, the abstract check and the pin comparison
 with release 2.2's abstract. Each own check is also run on a kept bad input and must fail there.
 
-`make signoff` deletes every result and rebuilds release 3.0: the flow, the fill and the views, then runs the own
+`make signoff` deletes every result and rebuilds release 3.0: the flow, the ECO ahead of the fill, the fill and the
+views, then runs the own
 checks, the whole sign-offs of `signoff/cpt147.toml` (147.312 MHz) and `signoff/cpt.toml` (130.944 MHz) on the same
 layout, the final reports, the power windows at both grades and the gating check, the timing and power with fill
 (`make power-fill`, `make check-fill-timing`) and the density sweep, each with its bad input, the worst paths by class
-(`make grade-paths`) and the proofs from reset and register by register (`SIGNOFF_OPTIONS=--record` renews
+(`make grade-paths`) and the proofs from reset and register by register, each with its bad input
+(`SIGNOFF_OPTIONS=--record` renews
 `runs/signoff.csv`). It runs them as steps (`mk/signoff.mk`) that make starts side by side as soon as the steps whose
 results they read have passed, at most four at once: the two whole sign-offs take turns in one lane, and the power
 windows of each grade in a lane of their own, because a whole sign-off beside other large runs was stopped by the
@@ -227,7 +231,7 @@ rules are sign-off runs of their own, outside `make signoff`:
 
 Other targets: `make bench` (the testbench in the simulator), `make synth`, `floorplan`, `place`, `cts`, `spares`,
 `route`, `gds`, `fill`, `fill-timing`, `views`, `equivalence`, `equivalence-case`, `equivalence-paired`,
-`equivalence-paired-case` (a listed miss), `revision-source`, `revision-synth`, `lockstep`, `peak-bench`,
+`equivalence-paired-case`, `revision-source`, `revision-synth`, `lockstep`, `peak-bench`,
 `grade-paths`, `spare-inventory`, `gating` (after the speed grade's idle window), `check-handoff`, `check-abstract`,
 `check-pins`, `compare-models`, `report-regfile`, `report-clock-tree`, `report-final-fill` and `report-hold` (on the
 parasitics of the last sign-off run of `signoff/cpt147.toml`), `density-sweep`, and `make -j 3 power-windows`.
@@ -250,34 +254,38 @@ Closed in release 3.0: the speed grade's limits copied unchanged, and releases 2
 that commit (signoff-12, with the lock check run beside it); the plan of the speed grade with release 2.2's failing
 endpoints at 6.7883 ns by class, reviewed before any RTL change (doc/design_review.rst, S1 to S14); the flow at
 6.7883 ns with setup repair past the fill's cost and hold repair to 0.07 ns, with no RTL change, in 2.2's outline and
-pins (`make check-pins` against 2.2's abstract, with its bad input); the fill by 2.1's fill stage; the whole sign-offs at 147.312 MHz
-and 130.944 MHz (`SIGNOFF PASS cpt147: 29 passed` and `SIGNOFF PASS cpt: 29 passed`, signoff-14); the release runs at both grades
-(`SIGNOFF PASS cpt147: 30 passed`, `SIGNOFF PASS cpt: 30 passed`, release-3.0); the kit's extra rules with no marker;
-the timing and power with fill at 6.7883 ns (`make check-fill-timing`, with its one capacitance limit listed); the power
-windows at both grades and the gating check; the density sweep; the proof of the filled layout's netlist from reset
-(EQUIVALENT, and its bad input found different) and register by register (EQUIVALENT); the lock bench on the 3.0
-copy; the hand-off views with the constraints of both grades and their checks; the worst paths by class; `make
-signoff` for 3.0 as steps side by side (58 minutes, status 0, machine peak 44.10 GiB beside the extra rules, signoff-14).
+pins (`make check-pins` against 2.2's abstract, with its bad input); the electrical ECO ahead of the fill, a scripted
+stage on the routed database, which cleared the one capacitance limit that the first 3.0 layout reached with fill
+(max_cap24023/X, 0.3020 against 0.3000 pF, signoff-13) and left every slew, capacitance and fanout limit met with
+fill (fill-eco-1, signoff-15); the fill by 2.1's fill stage; the whole sign-offs at 147.312 MHz and 130.944 MHz
+(`SIGNOFF PASS cpt147: 29 passed` and `SIGNOFF PASS cpt: 29 passed`, signoff-15); the release runs at both grades
+(`SIGNOFF PASS cpt147: 30 passed` and `SIGNOFF PASS cpt: 30 passed`, release-3.0); the kit's extra rules (no marker); the timing and power with fill at 6.7883 ns (`make
+check-fill-timing`, nothing listed); the power windows at both grades and the gating check; the density sweep; the
+proof of the filled layout's netlist from reset (EQUIVALENT, and its bad input found different) and register by
+register (EQUIVALENT, and its bad input, two inputs of an `o21ai` in the lock bit's data cone exchanged, found
+different at `u_loop_filter.w0_data[78]`, paired-1); the lock bench on the 3.0 copy; the hand-off views with the
+constraints of both grades and their checks; the worst paths by class; `make signoff` for 3.0 as steps side by side
+(65 minutes, status 0, machine peak 35.16 GiB, signoff-15).
 
 Open:
-- The register-by-register proof's bad input (two inputs of an `o21ai` in the lock bit's data cone exchanged, `make
-  equivalence-paired-case`) is found different at its register, `u_loop_filter.w0_data[78]`, but the checker gives no
-  verdict: "registers do not pair one to one: u_loop_filter.w0_data[78]:data differs, with registers that no name
-  pairs" (INCONCLUSIVE, exit 2). It reports a register difference as a fault only when every register pairs by name,
-  and it did not pair the reference's single-bit registers in any trial. The case stays outside CI and `make signoff`
-  as a listed miss; the lock bench shows the difference by simulation (doc/verification.rst, "Speed grade, release
-  3.0").
-- The setup margin with fill at 6.7883 ns is small: +0.049 ns at the slow corner on the flow's extraction with the fill
-  as grounded metal, which the extractor cannot float, so the figure is pessimistic. The fill took 0.24 ns from the
+- The register-by-register proof's bad input is found only as the checker reports it in this mode: it names the
+  register whose next state differs and gives no verdict ("unmatched-registers u_loop_filter.w0_data[78]:data differs,
+  with registers that no name pairs", INCONCLUSIVE), also when every register pairs by name and for a copy with one
+  flop's `D` inverted (runs/paired-1.rst). The wrapper counts that reason, and only that, as a difference at the named
+  register, and the case passes only when the named register is the one that the case changed. The proof and its
+  case run in `make signoff`, not in CI. The step was added after signoff-15's commit and ran on a build byte-equal to
+  signoff-15's (paired-1); no whole `make signoff` has run at a commit that holds it.
+- The setup margin with fill at 6.7883 ns is small: +0.052 ns at the slow corner on the flow's extraction with the fill
+  as grounded metal, which the extractor cannot float, so the figure is pessimistic. The fill took 0.21 ns from the
   layout, more than the 0.2 ns that repair kept in hand. The worst class is the carrier registers of `u_input` into
   the rotators of all four lanes; per-lane copies were tried and cost setup (runs/grade-1.rst).
+- The ECO ahead of the fill leaves 113 nets that would break a slew or capacitance limit if the fill doubled their
+  wire capacitance, because their drivers are registers (92), have no larger size (19) or are dont_touch (2). The
+  fill guard keeps fill from those that break with 40% more; on this layout none of the others breaks with the fill
+  that was drawn, but a later layout must be judged again by `make check-fill-timing`.
 - Two of the kit's global density rules fail on the block alone and stand in `signoff/pending`: Activ at 33.64%
   against 35% (AFil.g), a base layer drawn by the cells, and TopMetal2 at 0% against 25% (TM2.c), which the top level
-  routes and fills (doc/integration.rst, "Fill and density"). One capacitance limit is reached with fill
-  (`fill-timing/func/slow/electrical` and its `shift` twin): max_cap24023/X drives 740 um to the unwrap's read gate,
-  0.3020 pF against 0.3000 pF with the fill as grounded metal. The fill guard, which keeps fill from nets that would
-  break a limit with 40% more wire capacitance, missed it; a guard at 80% cleared it but left a Metal5 window at
-  24.39%, below the rule (runs/signoff-13.rst). No ECO on the routed database was made for it.
+  routes and fills (doc/integration.rst, "Fill and density").
 - The sign-off's extraction leaves fill out, so its timing and power are those of the block without fill; the figures
   with fill come from the flow's own extraction.
 - The bench runs at the design's 7.6368 ns in the sign-off's function checks; only the power windows and the gating
@@ -285,6 +293,10 @@ Open:
 - Between dumps the clock tree draws 3.78 mW at 147.312 MHz (3.37 mW at 130.944 MHz), about twice the plan's estimate of
   release 2.0, because the free trunk still reaches the port stages, the bridge, the SRAMs and the 120 finer gates
   (doc/plan.rst, "Clock gating").
+- The clock tree of 3.0 is 0.41 ns longer at the slow corner than 2.0's (2.248 against 1.839 ns mean). What was read:
+  the tree stage pads every gated group to the latest one, and the register mean rose from 1.791 ns on the tree
+  stage's estimate to 2.190 ns on the routed extraction; 2.0's tree log was not kept, so the two were not compared
+  stage by stage (doc/integration.rst, "Clocks").
 - The IR figure assumes an ideal supply at every TopMetal1 pin of the block; the top level's drop adds to it.
 - Mutants: three of the 30 survive with no port-visible effect (doc/verification.rst).
 - The lockstep bench compares RTL at zero delay; it cannot see a glitch on a gated clock, and the record ring never
@@ -292,15 +304,19 @@ Open:
 - No top level has placed or routed to the abstract yet, so pin access through its openings is untested.
 - The extraction rules have one corner, so the hand-off SPEF and both timing models use the same parasitics, scaled
   per corner.
-- `make signoff` took 58 minutes here in signoff-14 (75 minutes in signoff-13, beside more runs), with the two whole
-  sign-offs in one lane and at most four steps at once; at the slower machine's pace that is about two hours. It was not run on the slower machine that cut release 2.1.
-- CI: `.ci/run` in a fresh clone of commit 1540d8a with an empty home folder ended with status 0 in 43 minutes on
-  this machine, beside a release run, the extra rules and a `make signoff` run; it routes, fills and proves the block. It aims at 30 minutes.
+- `make signoff` took 65 minutes here in signoff-15 (58 in signoff-14), with the two whole sign-offs in one lane and
+  at most four steps at once; at the slower machine's pace that is about two hours and a quarter. It was not run on
+  the slower machine that cut release 2.1.
+- CI: `.ci/run` in a fresh clone of commit 93b9a7e with an empty home folder ended with status 0 in 34 minutes on
+  this machine, beside a release run and the kit's extra rules (30 minutes alone for commit 8483fa4, before the ECO
+  stage); it routes, fills and proves the block. It aims at 30 minutes. An earlier CI run of 8483fa4 failed after 600 s
+  because the machine's disk was full (old build folders of this machine's runs); they were deleted.
 - Release 2.2's frozen check counts 10 rerouted nets where the comparison of the DEF's wires finds 9 (signoff-12 repeats
   the figure); the sign-off's own summaries of the start and final layouts are equal line for line, so the tenth net
   was not found.
 - In signoff-12 the clone was made away from the folder that holds the specification's locked files, so its sign-offs
   read the lock check as not applicable; the check was run again beside it and passed (runs/signoff-12.rst).
 
-The figures in this file come from signoff-14 (commit 1540d8a), signoff-13 (the same outputs) and release-3.0 for release 3.0, and for earlier
-releases from the runs that each row or paragraph names.
+The figures in this file come from signoff-15 (commit 824fd7b), fill-eco-1 and paired-1 (commit b7025ae's make rule on
+a build byte-equal to signoff-15's) and release-3.0 for release 3.0, and for earlier releases from the runs that each
+row or paragraph names.
