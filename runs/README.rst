@@ -368,6 +368,16 @@ the sign-off command's.
      -
      -
      - `paired-1.rst`
+   * - signoff-16
+     - fresh clone of commit 4110d89 (with the paired proof's bad input as a step), ``make signoff --record``: release
+       3.0 SIGNOFF PASS at both grades, status 0, 61 minutes, machine peak 35.39 GiB, outputs byte-equal to signoff-15's
+     - +0.261
+     - 0
+     - +0.0747
+     - 0
+     - 0
+     - 1,759,620
+     - `signoff-16.rst`
    * - release-3.0
      - release runs of ``signoff/cpt147.toml`` and ``signoff/cpt.toml`` on signoff-15's build: SIGNOFF PASS, 30 passed each; the kit's
        density rules (AFil.g and TM2.c listed) and extra rules (no marker) on the same GDS

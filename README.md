@@ -16,7 +16,8 @@ and signed off at both clocks.
 
 **Status: signed off at both grades** by the sign-off command. signoff-15, a fresh clone of commit 824fd7b with empty
 build and home folders, ran `make signoff SIGNOFF_OPTIONS=--record` as one command in 65 minutes
-and ended with status 0: `SIGNOFF PASS cpt147: 29 passed` and `SIGNOFF PASS cpt: 29 passed` (runs/signoff-15.rst).
+and ended with status 0: `SIGNOFF PASS cpt147: 29 passed` and `SIGNOFF PASS cpt: 29 passed` (runs/signoff-15.rst);
+signoff-16, a fresh clone of commit 4110d89, repeated it byte for byte with the paired proof's bad input as a step.
 The release runs on its build ended with `SIGNOFF PASS cpt147: 30 passed` and `SIGNOFF PASS cpt: 30 passed`
 (runs/release-3.0.rst). With the fill as grounded metal every setup, hold, slew, capacitance and fanout limit is met
 too (`make check-fill-timing`, nothing listed).
@@ -265,7 +266,8 @@ proof of the filled layout's netlist from reset (EQUIVALENT, and its bad input f
 register (EQUIVALENT, and its bad input, two inputs of an `o21ai` in the lock bit's data cone exchanged, found
 different at `u_loop_filter.w0_data[78]`, paired-1); the lock bench on the 3.0 copy; the hand-off views with the
 constraints of both grades and their checks; the worst paths by class; `make signoff` for 3.0 as steps side by side
-(65 minutes, status 0, machine peak 35.16 GiB, signoff-15).
+(65 minutes, status 0, machine peak 35.16 GiB, signoff-15; 61 minutes and 41 steps with the paired proof's bad input,
+status 0, outputs byte-equal, signoff-16 at commit 4110d89).
 
 Open:
 - The register-by-register proof's bad input is found only as the checker reports it in this mode: it names the
@@ -273,8 +275,7 @@ Open:
   with registers that no name pairs", INCONCLUSIVE), also when every register pairs by name and for a copy with one
   flop's `D` inverted (runs/paired-1.rst). The wrapper counts that reason, and only that, as a difference at the named
   register, and the case passes only when the named register is the one that the case changed. The proof and its
-  case run in `make signoff`, not in CI. The step was added after signoff-15's commit and ran on a build byte-equal to
-  signoff-15's (paired-1); no whole `make signoff` has run at a commit that holds it.
+  case run in `make signoff` (signoff-16), not in CI.
 - The setup margin with fill at 6.7883 ns is small: +0.052 ns at the slow corner on the flow's extraction with the fill
   as grounded metal, which the extractor cannot float, so the figure is pessimistic. The fill took 0.21 ns from the
   layout, more than the 0.2 ns that repair kept in hand. The worst class is the carrier registers of `u_input` into
@@ -304,7 +305,7 @@ Open:
 - No top level has placed or routed to the abstract yet, so pin access through its openings is untested.
 - The extraction rules have one corner, so the hand-off SPEF and both timing models use the same parasitics, scaled
   per corner.
-- `make signoff` took 65 minutes here in signoff-15 (58 in signoff-14), with the two whole sign-offs in one lane and
+- `make signoff` took 61 minutes here in signoff-16 (65 in signoff-15, 58 in signoff-14), with the two whole sign-offs in one lane and
   at most four steps at once; at the slower machine's pace that is about two hours and a quarter. It was not run on
   the slower machine that cut release 2.1.
 - CI: `.ci/run` in a fresh clone of commit 93b9a7e with an empty home folder ended with status 0 in 34 minutes on
@@ -317,6 +318,6 @@ Open:
 - In signoff-12 the clone was made away from the folder that holds the specification's locked files, so its sign-offs
   read the lock check as not applicable; the check was run again beside it and passed (runs/signoff-12.rst).
 
-The figures in this file come from signoff-15 (commit 824fd7b), fill-eco-1 and paired-1 (commit b7025ae's make rule on
-a build byte-equal to signoff-15's) and release-3.0 for release 3.0, and for earlier releases from the runs that each
+The figures in this file come from signoff-15 (commit 824fd7b), repeated byte for byte by signoff-16 (commit 4110d89),
+fill-eco-1, paired-1 and release-3.0 for release 3.0, and for earlier releases from the runs that each
 row or paragraph names.
