@@ -308,9 +308,9 @@ Open:
 - `make signoff` took 61 minutes here in signoff-16 (65 in signoff-15, 58 in signoff-14), with the two whole sign-offs in one lane and
   at most four steps at once; at the slower machine's pace that is about two hours and a quarter. It was not run on
   the slower machine that cut release 2.1.
-- CI: `.ci/run` in a fresh clone of commit 93b9a7e with an empty home folder ended with status 0 in 34 minutes on
-  this machine, beside a release run and the kit's extra rules (30 minutes alone for commit 8483fa4, before the ECO
-  stage); it routes, fills and proves the block. It aims at 30 minutes. An earlier CI run of 8483fa4 failed after 600 s
+- CI: `.ci/run` in a fresh clone of commit 45eb779 with an empty home folder ended with status 0 in 30 minutes on
+  this machine with no other run (34 minutes for commit 93b9a7e beside a release run and the kit's extra rules); it
+  routes, fills and proves the block. It aims at 30 minutes and has no margin on it. An earlier CI run of 8483fa4 failed after 600 s
   because the machine's disk was full (old build folders of this machine's runs); they were deleted.
 - Release 2.2's frozen check counts 10 rerouted nets where the comparison of the DEF's wires finds 9 (signoff-12 repeats
   the figure); the sign-off's own summaries of the start and final layouts are equal line for line, so the tenth net
