@@ -43,7 +43,7 @@ Runs
 ====
 
 On a build of commit 824fd7b's layout (the fill ECO) whose netlist and GDS are byte-equal to signoff-15's (SHA-256
-``35155d3db26917df`` and ``a1e60599681a5c14``), with the wrapper of commit 6b14cf6 and the make rule of b7025ae:
+``35155d3db26917df`` and ``a1e60599681a5c14``), with the wrapper of commit 6b14cf6 and the make rule of 823e4b8:
 
 - ``make equivalence-paired``: EQUIVALENT (exit 0).
 - ``make equivalence-paired-case``: "equivalence: difference at register u_loop_filter.w0_data[78], pin data" and

@@ -121,6 +121,6 @@ pins equal release 2.2's, and the gating check and every own check's bad input f
 The record wrote release 3.0's rows of ``runs/signoff.csv`` anew (``cpt147`` and ``cpt``); the ``cpt_2_1`` and
 ``cpt_2_2`` rows stay as signoff-12 left them. Hashes of the GDS and views are in runs/release-3.0.rst.
 
-Commit 824fd7b does not yet run the paired-register proof's bad input as a step (commit b7025ae adds it). ``make
-equivalence-paired equivalence-paired-case`` ran at b7025ae on a build whose netlist is byte-equal to this one's:
+Commit 824fd7b does not yet run the paired-register proof's bad input as a step (commit 823e4b8 adds it). ``make
+equivalence-paired equivalence-paired-case`` ran at 823e4b8 on a build whose netlist is byte-equal to this one's:
 EQUIVALENT, and the bad input found different at ``u_loop_filter.w0_data[78]`` (runs/paired-1.rst).

@@ -3,7 +3,7 @@ signoff-16
 ==========
 
 ``make signoff SIGNOFF_OPTIONS=--record`` as one command in a fresh clone of commit 4110d89, which holds the
-paired-register proof's bad input as a step (commit b7025ae) and the records of release 3.0, with empty build and home
+paired-register proof's bad input as a step (commit 823e4b8) and the records of release 3.0, with empty build and home
 folders, beside the folder of the specification's locked files, from 23:47 on 2026-12-24 to 00:48 on 2026-12-25, with
 no other run on the machine. It ended with status 0::
 

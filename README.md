@@ -10,7 +10,7 @@ leave on a 64-bit downlink; configuration and loop state are reached over AHB-Li
 ![Routed and filled layout of release 3.0](runs/layout-3.0.png)
 
 **Release 3.0** (the flow and configurations of commit 824fd7b, signed off from a clone of that commit, with the
-paired proof's bad input of b7025ae and the records and documents of the commits after it) is the block's 147.312 MHz
+paired proof's bad input of 823e4b8 and the records and documents of the commits after it) is the block's 147.312 MHz
 speed grade: release 2.2's function built anew for a core period of 6.7883 ns, in 2.2's outline, keep-out and pins,
 and signed off at both clocks.
 
