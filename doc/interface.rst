@@ -126,7 +126,7 @@ Every output is driven directly by a register. Every input is captured in a regi
    * - ``dir_ready``
      - out
      - 1
-     - High whenever the core domain is out of reset
+     - Low from the assertion of ``rst_core_n``; high from the third rising edge of ``clk_core`` after its release
    * - ``dir_data``
      - in
      - 64
@@ -245,7 +245,9 @@ An aiding transfer in the same cycle as the update's read of that channel is use
 bit clear. Aiding that arrives after one update of a channel and before or in the cycle of its next update is used at
 that next update. A later transfer for the same channel before the update overwrites an earlier one. The update of a
 channel happens between its last beat's acceptance and its carrier's appearance on ``car_valid``, so the direct tracker
-can aim at the window between two carriers of a channel.
+can aim at the window between two carriers of a channel. An aiding transfer accepted up to the 13th rising edge of
+``clk_core`` after the edge that accepts the channel's last beat is used by that update; one accepted later is used by
+the channel's next update.
 
 Arithmetic
 ==========
@@ -317,8 +319,10 @@ Power accumulation
 Each lag's power is added into a 32-bit unsigned word of the power memory, saturating at 2^32 - 1. The first dump of an
 accumulation period writes the power in place of the sum. ``POWER_EPOCHS`` (N) is sampled at each dump's first beat.
 With N > 0, an accumulation period is N consecutive dumps; when its last dump's last power has been written a power
-frame becomes pending, and the next dump starts a new period. With N = 0 every dump starts a new period and no power
-frame is sent.
+frame becomes pending, and the next dump starts a new period. A period ends with the first of its dumps whose place in
+the period (1 for its first dump) is at least the N that this dump sampled. With N = 0 every dump starts a new period
+and ends it, so the next dump starts a new period too, and no power frame is sent. A power frame that is already
+pending is still sent.
 
 Peak
 ----
@@ -433,8 +437,9 @@ Registers
 =========
 
 Transfers are 32-bit (``hsize`` = 2) to word-aligned addresses. Any other ``hsize`` gets an ERROR response and changes
-nothing. Addresses not listed read 0 and ignore writes, with an OKAY response. Every transfer takes wait states while it
-crosses into the core domain.
+nothing. Addresses not listed read 0 and ignore writes, with an OKAY response. Bits that a register does not list read 0
+and ignore writes. A write to an RO register changes nothing, and a read of a WO register returns 0, both with an OKAY
+response. Every transfer takes wait states while it crosses into the core domain.
 
 .. list-table::
    :header-rows: 1
@@ -483,7 +488,8 @@ crosses into the core domain.
      - ``WAVE_REQUEST``
      - RW
      - 0
-     - [0] write 1 to request a waveform frame of the next dump; reads 1 until that dump starts
+     - [0] write 1 to request a waveform frame of the next dump; reads 1 until that dump starts; a write of 0 changes
+       nothing
    * - 0x020
      - ``EPOCH``
      - RO
@@ -553,7 +559,8 @@ new frame.
      - rotated lags n = 2b in bits 31 to 0 and 2b + 1 in bits 63 to 32 (numbered as the power words), each as
        sat_16(I') in the upper and sat_16(Q') in the lower 16 bits
 
-When more than one frame is pending, record frames go first, then power, then waveform. At most one power frame and
+When more than one frame is pending, record frames go first, then power, then waveform. The power frame of a period
+becomes pending before the record frame of its last dump. At most one power frame and
 one waveform frame are pending: a newer one replaces an older one of its type that has not started. A power frame carries the epoch
 of its period's last dump, a waveform frame the epoch of the requested dump.
 
