@@ -7,7 +7,7 @@ top=$2
 shift 2
 mkdir -p "$(dirname "$log")"
 
-timeout 900 poppy sim --top "$top" --threads 4 --seed 1 -nospecify "$@" > "$log" 2>&1
+timeout 900 poppy sim --top "$top" --threads 4 --build-threads 4 --seed 1 -nospecify "$@" > "$log" 2>&1
 status=$?
 
 grep -E '^(ERROR|FATAL)|error:' "$log" | head -n 10
