@@ -428,12 +428,17 @@ report-final: flow/final_report.tcl scripts/path_summary.py
 	  for corner in $(REPORT_CORNERS); do \
 	    spef=$$([ $$corner = slow ] && echo $(REPORT_SPEF_slow) || echo $(REPORT_SPEF_fast)); \
 	    LAYOUT_DB=$(REPORT_DB) REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_DIR=$(FINAL_REPORTS) \
-	      REPORT_SPEF=$$spef $(LAYOUT) flow/final_report.tcl > $(FINAL_REPORTS)/$${mode}_$$corner.log 2>&1 || \
+	      $(if $(REPORT_CORE_PERIOD),REPORT_CORE_PERIOD=$(REPORT_CORE_PERIOD)) REPORT_SPEF=$$spef $(LAYOUT) flow/final_report.tcl > $(FINAL_REPORTS)/$${mode}_$$corner.log 2>&1 || \
 	      { tail -n 5 $(FINAL_REPORTS)/$${mode}_$$corner.log; exit 1; }; \
 	    cat $(FINAL_REPORTS)/$${mode}_$$corner.txt; \
 	    python3 scripts/path_summary.py $(FINAL_REPORTS)/$${mode}_$${corner}_paths.rpt || exit 1; \
 	  done; \
 	done
+
+# the same at 130.944 MHz, on the parasitics of the sign-off of signoff/cpt.toml
+.PHONY: report-final-130
+report-final-130:
+	$(MAKE) report-final SIGNOFF_DIR=build/signoff/cpt REPORT_CORE_PERIOD=7.6368 FINAL_REPORTS=$(FILL)/reports/final-unfilled-130
 
 # the filled layout three times at the speed grade: on the sign-off's extraction, which reads no fill; on the
 # flow's extraction with the fill as grounded metal; and, for hold, on the mixed parasitics, whose clock nets have
@@ -474,7 +479,7 @@ SIGNOFF_RUN = signoff run signoff/cpt147.toml -j 8
 ci:
 	$(MAKE) revision-source
 	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out build/signoff-ci
-	$(MAKE) lockstep lockstep-cases peak-bench peak-bench-cases lock-bench
+	$(MAKE) lockstep lockstep-cases peak-bench peak-bench-cases lock-bench bridge-reset bridge-reset-cases
 	$(MAKE) route check-flow check-flow-cases check-floorplan check-floorplan-cases
 	$(SIGNOFF_RUN) --early $(BUILD)/place/place.def --out build/signoff-early
 	$(MAKE) fill fill-timing equivalence equivalence-case
@@ -511,16 +516,20 @@ lock-bench: $(REVISION_PATCHES) tests/lock_bench.sh tests/lock_probe.sv
 .PHONY: bench ci signoff
 
 # lockstep of the working RTL against release 1.0's, renamed so that both elaborate in one simulation,
-# on random protocol-legal traffic in several seeds; and the bad copies of the working RTL it must fail on
+# on random protocol-legal traffic in several seeds; and the bad copies of the working RTL it must fail on.
+# The reference takes the working bridge, because the answer to a transfer that meets a core reset changed
+# on purpose in release 3.1 (tests/bridge_reset_tb.sv checks it).
 LOCKSTEP := build/lockstep
 LOCKSTEP_RELEASE := f93c193
+LOCKSTEP_WORKING := rtl/cpt_bridge.sv
 LOCKSTEP_SEEDS := 1 2 3 4 5 6 7 8
 LOCKSTEP_RUN = $(SIMULATE) $(1)/seed$(2).log lockstep_tb -DFUNCTIONAL $(SRAM_MODELS) tb/models/sg13g2_slgcp_1.v $(3) \
   $$(cat $(LOCKSTEP)/release/files.txt) tests/lockstep_tb.sv +seed=$(2)
 
 .PHONY: lockstep lockstep-cases lockstep-release
 lockstep-release:
-	python3 tests/release_rtl.py --commit $(LOCKSTEP_RELEASE) --prefix release1_ --out $(LOCKSTEP)/release
+	python3 tests/release_rtl.py --commit $(LOCKSTEP_RELEASE) $(addprefix --working ,$(LOCKSTEP_WORKING)) \
+	  --prefix release1_ --out $(LOCKSTEP)/release
 
 lockstep: lockstep-release
 	@status=0; for seed in $(LOCKSTEP_SEEDS); do \
@@ -772,6 +781,9 @@ PAIRED_NETLIST := $(FILL)/final/final.v
 PAIRED_SOURCE := $(REVISION_SOURCE)
 PAIRED_STAGES := $(BUILD)/synth/stages
 include mk/paired.mk
+
+# AHB writes across a core reset pulse, and the bad inputs of that bench
+include mk/bridge_reset.mk
 
 # make signoff: the release rebuilt, checked and signed off at both grades
 include mk/signoff.mk

@@ -428,3 +428,149 @@ bridge's bound, the port budgets, IR drop, the outline and the power arithmetic 
      - minor
      - The plan quotes them (1,752,837 um2, 70.6%).
      - the flow's area report
+
+Core reset across a transfer, release 3.1
+-----------------------------------------
+
+The bridge's answer to a transfer that meets a core reset (doc/plan.rst, "Clocks, resets and modes") was reviewed by a
+reviewer who had no part in it and who read only the requirements, the plan and the interface specification's
+"Clocks and resets", working reset pulses of every width and phase, fabric resets, power-up and scan edge by edge.
+The first round read the first version of the change, in which the core half refused a standing request only when
+it left reset; cases B1 to B9 are its findings. The second round, by another reviewer, read the second version, in
+which the answering part ran through the reset; cases C1 to C10 are its findings. The plan as it now stands, in which
+the fabric half's own ERROR no longer waits for the acknowledge, was not reviewed again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - B1
+     - A read answered just before a core reset returns the read data as cleared by the reset while the acknowledge
+       still crosses; a second short reset clears the error bit of a refusal, so an ERROR turns into OKAY.
+     - serious
+     - The answering part (acknowledge, read data and error) has no reset; the plan names it. The RTL already kept the
+       read data and error out of reset.
+     - ``make bridge-reset``, pulses during and after the access
+   * - B2
+     - A fabric reset during a transfer held in the core half lets a new request take the old acknowledge, or mixes
+       the held address and data.
+     - serious
+     - None needed in the RTL: the core's access takes one cycle (a commit completes on the bus and waits in the
+       register file), the fabric reset leaves the held address and data alone, and the fabric half raises no new
+       request until the synchronized acknowledge is low and three fabric edges have passed. The plan says so.
+     - the testbench's ``fabric_reset`` run; the lockstep bench's fabric reset
+   * - B3
+     - A transfer passed just before a long core reset holds the bus until the reset ends, so a reset that software
+       releases by a later write on the same bus hangs it.
+     - serious
+     - The answering part runs on through the core reset and refuses a request that reaches it in reset within a few
+       core cycles, as long as ``clk_core`` runs; the specification says that a transfer waits only while
+       ``clk_core`` is stopped.
+     - ``make bridge-reset``, long resets; its bad input ``bridge_reset_answer_in_reset.sed``
+   * - B4
+     - A reset asserted at the edge of the access can leave the acknowledge and the response of one transfer apart.
+     - minor
+     - The refusal sees the reset through a synchronizer, and the access register is cleared by the reset at once. A
+       read whose access falls in the cycle of the assertion returns undefined data, as the specification states.
+     - ``make bridge-reset``, pulse starts in 1.25 ns steps across the access
+   * - B5
+     - Registers that no reset clears start unknown at power-up and after scan shift.
+     - minor
+     - The acknowledge falls while the synchronized request is low, so three ``clk_core`` edges with the fabric reset
+       asserted define the answering part.
+     - ``make check-xreset``
+   * - B6
+     - The specification's outcomes name internal events and cannot be checked at the ports.
+     - minor
+     - The specification gives the edges at the ports: the window of a certain ERROR, the edge from which transfers
+       are served normally, and the earliest access.
+     - ``make bridge-reset``, window trials
+   * - B7
+     - The sentence on a transfer served from the third ``clk_fabric`` edge after a release reads as if it held for
+       the core reset.
+     - minor
+     - It now names the fabric reset; the core reset has its own edge count.
+     - ``make bridge-reset``; the testbench's ``fabric_reset`` run
+   * - B8
+     - Software cannot tell that a short core reset which the fabric side never saw has cleared staged loop state, so
+       a later ``LS_COMMIT`` writes the reset values.
+     - minor
+     - None: a status bit for it would be a new feature. The README lists it as open.
+     - none
+   * - B9
+     - The clock table says that every port except the AHB ports is timed by ``clk_core``; the resets are
+       asynchronous and scan chain 15 is on ``clk_fabric``.
+     - minor
+     - Wording corrected.
+     - none
+   * - C1
+     - The plan refuses a request by the synchronized flag and blocks the access by the reset, without tying the two:
+       a request seen while the reset holds the access register gets no answer, and a refused request could be
+       carried out once the flag is high again.
+     - serious
+     - None needed in the RTL: acceptance and refusal are chosen in one cycle from the one synchronized flag, both need
+       the acknowledge low, and a request whose access the reset cleared is refused two edges later. The plan says so.
+     - ``make bridge-reset``, pulse sweep and the c1 to c5 rule
+   * - C2
+     - ``clk_core`` stopped after the assertion: a transfer passed on before the fabric side saw the reset holds the
+       bus until the clock returns. Working the case further showed that a later transfer also waited, for the
+       acknowledge of the refused one to fall.
+     - serious
+     - The fabric half's own ERROR no longer waits for the acknowledge. The specification asks for 16 cycles of
+       ``clk_core`` after the assertion: the last request is raised by the third fabric edge after it and refused by
+       the fourth core edge after that, about 91 ns or 12 to 13 cycles.
+     - ``make bridge-reset``, clock stopped
+   * - C3
+     - After a fabric reset alone the fabric side's synchronizer of the core-alive flag refills, so transfers at the
+       third and fourth edges would get ERROR.
+     - minor
+     - None needed: the fabric half waits three edges after its reset before it passes on or refuses a transfer, and
+       holds the transfer in wait states. The plan says so.
+     - the testbench's ``fabric_reset`` run
+   * - C4
+     - The window of a certain ERROR ignores a metastable first sample of the flag.
+     - minor
+     - None: the window ends at the first fabric edge after the third core edge after the release, and the second
+       fabric edge after the assertion samples the flag low whatever the first did; the case given keeps its ERROR.
+     - ``make bridge-reset``, window trials
+   * - C5
+     - The fabric side decides when it can raise the request, not at the address phase, so a transfer that follows
+       another closely is decided later than the window assumes.
+     - minor
+     - Upheld: the specification gives the decision edge (up to the second edge after the end of the previous
+       transfer) and makes the ERROR certain only for a transfer that follows the previous one by two edges or more.
+     - ``make bridge-reset``, close-following transfers
+   * - C6
+     - "Close to either edge" is not quantified.
+     - minor
+     - The specification gives the c1 to c5 rule.
+     - ``make bridge-reset``, the c1 to c5 rule
+   * - C7
+     - The power-up sentence is inexact, since the response registers load only with an answer, and nothing is said
+       of leaving scan shift.
+     - minor
+     - The plan's sentence is corrected, and the specification asks for both resets, with three ``clk_core`` edges
+       while ``rst_fabric_n`` is low, at power-up and after scan shift.
+     - ``make check-xreset``
+   * - C8
+     - A fabric reset asserted at the edge that loads a write can tear its held data and pulse the request.
+     - minor
+     - None in this release: the behaviour is release 1.0's and lies outside the core-reset change. The README lists it
+       as open.
+     - none
+   * - C9
+     - No minimum width is given for the reset pins.
+     - minor
+     - The specification asks for 1 ns. Each pin clears only its two synchronizer flops, which then hold the domain in
+       reset for at least two edges.
+     - ``make bridge-reset``, 1 ns pulses
+   * - C10
+     - The same as B9.
+     - minor
+     - Corrected with B9.
+     - none

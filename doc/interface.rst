@@ -19,8 +19,9 @@ Clocks and resets
    * - Port
      - Description
    * - ``clk_core``
-     - Core clock, 130.944 MHz, or up to 147.312 MHz for release 3.0, the speed grade. Every port except the AHB
-       ports and ``clk_fabric``/``rst_fabric_n`` is sampled and driven on its rising edge.
+     - Core clock, 130.944 MHz, or up to 147.312 MHz from release 3.0, the speed grade. Every port except the AHB
+       ports, the resets, ``clk_fabric`` and scan chain 15 (``scan_in[15]``, ``scan_out[15]``) is sampled and driven on
+       its rising edge.
    * - ``rst_core_n``
      - Core reset, active low. Asserted asynchronously, released through a two-stage synchronizer on ``clk_core``.
    * - ``clk_fabric``
@@ -29,10 +30,43 @@ Clocks and resets
      - Fabric reset, active low. Asserted asynchronously, released through a two-stage synchronizer on ``clk_fabric``.
 
 A core reset alone clears the whole core domain: configuration registers, loop state, aiding table, record ring, power
-accumulation, downlink formatter and the core half of the AHB bridge. The contents of the SRAM macros are not cleared;
-no output depends on a word that was not written since the reset. During the core reset the fabric side keeps running
-and answers every AHB transfer with an ERROR response, until the released core reset has crossed into the fabric domain.
-Software polls ``ID`` until it reads back OKAY.
+accumulation, downlink formatter and the core half of the AHB bridge, except the part that answers the fabric half. The
+contents of the SRAM macros are not cleared; no output depends on a word that was not written since the reset.
+
+The fabric side keeps running during a core reset. It sees the core reset through a two-stage synchronizer, so it can
+see a short core reset late or not at all. It decides whether to pass a transfer to the core at the edge that samples
+the transfer's address phase, or, for a transfer that follows another to the tracker within two edges, at the latest
+at the second rising edge of ``clk_fabric`` after the edge that ends the previous one. An AHB transfer that meets a
+core reset has one of these outcomes:
+
+- A transfer decided while the fabric side sees the core in reset is answered ERROR and is not passed to the core.
+  This is certain for a transfer whose address phase is sampled, with the previous transfer to the tracker ended at
+  least two edges before, from the third rising edge of ``clk_fabric`` after the assertion of ``rst_core_n`` up to
+  the first rising edge of ``clk_fabric`` after the third rising edge of ``clk_core`` after its release.
+- Every other transfer is passed to the core half of the bridge at the rising edge of ``clk_fabric`` after its
+  decision, and the core half alone answers it. The core half makes no access from the assertion of ``rst_core_n``
+  until the fifth rising edge of ``clk_core`` after its release. A transfer that reaches it in that time is answered
+  ERROR and is not carried out, also while ``rst_core_n`` is held low, and one that reaches it later is carried out
+  and answered as usual. Counting the rising edges of ``clk_core`` after the edge that passes the transfer on as c1,
+  c2 and so on, the transfer is refused if ``rst_core_n`` was asserted before c1 and the third rising edge of
+  ``clk_core`` after its release is c2 or later, and it is carried out if that third edge after the last release came
+  before c1 and ``rst_core_n`` stays high until after c5. Between those, either outcome can occur.
+- A transfer that the core carried out before the reset was asserted keeps its own response, and the reset then
+  clears its effect like the rest of the core domain. A read whose access falls in the ``clk_core`` cycle in which
+  ``rst_core_n`` is asserted returns undefined data.
+
+A transfer answered ERROR has changed nothing. This holds for every register, ``LS_CAPTURE`` and ``LS_COMMIT``
+included. The core carries out a transfer no earlier than the fourth rising edge of ``clk_core`` after the edge that
+passes it on. A transfer whose address phase is sampled at the third rising edge of ``clk_fabric`` after the third
+rising edge of ``clk_core`` after the release, or later, is served normally. After a core reset, software polls
+``ID`` until it reads back OKAY.
+
+``clk_core`` must run for at least 16 cycles after the assertion of ``rst_core_n``, because the core half answers the
+transfers that were passed on before the fabric side saw the reset; with ``clk_core`` stopped earlier, such a transfer
+waits in wait states until the clock runs again. Every later transfer is answered ERROR by the fabric side while the
+reset lasts, with or without ``clk_core``. Each reset pin must be held low for at least 1 ns, and a shorter pulse may
+reset its domain only in part. At power-up and after scan shift both resets are asserted, and ``clk_core`` runs for
+at least three rising edges while ``rst_fabric_n`` is low.
 
 A fabric reset alone clears the AHB slave and the fabric half of the bridge. Tracking, the downlink and a pending
 loop-state commit continue. An AHB transfer that was in progress when the fabric reset was asserted is abandoned by the
@@ -41,9 +75,9 @@ reset is held with wait states until the core half has finished any access that 
 
 Each reset reaches its domain through the two-stage synchronizer, so a domain leaves reset at the second rising edge of
 its clock after the reset pin is released, and the reset ends there. The first cycle after the reset is the one that
-follows that edge. The AHB master must not start a transfer to the tracker before it: ``hreadyout`` stays high until
-then, and a transfer whose address phase is sampled at the third rising edge of ``clk_fabric`` after the release, or
-later, is served normally.
+follows that edge. After a fabric reset, the AHB master must not start a transfer to the tracker before it:
+``hreadyout`` stays high until then, and a transfer whose address phase is sampled at the third rising edge of
+``clk_fabric`` after the release, or later, is served normally.
 
 No valid/ready port accepts or offers a transfer while its domain is in reset or before its synchronized reset has been
 released: ``corr_ready``, ``dir_ready``, ``car_valid`` and ``dl_valid`` are low from the assertion of ``rst_core_n``
@@ -453,7 +487,7 @@ response. Every transfer takes wait states while it crosses into the core domain
      - ``ID``
      - RO
      - 0x435054nn
-     - [31:8] 0x435054, the block; [7:0] the layout revision (0x01 for release 1.0, 0x02 for release 1.1, 0x03 for release 2.0, 0x04 for release 2.1, 0x05 for release 2.2, 0x06 for release 3.0)
+     - [31:8] 0x435054, the block; [7:0] the layout revision (0x01 for release 1.0, 0x02 for release 1.1, 0x03 for release 2.0, 0x04 for release 2.1, 0x05 for release 2.2, 0x06 for release 3.0, 0x07 for release 3.1)
    * - 0x004
      - ``CTRL``
      - RW

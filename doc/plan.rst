@@ -36,6 +36,27 @@ that qualifies them crosses. A core-alive flag crosses the same way, so that the
 core is in reset. The bridge's data paths are bounded by a maximum delay of one core period and carry no hold check,
 because the qualifying level arrives at least two destination cycles later.
 
+Each transfer's outcome is decided in one place, so that the bus response and the core's action always agree across a
+core reset. The fabric half answers ERROR on its own only for a transfer that it has not passed on, which it does while
+the core-alive flag reads low, and that answer needs nothing from the core domain. Once it raises the request, only
+the core half's acknowledge ends it. The part of the core half that answers (the request synchronizer, the acknowledge,
+the response registers and a second synchronizer of the core-alive flag inside the core domain) has no reset, so it
+runs on through a core reset as long as ``clk_core`` runs, and an acknowledge given before a reset is neither lost nor
+given twice. In the cycle after a request is seen, the second synchronizer's output alone chooses between accepting
+it (an access on the next edge) and refusing it (an acknowledge with an error and no access), and both need the
+acknowledge to be low, so a request is never both. An acceptance also needs the core out of reset, and the access
+register is cleared by the reset at once, so no access is made from the reset's assertion on; a request that was
+accepted and lost its access that way is refused once the second synchronizer has seen the reset, two edges later. A
+request that reaches the core half during a long reset is therefore refused within a few core cycles. The interface
+specification gives the edges at the ports and asks for 16 cycles of ``clk_core`` after the assertion.
+
+A fabric reset clears the request but not the held address and data. After it, the fabric half waits three fabric
+edges for its synchronizers before it passes on or refuses a transfer, and raises no new request until the
+synchronized acknowledge is low, so the core half's one-cycle access of an abandoned request completes first. At
+power-up the request synchronizer and the acknowledge become defined after three ``clk_core`` edges with the fabric
+reset asserted, because the acknowledge falls while the request is low; the response registers and the held address
+and data are read only behind an acknowledge.
+
 Mode ``func`` holds ``scan_en`` and ``scan_mode`` at 0. In mode ``shift`` both are 1 and both clocks run at 40 ns. The
 reset synchronizers pass their reset pin through when ``scan_mode`` is 1, so the tester controls every reset.
 

@@ -142,9 +142,10 @@ Each run is selected by ``+test=NAME``. All twelve take under three seconds toge
        second reset with carriers held back; reads and a write while the core is held in reset; with ``scan_mode`` at
        1 and ``scan_en`` at 0, a core reset, then two fabric resets, each followed by a transfer sampled at the
        second ``clk_fabric`` edge after the release
-     - ports quiet in and after reset, ERROR during and until the core is out of reset with no write taking effect,
-       downlink resynchronized on ``dl_first``, tracking from a cleared state, reset synchronizers bypassed in test
-       mode
+     - ports quiet in and after reset, ERROR during and until the core is out of reset with no write taking effect
+       for the transfers sampled while the core is held in reset, downlink resynchronized on ``dl_first``, tracking
+       from a cleared state, reset synchronizers bypassed in test mode. A short reset pulse across a transfer is not
+       in this run; the bridge reset bench covers it (`Core reset across a transfer, release 3.1`_)
    * - ``fabric_reset``
      - a fabric reset during a register write in mid-traffic with a read in the first cycle after it; a fabric reset
        with a commit waiting on a stopped channel, then a write in the first cycle after it
@@ -181,6 +182,14 @@ the first cycle after it ends. The run prints a count of each kind of event and 
 ``make lockstep`` runs seeds 1 to 8 (about 4 s in the simulator), and CI runs it. On the release 2.0 RTL seeds 1 to 40
 passed with no mismatch. ``make lockstep-cases`` applies three bad inputs to a copy of the RTL (a lane gate held
 closed, a loop-state reset value changed, the commit term dropped from a gate enable), and each fails.
+
+Release 3.1 changes the answer to a transfer that meets a core reset on purpose, so the reference takes the working
+``cpt_bridge.sv`` in place of release 1.0's (``LOCKSTEP_WORKING`` in the Makefile). With release 1.0's bridge, seeds
+2, 4 and 6 differ at one AHB response each, and only at ``ahb_hresp`` and ``ahb_hreadyout``. In seed 2 both answer
+ERROR, release 1.0 two ``clk_fabric`` cycles earlier (fabric cycles 1686 to 1690). In seeds 4 and 6 release 1.0
+answers ERROR where the working RTL answers OKAY four cycles later (fabric cycles 2738 to 2741 and 3575 to 3578), and
+no later port value differs. Seeds 1, 3, 5, 7 and 8 pass. With the working bridge on both sides, seeds
+1 to 8 pass and the three bad inputs still fail.
 
 The bench compares RTL at zero delay, so it cannot see a glitch on a gated clock or anything that shows only in the
 netlist. Two of its event counts (aiding in an update's own cycle, commits held in flight) are read inside the release
@@ -279,6 +288,70 @@ whose next state differs. The wrapper reports it as a difference at the named re
 only when that register is the one the case changed: "difference at register u_loop_filter.w0_data[78], pin data",
 "lock gate case: fails as it must". ``make signoff`` runs the case after the proof; neither is in CI. The lock bench
 shows the same difference by simulation.
+
+Core reset across a transfer, release 3.1
+=========================================
+
+Release 3.1 changes the bridge so that the AHB response and the core's action agree whenever a transfer meets a core
+reset (doc/interface.rst, "Clocks and resets"). ``tests/bridge_reset_tb.sv``, a bench of its own written from the
+specification by authors who did not read the bridge's RTL, drives the block at a core period of 7.637 ns and of
+6.788 ns against a 20.002 ns fabric clock, records every clock edge at the pins and judges each transfer by counting
+those edges: which outcomes the specification allows, and which one it makes certain. ``make bridge-reset`` runs it on
+the committed RTL at both periods (about 13 s), and CI and ``make signoff`` run it with its bad inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trials
+     - Stimulus
+     - Checked
+   * - Pulse sweep
+     - a core-reset pulse of 1 ns, 3 ns and 1 to 6 core cycles, started in 1.25 ns steps from two fabric cycles plus
+       the width before a transfer's address phase to the end of its response; writes of ``WAVE_REQUEST`` and
+       ``LOOP_GAIN`` and reads of ``LOOP_GAIN``
+     - an ERROR or OKAY in its two forms; ERROR only where the fabric side may have refused the transfer or the
+       core half must refuse it; a write answered ERROR leaves the register at its reset value once ``ID`` reads
+       OKAY; an OKAY write took effect, or was cleared by a reset after its access, exactly as the edges allow; an
+       OKAY read returns the value before the reset, the reset value, or undefined data only in the cycle of the
+       assertion
+   * - Long resets
+     - ``rst_core_n`` held low for 60 core cycles, asserted from one fabric cycle before the address phase to 8 core
+       cycles after the following ``clk_fabric`` edge
+     - the transfer ends while ``rst_core_n`` is still low and within 10 fabric cycles of its address phase; ERROR
+       unless it can have been carried out before the assertion; nothing changed after the reset
+   * - Windows
+     - pulses of 1 ns and of 3, 6 and 60 core cycles placed so that the address phase falls around the edges that the
+       specification gives
+     - ERROR with nothing changed in the window of a certain ERROR; OKAY and the effect (or the value) from the edge of
+       normal service on
+   * - Close transfers
+     - a ``THRESHOLD`` write followed by a ``LOOP_GAIN`` write or read at its end (pipelined) or one or two edges
+       after it, with the same pulses swept across the second transfer
+     - the decision edge as the specification bounds it; a certain ERROR only where the previous transfer ended two
+       edges before; the c1 to c5 rule
+   * - Stopped ``clk_core``
+     - ``rst_core_n`` held low and ``clk_core`` stopped 16 rising edges after the assertion; a transfer passed on
+       before the fabric side saw the reset, a pipelined write after it, and seven more transfers while the clock is
+       stopped; then the clock restarted and the reset released
+     - the first transfer and the write after it end within 10 fabric cycles with nothing changed, every later
+       transfer is answered ERROR within 4 fabric cycles, and every written register and ``STATUS`` read 0 afterwards
+
+At 7.637 ns the run made 12,826 trials and at 6.788 ns 12,403, none failing. Among the single transfers at 7.637 ns,
+994 were certainly refused by the core half's edges, 235 certainly carried out and kept, 1,692 carried out and then
+cleared by the reset, and 2,536 could have gone either way; the longest response under a held reset was 160 ns, and
+with ``clk_core`` stopped every later transfer ended within 60 ns. The minimum counts of each kind are about half of
+these, so that a run that reaches too few cases fails.
+
+Three bad inputs each fail at both periods: ``bridge_reset_abandon_raised.sed`` (the fabric half ends a raised request
+on its own, the fault of release 3.0; its first failing trial is an ERROR write that changed the register),
+``bridge_reset_answer_in_reset.sed`` (the answering part reset with the core, so that a transfer waits through a held
+reset) and ``bridge_reset_error_waits.sed`` (the fabric half's own ERROR waits for the acknowledge, so that a stopped
+``clk_core`` holds every later transfer). The first two stop at the bench's limit of 200 failing trials before the
+close-transfer and stopped-clock trials, and the third fails only in the stopped-clock trials, so the close-transfer
+checks have not been seen to fail on a bad input. The bench does not run in Verilator or on a netlist. The bounds of
+10 and 4 fabric cycles are the bench's own, derived from the specification's edges, since the specification gives no
+response time. ``LS_CAPTURE`` and ``LS_COMMIT`` are not in it, because a core reset clears the staging registers, the
+capture registers and the loop state, so every outcome reads 0 after it.
 
 Not covered
 ===========

@@ -50,6 +50,7 @@ endef
 $(eval $(call step,sources,revision-source))
 $(eval $(call step,lockstep,lockstep))
 $(eval $(call step,check-xreset,check-xreset))
+$(eval $(call step,bridge-reset,bridge-reset bridge-reset-cases))
 $(eval $(call step,revision-synth,revision-synth,sources))
 
 # the flow, the fill and the views
@@ -78,11 +79,12 @@ $(eval $(call step,equivalence-case,equivalence-case,sources fill,equivalence))
 $(eval $(call step,equivalence-paired,equivalence-paired,sources fill,equivalence-case))
 $(eval $(call step,equivalence-paired-case,equivalence-paired-case,sources fill,equivalence-paired))
 
-# the whole sign-offs, at the speed grade and at 130.944 MHz, and the reports on the first one's parasitics
+# the whole sign-offs, at the speed grade and at 130.944 MHz, and the reports on their parasitics
 $(eval $(call step,signoff-147,,sources revision-synth fill,,SIGNOFF_147))
 $(eval $(call step,signoff-130,,sources revision-synth fill,signoff-147,SIGNOFF_130))
 $(eval $(call step,report-final-fill,report-final-fill,fill fill-timing,signoff-147))
 $(eval $(call step,report-hold,report-hold,fill,signoff-147))
+$(eval $(call step,report-final-130,report-final-130,fill,signoff-130))
 
 # power windows, gating, and the power and timing with fill
 $(eval $(call step,power147-idle,power147-idle,sources revision-synth fill,fill-timing))

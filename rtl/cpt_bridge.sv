@@ -33,8 +33,9 @@ module cpt_bridge (
 
   logic        acknowledge;
   logic        core_alive;
-  logic [1:0]  core_settle;
+  logic        active;
   logic        request_seen;
+  logic        refuse;
   logic        capture;
   logic [31:0] response_rdata;
   logic        response_error;
@@ -70,10 +71,12 @@ module cpt_bridge (
 
   assign fabric_settled = fabric_settle[2];
 
-  // a new request waits for the core half to finish the previous one, also one left by a fabric reset
+  // A new request waits for the core half to finish the previous one, also one left by a fabric reset. Only the
+  // core half ends a raised request, because a short core reset can end before this side sees it. A transfer refused
+  // here needs no acknowledge, so that a core clock stopped in reset cannot hold the bus.
   assign start = fabric_valid & !request & fabric_settled & alive_seen & !acknowledge_seen;
   assign finish = request & acknowledge_seen;
-  assign abandon = fabric_valid & fabric_settled & !alive_seen & !(request & acknowledge_seen);
+  assign abandon = fabric_valid & fabric_settled & !alive_seen & !request;
 
   assign fabric_done = finish | abandon;
   assign fabric_error = !finish | response_error;
@@ -100,45 +103,51 @@ module cpt_bridge (
 
   // core half
 
+  // The answering side has no reset, so that it runs on through a core reset: it refuses a request that reaches it
+  // while the core is in reset, and an acknowledge given before the reset stands until the fabric half drops its
+  // request. It sees the reset through a synchronizer (active), so that a refusal never races the reset's edge.
   cpt_sync #(
     .WIDTH (1)
   ) u_request_sync (
     .clk   (clk_core),
-    .rst_n (rst_core_n),
+    .rst_n (1'b1),
     .d     (request),
     .q     (request_seen)
   );
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      core_settle <= '0;
-    end else begin
-      core_settle <= {core_settle[0], 1'b1};
-    end
-  end
-
-  // after a core reset, a request still standing is left to the fabric half to end with an error
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
       core_alive <= 1'b0;
-    end else if (core_settle[1] & !request_seen) begin
+    end else begin
       core_alive <= 1'b1;
     end
   end
 
-  assign capture = core_alive & request_seen & !acknowledge & !reg_access;
+  cpt_sync #(
+    .WIDTH (1)
+  ) u_active_sync (
+    .clk   (clk_core),
+    .rst_n (1'b1),
+    .d     (core_alive),
+    .q     (active)
+  );
+
+  assign refuse = !active & request_seen & !acknowledge;
+  assign capture = active & core_alive & request_seen & !acknowledge & !reg_access;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       reg_access <= 1'b0;
-      acknowledge <= 1'b0;
     end else begin
       reg_access <= capture;
-      if (reg_access) begin
-        acknowledge <= 1'b1;
-      end else if (!request_seen) begin
-        acknowledge <= 1'b0;
-      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (reg_access | refuse) begin
+      acknowledge <= 1'b1;
+    end else if (!request_seen) begin
+      acknowledge <= 1'b0;
     end
   end
 
@@ -155,6 +164,8 @@ module cpt_bridge (
     if (reg_access) begin
       response_rdata <= reg_rdata;
       response_error <= reg_error;
+    end else if (refuse) begin
+      response_error <= 1'b1;
     end
   end
 

@@ -1,0 +1,1 @@
+s/assign abandon = fabric_valid & fabric_settled & !alive_seen & !request;/assign abandon = fabric_valid \& fabric_settled \& !alive_seen \& !request \& !acknowledge_seen;/
