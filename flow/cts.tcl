@@ -300,6 +300,11 @@ proc balance_groups {} {
       dict set targets $port [dict get $means $name]
     }
   }
+  dict for {port floor} $::register_floor {
+    if {[dict exists $targets $port] && $floor > [dict get $targets $port]} {
+      dict set targets $port $floor
+    }
+  }
   set slopes [dict map {name group} $clock_groups { expr 0.1 }]
   set last [dict create]
   set best [dict create]
@@ -357,6 +362,7 @@ proc balance_groups {} {
 }
 set delay_chains [dict create]
 set delay_pairs [dict map {name group} $clock_groups { expr 0 }]
+set register_floor [dict create]
 balance_groups
 
 # taps: nets of the core trunk, with the arrival of the clock's rising edge at the slow corner.
@@ -517,8 +523,24 @@ dict for {inst chain} $chains {
   set_dont_touch [[lindex $chain 2] getName]
 }
 
+# An SRAM that no tap brings early enough sets a later target for the registers, so that each SRAM keeps its lead
+# on them: the far corners of the north row are about 2.5 mm from the clock port, and a register tree that comes out
+# short cannot give them a tap early enough.
+set sram_late 0.0
+dict for {inst error} [sram_errors] {
+  set sram_late [expr {max($sram_late, $error)}]
+}
+if {$sram_late > $sram_lead_tolerance} {
+  dict set register_floor clk_core [expr {[mean_clock_arrival clk_core slow] + $sram_late}]
+  puts [format "clock tree: registers aimed %.3f ns later, at %.3f ns, for the latest SRAM" $sram_late \
+    [dict get $register_floor clk_core]]
+}
+
 # the SRAM taps load the root's nets, so the groups are balanced once more
 balance_groups
+dict for {inst error} [sram_errors] {
+  puts [format "clock tree: balanced, %s %+.3f ns from its target of %.3f ns" [$inst getName] $error $sram_target]
+}
 foreach chain [dict values $delay_chains] {
   foreach inverter $chain {
     set_dont_touch [$inverter getName]

@@ -16,6 +16,9 @@ foreach cell $macro_cells {
 }
 read_db $::env(LAYOUT_DB)
 set ::clock_tree_built 1
+if {[info exists ::env(REPORT_CORE_PERIOD)]} {
+  set core_period_ns $::env(REPORT_CORE_PERIOD)
+}
 read_sdc constraints/cpt_$mode.sdc
 
 # parasitics of this corner, extracted from the same layout

@@ -2,7 +2,7 @@
 # pair through a mux, selected while an ID read is answered, so that a later metal-only change
 # moves one wire. Both ties of every pair are placed. flow/revision.patch gives the RTL copy that the
 # layout is proved against the same value.
-set layout_revision 0x06
+set layout_revision 0x07
 
 set bridge_registers [dict create]
 foreach inst [$block getInsts] {

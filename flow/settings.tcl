@@ -34,9 +34,11 @@ set place_density 0.70
 set dont_use_cells {sg13g2_slgcp_1 sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*
   sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
 
-# clock tree; the IHP libraries allow a fanout of 8, clock nets included
+# clock tree; the IHP libraries allow a fanout of 8, clock nets included. 400 um between buffers stopped the tree
+# builder on release 3.1's placement (CTS-0900, the tree does not reach its root); at 450 um it builds, with longer
+# hops (up to 717 um) where the rows lie too far apart.
 set cts_cluster_size 8
-set cts_buffer_distance 400.0
+set cts_buffer_distance 450.0
 # inverters only: a tree of the buffer family came out a third slower (2.55 against 1.69 ns at slow)
 set cts_cells {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
 set cts_max_skew 0.15

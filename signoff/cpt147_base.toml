@@ -1,6 +1,6 @@
 include = ["signoff/cpt_block.toml"]
 # release 3.0 at the speed grade, 147.312 MHz, without the limits and the workload, which signoff/cpt147.toml and
-# each power window add: the RTL and testbench copy with the lock rule and ID 0x43505406
+# each power window add: the RTL and testbench copy with the lock rule and ID 0x43505407
 # (eco/lock_rule.patch and flow/revision.patch), that copy synthesized, and the flow's layout with its metal fill;
 # make revision-source, revision-synth and fill build them
 design = "build/revision/src/design.json"

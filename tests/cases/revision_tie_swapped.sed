@@ -1,1 +1,1 @@
-s/\.A1(revision_net_low_0)/.A1(revision_net_high_0)/
+s/\.A1(revision_net_high_0)/.A1(revision_net_low_0)/
