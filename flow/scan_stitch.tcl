@@ -25,12 +25,13 @@ proc clock_port {net} {
 }
 
 # the net at the start of a chain of buffers
+# repair can feed a tie's many loads through inverter pairs as well as buffers, so both are looked through
 proc behind_buffers {net} {
   while {$net ne "NULL"} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} break
     set inst [$driver getInst]
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} break
+    if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} break
     set net [[$inst findITerm A] getNet]
   }
   return $net
