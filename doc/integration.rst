@@ -2,14 +2,15 @@
 Integration notes
 =================
 
-``cpt`` is delivered as one flat hard macro. Release 3.0 is the current one, a speed grade of release 2.2's function
-for a core clock of 147.312 MHz, also signed off at 130.944 MHz: ``make fill views`` builds its layout and views into
-``build/fill/final/`` and ``build/fill/views/``. None of them is committed, and the run records in ``runs/`` name the
-layout they come from. Release 3.0 is a new full build in release 2.2's outline, keep-out and pins, so a top that was
-placed against releases 1.0 to 2.2 takes it without moving the block (``make check-pins`` compares every pin's name,
-direction, layer and shape, and the size, with release 2.2's abstract). Releases 2.0 to 2.2 are rebuilt by ``make
-signoff`` at commit f980852 (their views by ``make views``, ``make fill views-2.1`` and ``make eco views-2.2`` there),
-and releases 1.0 and 1.1 at commit 14d3163.
+``cpt`` is delivered as one flat hard macro. Release 3.1 is the current one: release 3.0's speed grade of release
+2.2's function, for a core clock of 147.312 MHz and also signed off at 130.944 MHz, with the AHB bridge's answer to a
+transfer that meets a core reset mended. ``make fill views`` builds its layout and views into ``build/fill/final/`` and
+``build/fill/views/``. None of them is committed, and the run records in ``runs/`` name the layout they come from.
+Release 3.1 is a new full build in release 2.2's outline, keep-out and pins, so a top that was placed against releases
+1.0 to 3.0 takes it without moving the block (``make check-pins`` compares every pin's name, direction, layer and
+shape, and the size, with release 2.2's abstract). Release 3.0 is rebuilt by ``make signoff`` at commit a1b0dc1,
+releases 2.0 to 2.2 at commit f980852 (their views by ``make views``, ``make fill views-2.1`` and ``make eco views-2.2``
+there), and releases 1.0 and 1.1 at commit 14d3163.
 
 .. list-table::
    :header-rows: 1
@@ -40,6 +41,21 @@ and releases 1.0 and 1.1 at commit 14d3163.
      - ``cpt_func.sdc``, ``cpt_func_130.sdc``, ``cpt_shift.sdc``
      - the block's modes in plain SDC, with every value resolved on the routed layout: ``func`` at 147.312 MHz and at
        130.944 MHz, and ``shift``
+
+Release 3.1 against 3.0
+=======================
+
+Release 3.1 changes how the AHB side answers a transfer that meets a core reset, and nothing else of the function:
+
+- ``ID`` reads 0x43505407.
+- A transfer that meets a core reset is either carried out and answered as usual, or answered ERROR with nothing
+  changed. Release 3.0 could answer ERROR to a write around a short core reset and carry it out after the reset.
+  A transfer that the block had already passed to the core domain when the fabric side saw the reset is answered by
+  the core domain, within a few ``clk_core`` cycles, so ``clk_core`` must run for at least 16 cycles after
+  ``rst_core_n`` falls (`Resets`_). Each reset pin must stay low for at least 1 ns.
+- The ports, their timing budgets in ns, the latencies in cycles, the record layout and the AHB map are 3.0's. The
+  abstract keeps 2.2's outline, keep-out, pins, pin layers and pin shapes (``make check-pins``). The GDS, netlist, SPEF
+  and both timing models are new files.
 
 Release 3.0 against 2.2
 =======================

@@ -348,6 +348,9 @@ is built first, with the unit gates off the clock, because the tree builder woul
 subtrees by delaying the clock ahead of the gates, where that delay runs in every cycle. Each gate's tree is then
 built on its own net, and chains of inverter pairs, behind the gates or ahead of the free-running tree, bring every
 group to one mean arrival at the slow corner. Two levels of root inverters feed the gates and the free-running tree.
+The SRAMs of the north row lie about 2.5 mm from the ``clk_core`` pin, so where the groups' mean comes out early, no
+tap of the trunk reaches them 1 ns ahead of it. From release 3.1 the tree stage then raises the groups' common target
+by the latest SRAM's miss and balances again, so that every SRAM keeps at least its lead (runs/tree-1.rst).
 The table below is release 1.0's; the run record of release 2.0 gives its own.
 
 .. list-table:: Clock arrival at the registers of the signed-off layout (ns)
@@ -1124,8 +1127,9 @@ has release 2.2's function, built in full: the committed RTL with ``eco/lock_rul
 (``ID`` 0x43505406, the lock rule in the testbench's and the Python model), synthesized, laid out and filled by the
 flow. The constraints take the core period from one variable (``core_period_ns``), 6.7883 ns unless a sign-off mode
 sets it, so the flow, the speed grade, the bridge's crossing bound of one core period and the bound on the
-``rst_core_n`` wire all follow it; ``signoff/cpt.toml`` sets it to 7.6368 ns in both modes. From release 3.0 the
-repository builds release 3.0 only. Releases 2.0 to 2.2 are rebuilt from the commit that copied the speed grade's
+``rst_core_n`` wire all follow it; ``signoff/cpt.toml`` sets it to 7.6368 ns in both modes. The repository builds
+its latest release only: release 3.1, the same build with the bridge of "Clocks, resets and modes" and ``ID``
+0x43505407, and release 3.0 at commit a1b0dc1. Releases 2.0 to 2.2 are rebuilt from the commit that copied the speed grade's
 limits, whose build is the one that signed them off, and ``flow/revision.patch`` is the layout revision patch of the
 release that the repository builds.
 

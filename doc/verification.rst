@@ -263,8 +263,9 @@ Speed grade, release 3.0
 ========================
 
 Release 3.0 builds release 2.2's function anew at 147.312 MHz, with the committed RTL unchanged (doc/plan.rst, "Speed
-grade"). The sign-off runs the testbench on the 3.0 copy, which carries the lock rule and ``ID`` 0x43505406
-(``eco/lock_rule.patch`` and ``flow/revision.patch``). ``make lock-bench`` (``tests/lock_bench.sh``, 2.2's bench
+grade"). The sign-off runs the testbench on the build copy, which carries the lock rule and the layout revision's
+``ID`` (``eco/lock_rule.patch`` and ``flow/revision.patch``; 0x43505406 in 3.0, 0x43505407 in release 3.1, which
+also has the bridge of `Core reset across a transfer, release 3.1`_). ``make lock-bench`` (``tests/lock_bench.sh``, 2.2's bench
 check with 3.0's patches, in CI) runs every run on that copy, which passes, and on a copy with ``flow/revision.patch``
 alone, which fails ``loop``, ``slip`` and ``config`` on the lock bit and nothing else (25, 199 and 5 changed updates, as
 for 2.2). No latency moves, so the lockstep bench against release 1.0 compares every port as before, and the

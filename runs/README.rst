@@ -388,6 +388,17 @@ the sign-off command's.
      - 0
      - 1,759,620
      - `release-3.0.rst`
+   * - tree-1
+     - release 3.1's flow: the tree builder stopped at 400 um (CTS-0900) and built at 450 um; the short register tree
+       left ``u_pow0`` 0.39 ns late (+0.010 ns routed without a distance), so the tree stage raises the registers'
+       target by the latest SRAM's miss
+     - +0.257
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 1,761,372
+     - `tree-1.rst`
 
 ``spares-3.0.tsv`` is generated the same way from release 3.0's filled database (signoff-15's build; the ECO ahead of
 the fill left every spare as signoff-13's list has it, byte for byte), and ``layout-3.0.png`` is ``make fill``'s picture
