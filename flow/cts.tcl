@@ -578,18 +578,7 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # repair may take a port buffer out again, so a port that meets logic gets one back
-set clock_ports {clk_core clk_fabric}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} continue
-  if {[llength [$net getITerms]] == 0} continue
-  if {[llength [$net getITerms]] == 1 && [regexp {^sg13g2_(buf|dlygate)} [[[[lindex [$net getITerms] 0] getInst] getMaster] getName]]} continue
-  set box [$bterm getBBox]
-  set location [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-  set name [string map {[ _ ] _} [$bterm getName]]
-  insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] -location $location -buffer_name ${name}_port -net_name ${name}_port
-  puts "port buffer: [$bterm getName] had none after repair"
-}
+buffer_bare_ports
 detailed_placement
 check_placement
 foreach gate $unit_gates {

@@ -134,3 +134,23 @@ proc report_area {stage outline file} {
   close $out
   puts [format "area %s: %d cells, %.0f um2 of cells, %.0f um2 of macros, utilization %.1f%%" $stage $count $cells $macros $utilization]
 }
+
+# a buffer on each port whose net meets logic, since the top must meet a cell of known drive and load; repair can
+# take a port buffer out again, or move a load onto the port's own net
+proc buffer_bare_ports {{suffix port}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in {clk_core clk_fabric}} continue
+    set loads [$net getITerms]
+    if {[llength $loads] == 0} continue
+    if {[llength $loads] == 1 && [regexp {^sg13g2_(buf|dlygate)} [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    set box [$bterm getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    set name [string map {[ _ ] _} [$bterm getName]]
+    insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] -location $location -buffer_name ${name}_$suffix \
+      -net_name ${name}_$suffix
+    puts "port buffer: [$bterm getName] had none after repair"
+  }
+}

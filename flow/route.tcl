@@ -29,6 +29,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+buffer_bare_ports port_route
 detailed_placement
 set overflow [route_overflow {global_route -end_incremental} $build/route/overflow_repaired.txt]
 estimate_parasitics -global_routing
