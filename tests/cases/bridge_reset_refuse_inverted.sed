@@ -1,0 +1,1 @@
+s/assign refuse = !active & request_seen & !acknowledge;/assign refuse = !active \& request_seen \& acknowledge;/
