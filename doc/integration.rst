@@ -135,15 +135,15 @@ Power
 
 Power comes from the sign-off's power check (mode ``func``, the typical corner at 1.20 V and 25 C, clocks at their
 specified periods, activity of a zero-delay simulation of the final netlist, so glitch power is not included). On the
-whole workload run, whose 12 dumps come back to back so that the lanes work for most of it, release 3.0 draws
-124.2 mW at 147.312 MHz and @W130@ mW at 130.944 MHz (release 2.0: 113.0 mW). In flight the lanes work 384 cycles of a
+whole workload run, whose 12 dumps come back to back so that the lanes work for most of it, release 3.1 draws
+124.5 mW at 147.312 MHz and 112.4 mW at 130.944 MHz (release 3.0: 124.2 and 112.1 mW; release 2.0: 113.0 mW). In flight the lanes work 384 cycles of a
 1 ms epoch, so the block's power is given by windows of the bench runs, each a configuration of its own that adds a
 ``[power]`` window: ``signoff/cpt147_power_*.toml`` at 147.312 MHz, whose workloads run the bench at 6.7883 ns, and
 ``signoff/cpt_power_*.toml`` at 130.944 MHz (``make -j 3 power-windows``, output in ``build/signoff-power147-WINDOW``
 and ``build/signoff-power-WINDOW``). At 6.7883 ns the start-up's AHB accesses, which run on the 20 ns fabric clock,
 take more core cycles, so the dumps start 35 cycles later and the speed grade's windows are placed on the same events.
 
-.. list-table:: Power in windows of the bench runs, release 3.0 at 147.312 MHz (at 130.944 MHz in brackets), mW (signoff-15)
+.. list-table:: Power in windows of the bench runs, release 3.1 at 147.312 MHz (at 130.944 MHz in brackets), mW (signoff-19)
    :header-rows: 1
 
    * - Window
@@ -156,24 +156,24 @@ take more core cycles, so the dumps start 35 cycles later and the speed grade's 
    * - dumps
      - ``test=workload``, 5,024.9 to 31,159.3
      - 74.44 (66.17)
-     - 51.72 (46.00)
-     - 19.12 (17.01)
-     - 25.63 (22.79)
-     - 170.91 (151.98)
+     - 51.89 (46.16)
+     - 19.80 (17.61)
+     - 25.24 (22.44)
+     - 171.37 (152.38)
    * - between dumps
      - ``test=power``, 24,520 to 30,741
      - 0.79 (0.70)
-     - 2.67 (2.40)
+     - 2.68 (2.41)
      - 3.78 (3.37)
      - 0.01 (0.01)
-     - 7.25 (6.48)
+     - 7.26 (6.49)
    * - power frame
      - ``test=workload``, 33,928.9 to 39,040.3
      - 11.35 (10.09)
-     - 7.59 (6.77)
-     - 5.67 (5.05)
-     - 1.52 (1.36)
-     - 26.12 (23.26)
+     - 7.62 (6.80)
+     - 5.68 (5.06)
+     - 1.47 (1.31)
+     - 26.11 (23.25)
 
 The dump window runs from the first beat of the second dump to that of the twelfth. It holds ten dumps of 385 cycles,
 because the testbench leaves one cycle between dumps, and each carries the loop updates, carriers, aiding transfers and
@@ -190,10 +190,10 @@ At a 1 ms epoch the lanes work d = 384 / 147,312 = 0.261% of the cycles at 147.3
 
 ::
 
-    P = d x P_dumps + (1 - d) x P_between = 0.00261 x 170.91 + 0.99739 x 7.25 = 7.67 mW   (147.312 MHz)
-    P = 0.00293 x 151.98 + 0.99707 x 6.48 = 6.91 mW                                     (130.944 MHz)
+    P = d x P_dumps + (1 - d) x P_between = 0.00261 x 171.37 + 0.99739 x 7.26 = 7.69 mW   (147.312 MHz)
+    P = 0.00293 x 152.38 + 0.99707 x 6.49 = 6.92 mW                                     (130.944 MHz)
 
-against 7.06 mW for release 2.0 and 37.0 mW for releases 1.0 and 1.1. The project's target is at most 12 mW, held by two goals of the window
+against 7.67 and 6.91 mW for release 3.0, 7.06 mW for release 2.0 and 37.0 mW for releases 1.0 and 1.1. The project's target is at most 12 mW, held by two goals of the window
 configurations: at most 159.5 mW over dumps (1.1's figure) and at most 11.56 mW between them at 130.944 MHz, and at
 147.312 MHz the dumps goal scaled by the clock ratio, 179.4 mW, with 11.56 mW between dumps, which together give
 12 mW at most. The work that every epoch adds outside the lanes (32 loop updates with their carriers and
@@ -213,16 +213,20 @@ of each clock pin, so the top's clock tree is balanced against them.
    :header-rows: 1
 
    * - Clock
-     - Slow (1.08 V, 125 C), 1.0 / 1.1 / 2.0 / 3.0
-     - Fast (1.32 V, -40 C), 1.0 / 1.1 / 2.0 / 3.0
+     - Slow (1.08 V, 125 C), 1.0 / 1.1 / 2.0 / 3.0 / 3.1
+     - Fast (1.32 V, -40 C), 1.0 / 1.1 / 2.0 / 3.0 / 3.1
    * - ``clk_core``
-     - 1.836 / 1.837 / 1.839 / 2.248
-     - 0.810 / 0.810 / 0.855 / 1.001
+     - 1.836 / 1.837 / 1.839 / 2.248 / 2.069
+     - 0.810 / 0.810 / 0.855 / 1.001 / 0.942
    * - ``clk_fabric``
-     - 0.360 / 0.359 / 0.374 / 0.355
-     - 0.175 / 0.175 / 0.180 / 0.173
+     - 0.360 / 0.359 / 0.374 / 0.355 / 0.348
+     - 0.175 / 0.175 / 0.180 / 0.173 / 0.166
 
-The 3.0 figures come from ``make report-final-fill`` in signoff-15 on the sign-off's parasitics, over 13,763
+The 3.1 figures come from ``make report-final-fill`` in signoff-19 on the sign-off's parasitics, over 13,763
+``clk_core`` registers: skew 0.219 ns at slow and 0.147 ns at fast. Its tree stage raised the register groups' target
+by 0.39 ns so that the SRAM macros of the north row keep their lead of 1 ns (doc/plan.rst, "Clock tree"), and the SRAM
+clock pins lie 1.03 to 1.46 ns ahead of the register mean at slow on the flow's extraction. The 3.0 figures come from
+``make report-final-fill`` in signoff-15 on the sign-off's parasitics, over 13,763
 ``clk_core`` registers (the 72 spare flops have their clock pins tied low): skew 0.342 ns at slow and 0.181 ns at fast,
 SRAM clock pins 1.10 to 1.44 ns ahead of the register mean at slow. The tree of 3.0 is 0.41 ns longer at slow than
 2.0's, and the Liberty views carry the new insertion delays. What was read of the cause: the tree stage pads every
@@ -407,12 +411,12 @@ Layout revision and spare cells
 ===============================
 
 ``ID[7:0]`` gives the layout revision (0x03 for release 2.0, 0x04 for release 2.1, 0x05 for release 2.2, 0x06 for
-release 3.0). Each bit comes from its own pair of tie cells (``revision_high_N`` and ``revision_low_N``) through a mux
+release 3.0, 0x07 for release 3.1). Each bit comes from its own pair of tie cells (``revision_high_N`` and ``revision_low_N``) through a mux
 (``revision_mux_N``) in front of the response register, so a later revision changes only Metal1 to Metal3 and their
 vias near the pair. The flow places them (doc/plan.rst, "Revision, spares and hold in the flow").
 
-Release 3.0 carries 72 clusters of spare cells for later metal-only fixes, 1,296 cells in all, named
-``spare_C_CELL_N``, with the count and mix derived by the flow from 3.0's 100,215 design cells. Each cluster holds three
+Release 3.1 carries 71 clusters of spare cells for later metal-only fixes, 1,278 cells in all, named
+``spare_C_CELL_N``, with the count and mix derived by the flow from 3.1's 99,474 design cells. Each cluster holds three
 ``sg13g2_inv_1``, two ``sg13g2_a22oi_1``, one each of ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_o21ai_1``,
 ``sg13g2_a21oi_1``, ``sg13g2_xnor2_1``, ``sg13g2_mux2_1``, ``sg13g2_buf_4`` and ``sg13g2_sdfrbpq_1``, one
 ``sg13g2_tiehi``, and four ``sg13g2_tielo`` that tie every input low. The clusters stand in proportion to the logic of
@@ -420,10 +424,10 @@ each of 8 x 6 tiles of the core, at the tile's cell centroid, and around the loo
 are open, the spare flops' clocks are tied low and they are on no scan chain. To use a spare, disconnect its input
 from the tie cell, connect it and its output by metal, and keep the cluster's other inputs tied.
 
-Every one of 3.0's 1,008 spares (the logic cells, flops and ``tiehi`` of the 72 clusters) is free, beside the 288
+Every one of 3.1's 994 spares (the logic cells, flops and ``tiehi`` of the 71 clusters) is free, beside the 284
 ``tielo`` cells that hold their inputs. ``make spare-inventory`` lists every cluster with its place, its free cells and
-its used ones, and ``runs/spares-3.0.tsv`` is that list for release 3.0, from which the next change starts. Releases
-2.0 to 2.2 carried 70 clusters, of which 2.1 used one ``buf_4`` of cluster 58 and 2.2 an ``o21ai`` and an inverter of
+its used ones, and ``runs/spares-3.1.tsv`` is that list for release 3.1, from which the next change starts. Release
+3.0 carried 72 clusters (``runs/spares-3.0.tsv``), all free. Releases 2.0 to 2.2 carried 70 clusters, of which 2.1 used one ``buf_4`` of cluster 58 and 2.2 an ``o21ai`` and an inverter of
 cluster 59 (``runs/spares-2.2.tsv``).
 
 Fill and density

@@ -343,11 +343,14 @@ cleared by the reset, and 2,536 could have gone either way; the longest response
 with ``clk_core`` stopped every later transfer ended within 60 ns. The minimum counts of each kind are about half of
 these, so that a run that reaches too few cases fails.
 
-Three bad inputs each fail at both periods: ``bridge_reset_abandon_raised.sed`` (the fabric half ends a raised request
+Five bad inputs each fail at both periods: ``bridge_reset_abandon_raised.sed`` (the fabric half ends a raised request
 on its own, the fault of release 3.0; its first failing trial is an ERROR write that changed the register),
 ``bridge_reset_answer_in_reset.sed`` (the answering part reset with the core, so that a transfer waits through a held
 reset) and ``bridge_reset_error_waits.sed`` (the fabric half's own ERROR waits for the acknowledge, so that a stopped
-``clk_core`` holds every later transfer). The first two stop at the bench's limit of 200 failing trials before the
+``clk_core`` holds every later transfer), and the two control mutants of the sign-off's draw that the locked
+testbench leaves alive in release 3.1's bridge, ``bridge_reset_alive_stuck.sed`` (the fabric side's synchronized
+core-alive flag stuck at 1) and ``bridge_reset_refuse_inverted.sed`` (the refusal's test of the acknowledge
+inverted), which stop at the limit of 200 failing trials at both periods. The first two stop at the bench's limit of 200 failing trials before the
 close-transfer and stopped-clock trials, and the third fails only in the stopped-clock trials, so the close-transfer
 checks have not been seen to fail on a bad input. The bench does not run in Verilator or on a netlist. The bounds of
 10 and 4 fabric cycles are the bench's own, derived from the specification's edges, since the specification gives no
@@ -363,6 +366,13 @@ the windows that the specification gives.
 
 Surviving mutants
 -----------------
+
+On release 3.1's build copy the sign-off's draw (signoff-19, ``signoff/cpt.toml``) catches 27 of 30 mutants (90%) and
+18 of 20 in control logic, with one set aside. The two control survivors are both in the bridge: the fabric side's
+synchronized core-alive flag stuck at 1, and the refusal's test of the acknowledge inverted. Each only moves which half
+answers a transfer during a core reset, or when, which the locked testbench does not time. The core-reset bench
+catches both, and they are its bad inputs; the sign-off's mutant check runs the locked testbench and the peak bench
+only, so its count does not show that. The three survivors of the whole draw are the ones described below for 2.0.
 
 On the release 2.0 RTL the sign-off's draw leaves three survivors of 30 over all modules (27 caught, 90%; 20 of 20
 in control logic), with the peak bench of the next section counted (``signoff run signoff/cpt.toml -j 6 --only

@@ -2,37 +2,37 @@ name,figure,value
 cpt,bench_carrier_latency,18
 cpt,bench_epoch_cycles,384
 cpt,bench_lanes,4
-cpt,cell_area_um2,1.75962e+06
+cpt,cell_area_um2,1.76262e+06
 cpt,core_area_um2,3.65644e+06
 cpt,die_area_um2,4.37282e+06
-cpt,excepted_endpoints,12702
+cpt,excepted_endpoints,12692
 cpt,exceptions,22
-cpt,hold_slack_ns,0.074735
+cpt,hold_slack_ns,0.071017
 cpt,lane_cycles_per_dump,1536
 cpt,max_delays_ns,67.6368
 cpt,period_ns,7.6368
-cpt,power_mw,112.104
-cpt,setup_slack_ns,1.1096
-cpt,synth_cells,90238
-cpt,timed_endpoints,69320
-cpt,wire_length_um,6.40468e+06
+cpt,power_mw,112.405
+cpt,setup_slack_ns,1.09608
+cpt,synth_cells,90300
+cpt,timed_endpoints,69310
+cpt,wire_length_um,6.42194e+06
 cpt147,bench_carrier_latency,18
 cpt147,bench_epoch_cycles,384
 cpt147,bench_lanes,4
-cpt147,cell_area_um2,1.75962e+06
+cpt147,cell_area_um2,1.76262e+06
 cpt147,core_area_um2,3.65644e+06
 cpt147,die_area_um2,4.37282e+06
-cpt147,excepted_endpoints,12702
+cpt147,excepted_endpoints,12692
 cpt147,exceptions,22
-cpt147,hold_slack_ns,0.074735
+cpt147,hold_slack_ns,0.071017
 cpt147,lane_cycles_per_dump,1536
 cpt147,max_delays_ns,66.7883
 cpt147,period_ns,6.7883
-cpt147,power_mw,124.208
-cpt147,setup_slack_ns,0.2611
-cpt147,synth_cells,90238
-cpt147,timed_endpoints,69320
-cpt147,wire_length_um,6.40468e+06
+cpt147,power_mw,124.545
+cpt147,setup_slack_ns,0.247582
+cpt147,synth_cells,90300
+cpt147,timed_endpoints,69310
+cpt147,wire_length_um,6.42194e+06
 cpt_2_1,bench_carrier_latency,18
 cpt_2_1,bench_epoch_cycles,384
 cpt_2_1,bench_lanes,4

@@ -7,33 +7,42 @@ lanes, picks each channel's peak lag, unwraps phase around it with slip detectio
 carrier loop per channel and returns the next carrier. Phase records, accumulated lag power and rotated waveforms
 leave on a 64-bit downlink; configuration and loop state are reached over AHB-Lite.
 
-![Routed and filled layout of release 3.0](runs/layout-3.0.png)
+![Routed and filled layout of release 3.1](runs/layout-3.1.png)
 
-**Release 3.0** (the flow and configurations of commit 824fd7b, signed off from a clone of that commit, with the
-paired proof's bad input of 823e4b8 and the records and documents of the commits after it) is the block's 147.312 MHz
-speed grade: release 2.2's function built anew for a core period of 6.7883 ns, in 2.2's outline, keep-out and pins,
-and signed off at both clocks.
+**Release 3.1** (the flow and configurations of commit c69ea9d, signed off from a clone of that commit, with the
+records and documents of the commits after it) is release 3.0's 147.312 MHz speed grade with the AHB bridge's answer
+to a transfer that meets a core reset mended: a write could be answered ERROR and still be carried out after a short
+core reset. Now a transfer that meets a core reset is either carried out and answered as usual, or answered ERROR
+with nothing changed (doc/interface.rst, "Clocks and resets"). It is a new full build at a core period of 6.7883 ns,
+in 2.2's outline, keep-out and pins, signed off at both clocks, with `ID` 0x43505407.
 
-**Status: signed off at both grades** by the sign-off command. signoff-15, a fresh clone of commit 824fd7b with empty
-build and home folders, ran `make signoff SIGNOFF_OPTIONS=--record` as one command in 65 minutes
-and ended with status 0: `SIGNOFF PASS cpt147: 29 passed` and `SIGNOFF PASS cpt: 29 passed` (runs/signoff-15.rst);
-signoff-16, a fresh clone of commit 4110d89, repeated it byte for byte with the paired proof's bad input as a step.
-The release runs on its build ended with `SIGNOFF PASS cpt147: 30 passed` and `SIGNOFF PASS cpt: 30 passed`
-(runs/release-3.0.rst). With the fill as grounded metal every setup, hold, slew, capacitance and fanout limit is met
-too (`make check-fill-timing`, nothing listed).
+**Status: signed off at both grades** by the sign-off command, with the misses below listed. signoff-19, a fresh
+clone of commit c69ea9d with empty build and home folders, ran `make signoff SIGNOFF_OPTIONS=--record` as one command
+in 98 minutes and ended with status 2: `SIGNOFF PASS cpt: 29 passed` at 130.944 MHz, while its speed-grade sign-off
+step was stopped by the kernel when memory ran out; the same sign-off, run again alone on that build, ended `SIGNOFF
+PASS cpt147: 29 passed` (runs/signoff-19.rst). With the fill as grounded metal every setup, hold, slew, capacitance
+and fanout limit is met; the project's own hold goal of 0.05 ns is missed by 2 ps with fill on the clock nets only
+(+0.048 ns) and stands in `signoff/pending`. A clean `make signoff` with status 0, the release runs and the kit's
+density and extra rules were not run on release 3.1 ("Closed and open").
 
-Release 3.0 has release 2.2's function: the committed RTL with the lock rule's line (`eco/lock_rule.patch`) and the
-layout revision's patch (`flow/revision.patch`, `ID` 0x43505406), applied by the build to a copy, since the committed
-RTL and testbench stay as release 1.0 locked them. No RTL change was needed for the clock. Synthesis, placement,
-clock tree, repair and routing run to 6.7883 ns, setup repair aims 0.2 ns past 0 to leave room for the fill, and hold
-repair on the extracted routes aims 0.07 ns (doc/plan.rst, "Speed grade"; runs/grade-1.rst). A scripted ECO on the
-routed database then sizes up the drivers of nets that would break a slew or capacitance limit if the fill doubled
-their wire capacitance (231 cells, no cell added; doc/plan.rst, "Electrical ECO ahead of the fill"), and the block's
-own fill is drawn on that layout by release 2.1's fill stage. `signoff/cpt147.toml` signs the layout off with the speed
-grade's locked limits (`signoff/cpt147.limits.toml`), and `signoff/cpt.toml` signs off the same layout with the
-specification's (`signoff/cpt.limits.toml`), with the constraints' core period set to 7.6368 ns.
+Release 3.1's RTL is the committed RTL, whose bridge (`rtl/cpt_bridge.sv`) changed for this release, with the lock
+rule's line of release 2.2 (`eco/lock_rule.patch`) and the layout revision's patch (`flow/revision.patch`), applied
+by the build to a copy, because the locked testbench and its model are release 1.0's. The bridge is tested by a bench
+of its own (`make bridge-reset`, doc/verification.rst, "Core reset across a transfer, release 3.1"), and its plan was
+reviewed twice (doc/design_review.rst, B1 to B9 and C1 to C10). The flow is release 3.0's: synthesis, placement,
+clock tree, repair and routing run to 6.7883 ns, setup repair aims 0.2 ns past 0 to leave room for the fill, hold
+repair on the extracted routes aims 0.07 ns, a scripted ECO on the routed database sizes up the drivers of nets that
+the fill would push over a slew or capacitance limit, and release 2.1's fill stage draws the block's own fill. Three
+things of the flow changed for this layout: the tree stage's buffer distance is 450 um, and it raises the registers'
+target when no tap brings an SRAM 1 ns ahead of them (runs/tree-1.rst); the scan stitcher looks through inverters
+to find a synchronizer's first stage; and the route stage gives a port a buffer back after its repairs
+(runs/signoff-17.rst, runs/signoff-18.rst). No ECO script or patch of 3.0 falls out of the build. `signoff/cpt147.toml`
+signs the layout off with the speed grade's locked limits (`signoff/cpt147.limits.toml`), and `signoff/cpt.toml` signs
+off the same layout with the specification's (`signoff/cpt.limits.toml`), with the core period set to 7.6368 ns.
 
-**Earlier releases.** Release 2.2 (a functional metal-only change of 2.1, `ID` 0x43505405), release 2.1 (the block's
+**Earlier releases.** Release 3.0 (`ID` 0x43505406) is rebuilt and signed off by `make signoff` at commit a1b0dc1,
+whose README describes it (signoff-15 and signoff-16, runs/release-3.0.rst). Release 2.2 (a functional metal-only
+change of 2.1, `ID` 0x43505405), release 2.1 (the block's
 own metal fill, 0x04) and release 2.0 (clock gating, 0x03) are rebuilt and signed off by `make signoff` at commit
 f980852, which copied the speed grade's limits and changed nothing else: signoff-12, a fresh clone of that commit,
 ended with status 0 and `SIGNOFF PASS` for all three, with their GDS and 2.2's views byte-equal to their release
@@ -44,58 +53,73 @@ locked after it, such as the speed grade's limits at 14d3163.
 
 ## Targets and results
 
-Release 3.0's figures come from signoff-15, a fresh clone of commit 824fd7b (runs/signoff-15.rst): the whole
-sign-offs of `signoff/cpt147.toml` and `signoff/cpt.toml`, the power windows, and the flow's timing and power with the
-fill as grounded metal (`make check-fill-timing`, `make grade-paths`). The sign-off's extraction leaves fill out, so
-its columns are the layout without fill. The same layout serves both grades.
+Release 3.1's figures come from signoff-19, a fresh clone of commit c69ea9d (runs/signoff-19.rst): the whole sign-off
+of `signoff/cpt.toml` in its `make signoff`, the whole sign-off of `signoff/cpt147.toml` run again alone on the same
+build, the power windows, and the flow's timing and power with the fill as grounded metal (`make check-fill-timing`,
+`make grade-paths`). The sign-off's extraction leaves fill out, so its columns are the layout without fill. The same
+layout serves both grades. Release 3.0's column is signoff-15's (commit 824fd7b).
 
-| Target | Specification | 3.0 at 147.312 MHz | 3.0 at 130.944 MHz | 3.0 with fill, 147.312 MHz | 2.2 (130.944 MHz) |
+| Target | Specification | 3.1 at 147.312 MHz | 3.1 at 130.944 MHz | 3.1 with fill, 147.312 MHz | 3.0 at 147.312 MHz |
 | --- | --- | --- | --- | --- | --- |
-| Core clock, slow corner (1.08 V, 125 C), OCV 5% | 6.7883 ns at the speed grade, 7.6368 ns; setup uncertainty 0.23 ns | +0.261 ns | +1.110 ns | +0.052 ns | +0.620 ns (+0.462 with fill) |
-| Fabric clock, slow corner | 20 ns, setup uncertainty 0.40 ns | +8.730 ns | +8.730 ns | | +8.837 ns |
-| Hold, fast corner (1.32 V, -40 C) | not negative, uncertainty 0.05 ns; the project's goal at least 0.05 ns | +0.075 ns | +0.075 ns | +0.061 ns (clock nets with fill, other nets without: +0.054 ns) | +0.060 ns (+0.058 with fill) |
-| Scan shift | 25 MHz | setup +5.146 ns, hold +0.075 ns | setup +5.995 ns, hold +0.075 ns | setup +5.125 ns, hold +0.061 ns | setup +5.810 ns, hold +0.060 ns |
-| Port budgets | 3.1 / 3.8 / 4.2 / 9.0 ns from the mean clock arrival | met, port skew 0.155 ns | met | | met, port skew 0.121 ns |
+| Core clock, slow corner (1.08 V, 125 C), OCV 5% | 6.7883 ns at the speed grade, 7.6368 ns; setup uncertainty 0.23 ns | +0.248 ns | +1.096 ns | +0.096 ns | +0.261 ns (+0.052 with fill) |
+| Fabric clock, slow corner | 20 ns, setup uncertainty 0.40 ns | +8.849 ns | +8.849 ns | | +8.730 ns |
+| Hold, fast corner (1.32 V, -40 C) | not negative, uncertainty 0.05 ns; the project's goal at least 0.05 ns | +0.071 ns | +0.071 ns | +0.068 ns; clock nets with fill and other nets without +0.048 ns, listed | +0.075 ns (+0.061 with fill) |
+| Scan shift | 25 MHz | setup +5.226 ns, hold +0.071 ns | setup +6.074 ns, hold +0.071 ns | setup +5.204 ns, hold +0.068 ns | setup +5.146 ns, hold +0.075 ns |
+| Port budgets | 3.1 / 3.8 / 4.2 / 9.0 ns from the mean clock arrival | met, port skew 0.083 ns | met, port skew 0.083 ns | | met, port skew 0.155 ns |
 | Lane cycles per dump | at most 1,536 (384 cycles at 4 lanes) | 1,536 | 1,536 | | 1,536 |
 | Carrier latency | at most 25 cycles | 18 (122.2 ns) | 18 (137.5 ns) | | 18 |
-| Static IR drop | at most 2.5% per rail | 0.064% | 0.057% | | 0.091% |
+| Static IR drop | at most 2.5% per rail | 0.103% | 0.092% | | 0.064% |
 | Outline | 3:2, 300 x 300 um keep-out at the northeast corner | 2559.36 x 1708.56 um, 2.2's pins | the same | | the same |
 | Routing layers | signals Metal1 to Metal5, nothing on TopMetal2 | met, fill on Metal1 to Metal5 and TopMetal1 | the same | | the same |
-| Cells | about 115,000 (estimate) | 90,238 synthesized, 107,693 placed | the same | | 88,712, 105,664 |
-| Power, workload run (typical corner) | | 124.2 mW | 112.1 mW | | 113.0 mW |
-| Power over dumps; the project's goal 179.4 mW at 147.312 MHz, 159.5 mW at 130.944 MHz | | 170.9 mW | 152.0 mW | 172.5 mW (170.8 without fill in the same session) | 153.1 mW |
-| Power between dumps; the project's goal at most 11.56 mW | | 7.25 mW | 6.48 mW | 7.31 mW (7.25 without fill) | 6.63 mW |
-| Power at the 1 ms epoch; the project's target at most 12 mW | | 7.67 mW | 6.91 mW | | 7.06 mW |
-| Power over a power frame | | 26.1 mW | 23.3 mW | | 23.6 mW |
-| Kit's density rules | global and 800 um windows | pass on every filled layer; Activ (AFil.g, 33.64%) and TopMetal2 (TM2.c) listed | | | pass on every filled layer; AFil.g and TM2.c listed |
-| Kit's extra DRC rules | no marker | no marker (3,429 s, runs/release-3.0.rst) | | | no marker |
+| Cells | about 115,000 (estimate) | 90,300 synthesized, 106,927 placed | the same | | 90,238, 107,693 |
+| Power, workload run (typical corner) | | 124.5 mW | 112.4 mW | | 124.2 mW |
+| Power over dumps; the project's goal 179.4 mW at 147.312 MHz, 159.5 mW at 130.944 MHz | | 171.4 mW | 152.4 mW | 173.0 mW (171.2 without fill in the same session) | 170.9 mW |
+| Power between dumps; the project's goal at most 11.56 mW | | 7.26 mW | 6.49 mW | 7.32 mW (7.26 without fill) | 7.25 mW |
+| Power at the 1 ms epoch; the project's target at most 12 mW | | 7.69 mW | 6.92 mW | | 7.67 mW |
+| Power over a power frame | | 26.1 mW | 23.3 mW | | 26.1 mW |
+| Kit's density rules | global and 800 um windows | the density sweep passes every filled layer (lowest Metal5 window 28.69%); the kit's density run was not made on 3.1 | | | pass on every filled layer; Activ (AFil.g, 33.64%) and TopMetal2 (TM2.c) listed |
+| Kit's extra DRC rules | no marker | not run on 3.1 (stopped, below) | | | no marker (3,429 s) |
 
 Power is the sign-off's, at the typical corner on the workload and windows of the bench runs. At 147.312 MHz the
-lanes work 384 of 147,312 cycles of a 1 ms epoch, so the epoch averages 0.0026 x 170.9 + 0.9974 x 7.25 = 7.67 mW; the
+lanes work 384 of 147,312 cycles of a 1 ms epoch, so the epoch averages 0.0026 x 171.4 + 0.9974 x 7.26 = 7.69 mW; the
 goals of the speed grade's windows scale the 130.944 MHz goals by 1.125 and keep the epoch at 12 mW or below
-(doc/integration.rst, "Power"). Mutants: 27 of 30 caught (90%) and 20 of 20 in control logic; coverage 99.6% of lines
-and 98.7% of branches (signoff-15, `signoff/cpt147.toml`); 26 of 30 (86.7%) at the release, where the peak bench
-does not count.
+(doc/integration.rst, "Power"). Mutants: 27 of 30 caught (90%), 18 of 20 in control logic; the two control
+survivors are in the bridge, and the core-reset bench fails on both (they are its bad inputs). Coverage 99.4% of lines
+and 98.5% of branches by the locked testbench (signoff-19, `signoff/cpt.toml`).
 
-Worst setup paths at 6.7883 ns with fill, by class (`make grade-paths`, endpoints within 0.3 ns, one path each):
+Worst setup paths at 6.7883 ns with fill, by class (`make grade-paths` in signoff-19, endpoints within 0.3 ns, one
+path each):
 
 | Start unit | End unit | Endpoints | Worst (ns) | Logic depth | Worst path |
 | --- | --- | --- | --- | --- | --- |
-| `u_input` | `g_lane[3]` | 20 | +0.052 | 30 | `u_input.lane_sine[0] -> g_lane[3].u_lane.u_rotator.q_sine[28]` |
-| `u_input` | `g_lane[1]` | 16 | +0.081 | 32 | `u_input.lane_sine[3] -> g_lane[1].u_lane.u_rotator.q_sine[28]` |
-| `u_input` | `g_lane[2]` | 18 | +0.122 | 31 | `u_input.lane_sine[0] -> g_lane[2].u_lane.u_rotator.q_sine[28]` |
-| `g_lane[2]` | `g_lane[2]` | 9 | +0.158 | 33 | `g_lane[2].u_lane.u_cordic.stage_q[5][35] -> g_lane[2].u_lane.u_cordic.phase[15]` |
-| `u_input` | `u_phase_buffer` | 3 | +0.196 | 22 | `u_input.tag_position[93] -> u_phase_buffer.win_phase[7]` |
-| `u_phase_buffer` | `u_loop_filter` | 1 | +0.207 | 26 | `u_phase_buffer.pk_channel[0] -> u_loop_filter.s1_ki_high[21]` |
-| `g_lane[1]` | `g_lane[1]` | 10 | +0.213 | 24 | `g_lane[1].u_lane.u_rotator.rotated_i[2] -> g_lane[1].u_lane.u_cordic.stage_q[0][34]` |
-| `g_lane[0]` | `g_lane[0]` | 13 | +0.214 | 27 | `g_lane[0].u_lane.u_cordic.stage_q[2][29] -> g_lane[0].u_lane.u_cordic.stage_q[3][35]` |
-| `g_lane[3]` | `g_lane[3]` | 7 | +0.232 | 30 | `g_lane[3].u_lane.u_cordic.stage_q[0][35] -> g_lane[3].u_lane.u_cordic.stage_q[1][34]` |
-| `u_unwrap_unit` | `u_unwrap_unit` | 2 | +0.243 | 26 | `u_unwrap_unit.delay_channel[1][0] -> u_unwrap_unit.step_low[15]` |
+| `u_input` | `g_lane[1]` | 13 | +0.096 | 34 | `u_input.lane_cosine[2] -> g_lane[1].u_lane.u_rotator.q_cosine[26]` |
+| `g_lane[3]` | `g_lane[3]` | 19 | +0.137 | 28 | `g_lane[3].u_lane.lag_q[2] -> g_lane[3].u_lane.u_rotator.q_cosine[27]` |
+| `g_lane[1]` | `g_lane[1]` | 11 | +0.162 | 29 | `g_lane[1].u_lane.u_cordic.stage_q[5][35] -> g_lane[1].u_lane.u_cordic.phase[15]` |
+| `u_input` | `g_lane[2]` | 13 | +0.176 | 30 | `u_input.lane_sine[5] -> g_lane[2].u_lane.u_rotator.q_sine[23]` |
+| `u_input` | `g_lane[3]` | 3 | +0.210 | 34 | `u_input.lane_cosine[1] -> g_lane[3].u_lane.u_rotator.i_cosine[23]` |
+| (port) | `u_downlink` | 8 | +0.214 | 10 | `dl_ready -> u_downlink.dl_data[49]` |
+| `u_input` | `g_lane[0]` | 4 | +0.230 | 29 | `u_input.lane_cosine[1] -> g_lane[0].u_lane.u_rotator.i_cosine[28]` |
+| `g_lane[0]` | `g_lane[0]` | 3 | +0.241 | 31 | `g_lane[0].u_lane.u_cordic.stage_q[0][35] -> g_lane[0].u_lane.u_cordic.stage_q[1][35]` |
+| `u_unwrap_unit` | `u_loop_filter` | 1 | +0.251 | 10 | `u_unwrap_unit.unw_valid -> u_loop_filter.u_unit_gate.u_gate` |
+| `u_input` | `u_input` | 1 | +0.280 | 12 | `u_input.in_channel[2] -> u_input.aided[5]` |
 
-104 endpoints lie within 0.3 ns of the period with fill, and none misses. The carrier registers of `u_input` into the
-rotators' products of all four lanes are the worst class, as in release 2.2's timing at this period, then the CORDIC
-stages. Release 2.0's known worst paths, the aiding table's carrier propagation add and the unwrap's SRAM read into
-the step, keep more than 0.3 ns each.
+76 endpoints lie within 0.3 ns of the period with fill, and none misses. The carrier registers of `u_input` into the
+rotators are again the worst class, then the lanes' own rotator and CORDIC stages.
+
+### Register file
+
+The register file `u_loop_state` of release 3.1 holds 245,615 um2 of placed cells. Its worst read paths, from `make
+report-final-fill` (147.312 MHz) and `make report-final-130` (130.944 MHz) on the sign-off's parasitics of signoff-19:
+
+| Read port | Setup, slow, 147.312 MHz | Setup, slow, 130.944 MHz | Hold, fast |
+| --- | --- | --- | --- |
+| R0, residual phase to the input sequencer | +2.824 ns | +3.672 ns | +0.489 ns |
+| R1, loop filter | +2.777 ns | +3.626 ns | +0.279 ns |
+| R2, unwrap | +2.796 ns | +3.644 ns | +0.436 ns |
+| R3, capture for software | +3.518 ns | +4.367 ns | +0.216 ns |
+
+No read path carries a timing exception. runs/signoff-19.rst gives the start and end point of each path. Hold does not
+depend on the period, so both grades give the same hold figures.
 
 ### Releases 1.0 to 2.2
 
@@ -148,8 +172,9 @@ for 2.2), and the lowest 800 x 800 um window over 64 offsets of the chip's windo
 | TopMetal1 | 25 to 70 | 11.95 | 35.85 | 35.85 | | |
 | TopMetal2 (the top level's) | 25 to 70 | 0 | 0 | 0 | | |
 
-Register file (`u_loop_state`), from `make report-final` on each sign-off run's parasitics: 245,699 um2 placed in 1.0
-and 1.1, 245,474 um2 in 2.0 and 2.1.
+Register file (`u_loop_state`) of releases 1.0 to 2.1, from `make report-final` on each sign-off run's parasitics:
+245,699 um2 placed in 1.0 and 1.1, 245,474 um2 in 2.0 and 2.1. Releases 2.1, 2.2 and 3.0 have no read-port figures
+here.
 
 | Read port | Setup, slow, 1.0 / 1.1 / 2.0 | Hold, fast, 1.0 / 1.1 / 2.0 |
 | --- | --- | --- |
@@ -162,16 +187,16 @@ The start and end point of each of these paths are in runs/signoff-6.rst (2.0) a
 
 ## Hand-off views
 
-`make fill views` builds release 3.0's layout and views: the GDS with the fill `build/fill/final/final.gds`, and in
+`make fill views` builds release 3.1's layout and views: the GDS with the fill `build/fill/final/final.gds`, and in
 `build/fill/views/` the abstract `cpt.lef`, the timing models `cpt_slow.lib` and `cpt_fast.lib` (mode `func` at
 147.312 MHz), the netlist `cpt.v`, the parasitics `cpt.spef`, and the constraints `cpt_func.sdc` (147.312 MHz),
 `cpt_func_130.sdc` (130.944 MHz) and `cpt_shift.sdc` as plain SDC with every value resolved. The parasitics and timing
 models come from the extraction with the fill as grounded metal, and the SPEF's `*DATE` line holds a fixed date, so
 that every view repeats byte for byte on a rebuild. `check-handoff` (all three SDC files), `check-abstract`,
 `compare-models` and `check-pins` (every pin's name, direction, layer and shape, and the size, against release 2.2's
-abstract) pass on them. doc/integration.rst says what each view holds, what an integrator sees change from 2.2, the
-spare cells left, what the chip still must do about fill and density, and how the block is placed, supplied, clocked,
-reset and tested at the top.
+abstract) pass on them in signoff-19. doc/integration.rst says what each view holds, what an integrator sees change
+from 3.0, the spare cells left, what the chip still must do about fill and density, and how the block is placed,
+supplied, clocked, reset and tested at the top. runs/signoff-19.rst gives the SHA-256 of each view.
 
 ## Layout of the repository
 
@@ -185,7 +210,7 @@ reset and tested at the top.
 | `eco/` | the lock rule's RTL line of release 2.2 (`eco/lock_rule.patch`), which the build applies to its copy of the RTL |
 | `mk/` | the steps of `make signoff` and their order, and the register-by-register proof |
 | `scripts/` | own checks (hand-off, abstract, pins, fill timing, floorplan, flow, models), the hand-off SDC writer, the abstract fix, the path summaries, the density sweep, the lock-gate case of the paired proof, and the step timer and memory sampler of `make signoff` |
-| `tests/` | the lockstep bench against release 1.0, the peak bench, the gating check, the reset and scan checks, and the bad inputs that each own check must fail on |
+| `tests/` | the core-reset bench, the lockstep bench against release 1.0, the peak bench, the gating check, the reset and scan checks, and the bad inputs that each own check must fail on |
 | `tools/` | the tool layer: synthesis script, make include, hooks, tool versions and which tool runs each step |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
 | `doc/` | plan, interface specification, design review, verification, integration notes |
@@ -202,9 +227,9 @@ The test command, run by CI on a clean checkout:
 
     make ci
 
-It makes the RTL copy of release 3.0, runs the sign-off command's function checks on it (lock, design, bench,
+It makes the RTL copy of release 3.1, runs the sign-off command's function checks on it (lock, design, bench,
 coverage, mutants, with the peak bench as an extra bench), the lockstep bench against release 1.0's RTL and the peak
-bench with their bad inputs, the lock bench (`make lock-bench`: every run passes on the copy, and the copy without the
+bench with their bad inputs, the core-reset bench (`make bridge-reset`, doc/verification.rst) with its five bad inputs, the lock bench (`make lock-bench`: every run passes on the copy, and the copy without the
 lock rule's RTL line fails on the lock bit alone), the flow at full size through detailed routing and the hold stage with its checks
 (`check-flow` fails on router violations, unconstrained endpoints, unmatched constraints, illegal macros, unconnected
 supplies, unrouted nets or negative slack not in `signoff/pending`), the sign-off's early check on the placed layout,
@@ -213,10 +238,10 @@ the other tie), the floorplan, clock-gate and scan target check, the reset and s
 register-file and clock-tree reports, and the hand-off constraint check, the abstract check and the pin comparison
 with release 2.2's abstract. Each own check is also run on a kept bad input and must fail there.
 
-`make signoff` deletes every result and rebuilds release 3.0: the flow, the ECO ahead of the fill, the fill and the
+`make signoff` deletes every result and rebuilds release 3.1: the flow, the ECO ahead of the fill, the fill and the
 views, then runs the own
 checks, the whole sign-offs of `signoff/cpt147.toml` (147.312 MHz) and `signoff/cpt.toml` (130.944 MHz) on the same
-layout, the final reports, the power windows at both grades and the gating check, the timing and power with fill
+layout, the final reports at both grades, the power windows at both grades and the gating check, the timing and power with fill
 (`make power-fill`, `make check-fill-timing`) and the density sweep, each with its bad input, the worst paths by class
 (`make grade-paths`) and the proofs from reset and register by register, each with its bad input
 (`SIGNOFF_OPTIONS=--record` renews
@@ -235,7 +260,8 @@ Other targets: `make bench` (the testbench in the simulator), `make synth`, `flo
 `equivalence-paired-case`, `revision-source`, `revision-synth`, `lockstep`, `peak-bench`,
 `grade-paths`, `spare-inventory`, `gating` (after the speed grade's idle window), `check-handoff`, `check-abstract`,
 `check-pins`, `compare-models`, `report-regfile`, `report-clock-tree`, `report-final-fill` and `report-hold` (on the
-parasitics of the last sign-off run of `signoff/cpt147.toml`), `density-sweep`, and `make -j 3 power-windows`.
+parasitics of the last sign-off run of `signoff/cpt147.toml`), `report-final-130` (on those of `signoff/cpt.toml`),
+`bridge-reset`, `bridge-reset-cases`, `density-sweep`, and `make -j 3 power-windows`.
 
 ## RTL freeze
 
@@ -247,77 +273,78 @@ for power: the 1.1 power windows (runs/signoff-5.rst) showed 36.6 mW between dum
 it in the 4,489 free-running flip-flops and the clock tree. The gating changes no port's behaviour (the lockstep bench
 against release 1.0's RTL, doc/verification.rst), and the outline stays as locked. Release 2.1 keeps 2.0's RTL, and
 release 2.2 changes one line of it by the patch `eco/lock_rule.patch` on a build copy, made in the layout by metal
-only.
+only. Release 3.0 builds that copy anew. Release 3.1 changes the committed RTL of the AHB bridge (`rtl/cpt_bridge.sv`)
+so that the bus response and the core's action agree across a core reset, and builds the copy anew again.
 
 ## Closed and open
 
-Closed in release 3.0: the speed grade's limits copied unchanged, and releases 2.0 to 2.2 rebuilt and signed off at
-that commit (signoff-12, with the lock check run beside it); the plan of the speed grade with release 2.2's failing
-endpoints at 6.7883 ns by class, reviewed before any RTL change (doc/design_review.rst, S1 to S14); the flow at
-6.7883 ns with setup repair past the fill's cost and hold repair to 0.07 ns, with no RTL change, in 2.2's outline and
-pins (`make check-pins` against 2.2's abstract, with its bad input); the electrical ECO ahead of the fill, a scripted
-stage on the routed database, which cleared the one capacitance limit that the first 3.0 layout reached with fill
-(max_cap24023/X, 0.3020 against 0.3000 pF, signoff-13) and left every slew, capacitance and fanout limit met with
-fill (fill-eco-1, signoff-15); the fill by 2.1's fill stage; the whole sign-offs at 147.312 MHz and 130.944 MHz
-(`SIGNOFF PASS cpt147: 29 passed` and `SIGNOFF PASS cpt: 29 passed`, signoff-15); the release runs at both grades
-(`SIGNOFF PASS cpt147: 30 passed` and `SIGNOFF PASS cpt: 30 passed`, release-3.0); the kit's extra rules (no marker); the timing and power with fill at 6.7883 ns (`make
-check-fill-timing`, nothing listed); the power windows at both grades and the gating check; the density sweep; the
-proof of the filled layout's netlist from reset (EQUIVALENT, and its bad input found different) and register by
-register (EQUIVALENT, and its bad input, two inputs of an `o21ai` in the lock bit's data cone exchanged, found
-different at `u_loop_filter.w0_data[78]`, paired-1); the lock bench on the 3.0 copy; the hand-off views with the
-constraints of both grades and their checks; the worst paths by class; `make signoff` for 3.0 as steps side by side
-(65 minutes, status 0, machine peak 35.16 GiB, signoff-15; 61 minutes and 41 steps with the paired proof's bad input,
-status 0, outputs byte-equal, signoff-16 at commit 4110d89).
+Closed in release 3.1:
+- The bridge's answer to a transfer that meets a core reset: the bus response and the core's action agree for writes,
+  reads, `LS_CAPTURE` and `LS_COMMIT`, for a reset at any phase of the transfer and during the core's own access, and
+  a transfer is held through a core reset only while `clk_core` is stopped. The core-reset bench passes at both core
+  periods (12,826 and 12,403 trials) and its five bad inputs fail, one of them the fault of release 3.0 and two the
+  control mutants that the sign-off's draw leaves alive in the bridge; the locked
+  testbench, the lockstep bench (with the working bridge in its reference), the reset check and the proofs pass
+  (doc/verification.rst; runs/bridge-1.rst). The plan was reviewed in two rounds (B1 to B9, C1 to C10).
+- The interface specification states each outcome at the ports, the edges at which it is certain, the 16 cycles of
+  `clk_core` after a core reset's assertion, the 1 ns reset width and the power-up rule, and eight points of the ports,
+  registers, power accumulation, aiding and downlink order that a reader had to guess, each checked by a probe
+  simulation outside the repository (commit 777740a).
+- The layout at `ID` 0x43505407, signed off at both grades: `SIGNOFF PASS cpt: 29 passed` in signoff-19's `make
+  signoff`, and `SIGNOFF PASS cpt147: 29 passed` when the speed grade's whole sign-off ran again alone on its build, after the
+  kernel had stopped it in the `make signoff` run; the timing and power with fill, the power windows at both grades,
+  the gating check, the density sweep, the proofs from reset and register by register with their bad inputs, the
+  hand-off views and their checks.
+- The register file's placed area and read-port slacks of the delivered layout at both grades (above).
 
 Open:
+- signoff-19's `make signoff` ended with status 2, not 0. Its speed-grade sign-off step was stopped by the kernel when
+  memory ran out (47.2 GiB in use), because the kit's extra rules and a CI run were started beside it; that sign-off
+  passed when run again alone on the same build. `make check-fill-timing` failed on the project's hold goal with the
+  fill on the clock nets only (+0.048 ns against 0.05 ns, in both modes), which now stands in `signoff/pending`, and
+  passed when run again with that row. The step report could not be written, since the memory sampler missed 16 s
+  while memory ran out. A clean `make signoff` of release 3.1 with status 0 was not run.
+- The release runs (`signoff run ... --release`), the kit's density rules and the kit's extra rules were not run on
+  3.1's GDS. The extra rules were started and stopped to free memory. Release 3.0's GDS had no marker and only AFil.g
+  and TM2.c listed; 3.1 is a new layout, so those figures do not carry over.
+- The close-transfer trials of the core-reset bench have not been seen to fail on a bad input: two of the bad inputs
+  stop at the bench's limit of 200 failing trials before them, and the third fails only in the stopped-clock trials.
+  The bench does not run in Verilator or on a netlist, and its response-time bounds are its own.
+- The third version of the bridge (the fabric half's ERROR that needs no acknowledge) was not reviewed again.
+- Software cannot tell that a short core reset that the fabric side never saw has cleared staged loop state (review
+  finding B8); a fabric reset asserted at the edge that loads a write can tear its held data (C8). Neither is mended.
+- The tree stage's buffer distance went from 400 to 450 um, because 400 um stopped the tree builder on this placement
+  (CTS-0900); the registers' target is raised by the latest SRAM's miss (0.39 ns here), which costs clock power in
+  every cycle (runs/tree-1.rst).
 - The register-by-register proof's bad input is found only as the checker reports it in this mode: it names the
-  register whose next state differs and gives no verdict ("unmatched-registers u_loop_filter.w0_data[78]:data differs,
-  with registers that no name pairs", INCONCLUSIVE), also when every register pairs by name and for a copy with one
-  flop's `D` inverted (runs/paired-1.rst). The wrapper counts that reason, and only that, as a difference at the named
-  register, and the case passes only when the named register is the one that the case changed. The proof and its
-  case run in `make signoff` (signoff-16), not in CI.
-- The setup margin with fill at 6.7883 ns is small: +0.052 ns at the slow corner on the flow's extraction with the fill
-  as grounded metal, which the extractor cannot float, so the figure is pessimistic. The fill took 0.21 ns from the
-  layout, more than the 0.2 ns that repair kept in hand. The worst class is the carrier registers of `u_input` into
-  the rotators of all four lanes; per-lane copies were tried and cost setup (runs/grade-1.rst).
-- The ECO ahead of the fill leaves 113 nets that would break a slew or capacitance limit if the fill doubled their
-  wire capacitance, because their drivers are registers (92), have no larger size (19) or are dont_touch (2). The
-  fill guard keeps fill from those that break with 40% more; on this layout none of the others breaks with the fill
-  that was drawn, but a later layout must be judged again by `make check-fill-timing`.
-- Two of the kit's global density rules fail on the block alone and stand in `signoff/pending`: Activ at 33.64%
-  against 35% (AFil.g), a base layer drawn by the cells, and TopMetal2 at 0% against 25% (TM2.c), which the top level
-  routes and fills (doc/integration.rst, "Fill and density").
-- The sign-off's extraction leaves fill out, so its timing and power are those of the block without fill; the figures
-  with fill come from the flow's own extraction.
-- The bench runs at the design's 7.6368 ns in the sign-off's function checks; only the power windows and the gating
-  check run it at 6.7883 ns.
-- Between dumps the clock tree draws 3.78 mW at 147.312 MHz (3.37 mW at 130.944 MHz), about twice the plan's estimate of
-  release 2.0, because the free trunk still reaches the port stages, the bridge, the SRAMs and the 120 finer gates
-  (doc/plan.rst, "Clock gating").
-- The clock tree of 3.0 is 0.41 ns longer at the slow corner than 2.0's (2.248 against 1.839 ns mean). What was read:
-  the tree stage pads every gated group to the latest one, and the register mean rose from 1.791 ns on the tree
-  stage's estimate to 2.190 ns on the routed extraction; 2.0's tree log was not kept, so the two were not compared
-  stage by stage (doc/integration.rst, "Clocks").
+  register whose next state differs and gives no verdict (INCONCLUSIVE); the wrapper counts that reason, and only that,
+  as a difference at the named register (runs/paired-1.rst). The proof and its case run in `make signoff`, not in CI.
+- The ECO ahead of the fill leaves nets that would break a slew or capacitance limit if the fill doubled their wire
+  capacitance, because their drivers are registers, have no larger size or are dont_touch; the fill guard keeps fill
+  from the worst of them, and `make check-fill-timing` judges the layout with the fill drawn (nothing over a limit).
+- Two of the kit's global density rules fail on the block alone and stand in `signoff/pending`: Activ (AFil.g) and
+  TopMetal2 (TM2.c), which the top level routes and fills (doc/integration.rst, "Fill and density").
+- The sign-off's extraction leaves fill out; the figures with fill come from the flow's own extraction, with the fill
+  as grounded metal, so they are pessimistic.
+- The bench runs at the design's 7.6368 ns in the sign-off's function checks; the power windows and the gating check
+  run it at 6.7883 ns.
+- Between dumps the clock tree draws 3.78 mW at 147.312 MHz (3.37 mW at 130.944 MHz), about twice the plan's estimate
+  of release 2.0 (doc/plan.rst, "Clock gating").
 - The IR figure assumes an ideal supply at every TopMetal1 pin of the block; the top level's drop adds to it.
-- Mutants: three of the 30 survive with no port-visible effect (doc/verification.rst).
+- Mutants: three of the 30 survive with no port-visible effect (doc/verification.rst). The sign-off's mutant check
+  does not run the core-reset bench, so the two bridge mutants that this bench catches count as survivors there.
 - The lockstep bench compares RTL at zero delay; it cannot see a glitch on a gated clock, and the record ring never
-  fills in it. It runs the committed RTL, not the 3.0 copy.
+  fills in it. It runs the committed RTL, not the build copy.
 - No top level has placed or routed to the abstract yet, so pin access through its openings is untested.
 - The extraction rules have one corner, so the hand-off SPEF and both timing models use the same parasitics, scaled
   per corner.
-- `make signoff` took 61 minutes here in signoff-16 (65 in signoff-15, 58 in signoff-14), with the two whole sign-offs in one lane and
-  at most four steps at once; at the slower machine's pace that is about two hours and a quarter. It was not run on
-  the slower machine that cut release 2.1.
-- CI: `.ci/run` in a fresh clone of commit 45eb779 with an empty home folder ended with status 0 in 30 minutes on
-  this machine with no other run (34 minutes for commit 93b9a7e beside a release run and the kit's extra rules); it
-  routes, fills and proves the block. It aims at 30 minutes and has no margin on it. An earlier CI run of 8483fa4 failed after 600 s
-  because the machine's disk was full (old build folders of this machine's runs); they were deleted.
-- Release 2.2's frozen check counts 10 rerouted nets where the comparison of the DEF's wires finds 9 (signoff-12 repeats
-  the figure); the sign-off's own summaries of the start and final layouts are equal line for line, so the tenth net
-  was not found.
-- In signoff-12 the clone was made away from the folder that holds the specification's locked files, so its sign-offs
-  read the lock check as not applicable; the check was run again beside it and passed (runs/signoff-12.rst).
+- `make signoff` took 98 minutes in signoff-19 beside other runs (61 minutes alone for release 3.0 in signoff-16). It
+  was not run on the slower machine that cut release 2.1.
+- CI: `.ci/run` in a fresh clone of commit c69ea9d with an empty home folder ended with status 0 in 63 minutes on this
+  machine, beside signoff-19 and the kit's extra rules; it was not timed alone for 3.1 (release 3.0's took 30
+  minutes alone). It aims at 30 minutes.
+- Release 2.2's frozen check counts 10 rerouted nets where the comparison of the DEF's wires finds 9 (signoff-12);
+  the tenth net was not found.
 
-The figures in this file come from signoff-15 (commit 824fd7b), repeated byte for byte by signoff-16 (commit 4110d89),
-fill-eco-1, paired-1 and release-3.0 for release 3.0, and for earlier releases from the runs that each
-row or paragraph names.
+The figures in this file come from signoff-19 (commit c69ea9d) and the run records that each paragraph names for
+release 3.1, and for earlier releases from the runs that each row or paragraph names.
