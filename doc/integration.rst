@@ -372,20 +372,20 @@ corrects both after it. ``make check-abstract-cases`` shows the check failing on
 Resets
 ======
 
-Both resets are asynchronous in assertion and released through two-flop synchronizers inside the block, so either
-may be asserted and released in any order and at any time. After a core reset the block leaves reset at the second
-rising edge of ``clk_core`` after ``rst_core_n`` rises; ``corr_ready``, ``dir_ready``, ``car_valid`` and ``dl_valid``
-stay low until then, and AHB transfers are answered with ERROR until the released core reset has crossed into the
-fabric domain, so software polls ``ID`` until it reads back OKAY. A transfer that meets a core reset is either carried
-out and answered as usual or answered ERROR with nothing changed. The chip must keep ``clk_core`` running for at least
-16 cycles after it asserts ``rst_core_n``, because the block answers the transfers that it had already passed to the
-core domain on that clock; stopped earlier, such a transfer holds the bus until the clock runs again. Each reset pin
-must stay low for at least 1 ns, and at power-up and after scan shift both resets are asserted, with ``clk_core``
-running for at least three edges while ``rst_fabric_n`` is low. After a fabric reset the AHB slave leaves reset at
-the second rising edge of ``clk_fabric`` after ``rst_fabric_n`` rises; ``hreadyout`` is high until then, and a
-transfer whose address phase is sampled at the third rising edge or later is served. A fabric reset alone leaves
-tracking, the downlink and a pending loop-state commit running. The interface specification gives each reset's effect
-at every port.
+Both resets are asynchronous in assertion and released through two-flop synchronizers inside the block, so either may
+be asserted and released in any order, within the limits given at the end of this paragraph. After a core reset the
+block leaves reset at the second rising edge of ``clk_core`` after ``rst_core_n`` rises; ``corr_ready``,
+``dir_ready``, ``car_valid`` and ``dl_valid`` stay low until then, and AHB transfers are answered with ERROR until the
+released core reset has crossed into the fabric domain, so software polls ``ID`` until it reads back OKAY. A transfer
+that meets a core reset is either carried out and answered as usual or answered ERROR with nothing changed. After a
+fabric reset the AHB slave leaves reset at the second rising edge of ``clk_fabric`` after ``rst_fabric_n`` rises;
+``hreadyout`` is high until then, and a transfer whose address phase is sampled at the third rising edge or later is
+served. A fabric reset alone leaves tracking, the downlink and a pending loop-state commit running. The interface
+specification gives each reset's effect at every port. The chip must keep ``clk_core`` running for at least 16 cycles
+after it asserts ``rst_core_n``, because the block answers the transfers that it had already passed to the core domain
+on that clock; stopped earlier, such a transfer holds the bus until the clock runs again. Each reset pin must stay low
+for at least 1 ns, and at power-up and after scan shift both resets are asserted, with ``clk_core`` running for at
+least three edges while ``rst_fabric_n`` is low.
 
 Scan
 ====
