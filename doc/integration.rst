@@ -516,9 +516,9 @@ windows over the hub must have more margin than that cannot get it from the bloc
 On the block alone, two of the kit's global rules still fail, both on layers that the block does not fill, and both
 stand in ``signoff/pending``:
 
-- Activ at 33.66% against 35% (AFil.g). Activ is a base layer that a metal-only release keeps, and the rows are full of
-  cells. The chip needs about 58,600 um2 of Activ beyond 35% of its own area outside the block to make up the 1.34
-  points over the block's 4.37 mm2.
+- Activ at 33.70% against 35% (AFil.g) in release 3.1's GDS (33.66% in 2.0 to 2.2, 33.64% in 3.0). Activ is a base
+  layer that the cells draw, and the rows are full of cells. The chip needs about 56,800 um2 of Activ beyond 35% of its
+  own area outside the block to make up the 1.30 points over the block's 4.37 mm2.
 - TopMetal2 at 0% against 25% (TM2.c). TopMetal2 belongs to the top level, which routes and fills it over the block.
 
 The chip draws no fill inside the block's outline on Metal1 to Metal5 or TopMetal1: the block's own fill covers those
