@@ -367,16 +367,16 @@ the windows that the specification gives.
 Surviving mutants
 -----------------
 
-On release 3.1's build copy the sign-off's draw (signoff-20, ``signoff/cpt.toml``) catches 27 of 30 mutants (90%) and
-18 of 20 in control logic, with the loop filter's ``w0_valid`` mutant (below) proved equivalent. The same draw in
-signoff-20's run of ``signoff/cpt147.toml`` counts that mutant as a survivor (17 of 20), the speed grade's release run
-sets it aside by rule and redraws (18 of 20), and the 130.944 MHz release run counts it as a survivor (17 of 20); why
-the judgement differs between runs was not looked into. The other two control survivors are both in the bridge: the
-fabric side's synchronized core-alive flag stuck at 1, and the refusal's test of the acknowledge inverted. Each only
-moves which half answers a transfer during a core reset, or when, which the locked testbench does not time. The
-core-reset bench catches both, and they are its bad inputs; the sign-off's mutant check runs the locked testbench and
-the peak bench only, so its count does not show that. The three survivors of the whole draw are the ones described
-below for 2.0.
+On release 3.1's build copy the sign-off's draw catches 27 of 30 mutants (90%) and 17 or 18 of 20 in control logic,
+since the loop filter's ``w0_valid`` mutant (below) is judged differently from run to run on the same build copy:
+proved equivalent in signoff-20's run of ``signoff/cpt.toml`` and a survivor in signoff-21's, a survivor in
+signoff-20's run of ``signoff/cpt147.toml`` and set aside by rule in signoff-21's, set aside at the speed grade's
+release run and a survivor at the 130.944 MHz one (runs/release-3.1.rst). Why was not looked into. The other two
+control survivors are both in the bridge: the fabric side's synchronized core-alive flag stuck at 1, and the refusal's
+test of the acknowledge inverted. Each only moves which half answers a transfer during a core reset, or when, which
+the locked testbench does not time. The core-reset bench catches both, and they are its bad inputs; the sign-off's
+mutant check runs the locked testbench and the peak bench only, so its count does not show that. The three survivors
+of the whole draw are the ones described below for 2.0.
 
 On the release 2.0 RTL the sign-off's draw leaves three survivors of 30 over all modules (27 caught, 90%; 20 of 20
 in control logic), with the peak bench of the next section counted (``signoff run signoff/cpt.toml -j 6 --only

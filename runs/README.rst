@@ -441,7 +441,7 @@ the sign-off command's.
      - 1,762,624
      - `signoff-19.rst`
    * - signoff-20
-     - fresh clone of commit b113144, ``make signoff --record`` alone: release 3.1, SIGNOFF PASS at both grades, every
+     - fresh clone of commit b113144, ``make signoff --record`` alone (home folder not empty): release 3.1, SIGNOFF PASS at both grades, every
        script step passing, status 0, 99.8 minutes, machine peak 40.55 GiB; GDS and views byte-equal to signoff-19's
      - +0.248
      - 0
@@ -450,6 +450,17 @@ the sign-off command's.
      - 0
      - 1,762,624
      - `signoff-20.rst`
+   * - signoff-21
+     - fresh clone of commit 9e71364, ``make signoff --record`` alone with empty build and home folders: release 3.1,
+       SIGNOFF PASS at both grades, every script step passing, status 0, 107.0 minutes, machine peak 34.67 GiB; GDS
+       and views byte-equal to signoff-20's
+     - +0.248
+     - 0
+     - +0.0710
+     - 0
+     - 0
+     - 1,762,624
+     - `signoff-21.rst`
    * - release-3.1
      - release runs of ``signoff/cpt147.toml`` and ``signoff/cpt.toml`` on signoff-20's build: SIGNOFF PASS, 30 passed
        each; the kit's density rules (AFil.g and TM2.c listed) and extra rules (no marker) on the same GDS

@@ -4,7 +4,8 @@ release-3.1
 
 The release runs of release 3.1 at both grades and the kit's density and extra rules on its GDS. Release 3.1 is
 signoff-20's build: a fresh clone of commit b113144 whose ``make signoff`` ended with status 0 (runs/signoff-20.rst).
-Each run below used an empty home folder and was started once signoff-20 had ended.
+Each run below was started once signoff-20 had ended, with signoff-20's home folder, which held only empty KLayout
+folders and Yosys's command history.
 
 Release runs
 ============

@@ -3,8 +3,9 @@ signoff-20
 ==========
 
 ``make signoff SIGNOFF_OPTIONS=--record`` in a fresh clone of commit b113144 (release 3.1), beside the folder of the
-specification's locked files, with empty build and home folders and nothing else running on the machine, from 14:50
-to 16:30 on 2026-12-25 (99.8 minutes). It ended with status 0::
+specification's locked files, with an empty build folder and nothing else running on the machine, from 14:50 to 16:30
+on 2026-12-25 (99.8 minutes). The home folder was not empty: it held empty KLayout folders and Yosys's command
+history, left by runs of the morning; signoff-21 repeats the run with an empty one. It ended with status 0::
 
     43 steps ran in 99.8 minutes of wall time, 0 of them with a non-zero status. The machine's peak was 40.55 GiB
     in use, 57.5 minutes in.

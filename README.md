@@ -9,22 +9,23 @@ leave on a 64-bit downlink; configuration and loop state are reached over AHB-Li
 
 ![Routed and filled layout of release 3.1](runs/layout-3.1.png)
 
-**Release 3.1** (signed off from a fresh clone of commit b113144, whose flow and configurations are those of commit
-c69ea9d, with the records and documents of the commits after it) is release 3.0's 147.312 MHz speed grade with the AHB bridge's answer
-to a transfer that meets a core reset mended: a write could be answered ERROR and still be carried out after a short
-core reset. Now a transfer that meets a core reset is either carried out and answered as usual, or answered ERROR
-with nothing changed (doc/interface.rst, "Clocks and resets"). It is a new full build at a core period of 6.7883 ns,
-in 2.2's outline, keep-out and pins, signed off at both clocks, with `ID` 0x43505407.
+**Release 3.1** (signed off from a fresh clone of commit 9e71364, whose flow and configurations are those of commit
+c69ea9d, with the records and documents of the commits after it) is release 3.0's 147.312 MHz speed grade with the AHB
+bridge's answer to a transfer that meets a core reset mended: a write could be answered ERROR and still be carried out
+after a short core reset. Now a transfer that meets a core reset is either carried out and answered as usual, or
+answered ERROR with nothing changed (doc/interface.rst, "Clocks and resets"). It is a new full build at a core period
+of 6.7883 ns, in 2.2's outline, keep-out and pins, signed off at both clocks, with `ID` 0x43505407.
 
-**Status: signed off at both grades** by the sign-off command, with the misses below listed. signoff-20, a fresh clone
-of commit b113144 with empty build and home folders and nothing else running, ran `make signoff
-SIGNOFF_OPTIONS=--record` as one command in 99.8 minutes and ended with status 0: `SIGNOFF PASS cpt147: 29 passed` at
-147.312 MHz, `SIGNOFF PASS cpt: 29 passed` at 130.944 MHz, and every script step passed (runs/signoff-20.rst). Its GDS
-and every view are byte-equal to signoff-19's. On that build the release runs ended `SIGNOFF PASS cpt147: 30 passed`
-and `SIGNOFF PASS cpt: 30 passed`, the kit's extra rules found no marker, and its density rules failed only the two
-global rules that `signoff/pending` lists, Activ (33.70%) and TopMetal2 (runs/release-3.1.rst). With the fill as
-grounded metal every setup, hold, slew, capacitance and fanout limit is met; the project's own hold goal of 0.05 ns is
-missed by 2 ps with fill on the clock nets only (+0.048 ns) and stands in `signoff/pending`.
+**Status: signed off at both grades** by the sign-off command, with the misses below listed. signoff-21, a fresh clone
+of commit 9e71364 with empty build and home folders and nothing else running, ran `make signoff
+SIGNOFF_OPTIONS=--record` as one command in 107.0 minutes and ended with status 0: `SIGNOFF PASS cpt147: 29 passed` at
+147.312 MHz, `SIGNOFF PASS cpt: 29 passed` at 130.944 MHz, and every script step passed (runs/signoff-21.rst). Its GDS
+and every view are byte-equal to those of signoff-20 (commit b113144) and signoff-19. On signoff-20's build the
+release runs ended `SIGNOFF PASS cpt147: 30 passed` and `SIGNOFF PASS cpt: 30 passed`, the kit's extra rules found no
+marker, and its density rules failed only the two global rules that `signoff/pending` lists, Activ (33.70%) and
+TopMetal2 (runs/release-3.1.rst). With the fill as grounded metal every setup, hold, slew, capacitance and fanout
+limit is met; the project's own hold goal of 0.05 ns is missed by 2 ps with fill on the clock nets only (+0.048 ns)
+and stands in `signoff/pending`.
 
 Release 3.1's RTL is the committed RTL, whose bridge (`rtl/cpt_bridge.sv`) changed for this release, with the lock
 rule's line of release 2.2 (`eco/lock_rule.patch`) and the layout revision's patch (`flow/revision.patch`), applied
@@ -54,12 +55,13 @@ locked after it, such as the speed grade's limits at 14d3163.
 
 ## Targets and results
 
-Release 3.1's figures come from signoff-20, a fresh clone of commit b113144 (runs/signoff-20.rst): the whole
-sign-offs of `signoff/cpt147.toml` and `signoff/cpt.toml` in its `make signoff`, the power windows, and the flow's
-timing and power with the fill as grounded metal (`make check-fill-timing`, `make grade-paths`); signoff-19 (commit
-c69ea9d) gave the same layout and the same figures. The kit's density and extra rules ran on signoff-20's GDS
-(runs/release-3.1.rst). The sign-off's extraction leaves fill out, so its columns are the layout without fill. The same
-layout serves both grades. Release 3.0's column is signoff-15's (commit 824fd7b).
+Release 3.1's figures come from signoff-21, a fresh clone of commit 9e71364 (runs/signoff-21.rst): the whole sign-offs
+of `signoff/cpt147.toml` and `signoff/cpt.toml` in its `make signoff`, the power windows, and the flow's timing and
+power with the fill as grounded metal (`make check-fill-timing`, `make grade-paths`); signoff-20 (commit b113144) and
+signoff-19 (commit c69ea9d) gave the same layout and the same figures. The kit's density and extra rules ran on
+signoff-20's GDS, byte-equal to signoff-21's (runs/release-3.1.rst). The sign-off's extraction leaves fill out, so its
+columns are the layout without fill. The same layout serves both grades. Release 3.0's column is signoff-15's (commit
+824fd7b).
 
 | Target | Specification | 3.1 at 147.312 MHz | 3.1 at 130.944 MHz | 3.1 with fill, 147.312 MHz | 3.0 at 147.312 MHz |
 | --- | --- | --- | --- | --- | --- |
@@ -85,13 +87,13 @@ layout serves both grades. Release 3.0's column is signoff-15's (commit 824fd7b)
 Power is the sign-off's, at the typical corner on the workload and windows of the bench runs. At 147.312 MHz the
 lanes work 384 of 147,312 cycles of a 1 ms epoch, so the epoch averages 0.0026 x 171.4 + 0.9974 x 7.26 = 7.69 mW; the
 goals of the speed grade's windows scale the 130.944 MHz goals by 1.125 and keep the epoch at 12 mW or below
-(doc/integration.rst, "Power"). Mutants: 27 of 30 caught (90%) at both grades; in control logic 18 of 20 in
-`signoff/cpt.toml`'s run and 17 of 20 in `signoff/cpt147.toml`'s, which counts the loop filter's `w0_valid` mutant as
-a survivor where the other proved it equivalent (doc/verification.rst). The two other control survivors are in the
-bridge, and the core-reset bench fails on both (they are its bad inputs). Coverage 99.4% of lines and 98.5% of
-branches by the locked testbench (signoff-20).
+(doc/integration.rst, "Power"). Mutants: 27 of 30 caught (90%) at both grades; in control logic 17 or 18 of 20,
+since the loop filter's `w0_valid` mutant is judged differently from run to run (signoff-21: a survivor in
+`signoff/cpt.toml`'s run, set aside in `signoff/cpt147.toml`'s; doc/verification.rst). The two other control
+survivors are in the bridge, and the core-reset bench fails on both (they are its bad inputs). Coverage 99.4% of lines
+and 98.5% of branches by the locked testbench (signoff-21).
 
-Worst setup paths at 6.7883 ns with fill, by class (`make grade-paths` in signoff-20, endpoints within 0.3 ns, one
+Worst setup paths at 6.7883 ns with fill, by class (`make grade-paths` in signoff-21, endpoints within 0.3 ns, one
 path each):
 
 | Start unit | End unit | Endpoints | Worst (ns) | Logic depth | Worst path |
@@ -113,7 +115,8 @@ rotators are again the worst class, then the lanes' own rotator and CORDIC stage
 ### Register file
 
 The register file `u_loop_state` of release 3.1 holds 245,615 um2 of placed cells. Its worst read paths, from `make
-report-final-fill` (147.312 MHz) and `make report-final-130` (130.944 MHz) on the sign-off's parasitics of signoff-20 (the same as signoff-19's):
+report-final-fill` (147.312 MHz) and `make report-final-130` (130.944 MHz) on the sign-off's parasitics of signoff-21
+(the same as signoff-19's):
 
 | Read port | Setup, slow, 147.312 MHz | Setup, slow, 130.944 MHz | Hold, fast |
 | --- | --- | --- | --- |
@@ -198,7 +201,7 @@ The start and end point of each of these paths are in runs/signoff-6.rst (2.0) a
 models come from the extraction with the fill as grounded metal, and the SPEF's `*DATE` line holds a fixed date, so
 that every view repeats byte for byte on a rebuild. `check-handoff` (all three SDC files), `check-abstract`,
 `compare-models` and `check-pins` (every pin's name, direction, layer and shape, and the size, against release 2.2's
-abstract) pass on them in signoff-20. doc/integration.rst says what each view holds, what an integrator sees change
+abstract) pass on them in signoff-21. doc/integration.rst says what each view holds, what an integrator sees change
 from 3.0, the spare cells left, what the chip still must do about fill and density, and how the block is placed,
 supplied, clocked, reset and tested at the top. runs/signoff-20.rst gives the SHA-256 of each view.
 
@@ -294,13 +297,14 @@ Closed in release 3.1:
   `clk_core` after a core reset's assertion, the 1 ns reset width and the power-up rule, and eight points of the ports,
   registers, power accumulation, aiding and downlink order that a reader had to guess, each checked by a probe
   simulation outside the repository (commit 777740a).
-- The layout at `ID` 0x43505407, signed off at both grades by a clean rebuild: signoff-20's `make signoff`, a fresh
-  clone of commit b113144 run alone, ended with status 0, with `SIGNOFF PASS cpt147: 29 passed` and `SIGNOFF PASS cpt:
-  29 passed` and every script step passing: the timing and power with fill, the power windows at both grades, the
-  gating check, the density sweep, the proofs from reset and register by register with their bad inputs, the
-  hand-off views and their checks. The release runs at both grades passed on its build (30 passed each), the
-  kit's extra rules found no marker, and its density rules failed only AFil.g and TM2.c, which `signoff/pending` lists
-  (runs/release-3.1.rst).
+- The layout at `ID` 0x43505407, signed off at both grades by a clean rebuild: signoff-21's `make signoff`, a fresh
+  clone of commit 9e71364 run alone with empty build and home folders, ended with status 0, with `SIGNOFF PASS cpt147:
+  29 passed` and `SIGNOFF PASS cpt: 29 passed` and every script step passing: the timing and power with fill, the
+  power windows at both grades, the gating check, the density sweep, the proofs from reset and register by register
+  with their bad inputs, the hand-off views and their checks. signoff-20 (commit b113144, whose home folder held
+  leftovers of earlier runs) gave the same. On signoff-20's build, whose GDS is byte-equal, the release runs at both
+  grades passed (30 passed each), the kit's extra rules found no marker, and its density rules failed only AFil.g and
+  TM2.c, which `signoff/pending` lists (runs/release-3.1.rst).
 - The register file's placed area and read-port slacks of the delivered layout at both grades (above).
 
 Open:
@@ -330,21 +334,20 @@ Open:
 - The IR figure assumes an ideal supply at every TopMetal1 pin of the block; the top level's drop adds to it.
 - Mutants: three of the 30 survive with no port-visible effect (doc/verification.rst). The sign-off's mutant check
   does not run the core-reset bench, so the two bridge mutants that this bench catches count as survivors there. The
-  loop filter's `w0_valid` mutant (a gate enable held open, only power changes) was judged three ways in signoff-20's
-  runs of one draw: proved equivalent, survived, and set aside by rule at the speed grade's release run; why was not
-  looked into.
+  loop filter's `w0_valid` mutant (a gate enable held open, only power changes) is judged three ways in runs of one
+  draw on the same build copy: proved equivalent, survived, or set aside by rule (signoff-20, signoff-21,
+  release-3.1); why was not looked into.
 - The lockstep bench compares RTL at zero delay; it cannot see a glitch on a gated clock, and the record ring never
   fills in it. It runs the committed RTL, not the build copy.
 - No top level has placed or routed to the abstract yet, so pin access through its openings is untested.
 - The extraction rules have one corner, so the hand-off SPEF and both timing models use the same parasitics, scaled
   per corner.
-- `make signoff` took 99.8 minutes alone in signoff-20 (61 minutes alone for release 3.0 in signoff-16). It
-  was not run on the slower machine that cut release 2.1.
-- CI: `.ci/run` in a fresh clone of commit c69ea9d with an empty home folder ended with status 0 in 63 minutes on this
-  machine, beside signoff-19 and the kit's extra rules; it was not timed alone for 3.1 (release 3.0's took 30
-  minutes alone). It aims at 30 minutes.
+- `make signoff` took 107.0 minutes alone in signoff-21 and 99.8 in signoff-20 (61 minutes alone for release 3.0 in
+  signoff-16). It was not run on the slower machine that cut release 2.1.
+- CI: the CI run of commit 87276b1 passed in 2,488 s (41 minutes) on this machine, against an aim of 30 minutes
+  (release 3.0's took 30 minutes alone). Whether other runs shared the machine with it is not on record.
 - Release 2.2's frozen check counts 10 rerouted nets where the comparison of the DEF's wires finds 9 (signoff-12);
   the tenth net was not found.
 
-The figures in this file come from signoff-20 (commit b113144) and the run records that each paragraph names for
+The figures in this file come from signoff-21 (commit 9e71364) and the run records that each paragraph names for
 release 3.1, and for earlier releases from the runs that each row or paragraph names.
